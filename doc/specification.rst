@@ -343,3 +343,36 @@ Status bits (sticky since the pixel reset): 0 D_ZERO, 1 SCALE_SAT, 2 ROW_ABANDON
 
 A write to TAP or COMMIT while a commit is armed ends with PSLVERR and changes nothing. An access to an
 unmapped offset, or to the taps of a rank at or above ``RANK``, ends with PSLVERR; a read returns zero.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, as the sign-off command times them,
+so clock insertion is common to both ends of a port path.
+
+=================  ==============================================================================
+Budget             Derivation
+=================  ==============================================================================
+LB read            8.0 - 0.25 - 1.05 x 6.7 leaves about 0.7 ns before setup, so read data go
+                   straight into flops at the macro pins
+Stream inputs      4.0 ns outside leaves 3.75 ns to the first flop, so the input registers sit at
+                   the north edge
+Output stream      2.8 ns outside leaves about 4.9 ns from the output flops at the notch corner
+APB                9 ns outside plus 2 ns for the west neighbour's feedthrough, so ``apbw_*`` is
+                   constrained at 11 ns both ways
+Feedthrough        at most 2.0 ns each way, request west to east and return east to west
+Frame sync         4.0 ns in and out; the register sits near the east pin, so the long wire is on
+                   the input side
+Clock              insertion at most 3.0 ns and skew within 0.6 ns at every corner
+IR drop            3% per rail shared out: 2.0% inside ``slc`` and 1.0% in the chip grid above it
+Stray row          at most 3,200 cycles from its due time (plan 2,700)
+Latency            at most 7 cycles from lag input to output (four in this design)
+=================  ==============================================================================
+
+Size
+----
+
+``RANK`` (default 4, range 2 to 6) is the top parameter. It sets the number of MACs in each lane and
+in the row engine and the number of tap registers, and leaves throughput unchanged. The plan's estimate
+is 20,000 synthesized cells plus 21,500 per rank. The chosen rank and the measured counts are recorded
+in the run records.

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, with concrete cases
+worked through step by step. Findings 1 to 11 came from that review and were taken into the plan. Cases
+A to C came from a second reading of the plan, after the RTL had started, and were settled in the
+specification. Each row gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. The bench runs are listed in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At the start of frame n+1 the interpolator reads correction slot 0 for row 0, but the slot still
+       holds row 116 of frame n. The same happens after a pixel reset with never-written slots.
+     - serious
+     - Each slot carries a tag (frame, row, valid), set by the row's last write and cleared at the row's
+       start, at a lag TUSER for other frames and by reset. A fetch with a mismatched tag reads zero
+       and sets ROW_MISSING.
+     - Bench: two frames with different stray maps, line 0 of the second checked; reset released at
+       several lead lines between 0 and 71.
+   * - 2
+     - A lost lag TUSER leaves slot 0 unreleased, the schedule stalls at row 4 and stays a frame behind.
+     - serious
+     - Lead frames are numbered and marked whole; a lag frame pairs with the current lead frame at its
+       TUSER, an unpaired or faulty one passes unchanged. Rows no longer wait for slot release
+       (case A), and the sequencer abandons rows whose inputs are overwritten.
+     - Bench: lost lag frame, lost lead frame, short and long lines, misplaced TUSER, each followed
+       by a fully corrected frame.
+   * - 3
+     - Rows 104 to 119 all end their window at bin row 119, and rows 105 to 119 cannot finish within
+       3,200 cycles of it with one row engine and four correction rows. A monitor counting from a
+       row's own start cannot show a late row.
+     - serious
+     - Requirement conflict, recorded. The last bin row of row q is read as bin row q+15, on a
+       3,200-cycle cadence after bin row 119. The monitor counts from that completion to the row's
+       last write. The literal reading stays a listed miss.
+     - FIGURE row_cycles in the workload run; a run with lead lines shorter than 800 cycles, where
+       rows queue and the figure rises.
+   * - 4
+     - With zero taps N = D = 0, and 0/0 from a restoring divider gives about 4+4j; a centre-only
+       kernel gives D = 0 every frame; N = 5D wraps a 16-step quotient.
+     - serious
+     - D = 0 keeps the scale and sets D_ZERO. The divider compares with 4D first and saturates
+       without dividing (SCALE_SAT). Model, specification and RTL agree.
+     - Bench: commit from reset, centre-only kernel, border scenes with N >= 4D and N <= -4D.
+   * - 5
+     - Pending taps in the north strip and active taps in the centre need 640 nets per rank across
+       the line-buffer row, against about 530 tracks in its channels.
+     - serious
+     - The pending bank stays on apb_clk but is placed beside the active taps in the centre, so only
+       the APB register bus crosses the row.
+     - Global-route congestion of the placed design and the channel net counts in its run record.
+   * - 6
+     - A commit armed at lead line 30 would load at row 0 and apply to the frame already streaming,
+       not at its start.
+     - moderate
+     - The pixel domain samples the synchronized commit on the lead TUSER beat and loads at row 0 only
+       a commit sampled there. The specification gives the window in which the frame is not
+       determined.
+     - Bench: commits from 5 cycles before to 5 cycles after the TUSER, and at line 30.
+   * - 7
+     - An APB reset released between the setup and access edges leaves the decision flop in reset,
+       so the first access is passed east and answered by the tie-off.
+     - moderate
+     - The decision flop has no reset. While its own APB logic is in reset an instance holds PREADY
+       low on its own addresses. Pixel-domain reads during a pixel reset end with PSLVERR.
+     - Bench: an access in the first cycle after each reset, at both instances.
+   * - 8
+     - An APB reset during an armed commit clears pending taps at random while the request is still
+       seen, so a mixed kernel loads. The scale readback has the same hazard under a pixel reset.
+     - moderate
+     - Pending taps, snapshot and transfer registers have no reset. Reset clears only request,
+       acknowledge and armed state.
+     - Bench: each reset asserted in each cycle of a commit and of a readback transfer, from a random
+       start state.
+   * - 9
+     - The plan's rows were smaller than the 512x64 macro (784.48 x 191.34 um), regions overlapped and
+       part of the die was unassigned.
+     - moderate
+     - The floorplan script derives rows and regions from the LEF with halos.
+     - The floorplan check in CI (macros inside the die, no overlap, halos, orientation).
+   * - 10
+     - Counting 3.0 ns of insertion from the clock pin leaves the output stream 1.5 ns and fsync_e
+       0.3 ns.
+     - moderate
+     - None needed. Port budgets count from the mean clock arrival at the registers, so insertion is
+       common to both ends. The frame-sync register sits near the east pin.
+     - Port slack at placement and at sign-off; flat timing of the pair.
+   * - 11
+     - The scan hop into the abutted neighbour can fail hold with 0.6 ns of skew and 5% OCV on two
+       trees.
+     - moderate
+     - Each chain ends in a lockup latch that is open while its clock is low, before scan_out_e.
+       Shift-mode port budgets with a minimum of 0.
+     - Flat shift-mode timing of the pair; scan shift simulation through both instances.
+   * - A
+     - A lag frame that stops after line 99 leaves slots 0 to 3 unreleased. Rows 28 to 119 of a
+       schedule that waits for release are abandoned, the fit loses most border bins, and rows 0 to 8
+       of the next, good frame start late and read as zero.
+     - serious
+     - A row starts when bin row q+15 completes (real or on the cadence), whether or not its slot was
+       released, and clears the slot's tag. In normal traffic the slot is already free.
+     - Bench: lag frame stopping after line 99, next frame checked in full with the scale fitted on
+       all 556 bins.
+   * - B
+     - An APB reset between the lead TUSER that sampled a commit and row 0 clears the request, but the
+       sampled commit stays, so row 0 loads taps that software has started to rewrite.
+     - serious
+     - The pixel domain drops a sampled commit when the synchronized request falls. The minimum APB
+       reset and the two-cycle release of its synchronizer outlast the three pixel cycles that the
+       fall needs, so no tap write is accepted before it is seen.
+     - Bench: APB reset between a frame's TUSER and its row 0, then new tap writes; the active kernel
+       is checked to be the old one.
+   * - C
+     - Rows 115 to 119 of frame n run while binning writes bin row 0 of frame n+1 into the single-port
+       line buffer, and no rule says which access waits.
+     - serious
+     - The binning write has priority. In that cycle the lanes, their address counter and a fit read
+       stall.
+     - Bench: back-to-back frames checked bit for bit.
