@@ -219,7 +219,6 @@ module slc_correction (
   } start_state_t;
 
   start_state_t start_state;
-  logic         pass_complete;
   logic         pipe_busy;
   logic         ring_any_missing;
 
@@ -230,6 +229,7 @@ module slc_correction (
   logic       inline_fetch;
   logic       load_column0;
   logic       load_column1;
+  logic       pass_issued;
   logic       tuser_ring_ok;
   logic       mark_missing;
   logic       squash;
@@ -241,9 +241,12 @@ module slc_correction (
   assign inline_fetch  = beat_valid & beat_good & paired_now & (beat_x[1:0] == 2'd1) & (beat_x[9:2] != LastColumn);
   assign inline_column = 9'(beat_x[9:2]) + 9'd2;
 
-  assign tuser_ring_ok = pass_complete & fetch_line0 & fetch_enable & (fetch_frame == lead_frame_id);
-  assign mark_missing  = frame_start ? ~tuser_ring_ok : (line_start & ~pass_complete);
-  assign squash        = frame_start | line_start;
+  // with four idle cycles before it, a line finds column 0 in the ring once its pass has issued it, so
+  // only a frame start that finds no pass for its own frame throws the ring away
+  assign pass_issued   = (start_state == StartColumn1) | (start_state == StartWait) | (start_state == StartReady);
+  assign tuser_ring_ok = pass_issued & fetch_line0 & fetch_enable & (fetch_frame == lead_frame_id);
+  assign mark_missing  = frame_start & ~tuser_ring_ok;
+  assign squash        = mark_missing;
 
   assign load_column0 = (tlast_beat & (good_line_end | predict_enable)) |
                         ((start_state == StartColumn0) & ~in_line & fetch_enable & ~predict_change & request_free);
@@ -277,16 +280,13 @@ module slc_correction (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_state   <= StartColumn0;
-      pass_complete <= 1'b0;
+      start_state <= StartColumn0;
     end else if (tlast_beat) begin
-      start_state   <= load_column0 ? StartColumn1 : StartColumn0;
-      pass_complete <= 1'b0;
+      start_state <= load_column0 ? StartColumn1 : StartColumn0;
     end else if (line_start | frame_start) begin
-      start_state   <= StartIdle;
+      start_state <= StartIdle;
     end else if (predict_change | (lag_fault & ~in_line)) begin
-      start_state   <= StartColumn0;
-      pass_complete <= 1'b0;
+      start_state <= StartColumn0;
     end else begin
       case (start_state)
         StartColumn0: begin
@@ -301,8 +301,7 @@ module slc_correction (
         end
         StartWait: begin
           if (~request_valid & ~pipe_busy) begin
-            start_state   <= ring_any_missing ? StartColumn0 : StartReady;
-            pass_complete <= 1'b1;
+            start_state <= ring_any_missing ? StartColumn0 : StartReady;
           end
         end
         default: begin
