@@ -1,0 +1,96 @@
+include = "signoff/slc_pair.limits.toml"
+design = "designs/slc_pair.json"
+patience = 4
+
+[files]
+synth = "build/synth/slc_pair.v"
+def = "build/slc_pair/final.def"
+gds = "build/slc_pair/final.gds"
+
+# each instance is the hardened macro, timed by its own views
+[[macro]]
+name = "slc"
+lef = "build/slc/slc.lef"
+gds = "build/slc/final.gds"
+lib = { slow = "build/slc/slc_slow.lib", typical = "build/slc/slc_typ.lib", fast = "build/slc/slc_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_pair_shift.sdc"]
+
+# shift-mode port budgets, as in functional mode
+[[timing.port]]
+name = ["f0_lead_*", "f0_lag_*", "f1_lead_*", "f1_lag_*", "fsync_w"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["f0_out_*", "f1_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["fsync_e"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["apbw_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# east apb ports: the apb period less 9 ns on the west side, two feedthroughs of 2 ns and the setup uncertainty
+[[timing.port]]
+name = ["apbe_*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["apbe_*"]
+modes = ["shift"]
+input_ns = [0.0, 26.4]
+output_ns = [0.0, 26.4]
+
+# scan hop: the lockup latch gives the west side 70% of the period and the east side 30%
+[[timing.port]]
+name = ["scan_in_w*"]
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["scan_out_e*"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_en_w", "scan_mode_w"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_en_e", "scan_mode_e"]
+modes = ["func"]
+output_ns = [0.0, 1.75]
+
+[[timing.port]]
+name = ["scan_en_e", "scan_mode_e"]
+modes = ["shift"]
+output_ns = [0.0, 25.75]
+
+[[inserted]]
+hold = { scan_en_w = 0, scan_mode_w = 0 }
+ports = ["scan_in_w*", "scan_out_e*"]
+stage = "layout"
+reason = "each instance's chains are stitched in its own layout, after its synthesis"
+
+[power]
+workload = "test=workload"
