@@ -1,0 +1,324 @@
+module slc_row_engine #(
+  parameter int RANK = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                start,
+  input  logic [6:0]          start_row,
+  input  logic [1:0]          start_frame,
+  input  logic [RANK*320-1:0] row_taps,
+
+  input  logic                group_valid,
+  input  logic [RANK*360-1:0] group_results,
+  output logic                group_taken,
+
+  output logic                done,
+  output logic                stray_valid,
+  output logic [6:0]          stray_row,
+  output logic [7:0]          stray_col,
+  output logic [1:0]          stray_frame,
+  output logic [31:0]         stray_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ZERO_FILL,
+    COLUMN_FILL,
+    RUN,
+    FLUSH
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  zero_count;
+  logic [7:0]  column_in;
+  logic [3:0]  group_index;
+  logic [7:0]  out_col;
+  logic [3:0]  tap_index;
+
+  logic        need_column;
+  logic        shift;
+  logic        shift_hold;
+  logic        issue;
+
+  logic        valid_1;
+  logic        first_1;
+  logic        last_1;
+  logic [7:0]  col_1;
+  logic        valid_2;
+  logic        first_2;
+  logic        last_2;
+  logic [7:0]  col_2;
+  logic        valid_3;
+  logic [7:0]  col_3;
+  logic        valid_4;
+  logic [7:0]  col_4;
+
+  logic [RANK*16-1:0] rank_all_i;
+  logic [RANK*16-1:0] rank_all_q;
+  logic signed [18:0] total_i;
+  logic signed [18:0] total_q;
+
+  // control
+  assign need_column = column_in < 8'd160;
+
+  always_comb begin
+    shift      = 1'b0;
+    shift_hold = 1'b0;
+    issue      = 1'b0;
+    case (state)
+      ZERO_FILL: begin
+        shift = 1'b1;
+      end
+      COLUMN_FILL: begin
+        shift      = group_valid;
+        shift_hold = group_valid;
+      end
+      RUN: begin
+        if (tap_index != 4'd15) begin
+          issue = 1'b1;
+        end else if (!need_column || group_valid) begin
+          issue      = 1'b1;
+          shift      = 1'b1;
+          shift_hold = need_column;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign group_taken = shift_hold & (group_index == 4'd9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      zero_count  <= '0;
+      column_in   <= '0;
+      group_index <= '0;
+      out_col     <= '0;
+      tap_index   <= '0;
+      stray_row   <= '0;
+      stray_frame <= '0;
+    end else begin
+      if (shift_hold) begin
+        column_in   <= column_in + 8'd1;
+        group_index <= (group_index == 4'd9) ? 4'd0 : group_index + 4'd1;
+      end else if (shift && state == RUN) begin
+        column_in <= column_in + 8'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state       <= ZERO_FILL;
+            zero_count  <= '0;
+            column_in   <= '0;
+            group_index <= '0;
+            stray_row   <= start_row;
+            stray_frame <= start_frame;
+          end
+        end
+        ZERO_FILL: begin
+          zero_count <= zero_count + 4'd1;
+          if (zero_count == 4'd14) begin
+            state <= COLUMN_FILL;
+          end
+        end
+        COLUMN_FILL: begin
+          if (shift_hold && column_in == 8'd15) begin
+            state     <= RUN;
+            out_col   <= '0;
+            tap_index <= '0;
+          end
+        end
+        RUN: begin
+          if (issue) begin
+            tap_index <= tap_index + 4'd1;
+          end
+          if (shift) begin
+            out_col <= out_col + 8'd1;
+            if (out_col == 8'd159) begin
+              state <= FLUSH;
+            end
+          end
+        end
+        FLUSH: begin
+          if (done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // pipeline control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1     <= 1'b0;
+      first_1     <= 1'b0;
+      last_1      <= 1'b0;
+      col_1       <= '0;
+      valid_2     <= 1'b0;
+      first_2     <= 1'b0;
+      last_2      <= 1'b0;
+      col_2       <= '0;
+      valid_3     <= 1'b0;
+      col_3       <= '0;
+      valid_4     <= 1'b0;
+      col_4       <= '0;
+      stray_valid <= 1'b0;
+      stray_col   <= '0;
+      done        <= 1'b0;
+    end else begin
+      valid_1     <= issue;
+      first_1     <= tap_index == 4'd0;
+      last_1      <= tap_index == 4'd15;
+      col_1       <= out_col;
+      valid_2     <= valid_1;
+      first_2     <= first_1;
+      last_2      <= last_1;
+      col_2       <= col_1;
+      valid_3     <= valid_2 & last_2;
+      col_3       <= col_2;
+      valid_4     <= valid_3;
+      col_4       <= col_3;
+      stray_valid <= valid_4;
+      done        <= valid_4 && col_4 == 8'd159;
+      if (valid_4) begin
+        stray_col <= col_4;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < RANK; r++) begin : g_rank
+    logic [35:0]        window [31];
+    logic [35:0]        incoming;
+    logic [35:0]        near;
+    logic [35:0]        far;
+    logic signed [18:0] pair_i;
+    logic signed [18:0] pair_q;
+    logic signed [9:0]  tap_i;
+    logic signed [9:0]  tap_q;
+    logic signed [28:0] partial_ii;
+    logic signed [28:0] partial_qq;
+    logic signed [28:0] partial_iq;
+    logic signed [28:0] partial_qi;
+    logic signed [29:0] product_i;
+    logic signed [29:0] product_q;
+    logic signed [33:0] acc_i;
+    logic signed [33:0] acc_q;
+    logic signed [15:0] rank_i;
+    logic signed [15:0] rank_q;
+
+    // column entering the window
+    always_comb begin
+      incoming = '0;
+      for (int k = 0; k < 10; k++) begin
+        if (shift_hold && group_index == 4'(k)) begin
+          incoming = group_results[((k/2)*RANK + r)*72 + (k%2)*36 +: 36];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift) begin
+        for (int k = 0; k < 30; k++) begin
+          window[k] <= window[k+1];
+        end
+        window[30] <= incoming;
+      end
+    end
+
+    // pair selection and pre-add
+    assign near = window[15 - 32'(tap_index)];
+    assign far  = (tap_index == 4'd0) ? 36'd0 : window[15 + 32'(tap_index)];
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        pair_i <= {near[17], near[17:0]} + {far[17], far[17:0]};
+        pair_q <= {near[35], near[35:18]} + {far[35], far[35:18]};
+        tap_i  <= row_taps[320*r + 20*tap_index +: 10];
+        tap_q  <= row_taps[320*r + 20*tap_index + 10 +: 10];
+      end
+    end
+
+    // complex product
+    assign partial_ii = tap_i * pair_i;
+    assign partial_qq = tap_q * pair_q;
+    assign partial_iq = tap_i * pair_q;
+    assign partial_qi = tap_q * pair_i;
+
+    always_ff @(posedge clk) begin
+      product_i <= {partial_ii[28], partial_ii} - {partial_qq[28], partial_qq};
+      product_q <= {partial_iq[28], partial_iq} + {partial_qi[28], partial_qi};
+    end
+
+    // accumulate
+    always_ff @(posedge clk) begin
+      if (valid_2) begin
+        if (first_2) begin
+          acc_i <= {{4{product_i[29]}}, product_i};
+          acc_q <= {{4{product_q[29]}}, product_q};
+        end else begin
+          acc_i <= acc_i + {{4{product_i[29]}}, product_i};
+          acc_q <= acc_q + {{4{product_q[29]}}, product_q};
+        end
+      end
+    end
+
+    // rank result
+    always_ff @(posedge clk) begin
+      if (valid_3) begin
+        rank_i <= slc_round_sat16(acc_i);
+        rank_q <= slc_round_sat16(acc_q);
+      end
+    end
+
+    assign rank_all_i[16*r +: 16] = rank_i;
+    assign rank_all_q[16*r +: 16] = rank_q;
+  end
+
+  // rank sum
+  always_comb begin
+    total_i = '0;
+    total_q = '0;
+    for (int r = 0; r < RANK; r++) begin
+      total_i = total_i + {{3{rank_all_i[16*r+15]}}, rank_all_i[16*r +: 16]};
+      total_q = total_q + {{3{rank_all_q[16*r+15]}}, rank_all_q[16*r +: 16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_4) begin
+      stray_data <= {slc_sat16(total_q), slc_sat16(total_i)};
+    end
+  end
+
+  function automatic logic signed [15:0] slc_sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      slc_sat16 = 16'sd32767;
+    end else if (value < -19'sd32768) begin
+      slc_sat16 = -16'sd32768;
+    end else begin
+      slc_sat16 = value[15:0];
+    end
+  endfunction
+
+  // half away from zero: add 256 to a positive sum and 255 to a negative one before the shift
+  function automatic logic signed [15:0] slc_round_sat16(input logic signed [33:0] value);
+    logic signed [33:0] shifted;
+    shifted = (value + (value[33] ? 34'sd255 : 34'sd256)) >>> 9;
+    if (shifted > 34'sd32767) begin
+      slc_round_sat16 = 16'sd32767;
+    end else if (shifted < -34'sd32768) begin
+      slc_round_sat16 = -16'sd32768;
+    end else begin
+      slc_round_sat16 = shifted[15:0];
+    end
+  endfunction
+
+endmodule
