@@ -51,6 +51,23 @@ module slc_correction (
     return (weight[0] ? wide : 24'sd0) + (weight[1] ? (wide <<< 1) : 24'sd0) + (weight[2] ? (wide <<< 2) : 24'sd0);
   endfunction
 
+  // entries of the three-entry ring, pointers run 0 to 2
+  function automatic logic signed [19:0] pick(input logic [1:0] index, input logic signed [19:0] entry [3]);
+    case (index)
+      2'd1: return entry[1];
+      2'd2: return entry[2];
+      default: return entry[0];
+    endcase
+  endfunction
+
+  function automatic logic pick_flag(input logic [1:0] index, input logic [2:0] flags);
+    case (index)
+      2'd1: return flags[1];
+      2'd2: return flags[2];
+      default: return flags[0];
+    endcase
+  endfunction
+
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
       return 16'h7fff;
@@ -463,13 +480,21 @@ module slc_correction (
   logic [2:0]         weight_right;
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
+  logic signed [19:0] left_i;
+  logic signed [19:0] left_q;
+  logic signed [19:0] right_i;
+  logic signed [19:0] right_q;
 
   assign correct_now  = beat_valid & beat_good & paired_now & corr_en;
   assign e            = {~beat_x[1], beat_x[0]};
   assign weight_left  = 3'd7 - {e, 1'b0};
   assign weight_right = {e, 1'b1};
-  assign sum_i        = 23'(weigh(weight_left, ring_i[pointer_now]) + weigh(weight_right, ring_i[pointer_right]));
-  assign sum_q        = 23'(weigh(weight_left, ring_q[pointer_now]) + weigh(weight_right, ring_q[pointer_right]));
+  assign left_i       = pick(pointer_now, ring_i);
+  assign left_q       = pick(pointer_now, ring_q);
+  assign right_i      = pick(pointer_right, ring_i);
+  assign right_q      = pick(pointer_right, ring_q);
+  assign sum_i        = 23'(weigh(weight_left, left_i) + weigh(weight_right, right_i));
+  assign sum_q        = 23'(weigh(weight_left, left_q) + weigh(weight_right, right_q));
 
   logic               a_valid;
   logic               a_user;
@@ -487,7 +512,7 @@ module slc_correction (
     end else begin
       a_valid     <= beat_valid;
       a_correct   <= correct_now & ~mark_missing;
-      row_missing <= correct_now & (mark_missing | ring_missing[pointer_now] | ring_missing[pointer_right]);
+      row_missing <= correct_now & (mark_missing | pick_flag(pointer_now, ring_missing) | pick_flag(pointer_right, ring_missing));
     end
   end
 

@@ -208,7 +208,7 @@ module slc_fit (
   logic [41:0]        magnitude;
   logic               negative;
   logic [41:0]        remainder;
-  logic [14:0]        shift_in;
+  logic [1:0]         low_bits;
   logic [14:0]        quotient;
   logic [3:0]         count;
   logic               saturated;
@@ -237,7 +237,7 @@ module slc_fit (
     end
   end
   assign limit      = {denominator, 2'b00};
-  assign trial      = {remainder, shift_in[14]};
+  assign trial      = {remainder, low_bits[1]};
   assign difference = {1'b0, trial} - {2'b00, denominator};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -317,7 +317,7 @@ module slc_fit (
       DivCheck: begin
         saturated <= {2'b00, magnitude} >= limit;
         remainder <= {2'b00, magnitude[41:2]};
-        shift_in  <= {magnitude[1:0], 13'd0};
+        low_bits  <= magnitude[1:0];
         quotient  <= '0;
         count     <= 4'd14;
       end
@@ -328,7 +328,7 @@ module slc_fit (
           remainder <= difference[41:0];
         end
         quotient <= {quotient[13:0], ~difference[43]};
-        shift_in <= {shift_in[13:0], 1'b0};
+        low_bits <= {low_bits[0], 1'b0};
         count    <= count - 4'd1;
       end
       DivStore: begin
