@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/slc_func.sdc",
-      "constraints/slc_shift.sdc"
+      "constraints/slc_func.sdc"
     ]
   },
   "goal": {

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/slc_pair_func.sdc",
-      "constraints/slc_pair_shift.sdc"
+      "constraints/slc_pair_func.sdc"
     ]
   },
   "goal": {
