@@ -29,11 +29,9 @@ module slc_apb (
   input  logic        reg_error
 );
 
-  logic        access_phase;
-  logic        own_q;
-  logic        write_q;
-  logic [11:0] addr_q;
-  logic [31:0] wdata_q;
+  logic setup_phase;
+  logic own_now;
+  logic own_q;
 
   // request feedthrough
   assign apbe_psel    = apbw_psel;
@@ -42,26 +40,25 @@ module slc_apb (
   assign apbe_paddr   = apbw_paddr;
   assign apbe_pwdata  = apbw_pwdata;
 
-  // instance decision and request capture
+  // instance decision
   // no reset here, so an access whose setup phase falls inside an apb reset is still answered by
-  // this instance when the reset ends. the flops also load while the bus is idle, which keeps the
-  // return select known from the first clock with a driven address.
-  assign access_phase = apbw_psel & apbw_penable;
+  // this instance when the reset ends
+  assign setup_phase = apbw_psel & !apbw_penable;
+  assign own_now     = (apbw_paddr[12] == inst_id);
 
   always_ff @(posedge clk) begin
-    if (!access_phase) begin
-      own_q   <= (apbw_paddr[12] == inst_id);
-      write_q <= apbw_pwrite;
-      addr_q  <= apbw_paddr[11:0];
-      wdata_q <= apbw_pwdata;
+    if (setup_phase) begin
+      own_q <= own_now;
     end
   end
 
   // register bus
-  assign reg_sel   = own_q & access_phase;
-  assign reg_write = write_q;
-  assign reg_addr  = addr_q;
-  assign reg_wdata = wdata_q;
+  // the bank sees an own setup phase, so that it can answer in the first access cycle, and then
+  // the access phase until it answers
+  assign reg_sel   = apbw_psel & (apbw_penable ? own_q : own_now);
+  assign reg_write = apbw_pwrite;
+  assign reg_addr  = apbw_paddr[11:0];
+  assign reg_wdata = apbw_pwdata;
 
   // return multiplexer
   assign apbw_prdata  = own_q ? reg_rdata : apbe_prdata;

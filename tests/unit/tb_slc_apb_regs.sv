@@ -346,11 +346,13 @@ module tb_slc_apb_regs;
     read_expect({1'b1, 12'h008}, 32'h100 | RANK, 1'b0);
     read_expect({1'b0, 12'h004}, 32'h0, 1'b0);
 
-    // one wait state on an own register, through the feedthrough as well
+    // no wait state on an own register, through the feedthrough as well
     apb({1'b0, 12'h000}, 1'b0, 32'd0, read_data, error, waits);
-    check(waits == 1, $sformatf("west register took %0d wait states", waits));
+    check(waits == 0, $sformatf("west register took %0d wait states", waits));
     apb({1'b1, 12'h000}, 1'b0, 32'd0, read_data, error, waits);
-    check(waits == 1, $sformatf("east register took %0d wait states", waits));
+    check(waits == 0, $sformatf("east register took %0d wait states", waits));
+    apb({1'b1, 12'h404}, 1'b1, 32'd0, read_data, error, waits);
+    check(waits == 0, $sformatf("east tap write took %0d wait states", waits));
 
     // unmapped, misaligned, beyond the ranks and read-only
     for (int inst = 0; inst < 2; inst++) begin
@@ -461,7 +463,7 @@ module tb_slc_apb_regs;
     loads = u_pix0.readback_loads;
     apb({1'b0, 12'h014}, 1'b0, 32'd0, read_data, error, waits);
     check(error && read_data == 32'd0, "readback during a pixel reset");
-    check(waits == 1, $sformatf("failed readback took %0d wait states", waits));
+    check(waits == 0, $sformatf("failed readback took %0d wait states", waits));
     read_expect({1'b0, 12'h000}, 32'h3, 1'b0);
     read_expect({1'b1, 12'h010}, 32'h8000_7fff, 1'b0);
     check(!readback_req0 && u_pix0.readback_loads == loads, "request raised during a pixel reset");
@@ -481,7 +483,7 @@ module tb_slc_apb_regs;
       end
     join
     check(error && read_data == 32'd0, "readback cut by a pixel reset");
-    check(waits >= 9 && waits <= 11, $sformatf("readback cut after %0d cycles", waits));
+    check(waits >= 8 && waits <= 10, $sformatf("readback cut after %0d cycles", waits));
     repeat (6) @(negedge clk);
     check(!readback_req0, "request after a pixel reset");
     pix_reset0 = 1'b0;
