@@ -9,13 +9,16 @@ module slc_column_lane #(
   input  logic               zero_word,
   input  logic               zero_even,
   input  logic               zero_odd,
+  input  logic               load_tap,
   input  logic [RANK*20-1:0] col_taps,
 
   input  logic               mul_odd,
+  input  logic               mul_high,
 
   input  logic               acc_en,
   input  logic               acc_init,
   input  logic               sel_odd,
+  input  logic               acc_high,
   input  logic               round,
 
   output logic [RANK*72-1:0] results
@@ -36,8 +39,10 @@ module slc_column_lane #(
   logic signed [16:0] pair_odd_i;
   logic signed [16:0] pair_odd_q;
 
-  logic signed [16:0] operand_i;
-  logic signed [16:0] operand_q;
+  logic signed [16:0] chosen_i;
+  logic signed [16:0] chosen_q;
+  logic signed [9:0]  operand_i;
+  logic signed [9:0]  operand_q;
 
   // masked bins
   assign bin_even_i = (zero_word | zero_even) ? 16'sd0 : word[15:0];
@@ -65,18 +70,27 @@ module slc_column_lane #(
     end
   end
 
-  assign operand_i = mul_odd ? pair_odd_i : pair_even_i;
-  assign operand_q = mul_odd ? pair_odd_q : pair_even_q;
+  // each product takes two cycles, low nine bits of the pair first, then the signed upper part
+  assign chosen_i  = mul_odd ? pair_odd_i : pair_even_i;
+  assign chosen_q  = mul_odd ? pair_odd_q : pair_even_q;
+
+  // the operand is registered so that the broadcast selects do not precede the multipliers
+  always_ff @(posedge clk) begin
+    operand_i <= mul_high ? {{2{chosen_i[16]}}, chosen_i[16:9]} : {1'b0, chosen_i[8:0]};
+    operand_q <= mul_high ? {{2{chosen_q[16]}}, chosen_q[16:9]} : {1'b0, chosen_q[8:0]};
+  end
 
   for (genvar r = 0; r < RANK; r++) begin : g_rank
     logic signed [9:0]  tap_i;
     logic signed [9:0]  tap_q;
-    logic signed [26:0] partial_ii;
-    logic signed [26:0] partial_qq;
-    logic signed [26:0] partial_iq;
-    logic signed [26:0] partial_qi;
-    logic signed [27:0] product_i;
-    logic signed [27:0] product_q;
+    logic signed [19:0] partial_ii;
+    logic signed [19:0] partial_qq;
+    logic signed [19:0] partial_iq;
+    logic signed [19:0] partial_qi;
+    logic signed [20:0] product_i;
+    logic signed [20:0] product_q;
+    logic signed [31:0] shifted_i;
+    logic signed [31:0] shifted_q;
     logic signed [31:0] acc_even_i;
     logic signed [31:0] acc_even_q;
     logic signed [31:0] acc_odd_i;
@@ -93,28 +107,30 @@ module slc_column_lane #(
     logic [35:0]        result_odd;
 
     always_ff @(posedge clk) begin
-      if (load_pair) begin
+      if (load_tap) begin
         tap_i <= col_taps[20*r +: 10];
         tap_q <= col_taps[20*r+10 +: 10];
       end
     end
 
-    // complex product, even column then odd column
+    // complex product: even column low and high, then odd column low and high
     assign partial_ii = tap_i * operand_i;
     assign partial_qq = tap_q * operand_q;
     assign partial_iq = tap_i * operand_q;
     assign partial_qi = tap_q * operand_i;
 
     always_ff @(posedge clk) begin
-      product_i <= {partial_ii[26], partial_ii} - {partial_qq[26], partial_qq};
-      product_q <= {partial_iq[26], partial_iq} + {partial_qi[26], partial_qi};
+      product_i <= {partial_ii[19], partial_ii} - {partial_qq[19], partial_qq};
+      product_q <= {partial_iq[19], partial_iq} + {partial_qi[19], partial_qi};
     end
 
     // one adder per component serves both accumulators and the final rounding
     assign addend_a_i = acc_init ? 32'sd0 : (sel_odd ? acc_odd_i : acc_even_i);
     assign addend_a_q = acc_init ? 32'sd0 : (sel_odd ? acc_odd_q : acc_even_q);
-    assign addend_b_i = round ? slc_round_bias(addend_a_i[31]) : {{4{product_i[27]}}, product_i};
-    assign addend_b_q = round ? slc_round_bias(addend_a_q[31]) : {{4{product_q[27]}}, product_q};
+    assign shifted_i  = acc_high ? {{2{product_i[20]}}, product_i, 9'd0} : {{11{product_i[20]}}, product_i};
+    assign shifted_q  = acc_high ? {{2{product_q[20]}}, product_q, 9'd0} : {{11{product_q[20]}}, product_q};
+    assign addend_b_i = round ? slc_round_bias(addend_a_i[31]) : shifted_i;
+    assign addend_b_q = round ? slc_round_bias(addend_a_q[31]) : shifted_q;
     assign sum_i      = addend_a_i + addend_b_i;
     assign sum_q      = addend_a_q + addend_b_q;
     assign rounded_i  = slc_sat18(sum_i[31:9]);

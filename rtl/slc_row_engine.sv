@@ -203,12 +203,26 @@ module slc_row_engine #(
     logic signed [18:0] pair_q;
     logic signed [9:0]  tap_i;
     logic signed [9:0]  tap_q;
-    logic signed [28:0] partial_ii;
-    logic signed [28:0] partial_qq;
-    logic signed [28:0] partial_iq;
-    logic signed [28:0] partial_qi;
-    logic signed [29:0] product_i;
-    logic signed [29:0] product_q;
+    logic signed [10:0] low_i;
+    logic signed [10:0] low_q;
+    logic signed [8:0]  high_i;
+    logic signed [8:0]  high_q;
+    logic signed [20:0] low_ii;
+    logic signed [20:0] low_qq;
+    logic signed [20:0] low_iq;
+    logic signed [20:0] low_qi;
+    logic signed [18:0] high_ii;
+    logic signed [18:0] high_qq;
+    logic signed [18:0] high_iq;
+    logic signed [18:0] high_qi;
+    logic signed [21:0] product_low_i;
+    logic signed [21:0] product_low_q;
+    logic signed [19:0] product_high_i;
+    logic signed [19:0] product_high_q;
+    logic signed [33:0] term_low_i;
+    logic signed [33:0] term_low_q;
+    logic signed [33:0] term_high_i;
+    logic signed [33:0] term_high_q;
     logic signed [33:0] acc_i;
     logic signed [33:0] acc_q;
     logic signed [15:0] rank_i;
@@ -246,26 +260,42 @@ module slc_row_engine #(
       end
     end
 
-    // complex product
-    assign partial_ii = tap_i * pair_i;
-    assign partial_qq = tap_q * pair_q;
-    assign partial_iq = tap_i * pair_q;
-    assign partial_qi = tap_q * pair_i;
+    // complex product in two halves of the pair, added in the accumulator so that no full-width
+    // multiplier sits in one cycle
+    assign low_i   = {1'b0, pair_i[9:0]};
+    assign low_q   = {1'b0, pair_q[9:0]};
+    assign high_i  = pair_i[18:10];
+    assign high_q  = pair_q[18:10];
+    assign low_ii  = tap_i * low_i;
+    assign low_qq  = tap_q * low_q;
+    assign low_iq  = tap_i * low_q;
+    assign low_qi  = tap_q * low_i;
+    assign high_ii = tap_i * high_i;
+    assign high_qq = tap_q * high_q;
+    assign high_iq = tap_i * high_q;
+    assign high_qi = tap_q * high_i;
 
     always_ff @(posedge clk) begin
-      product_i <= {partial_ii[28], partial_ii} - {partial_qq[28], partial_qq};
-      product_q <= {partial_iq[28], partial_iq} + {partial_qi[28], partial_qi};
+      product_low_i  <= {low_ii[20], low_ii} - {low_qq[20], low_qq};
+      product_low_q  <= {low_iq[20], low_iq} + {low_qi[20], low_qi};
+      product_high_i <= {high_ii[18], high_ii} - {high_qq[18], high_qq};
+      product_high_q <= {high_iq[18], high_iq} + {high_qi[18], high_qi};
     end
 
     // accumulate
+    assign term_low_i  = {{12{product_low_i[21]}}, product_low_i};
+    assign term_low_q  = {{12{product_low_q[21]}}, product_low_q};
+    assign term_high_i = {{4{product_high_i[19]}}, product_high_i, 10'd0};
+    assign term_high_q = {{4{product_high_q[19]}}, product_high_q, 10'd0};
+
     always_ff @(posedge clk) begin
       if (valid_2) begin
         if (first_2) begin
-          acc_i <= {{4{product_i[29]}}, product_i};
-          acc_q <= {{4{product_q[29]}}, product_q};
+          acc_i <= term_high_i + term_low_i;
+          acc_q <= term_high_q + term_low_q;
         end else begin
-          acc_i <= acc_i + {{4{product_i[29]}}, product_i};
-          acc_q <= acc_q + {{4{product_q[29]}}, product_q};
+          acc_i <= acc_i + term_high_i + term_low_i;
+          acc_q <= acc_q + term_high_q + term_low_q;
         end
       end
     end

@@ -22,11 +22,14 @@ module slc_sequencer #(
   output logic                lane_zero_word,
   output logic                lane_zero_first,
   output logic                lane_zero_last,
+  output logic                lane_load_tap,
   output logic [RANK*20-1:0]  lane_col_taps,
   output logic                lane_mul_odd,
+  output logic                lane_mul_high,
   output logic                lane_acc_en,
   output logic                lane_acc_init,
   output logic                lane_sel_odd,
+  output logic                lane_acc_high,
   output logic                lane_round,
 
   output logic                group_valid,
@@ -420,6 +423,7 @@ module slc_sequencer #(
   logic              slot_mask;
   logic [8:0]        slot_addr;
   logic              advance;
+  logic [1:0]        pair_gap;
   logic              load_slot;
 
   logic [4:0]        next_j;
@@ -434,7 +438,7 @@ module slc_sequencer #(
 
   assign row_low   = {2'b00, row_start_row} - 9'sd15;
   assign row_high  = {2'b00, row_start_row} + 9'sd15;
-  assign advance   = issue_on && (!slot_access || lane_rd_grant);
+  assign advance   = issue_on && (!slot_access || lane_rd_grant) && (!slot_j[0] || pair_gap == 2'd0);
   assign load_slot = row_start || advance;
 
   always_comb begin
@@ -462,7 +466,7 @@ module slc_sequencer #(
     next_slot     = row_base_slot + next_row[4:0];
   end
 
-  assign lane_rd_valid = issue_on & slot_access;
+  assign lane_rd_valid = issue_on & slot_access & (~slot_j[0] | (pair_gap == 2'd0));
   assign lane_rd_addr  = slot_addr;
 
   // slot tokens, aligned with the read data at the lanes two cycles after the read
@@ -478,15 +482,10 @@ module slc_sequencer #(
   logic        token2_second;
   logic        token2_init;
   logic        token2_last;
-  logic        mac3_valid;
-  logic        mac3_init;
-  logic        mac3_last;
-  logic        mac4_valid;
-  logic        mac4_init;
-  logic        mac4_last;
-  logic        mac5_valid;
-  logic        mac5_init;
-  logic        mac5_last;
+  logic [3:0]  token2_tap;
+  logic [8:3]  mac_valid;
+  logic [7:3]  mac_init;
+  logic [8:3]  mac_last;
   logic        acc_full;
   logic        hold_full;
   logic        round_even;
@@ -545,18 +544,14 @@ module slc_sequencer #(
       token2_second      <= 1'b0;
       token2_init        <= 1'b0;
       token2_last        <= 1'b0;
+      token2_tap         <= '0;
       lane_zero_word     <= 1'b0;
       lane_zero_first    <= 1'b0;
       lane_zero_last     <= 1'b0;
-      mac3_valid         <= 1'b0;
-      mac3_init          <= 1'b0;
-      mac3_last          <= 1'b0;
-      mac4_valid         <= 1'b0;
-      mac4_init          <= 1'b0;
-      mac4_last          <= 1'b0;
-      mac5_valid         <= 1'b0;
-      mac5_init          <= 1'b0;
-      mac5_last          <= 1'b0;
+      mac_valid          <= '0;
+      mac_init           <= '0;
+      mac_last           <= '0;
+      pair_gap           <= '0;
       acc_full           <= 1'b0;
       hold_full          <= 1'b0;
       round_even         <= 1'b0;
@@ -577,21 +572,23 @@ module slc_sequencer #(
       token2_second   <= token1_second;
       token2_init     <= token1_init;
       token2_last     <= token1_last;
+      token2_tap      <= token1_tap;
       lane_zero_word  <= token1_mask;
       lane_zero_first <= token1_first_group;
       lane_zero_last  <= token1_last_group;
 
-      mac3_valid <= token2_valid & token2_second;
-      mac3_init  <= token2_init;
-      mac3_last  <= token2_last;
-      mac4_valid <= mac3_valid;
-      mac4_init  <= mac3_init;
-      mac4_last  <= mac3_last;
-      mac5_valid <= mac4_valid;
-      mac5_init  <= mac4_init;
-      mac5_last  <= mac4_last;
+      // a pair holds the MAC for four cycles, so second rows are read at least four cycles apart
+      if (advance && slot_j[0]) begin
+        pair_gap <= 2'd3;
+      end else if (pair_gap != 2'd0) begin
+        pair_gap <= pair_gap - 2'd1;
+      end
 
-      if (mac5_valid && mac5_last) begin
+      mac_valid <= {mac_valid[7:3], token2_valid & token2_second};
+      mac_init  <= {mac_init[6:3], token2_init};
+      mac_last  <= {mac_last[7:3], token2_last};
+
+      if (mac_valid[8] && mac_last[8]) begin
         acc_full <= 1'b1;
       end else if (transfer) begin
         acc_full <= 1'b0;
@@ -609,18 +606,22 @@ module slc_sequencer #(
   // column taps of the slot, broadcast to the lanes
   always_ff @(posedge clk) begin
     for (int r = 0; r < RANK; r++) begin
-      lane_col_taps[20*r +: 20] <= active_taps[640*r + 20*token1_tap +: 20];
+      lane_col_taps[20*r +: 20] <= active_taps[640*r + 20*token2_tap +: 20];
     end
   end
 
   assign lane_load_first = token2_valid & ~token2_second;
   assign lane_load_pair  = token2_valid & token2_second;
-  assign lane_mul_odd    = mac4_valid;
-  assign lane_acc_en     = mac4_valid | mac5_valid;
-  assign lane_acc_init   = (mac4_valid & mac4_init) | (mac5_valid & mac5_init);
-  assign lane_sel_odd    = mac5_valid | round_odd;
+  // operands: even low, even high, odd low, odd high; multiplied a cycle later, accumulated two later
+  assign lane_load_tap   = mac_valid[3];
+  assign lane_mul_high   = mac_valid[4] | mac_valid[6];
+  assign lane_mul_odd    = mac_valid[5] | mac_valid[6];
+  assign lane_acc_en     = |mac_valid[8:5];
+  assign lane_acc_high   = mac_valid[6] | mac_valid[8];
+  assign lane_acc_init   = (mac_valid[5] & mac_init[5]) | (mac_valid[7] & mac_init[7]);
+  assign lane_sel_odd    = mac_valid[7] | mac_valid[8] | round_odd;
   assign lane_round      = round_even | round_odd;
-  assign lane_clk_en     = token2_valid | mac3_valid | mac4_valid | mac5_valid | round_even | round_odd;
+  assign lane_clk_en     = token2_valid | (|mac_valid) | round_even | round_odd;
   assign group_valid     = hold_full;
 
 endmodule

@@ -62,8 +62,11 @@ module slc_stray_engine #(
   logic                lane_zero_word;
   logic                lane_zero_first;
   logic                lane_zero_last;
+  logic                lane_load_tap;
   logic [RANK*20-1:0]  lane_col_taps;
   logic                lane_mul_odd;
+  logic                lane_mul_high;
+  logic                lane_acc_high;
   logic                lane_acc_en;
   logic                lane_acc_init;
   logic                lane_sel_odd;
@@ -96,11 +99,14 @@ module slc_stray_engine #(
     .lane_zero_word   (lane_zero_word),
     .lane_zero_first  (lane_zero_first),
     .lane_zero_last   (lane_zero_last),
+    .lane_load_tap    (lane_load_tap),
     .lane_col_taps    (lane_col_taps),
     .lane_mul_odd     (lane_mul_odd),
+    .lane_mul_high    (lane_mul_high),
     .lane_acc_en      (lane_acc_en),
     .lane_acc_init    (lane_acc_init),
     .lane_sel_odd     (lane_sel_odd),
+    .lane_acc_high    (lane_acc_high),
     .lane_round       (lane_round),
     .group_valid      (group_valid),
     .group_taken      (group_taken),
@@ -161,11 +167,14 @@ module slc_stray_engine #(
       .zero_word  (lane_zero_word),
       .zero_even  ((m == 0) ? lane_zero_first : 1'b0),
       .zero_odd   ((m == 4) ? lane_zero_last : 1'b0),
+      .load_tap   (lane_load_tap),
       .col_taps   (lane_col_taps),
       .mul_odd    (lane_mul_odd),
+      .mul_high   (lane_mul_high),
       .acc_en     (lane_acc_en),
       .acc_init   (lane_acc_init),
       .sel_odd    (lane_sel_odd),
+      .acc_high   (lane_acc_high),
       .round      (lane_round),
       .results    (lane_results[RANK*72*m +: RANK*72])
     );

@@ -99,6 +99,9 @@ module stray_engine_tb;
   bit     hog_active = 1'b0;
   logic [63:0] fit_expect [$];
   int     fit_reads = 0;
+  int     current_frame = 0;
+  int     written_frame = 0;
+  int     written_row = 0;
   longint hog_start = 0;
   longint hog_end = 0;
   int     unchecked_rows = 0;
@@ -460,10 +463,6 @@ module stray_engine_tb;
   end
 
   // time stamps of the pulses as the design samples them
-  int current_frame = 0;
-  int written_frame = 0;
-  int written_row = 0;
-
   always @(posedge clk) begin
     if (bin_row_done) begin
       bin_done_cycle[current_frame][bin_row_index] = cycle;
@@ -528,10 +527,12 @@ module stray_engine_tb;
   end
 
   task automatic check_frame(input int f, input bit complete);
-    int started;
-    int late;
+    int     started;
+    int     late;
+    longint longest;
     started = 0;
     late = 0;
+    longest = 0;
     for (int q = 0; q < 120; q++) begin
       if (start_cycle[f][q] != 0) begin
         started++;
@@ -548,6 +549,9 @@ module stray_engine_tb;
         if (out_count[f][q] != 160) begin
           fail($sformatf("frame %0d row %0d gave %0d bins", f, q, out_count[f][q]));
         end
+        if (written_cycle[f][q] - due_cycle[f][q] > longest) begin
+          longest = written_cycle[f][q] - due_cycle[f][q];
+        end
       end
     end
     for (int q = 0; q < 120; q++) begin
@@ -556,7 +560,7 @@ module stray_engine_tb;
         fail($sformatf("frame %0d row %0d never started", f, q));
       end
     end
-    $display("frame %0d: %0d rows started, %0d started late", f, started, late);
+    $display("frame %0d: %0d rows started, %0d started late, longest row time %0d", f, started, late, longest);
     if (complete) begin
       if (started != 120) begin
         fail($sformatf("frame %0d: %0d rows started", f, started));
