@@ -57,7 +57,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=fit",
+      "+test=faults",
+      "+test=commit",
+      "+test=late"
     ]
   },
   "spec": "doc/specification.rst",
