@@ -52,6 +52,7 @@ module slc_regs #(
   logic                  refused;
   logic                  accepted;
   logic                  write_done;
+  logic                  tap_write;
   logic                  transfer_seen;
   logic [31:0]           read_value;
   logic [31:0]           readback_value;
@@ -87,7 +88,7 @@ module slc_regs #(
   assign refused  = armed_q & (hit_commit | hit_tap);
   assign accepted = reg_write ? (writable & !refused) : readable;
 
-  assign write_done    = pending & !readback & reg_write & accepted;
+  assign write_done    = pending & reg_write & accepted;
   assign transfer_seen = readback_req_q & readback_ack;
 
   // read data
@@ -195,9 +196,13 @@ module slc_regs #(
   assign commit_req = commit_req_q;
 
   // pending taps
+  assign tap_write = pending & reg_write & !armed_q;
+
   always_ff @(posedge clk) begin
-    if (write_done & hit_tap) begin
-      tap_q[tap_index] <= {reg_wdata[25:16], reg_wdata[9:0]};
+    for (int i = 0; i < TAPS; i++) begin
+      if (tap_write & aligned & (word == TAP_FIRST + 10'(i))) begin
+        tap_q[i] <= {reg_wdata[25:16], reg_wdata[9:0]};
+      end
     end
   end
 
