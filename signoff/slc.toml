@@ -87,54 +87,54 @@ output_ns = [0.0, 27.75]
 # apb to pixel clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.corr_en_q*", "u_regs.fit_en_q*"]
+from = ["u_regs*corr_en_q*", "u_regs*fit_en_q*"]
 reason = "CTRL bits are quasi-static and pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.commit_req_q*"]
+from = ["u_regs*commit_req_q*"]
 reason = "commit request, four-phase with the acknowledge, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.readback_req_q*"]
+from = ["u_regs*readback_req_q*"]
 reason = "readback request, four-phase with the acknowledge, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.tap_q*"]
-gated_by = ["u_commit_req_sync.*"]
+from = ["u_regs*tap_q*"]
+gated_by = ["u_commit_req_sync*"]
 reason = "pending taps are held stable while a commit is armed, and loaded only at a row 0 start after the synchronized commit request is sampled"
 
 # pixel to apb clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine.*commit_ack*"]
+from = ["u_engine*commit_ack*"]
 reason = "commit acknowledge, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_readback.ack_q*"]
+from = ["u_readback*ack_q*"]
 reason = "readback acknowledge, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_readback.transfer_*"]
-gated_by = ["u_readback_ack_sync.*"]
+from = ["u_readback*transfer_*"]
+gated_by = ["u_readback_ack_sync*"]
 reason = "the transfer register is loaded once per request and held until the request falls, and is read only after the synchronized acknowledge"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
-to = ["u_pix_reset_sync.*"]
+to = ["u_pix_reset_sync*"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the pixel domain's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
-to = ["u_pix_state_sync.*"]
+to = ["u_pix_state_sync*"]
 modes = ["func"]
 reason = "pixel reset state, set at once in the APB domain and cleared through a two-flop reset synchronizer on apb_clk"
 
