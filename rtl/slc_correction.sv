@@ -524,55 +524,32 @@ module slc_correction (
     a_sum_q <= sum_q;
   end
 
-  // beat stage b: rounding by 6 bits, half away from zero
-  logic               b_valid;
-  logic               b_user;
-  logic               b_last;
-  logic               b_correct;
-  logic [31:0]        b_data;
-  logic signed [16:0] b_stray_i;
-  logic signed [16:0] b_stray_q;
+  // beat stage b: lag - rnd(sum, 6) in one addition, (64 lag - sum + 31 + [sum < 0]) >>> 6, then saturation
+  logic signed [23:0] scaled_lag_i;
+  logic signed [23:0] scaled_lag_q;
+  logic signed [17:0] corrected_i;
+  logic signed [17:0] corrected_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid   <= 1'b0;
-      b_correct <= 1'b0;
-    end else begin
-      b_valid   <= a_valid;
-      b_correct <= a_correct;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    b_user    <= a_user;
-    b_last    <= a_last;
-    b_data    <= a_data;
-    b_stray_i <= 17'((a_sum_i + (a_sum_i[22] ? 23'sd31 : 23'sd32)) >>> 6);
-    b_stray_q <= 17'((a_sum_q + (a_sum_q[22] ? 23'sd31 : 23'sd32)) >>> 6);
-  end
-
-  // beat stage c: subtraction and output registers
-  logic signed [17:0] difference_i;
-  logic signed [17:0] difference_q;
-
-  assign difference_i = 18'($signed(b_data[15:0])) - 18'(b_stray_i);
-  assign difference_q = 18'($signed(b_data[31:16])) - 18'(b_stray_q);
+  assign scaled_lag_i = 24'($signed({a_data[15:0], 6'd31}));
+  assign scaled_lag_q = 24'($signed({a_data[31:16], 6'd31}));
+  assign corrected_i  = 18'((scaled_lag_i - 24'(a_sum_i) + 24'(a_sum_i[22])) >>> 6);
+  assign corrected_q  = 18'((scaled_lag_q - 24'(a_sum_q) + 24'(a_sum_q[22])) >>> 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_tvalid <= 1'b0;
     end else begin
-      out_tvalid <= b_valid;
+      out_tvalid <= a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tuser <= b_user;
-    out_tlast <= b_last;
-    if (b_correct) begin
-      out_tdata <= {saturate(difference_q), saturate(difference_i)};
+    out_tuser <= a_user;
+    out_tlast <= a_last;
+    if (a_correct) begin
+      out_tdata <= {saturate(corrected_q), saturate(corrected_i)};
     end else begin
-      out_tdata <= b_data;
+      out_tdata <= a_data;
     end
   end
 

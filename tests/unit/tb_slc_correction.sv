@@ -78,7 +78,7 @@ module tb_slc_correction;
     .lag_unpaired     (lag_unpaired)
   );
 
-  // expected output of the beat driven five negative edges earlier: sampled at edge n+1, launched at edge n+5
+  // expected output of the beat driven four negative edges earlier: sampled at edge n+1, launched at edge n+4
   logic [34:0] expected [$];
   int          errors = 0;
   int          beats = 0;
@@ -139,7 +139,7 @@ module tb_slc_correction;
                             w_valid, w_slot, w_addr, w_data, w_last, w_row, w_frame, r_valid, r_slot, id, ok,
                             lead_start, enable) == 17; n++) begin
       @(negedge clk);
-      if (n >= 5) begin
+      if (n >= 4) begin
         compare(expected.pop_front());
       end
       s_tvalid         = 1'(valid);
