@@ -1,5 +1,5 @@
 module slc #(
-  parameter int RANK = 4
+  parameter int RANK = 2
 ) (
   input  logic        pix_clk,
   input  logic        apb_clk,

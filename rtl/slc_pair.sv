@@ -1,6 +1,4 @@
-module slc_pair #(
-  parameter int RANK = 4
-) (
+module slc_pair (
   input  logic        pix_clk,
   input  logic        apb_clk,
   input  logic        pix_rst_n,
@@ -80,9 +78,7 @@ module slc_pair #(
   logic [7:0]  link_scan;
 
   // west instance
-  slc #(
-    .RANK (RANK)
-  ) u_f0 (
+  slc u_f0 (
     .pix_clk      (pix_clk),
     .apb_clk      (apb_clk),
     .pix_rst_n    (pix_rst_n),
@@ -127,9 +123,7 @@ module slc_pair #(
   );
 
   // east instance
-  slc #(
-    .RANK (RANK)
-  ) u_f1 (
+  slc u_f1 (
     .pix_clk      (pix_clk),
     .apb_clk      (apb_clk),
     .pix_rst_n    (pix_rst_n),

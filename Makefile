@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+RANK ?= 2
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+include tools/tools.mk
+
+TOP := slc
+RTL_LIST := rtl/slc.f
+FUNC_SDC := constraints/slc_func.sdc
+DESIGN_JSON := designs/slc.json
+
+SYNTH_DIR := build/synth
+EQ_DIR := build/eq
+BENCH_DIR := build/bench
+FLOW_DIR := build/slc
+SIGNOFF_DIR := build/signoff
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := tb/models/sg13g2_cells.sv
+
+.PHONY: lint bench cases cases-check synth eqcheck signoff-design signoff-early ci signoff versions
+
+# placement and routing stages: floorplan, scan, pdn, place, groute, picture, check_floorplan
+include flow/flow.mk
+
+# lint
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module $(TOP) -GRANK=$(RANK) \
+	  -f $(RTL_LIST) $(CELL_MODELS) $(SRAM_MODELS)
+	$(call elaborate,$(RTL_LIST),$(TOP)) $(CELL_MODELS) $(SRAM_MODELS)
+
+# benches in the simulator that sign-off uses, every run of each design's list
+BENCH_DESIGNS := slc slc_pair
+
+bench: $(addprefix bench-,$(BENCH_DESIGNS))
+
+bench-%: designs/%.json
+	rm -rf $(BENCH_DIR)/$*
+	mkdir -p $(BENCH_DIR)/$*
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(JOBS) +define+FUNCTIONAL --Mdir $(BENCH_DIR)/$*/obj -o bench \
+	  --top-module $$(jq -r .bench.top $<) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $$(jq -r '.files[], .bench.files[]' $<) > $(BENCH_DIR)/$*/build.log 2>&1
+	period=$$(jq -r '.clocks[0].period_ns' $<); \
+	failed=0; passed=0; \
+	while read -r plusargs; do \
+	  log=$(BENCH_DIR)/$*/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
+	  $(BENCH_DIR)/$*/obj/bench $$plusargs +period_ns=$$period > $$log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "pass  $* $$plusargs"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $* $$plusargs, see $$log"; \
+	  fi; \
+	done < <(jq -r '.bench.plusargs[]' $<); \
+	echo "bench $*: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+# expected results and taps from the reference model
+cases:
+	$(PYTHON) model/slc_model.py --rank $(RANK) tests/cases/*.case
+	$(PYTHON) model/slc_model.py --taps-hex tests/cases/*.taps
+
+# the committed expected files and taps are what the model writes now
+cases-check:
+	rm -rf build/cases
+	mkdir -p build/cases/expected
+	cp tests/cases/*.taps build/cases/
+	$(PYTHON) model/slc_model.py --rank $(RANK) --out build/cases/expected tests/cases/*.case > build/cases/model.log
+	$(PYTHON) model/slc_model.py --taps-hex build/cases/*.taps >> build/cases/model.log
+	diff -r tests/cases/expected build/cases/expected
+	for taps in build/cases/*.taps.hex; do diff tests/cases/$$(basename $$taps) $$taps; done
+
+# synthesis at the slow corner
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(TOP),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_DIR))
+	cat $(SYNTH_DIR)/$(TOP).units.txt
+
+# synthesized netlist against the RTL
+eqcheck: $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(NETLIST) $(EQ_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call equiv_reference,$(TOP),$(RTL_LIST),$(EQ_DIR)/in/ref.v)
+	$(call equiv_job,$(TOP),$(EQ_DIR)/$(TOP).job)
+	$(call equivalence,$(EQ_DIR),$(EQ_DIR)/$(TOP).job)
+
+# sign-off groups that need only the sources
+signoff-design:
+	$(SIGNOFF) run signoff/slc.toml --only lock,design,bench --out $(SIGNOFF_DIR)/slc.design
+	$(SIGNOFF) run signoff/slc_pair.toml --only lock,design,bench --out $(SIGNOFF_DIR)/slc_pair.design
+
+# constraints and taps before routing, on the placed design where there is one
+signoff-early: $(NETLIST)
+	input=$(NETLIST); \
+	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
+	$(SIGNOFF) run signoff/slc.toml --early $$input
+
+ci: lint cases-check bench synth eqcheck
+
+signoff:
+	$(SIGNOFF) run signoff/slc.toml
+	$(SIGNOFF) run signoff/slc_pair.toml
+
+versions:
+	@$(tool_versions)
