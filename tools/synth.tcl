@@ -80,6 +80,11 @@ write_netlist -flat -paths $out/$top.v
 # reports
 report_results > $out/$top.results.txt
 report_checks -path_count 20 -digits 3 > $out/$top.timing.txt
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  report_checks -path_count 5 -digits 3 -to [all_registers -clock $name -data_pins] > $out/$top.timing.$name.txt
+}
+report_checks -path_count 5 -digits 3 -to [all_outputs] > $out/$top.timing.outputs.txt
 report_estimate -path_count 4 > $out/$top.estimate.txt
 report_cell_usage > $out/$top.cell_usage.txt
 report_check_types > $out/$top.electrical.txt

@@ -5,7 +5,6 @@ SRAM_LIBS_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slo
                   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 SYNTH_THREADS ?= 8
-LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
 
 TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
@@ -14,19 +13,23 @@ TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
 synthesize = gatesyn --run-record $(4)/$(1).run.json tools/synth.tcl top=$(1) rank=$(RANK) list=$(2) sdc=$(3) \
              out=$(4) threads=$(SYNTH_THREADS) 2>&1 | tee $(4)/$(1).log
 
+comma := ,
+space := $(subst ,, )
+
 # reference for equivalence: $(call equiv_reference,TOP,FILE_LIST,OUT_FILE)
 equiv_reference = gatesyn ref --top $(1) -G RANK=$(RANK) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
                   --findings $(3).findings -o $(3) -f $(2)
 
 # equivalence job from the template: $(call equiv_job,TOP,JOB_FILE)
-equiv_job = sed -e 's|@TOP@|$(1)|g' -e 's|@LIB@|$(CELL_LIB_SLOW)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+equiv_libs = $(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(lib)'))
+equiv_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(equiv_libs)|g" -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
             tools/eqcheck.job > $(2)
 
 # equivalence, run in the real folder of the job with the inputs in in/: $(call equivalence,DIR,JOB_FILE)
-equivalence = cd $(realpath $(1)) && eqcheck --config $(notdir $(2))
+equivalence = cd "$$(realpath $(1))" && eqcheck --config $(notdir $(2))
 
-# place and route, one OpenROAD Tcl script a call: $(call layout,SCRIPT,LOG)
-layout = laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1)
+# place and route: runs the OpenROAD Tcl stages of flow/flow.mk
+PNR := laypnr
 
 # four-state simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
