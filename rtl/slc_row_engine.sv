@@ -282,7 +282,7 @@ module slc_row_engine #(
       product_high_q <= {high_iq[18], high_iq} + {high_qi[18], high_qi};
     end
 
-    // accumulate
+    // accumulate, starting from the rounding offset of a positive sum
     assign term_low_i  = {{12{product_low_i[21]}}, product_low_i};
     assign term_low_q  = {{12{product_low_q[21]}}, product_low_q};
     assign term_high_i = {{4{product_high_i[19]}}, product_high_i, 10'd0};
@@ -291,8 +291,8 @@ module slc_row_engine #(
     always_ff @(posedge clk) begin
       if (valid_2) begin
         if (first_2) begin
-          acc_i <= term_high_i + term_low_i;
-          acc_q <= term_high_q + term_low_q;
+          acc_i <= 34'sd256 + term_high_i + term_low_i;
+          acc_q <= 34'sd256 + term_high_q + term_low_q;
         end else begin
           acc_i <= acc_i + term_high_i + term_low_i;
           acc_q <= acc_q + term_high_q + term_low_q;
@@ -338,16 +338,19 @@ module slc_row_engine #(
     end
   endfunction
 
-  // half away from zero: add 256 to a positive sum and 255 to a negative one before the shift
-  function automatic logic signed [15:0] slc_round_sat16(input logic signed [33:0] value);
-    logic signed [33:0] shifted;
-    shifted = (value + (value[33] ? 34'sd255 : 34'sd256)) >>> 9;
-    if (shifted > 34'sd32767) begin
+  // the accumulator holds the sum plus 256, which rounds a positive sum; a negative sum needs 255,
+  // so its result is one lower where the nine bits below the result are zero
+  function automatic logic signed [15:0] slc_round_sat16(input logic signed [33:0] biased);
+    logic signed [24:0] high;
+    logic               down;
+    high = biased[33:9];
+    down = (biased[8:0] == 9'd0) && (biased[33] || high == 25'sd0);
+    if (high > 25'sd32767) begin
       slc_round_sat16 = 16'sd32767;
-    end else if (shifted < -34'sd32768) begin
+    end else if (high < -25'sd32768 || (high == -25'sd32768 && down)) begin
       slc_round_sat16 = -16'sd32768;
     end else begin
-      slc_round_sat16 = shifted[15:0];
+      slc_round_sat16 = high[15:0] - {15'd0, down};
     end
   endfunction
 
