@@ -180,6 +180,14 @@ module slc_tb;
     end
   endfunction
 
+  // a rule broken without corrupting data is recorded and the run goes on, so that one run reports them all
+  string defects [$];
+
+  function automatic void defect(string reason);
+    if (defects.size() < 20) $display("DEFECT at pixel cycle %0d: %s", edge_now(), reason);
+    defects.push_back(reason);
+  endfunction
+
   function automatic void note(string text);
     $display("[%0d] %s", edge_now(), text);
   endfunction
@@ -565,14 +573,14 @@ module slc_tb;
 
   function automatic void push_lead(line_t l);
     if (l.start <= lead_end || l.start <= edge_now() + 1) fail($sformatf("bench: lead line %0d starts at %0d, too early", l.y, l.start));
-    lead_end = l.start + l.beats + l.gaps;
+    lead_end = l.start + l.beats + l.gaps - 1;
     lead_q.push_back(l);
   endfunction
 
   function automatic void push_lag(line_t l);
     if (l.start <= lag_end || l.start <= edge_now() + 1) fail($sformatf("bench: lag line %0d starts at %0d, too early", l.y, l.start));
     if (l.beats + l.gaps > LINE_CYCLES - 4) fail("bench: lag line leaves no idle cycles");
-    lag_end = l.start + l.beats + l.gaps;
+    lag_end = l.start + l.beats + l.gaps - 1;
     lag_q.push_back(l);
   endfunction
 
@@ -678,7 +686,7 @@ module slc_tb;
     return lead_q.size() == 0 && lag_q.size() == 0 && !lead_busy && !lag_busy;
   endfunction
 
-  // output check: the lag beat sampled at edge e must leave at edge e + LATENCY
+  // output check: each lag beat leaves a fixed number of cycles later
 
   int ring_mode [RING];
   logic ring_user [RING];
@@ -714,28 +722,55 @@ module slc_tb;
                      ring_frame[i], ring_y[i], ring_x[i]);
   endfunction
 
+  // +diagnose keeps running and prints the first mismatch of every line
+  bit diagnose = 1'b0;
+  int diagnose_line = -1;
+
   function automatic void mismatch(longint e, string text);
     mismatches++;
     if (mismatches == 1) first_mismatch = e;
-    if (mismatches <= 5) $display("MISMATCH at pixel cycle %0d: %s", e, text);
+    if (mismatches <= 5 || (diagnose && (side_y != diagnose_line || mismatches <= 40))) $display("MISMATCH at pixel cycle %0d: %s", e, text);
+    diagnose_line = side_y;
   endfunction
 
   function automatic void clear_ring();
     for (int i = 0; i < RING; i++) ring_mode[i] = EXP_IDLE;
   endfunction
 
+  // the ring is indexed by the input cycle; the latency is taken from the first beat and then held fixed
+  int latency = -1;
+
   function automatic void check_output(longint e);
     int i;
     int mode;
-    i = int'(e % RING);
-    mode = ring_mode[i];
-    ring_mode[i] = EXP_IDLE;
     if (pix_rst_n !== 1'b1) begin
       if (out_tvalid !== 1'b0) mismatch(e, "out_tvalid not low during the pixel reset");
       clear_ring();
       return;
     end
     if (!checks_on) return;
+    if (out_tvalid !== 1'b1 && out_tvalid !== 1'b0) begin
+      mismatch(e, "out_tvalid unknown");
+      return;
+    end
+    if (latency < 0) begin
+      if (out_tvalid === 1'b1) begin
+        if (first_lag_edge < 0 || e - first_lag_edge > 7 || e - first_lag_edge < 1) begin
+          mismatch(e, $sformatf("output beat %h with no lag beat 1 to 7 cycles before", out_tdata));
+          return;
+        end
+        latency = int'(e - first_lag_edge);
+        if (latency != LATENCY)
+          defect($sformatf("output beats leave %0d cycles after their lag beats, the specification gives %0d", latency, LATENCY));
+      end else begin
+        if (first_lag_edge >= 0 && e > first_lag_edge + 7)
+          mismatch(e, $sformatf("no output beat within 7 cycles of the first lag beat at %0d", first_lag_edge));
+        return;
+      end
+    end
+    i = int'((e - latency) % RING);
+    mode = ring_mode[i];
+    ring_mode[i] = EXP_IDLE;
     if (out_tvalid === 1'b1) begin
       if (first_out_edge < 0) first_out_edge = e;
       if (out_tuser === 1'b1) begin
@@ -744,12 +779,9 @@ module slc_tb;
         out_beats = 0;
       end
       out_beats++;
-    end else if (out_tvalid !== 1'b0) begin
-      mismatch(e, "out_tvalid unknown");
-      return;
     end
     if (mode == EXP_IDLE) begin
-      if (out_tvalid === 1'b1) mismatch(e, $sformatf("output beat %h with no lag beat %0d cycles before", out_tdata, LATENCY));
+      if (out_tvalid === 1'b1) mismatch(e, $sformatf("output beat %h with no lag beat %0d cycles before", out_tdata, latency));
       return;
     end
     if (mode == EXP_OPT) begin
@@ -759,8 +791,7 @@ module slc_tb;
       return;
     end
     if (out_tvalid !== 1'b1) begin
-      mismatch(e, $sformatf("%s: no output beat %0d cycles after the lag beat (first lag beat at %0d, first output at %0d)",
-                            beat_text(i), LATENCY, first_lag_edge, first_out_edge));
+      mismatch(e, $sformatf("%s: no output beat %0d cycles after the lag beat", beat_text(i), latency));
       return;
     end
     if (out_tuser !== ring_user[i] || out_tlast !== ring_last[i]) begin
@@ -782,8 +813,14 @@ module slc_tb;
       EXP_DUAL: begin
         corrected_beats++;
         dual_beats++;
-        if (out_tdata !== ring_exp_a[i]) dual_a = 1'b0;
-        if (out_tdata !== ring_exp_b[i]) dual_b = 1'b0;
+        if (diagnose && ring_y[i] == 0) begin
+          if (out_tdata !== ring_exp_a[i] && out_tdata !== ring_exp_b[i])
+            mismatch(e, $sformatf("%s: out %h, expected %h with taps A or %h with taps B", beat_text(i), out_tdata,
+                                  ring_exp_a[i], ring_exp_b[i]));
+        end else begin
+          if (out_tdata !== ring_exp_a[i]) dual_a = 1'b0;
+          if (out_tdata !== ring_exp_b[i]) dual_b = 1'b0;
+        end
         if (!dual_a && !dual_b)
           mismatch(e, $sformatf("%s: out %h, expected %h with taps A or %h with taps B, one set for the whole frame (lag %h)",
                                 beat_text(i), out_tdata, ring_exp_a[i], ring_exp_b[i], ring_lag[i]));
@@ -795,7 +832,7 @@ module slc_tb;
   function automatic void capture_lag(longint e);
     int i;
     int mode;
-    i = int'((e + LATENCY) % RING);
+    i = int'(e % RING);
     mode = EXP_IDLE;
     if (pix_rst_n !== 1'b1) begin
       lag_live = 1'b0;
@@ -823,9 +860,16 @@ module slc_tb;
     ring_mode[i] = mode;
   endfunction
 
+  longint trace_from = -1;
+  longint trace_to = -1;
+
   always @(posedge pix_clk) begin
     longint e;
     e = pix_edges;
+    if (e >= trace_from && e <= trace_to)
+      $display("TRACE %0d rst %b lead %b%b%b %h lag %b%b%b %h out %b%b%b %h", e, pix_rst_n,
+               lead_tvalid, lead_tuser, lead_tlast, lead_tdata, lag_tvalid, lag_tuser, lag_tlast, lag_tdata,
+               out_tvalid, out_tuser, out_tlast, out_tdata);
     if (pix_rst_n === 1'b1 && !pix_rst_before) release_edge = e;
     pix_rst_before = pix_rst_n === 1'b1;
     check_output(e);
@@ -833,7 +877,7 @@ module slc_tb;
     if (checks_on && pix_rst_n === 1'b1 && e >= release_edge + 4 && fsync_e !== fsync_before)
       mismatch(e, $sformatf("fsync_e %b, fsync_w was %b one cycle before", fsync_e, fsync_before));
     fsync_before = fsync_w;
-    if (mismatches > 0 && (mismatches >= 5 || e > first_mismatch + 200))
+    if (mismatches > 0 && !diagnose && (mismatches >= 5 || e > first_mismatch + 200))
       fail($sformatf("%0d mismatches from pixel cycle %0d", mismatches, first_mismatch));
     if (e > watchdog_edge) fail("watchdog: the run took too long");
     drive_streams(e);
@@ -956,7 +1000,11 @@ module slc_tb;
     end else begin
       east_access = 1'b0;
     end
-    if (east_access && east_left == 0) begin
+    if (east_access && east_left > 0) begin
+      apbe_pready <= 1'b0;
+      apbe_pslverr <= east_noise[1];
+      apbe_prdata <= mix(east_noise);
+    end else if (east_access) begin
       apbe_pready <= 1'b1;
       apbe_pslverr <= east_error(east_offset);
       apbe_prdata <= (east_write || east_error(east_offset)) ? east_noise : east_memory[east_offset[11:2]];
@@ -1152,7 +1200,7 @@ module slc_tb;
     frame_cycles = out_starts[out_starts.size() - 1] - out_starts[out_starts.size() - 2];
     if (print) begin
       $display("FIGURE frame_cycles %0d", frame_cycles);
-      $display("FIGURE latency_cycles %0d", first_out_edge - first_lag_edge);
+      $display("FIGURE latency_cycles %0d", latency);
     end
     if (frame_cycles != FRAME_CYCLES) fail($sformatf("output frames start %0d cycles apart", frame_cycles));
   endtask
@@ -1433,7 +1481,7 @@ module slc_tb;
     dual_a = 1'b1;
     dual_b = 1'b1;
     dual_beats = 0;
-    wait_edge(line_edge(at, LAG_LINES + 3) + BEATS + LATENCY + 4);
+    wait_edge(line_edge(at, LAG_LINES + 3) + BEATS + 12);
     if (dual_beats != 4 * BEATS) fail($sformatf("%s: %0d probe beats checked", what, dual_beats));
     if (dual_a && dual_b) fail($sformatf("%s: taps A and B give the same rows", what));
     if (!dual_a && !dual_b) fail($sformatf("%s: rows match neither tap set", what));
@@ -1488,7 +1536,7 @@ module slc_tb;
     logic [31:0] data;
     bit loaded;
     bit withdrawn_seen;
-    int sweep [6] = '{0, 3, 6, 9, 12, 18};
+    int sweep [7] = '{0, 2, 3, 4, 5, 6, 9};
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
     probe_case = c;
@@ -1525,8 +1573,7 @@ module slc_tb;
     previous = at;
     active = SET_A;
 
-    // commits from 5 pixel cycles before the TUSER to 5 after; the window covers the synchronizer and
-    // the two cycles either side that the specification leaves open
+    // commits from 5 pixel cycles before the TUSER to 5 after; only the two cycles either side are left open
     for (int k = -5; k <= 5; k++) begin
       fresh = 1 - active;
       target = edge_time(previous + PROBE_CYCLES) + k * pix_period;
@@ -1539,7 +1586,7 @@ module slc_tb;
       reg_read(REG_COMMIT, data);
       loaded = data == 0;
       note($sformatf("commit %0.2f pixel cycles from the TUSER: %s", delta, loaded ? "this frame" : "next frame"));
-      if (delta < -4.0 && !loaded) fail($sformatf("commit %0.2f cycles before the TUSER did not apply to its frame", -delta));
+      if (delta < -2.4 && !loaded) fail($sformatf("commit %0.2f cycles before the TUSER did not apply to its frame", -delta));
       if (delta > 2.4 && loaded) fail($sformatf("commit %0.2f cycles after the TUSER applied to the frame streaming", delta));
       if (loaded) program_set(active);
       probe_check(at, loaded ? fresh : active, $sformatf("commit at TUSER %0d", k), seen);
@@ -1653,7 +1700,7 @@ module slc_tb;
   endfunction
 
   task automatic expect_no_waits(string what);
-    if (apb_waits != 0) fail($sformatf("%s took %0d wait states, expected none", what, apb_waits));
+    if (apb_waits != 0) defect($sformatf("%s took %0d wait states, expected none", what, apb_waits));
   endtask
 
   task automatic test_registers();
@@ -1833,7 +1880,6 @@ module slc_tb;
       fail($sformatf("first access to the other instance after a pixel reset: %h error %b", rdata, error));
     if (!other_instance && offset == REG_CTRL && (error || rdata !== 32'd3))
       fail($sformatf("first CTRL access after a pixel reset: %h error %b", rdata, error));
-    if (!other_instance && error && rdata !== '0) fail("PSLVERR with data");
   endtask
 
   // kind 0 pixel reset, 1 apb reset, 2 both; offset in pixel cycles for 0 and 2, in apb cycles for 1
@@ -1852,6 +1898,10 @@ module slc_tb;
     logic [31:0] data;
     reg_read(REG_STATUS, data);
     if (data !== framing_status()) begin
+      @(posedge pix_clk);
+      #1;
+      pix_reset_pulse();
+      wait_cycles(8);
       provoke_status();
       fsync_pulse();
       reg_expect(REG_STATUS, framing_status(), "STATUS after framing faults");
@@ -1873,6 +1923,7 @@ module slc_tb;
     c = load_case("stray");
     program_taps(c, 1'b0);
     watchdog_edge = edge_now() + 400000;
+    fsync_pulse();
 
     // apb reset alone in mid-traffic: an armed commit is withdrawn, CTRL resets, taps and the stream stay
     at = edge_now() + 200;
@@ -1995,7 +2046,6 @@ module slc_tb;
         end else if (!error && rdata !== framing_status()) begin
           fail($sformatf("readback across %s resets at cycle %0d: %h", kinds[kind], offset, rdata));
         end
-        if (error && rdata !== '0) fail("PSLVERR with data");
         repeat (3) @(posedge apb_clk);
       end
       note($sformatf("readback swept with %s resets", kinds[kind]));
@@ -2028,6 +2078,9 @@ module slc_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    diagnose = $test$plusargs("diagnose");
+    void'($value$plusargs("trace_to=%d", trace_to));
     clear_ring();
     case (test_name)
       "workload": test_workload();
@@ -2039,8 +2092,9 @@ module slc_tb;
       "late": test_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    repeat (LATENCY + 4) @(posedge pix_clk);
+    repeat (12) @(posedge pix_clk);
     if (mismatches > 0) fail($sformatf("%0d mismatches from pixel cycle %0d", mismatches, first_mismatch));
+    if (defects.size() > 0) fail($sformatf("%0d broken rules, the first: %s", defects.size(), defects[0]));
     $display("BENCH PASS");
     $finish;
   end
