@@ -100,6 +100,8 @@ module stray_engine_tb;
   logic [63:0] fit_expect [$];
   int     fit_reads = 0;
   int     current_frame = 0;
+  int     acks_seen = 0;
+  logic   ack_previous = 1'b0;
   int     written_frame = 0;
   int     written_row = 0;
   longint hog_start = 0;
@@ -521,6 +523,10 @@ module stray_engine_tb;
     if (row_abandoned) begin
       abandoned_pulses++;
     end
+    ack_previous <= commit_ack;
+    if (commit_ack && !ack_previous) begin
+      acks_seen++;
+    end
     if (fit_abort) begin
       fit_abort_pulses++;
     end
@@ -646,35 +652,51 @@ module stray_engine_tb;
     frame_taps[2] = 1;
     run_frame(2, 480, -1, -1, 0);
 
-    // frame 3 faults after bin row 70; set 2 armed during it applies to frame 4
+    // frame 3 faults after bin row 70; set 2 armed during it applies to frame 4. The line buffer
+    // is held from bin row 13 on, so row 119 of frame 2 has not started when row 0 of frame 3 is due
     frame_taps[3] = 1;
+    expect_abandon[2] = 1'b1;
     expect_abandon[3] = 1'b1;
     commit_later(2, 20000);
-    run_frame(3, FRAME_LINES, 70, -1, 0);
+    run_frame(3, FRAME_LINES, 70, 13, 7500);
+    if (start_cycle[2][119] != 0) begin
+      fail("row 119 of frame 2 started after row 0 of frame 3 was due");
+    end
 
     frame_taps[4] = 2;
     fitted_scale <= 32'h7fff_8000;
     run_frame(4, FRAME_LINES, -1, -1, 0);
 
-    // set 3 armed just before the first beat of frame 5
-    commit_later(3, 0);
+    // set 3 armed just before the first beat of frame 5 and withdrawn before its row 0, so frame 5
+    // keeps set 2 and the commit is never acknowledged
+    pending_taps <= pack_taps(3);
+    commit_req <= 1'b1;
     wait_cycles(10);
-    frame_taps[5] = 3;
+    frame_taps[5] = 2;
+    fork
+      begin
+        wait_cycles(20000);
+        commit_req <= 1'b0;
+      end
+    join_none
     run_frame(5, FRAME_LINES, -1, -1, 0);
     wait_cycles(60000);
 
     check_frame(0, 1'b1);
     check_frame(1, 1'b0);
-    check_frame(2, 1'b1);
+    check_frame(2, 1'b0);
     check_frame(3, 1'b0);
     check_frame(4, 1'b1);
     check_frame(5, 1'b1);
 
-    if (abandoned_pulses == 0) begin
-      fail("no row abandoned");
+    if (abandoned_pulses != 3) begin
+      fail($sformatf("%0d abandon pulses, expected 3", abandoned_pulses));
     end
-    if (fit_abort_pulses == 0) begin
-      fail("no fit abort");
+    if (fit_abort_pulses != 3) begin
+      fail($sformatf("%0d fit aborts, expected 3", fit_abort_pulses));
+    end
+    if (acks_seen != 3) begin
+      fail($sformatf("%0d commit acknowledges, expected 3", acks_seen));
     end
     if (64'(row_cycles_max) != ((expected_max > 65535) ? 65535 : expected_max)) begin
       fail($sformatf("row_cycles_max %0d, expected %0d", row_cycles_max, expected_max));
