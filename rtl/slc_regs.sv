@@ -126,8 +126,8 @@ module slc_regs #(
   end
 
   // response
-  // fail_q is the only flop that samples pix_in_reset, which asserts asynchronously, so a reset
-  // that lands on a clock edge cannot split the response between data and error
+  // fail_q is the only response flop that samples pix_in_reset, which asserts asynchronously, so
+  // a reset that lands on a clock edge cannot split the response between data and error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q  <= 1'b0;
