@@ -114,13 +114,15 @@ Column pass
 ~~~~~~~~~~~
 
 For stray row ``q`` and each group ``g`` (0..15) the lanes read rows ``q-15+k`` and ``q+15-k`` in
-successive cycles for ``k = 0..14``, then row ``q``: 31 reads. Each pair is pre-added for both bins of
-the word, which gives ``P_t`` with ``t = 15-k``, and row ``q`` gives ``P_0``. One complex MAC per rank
-takes the even column's product and then the odd column's, so a group takes 32 MAC cycles per rank.
+turn for ``k = 0..14``, then row ``q``: 31 reads in 32 read slots. Each pair is pre-added for both
+bins of the word, which gives ``P_t`` with ``t = 15-k``, and row ``q`` gives ``P_0``. One complex MAC per
+rank takes the even column's product and then the odd column's. Each product takes two cycles, the low
+nine bits of the pair and then the upper part against a 10 x 10 multiplier, so a group takes 64 MAC
+cycles per rank. This keeps the multiplier within one cycle at the slow corner.
 All five lanes run in lockstep on the same tap, which the sequencer selects from the active column
 kernel and broadcasts. A lane holds its two column results per rank until the row engine takes the
 group; the lanes run at most one group ahead and stall while the row engine is full, so they are busy
-about a fifth of the time. Their clock is gated while they wait.
+about two fifths of the time. Their clock is gated while they wait.
 
 Row pass
 ~~~~~~~~
@@ -360,7 +362,10 @@ Stream inputs      4.0 ns outside leaves 3.75 ns to the first flop, so the input
 Output stream      2.8 ns outside leaves about 4.9 ns from the output flops at the notch corner
 APB                9 ns outside plus 2 ns for the west neighbour's feedthrough, so ``apbw_*`` is
                    constrained at 11 ns both ways
-Feedthrough        at most 2.0 ns each way, request west to east and return east to west
+Feedthrough        at most 2.0 ns each way, request west to east and return east to west. The
+                   east ports carry ``20 - 0.6 - 11 - 2 = 6.4`` ns of outside delay, so a
+                   feedthrough path is an ordinary apb_clk path that meets its period only within
+                   2.0 ns, with its hold check kept
 Frame sync         4.0 ns in and out; the register sits near the east pin, so the long wire is on
                    the input side
 Clock              insertion at most 3.0 ns and skew within 0.6 ns at every corner
