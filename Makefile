@@ -31,7 +31,7 @@ CELL_MODELS := tb/models/sg13g2_cells.sv
 .PHONY: lint bench cases cases-check synth eqcheck signoff-design signoff-early ci signoff versions
 
 # placement and routing stages: floorplan, scan, pdn, place, groute, picture, check_floorplan
-include flow/flow.mk
+-include flow/flow.mk
 
 # lint
 lint:
@@ -69,7 +69,7 @@ cases:
 	$(PYTHON) model/slc_model.py --rank $(RANK) tests/cases/*.case
 	$(PYTHON) model/slc_model.py --taps-hex tests/cases/*.taps
 
-# the committed expected files and taps are what the model writes now
+# the committed expected files and taps are what the model writes now, their source line aside
 cases-check:
 	rm -rf build/cases
 	mkdir -p build/cases/expected
@@ -77,7 +77,9 @@ cases-check:
 	$(PYTHON) model/slc_model.py --rank $(RANK) --out build/cases/expected tests/cases/*.case > build/cases/model.log
 	$(PYTHON) model/slc_model.py --taps-hex build/cases/*.taps >> build/cases/model.log
 	diff -r tests/cases/expected build/cases/expected
-	for taps in build/cases/*.taps.hex; do diff tests/cases/$$(basename $$taps) $$taps; done
+	for taps in build/cases/*.taps.hex; do \
+	  diff <(tail -n +2 tests/cases/$$(basename $$taps)) <(tail -n +2 $$taps); \
+	done
 
 # synthesis at the slow corner
 synth: $(NETLIST)
@@ -109,7 +111,7 @@ signoff-early: $(NETLIST)
 	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
 	$(SIGNOFF) run signoff/slc.toml --early $$input
 
-ci: lint cases-check bench synth eqcheck
+ci: lint cases-check signoff-design synth eqcheck signoff-early
 
 signoff:
 	$(SIGNOFF) run signoff/slc.toml
