@@ -164,6 +164,23 @@ module slc_correction (
   assign predict_enable = lead_frame_ok & ~lead_paired;
   assign predict_change = fetch_line0 & ~in_line & ~beat_valid & ((fetch_frame != lead_frame_id) | (fetch_enable != predict_enable));
 
+  // a lag stream that stops inside a frame would leave the ring waiting for a line that never comes;
+  // after more idle cycles than any line holds, the prefetch turns to line 0 of the next frame
+  logic [9:0] idle_count;
+  logic       idle_timeout;
+
+  assign idle_timeout = ~beat_valid & (idle_count == 10'd1022);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else if (beat_valid) begin
+      idle_count <= '0;
+    end else if (idle_count != 10'd1023) begin
+      idle_count <= idle_count + 10'd1;
+    end
+  end
+
   // next line y+1 uses rows (y-1)/4 and (y-1)/4+1, computed from y+3 to stay positive
   assign next_offset        = 10'(beat_y) + 10'd3;
   assign next_row_b         = next_offset[9:2];
@@ -182,6 +199,8 @@ module slc_correction (
     end else begin
       if (beat_valid) begin
         in_line <= ~beat_last;
+      end else if (idle_timeout) begin
+        in_line <= 1'b0;
       end
       if (good_line_end) begin
         fetch_line0  <= 1'b0;
@@ -190,7 +209,7 @@ module slc_correction (
         fetch_row_a  <= next_row_a;
         fetch_row_b  <= next_row_b_clamped;
         fetch_d      <= next_offset[1:0];
-      end else if (tlast_beat | (lag_fault & ~frame_start) | predict_change) begin
+      end else if (tlast_beat | (lag_fault & ~frame_start) | predict_change | idle_timeout) begin
         fetch_line0  <= 1'b1;
         fetch_enable <= predict_enable;
         fetch_frame  <= lead_frame_id;
@@ -255,14 +274,15 @@ module slc_correction (
   assign pointer_now   = frame_start ? 2'd0 : pointer;
   assign pointer_right = (pointer_now == 2'd2) ? 2'd0 : pointer_now + 2'd1;
 
-  assign inline_fetch  = beat_valid & beat_good & paired_now & (beat_x[1:0] == 2'd1) & (beat_x[9:2] != LastColumn);
+  assign inline_fetch  = beat_valid & beat_good & paired_now & fetch_enable & ~fetch_line0 & (beat_x[1:0] == 2'd1) &
+                         (beat_x[9:2] != LastColumn);
   assign inline_column = 9'(beat_x[9:2]) + 9'd2;
 
-  // with four idle cycles before it, a line finds column 0 in the ring once its pass has issued it, so
-  // only a frame start that finds no pass for its own frame throws the ring away
+  // with four idle cycles before it, a line finds column 0 in the ring once its pass has issued it; a frame
+  // start without a pass for its own frame, or a line that meets a pass for line 0, reads the ring as missing
   assign pass_issued   = (start_state == StartColumn1) | (start_state == StartWait) | (start_state == StartReady);
   assign tuser_ring_ok = pass_issued & fetch_line0 & fetch_enable & (fetch_frame == lead_frame_id);
-  assign mark_missing  = frame_start & ~tuser_ring_ok;
+  assign mark_missing  = frame_start ? ~tuser_ring_ok : (line_start & fetch_line0);
   assign squash        = mark_missing;
 
   assign load_column0 = (tlast_beat & (good_line_end | predict_enable)) |
@@ -302,7 +322,7 @@ module slc_correction (
       start_state <= load_column0 ? StartColumn1 : StartColumn0;
     end else if (line_start | frame_start) begin
       start_state <= StartIdle;
-    end else if (predict_change | (lag_fault & ~in_line)) begin
+    end else if (predict_change | idle_timeout | (lag_fault & ~in_line)) begin
       start_state <= StartColumn0;
     end else begin
       case (start_state)

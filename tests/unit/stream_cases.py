@@ -356,7 +356,7 @@ def case_fit(folder, rng, corrupt):
 # correction
 
 def case_correction(folder, rng, corrupt):
-    frames = 6
+    frames = 7
     lead_offset = 72 * LINE_CYCLES
     frame_cycles = 520 * LINE_CYCLES
     start = lead_offset + 2000
@@ -402,11 +402,15 @@ def case_correction(folder, rng, corrupt):
 
     # lag frames: lines 100..104 follow each other with four idle cycles only
     fault_frame = 4
+    stop_frame = 5
     for f in range(frames):
         lines = frame_lines(rng)
         if f == fault_frame:
             lines[200] = lines[200][:333]
             lines[200][-1] = (0, 1, lines[200][-1][2])
+        if f == stop_frame:
+            lines = lines[:100]
+            lines[99] = lines[99][:300]
         base = tuser_cycle[f]
         for y, line in enumerate(lines):
             if 100 <= y <= 104:
