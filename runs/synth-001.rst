@@ -86,8 +86,22 @@ RANK
 ----
 
 The plan expects the placed count, after scan, buffering and the clock tree, to be 15 to 20% above the
-synthesized count. The flow had not placed the macro at this run, so these placed figures are that
-estimate and not a measurement.
+synthesized count. The flow had not placed the macro at this run, so the placed figures below are that
+estimate. The first placement came later, of the ``RANK`` 2 netlist of commit daaaf95 (82,837 cells,
+the same netlist byte for byte as this script gives there). It held 91,773 instances after scan
+insertion, buffering and placement, 10.8% more, before the clock tree:
+
+================================  ========
+Added in layout                   cells
+================================  ========
+inverters                         4,780
+buffers                           2,462
+tie cells, one for each tied pin  1,694
+================================  ========
+
+The 11,530 flops were swapped for scan flops one for one. With a clock tree of some hundreds of
+buffers the measured growth stays near 11%, below the plan's range, which moves every row of the table
+down by 4 to 8% and leaves the choice as it is.
 
 =========  ===========  ===================  ======================
 RANK       synthesized  placed (+15..20%)    from 100,000 (+17.5%)
