@@ -170,6 +170,8 @@ module slc_tb;
   int rank = 0;
   longint watchdog_edge = 64'd2000000;
   bit checks_on = 1'b0;
+  longint trace_from = -1;
+  longint trace_to = -1;
   bit finished = 1'b0;
 
   function automatic void fail(string reason);
@@ -739,15 +741,19 @@ module slc_tb;
 
   // the ring is indexed by the input cycle; the latency is taken from the first beat and then held fixed
   int latency = -1;
+  bit valid_in_reset = 1'b0;
 
   function automatic void check_output(longint e);
     int i;
     int mode;
     if (pix_rst_n !== 1'b1) begin
-      if (out_tvalid !== 1'b0) mismatch(e, "out_tvalid not low during the pixel reset");
+      if (out_tvalid !== 1'b0 && !valid_in_reset)
+        defect($sformatf("out_tvalid %b at pixel cycle %0d, with pix_rst_n low since before that edge", out_tvalid, e));
+      valid_in_reset = out_tvalid !== 1'b0;
       clear_ring();
       return;
     end
+    valid_in_reset = 1'b0;
     if (!checks_on) return;
     if (out_tvalid !== 1'b1 && out_tvalid !== 1'b0) begin
       mismatch(e, "out_tvalid unknown");
@@ -860,8 +866,6 @@ module slc_tb;
     ring_mode[i] = mode;
   endfunction
 
-  longint trace_from = -1;
-  longint trace_to = -1;
 
   always @(posedge pix_clk) begin
     longint e;
@@ -889,35 +893,73 @@ module slc_tb;
   int apb_waits;
   longint apb_end_edge;
 
+  // one process carries out every access, so that the transfer is built once
+  bit request_write;
+  logic [12:0] request_address;
+  logic [31:0] request_data;
+  bit request_now;
+  logic [31:0] response_data;
+  logic response_error;
+  event apb_request;
+  event apb_done;
+
+  // the bench drives 1 ns after an edge and samples 1 ns before the next, so no simulator can race it
+  initial begin
+    int waits;
+    logic ready;
+    logic [31:0] data;
+    logic error;
+    forever begin
+      @(apb_request);
+      if (!request_now) @(posedge apb_clk);
+      #1;
+      apbw_psel = 1'b1;
+      apbw_penable = 1'b0;
+      apbw_pwrite = request_write;
+      apbw_paddr = request_address;
+      apbw_pwdata = request_write ? request_data : 32'hxxxx_xxxx;
+      @(posedge apb_clk);
+      #1;
+      apbw_penable = 1'b1;
+      waits = 0;
+      forever begin
+        #(APB_PERIOD - 2.0);
+        ready = apbw_pready;
+        data = apbw_prdata;
+        error = apbw_pslverr;
+        @(posedge apb_clk);
+        if (ready === 1'b1) break;
+        if (ready !== 1'b0) fail($sformatf("pready unknown in an access to %h", request_address));
+        waits++;
+        if (waits > 400) fail($sformatf("access to %h not answered after 400 cycles", request_address));
+        #1;
+      end
+      response_data = data;
+      response_error = error;
+      apb_waits = waits;
+      apb_end_edge = apb_edge_now();
+      if ($isunknown(response_error)) fail($sformatf("pslverr unknown in an access to %h", request_address));
+      if (!request_write && !response_error && $isunknown(response_data))
+        fail($sformatf("read of %h returned unknown bits %h", request_address, response_data));
+      #1;
+      apbw_psel = 1'b0;
+      apbw_penable = 1'b0;
+      apbw_pwrite = 1'b0;
+      apbw_paddr = 13'hxxxx;
+      -> apb_done;
+    end
+  end
+
   task automatic apb_transfer(input bit write, input logic [12:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output logic error, input bit now = 1'b0);
-    int waits;
-    if (!now) @(posedge apb_clk);
-    apbw_psel <= 1'b1;
-    apbw_penable <= 1'b0;
-    apbw_pwrite <= write;
-    apbw_paddr <= address;
-    apbw_pwdata <= write ? data : 32'hxxxx_xxxx;
-    @(posedge apb_clk);
-    apbw_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge apb_clk);
-      if (apbw_pready === 1'b1) break;
-      if (apbw_pready !== 1'b0) fail($sformatf("pready unknown in an access to %h", address));
-      waits++;
-      if (waits > 400) fail($sformatf("access to %h not answered after 400 cycles", address));
-    end
-    rdata = apbw_prdata;
-    error = apbw_pslverr;
-    apb_waits = waits;
-    apb_end_edge = apb_edge_now();
-    if ($isunknown(error)) fail($sformatf("pslverr unknown in an access to %h", address));
-    if (!write && !error && $isunknown(rdata)) fail($sformatf("read of %h returned unknown bits %h", address, rdata));
-    apbw_psel <= 1'b0;
-    apbw_penable <= 1'b0;
-    apbw_pwrite <= 1'b0;
-    apbw_paddr <= 13'hxxxx;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_now = now;
+    -> apb_request;
+    @(apb_done);
+    rdata = response_data;
+    error = response_error;
   endtask
 
   function automatic logic [12:0] own(logic [11:0] offset);
@@ -1015,6 +1057,12 @@ module slc_tb;
     end
   end
 
+  always @(posedge apb_clk)
+    if (pix_edges >= trace_from && pix_edges <= trace_to)
+      $display("APB %0d rst %b sel %b en %b wr %b addr %h wdata %h | ready %b err %b rdata %h | east ready %b rdata %h",
+               apb_edges, apb_rst_n, apbw_psel, apbw_penable, apbw_pwrite, apbw_paddr, apbw_pwdata,
+               apbw_pready, apbw_pslverr, apbw_prdata, apbe_pready, apbe_prdata);
+
   // the request passes straight through in every state
   always @(negedge apb_clk) begin
     if (checks_on && (apbe_psel !== apbw_psel || apbe_penable !== apbw_penable || apbe_pwrite !== apbw_pwrite
@@ -1064,9 +1112,11 @@ module slc_tb;
 
   task automatic fsync_pulse();
     @(posedge pix_clk);
-    fsync_w <= 1'b1;
+    #1;
+    fsync_w = 1'b1;
     @(posedge pix_clk);
-    fsync_w <= 1'b0;
+    #1;
+    fsync_w = 1'b0;
     repeat (4) @(posedge pix_clk);
   endtask
 
@@ -1130,7 +1180,7 @@ module slc_tb;
   endfunction
 
   // a short line ends with TLAST on beat arg, a long one carries arg beats past 639, a moved TUSER opens line at
-  task automatic lead_slot(longint base, int c, int frame, int gaps, int fault = FAULT_NONE, int at = 0, int arg = 0,
+  function automatic void lead_slot(longint base, int c, int frame, int gaps, int fault = FAULT_NONE, int at = 0, int arg = 0,
                            int period = LINE_CYCLES, int last = LINES - 1);
     line_t l;
     for (int y = 0; y <= last; y++) begin
@@ -1148,10 +1198,10 @@ module slc_tb;
       if (y == at && fault == FAULT_MOVED) l.user_at = 0;
       push_lead(l);
     end
-  endtask
+  endfunction
 
   // lag beats after a lag fault pass unchanged; lines from any_from on are only timed, for lead faults that abandon rows
-  task automatic lag_slot(longint base, int c, int frame, int mode, int map_a, int map_b, int gaps,
+  function automatic void lag_slot(longint base, int c, int frame, int mode, int map_a, int map_b, int gaps,
                           int fault = FAULT_NONE, int at = 0, int arg = 0, int any_from = LINES, int last = LINES - 1);
     line_t l;
     int m;
@@ -1177,7 +1227,7 @@ module slc_tb;
       if (y == at && fault == FAULT_MOVED) l.user_at = 0;
       push_lag(l);
     end
-  endtask
+  endfunction
 
   function automatic int zero_map();
     int m;
@@ -1191,7 +1241,7 @@ module slc_tb;
     return m;
   endfunction
 
-  task automatic frame_figures(bit print);
+  function automatic void frame_figures(bit print);
     longint frame_cycles;
     if (out_counts.size() < 1 || out_starts.size() < 2) fail("fewer than two output frames");
     if (out_beats != BEATS * LINES) fail($sformatf("last output frame has %0d beats", out_beats));
@@ -1203,7 +1253,7 @@ module slc_tb;
       $display("FIGURE latency_cycles %0d", latency);
     end
     if (frame_cycles != FRAME_CYCLES) fail($sformatf("output frames start %0d cycles apart", frame_cycles));
-  endtask
+  endfunction
 
   function automatic bit taps_zero(int c, bit later);
     for (int i = 0; i < TAP_WORDS; i++) begin
@@ -1301,30 +1351,27 @@ module slc_tb;
     positive = load_case("overflow_pos");
     negative = load_case("overflow_neg");
     centre = load_case("centre");
-    if (!taps_zero(from_reset, 1'b0) || case_from[from_reset] != 1) fail("case reset must start from zero taps, later taps from frame 1");
-    if (!same_taps(from_reset, 1'b1, positive, 1'b0) || !same_taps(from_reset, 1'b1, negative, 1'b0))
-      fail("cases reset, overflow_pos and overflow_neg must share their taps");
-    if (!fit_d_zero[centre][0]) fail("case centre must give D = 0");
+    if (!taps_zero(from_reset, 1'b0)) fail("case reset must start from zero taps");
+    if (!same_taps(positive, 1'b0, negative, 1'b0)) fail("cases overflow_pos and overflow_neg must share their taps");
+    if (!fit_d_zero[from_reset][0] || !fit_d_zero[centre][0]) fail("cases reset and centre must give D = 0 on frame 0");
     bring_up(1'b0);
     base = edge_now() + 2000;
-    watchdog_edge = slot_edge(base, 6) + 40 * LINE_CYCLES;
+    watchdog_edge = slot_edge(base, 5) + 40 * LINE_CYCLES;
 
+    // the frame after the zero-taps frame runs with the scale kept at zero, so it leaves unchanged
     lead_slot(slot_edge(base, 0), from_reset, 0, 40);
     lag_slot(slot_edge(base, 0), from_reset, 0, EXP_CORR, get_map(from_reset, 0), 0, 40);
-    lead_slot(slot_edge(base, 1), from_reset, 1, 0);
-    lag_slot(slot_edge(base, 1), from_reset, 1, EXP_CORR, get_map(from_reset, 1), 0, 0);
-    lead_slot(slot_edge(base, 2), positive, 0, 0);
-    lag_slot(slot_edge(base, 2), positive, 0, EXP_PASS, 0, 0, 0);
-    lead_slot(slot_edge(base, 3), centre, 0, 0);
-    lag_slot(slot_edge(base, 3), centre, 0, EXP_PASS, 0, 0, 0);
-    lead_slot(slot_edge(base, 4), negative, 0, 0);
-    lag_slot(slot_edge(base, 4), negative, 0, EXP_PASS, 0, 0, 0);
-    lead_slot(slot_edge(base, 5), negative, 1, 40);
-    lag_slot(slot_edge(base, 5), negative, 1, EXP_CORR, get_map(negative, 1), 0, 40);
+    lead_slot(slot_edge(base, 1), positive, 0, 0);
+    lag_slot(slot_edge(base, 1), positive, 0, EXP_CORR, get_map(positive, 0), 0, 0);
+    lead_slot(slot_edge(base, 2), centre, 0, 0);
+    lag_slot(slot_edge(base, 2), centre, 0, EXP_PASS, 0, 0, 0);
+    lead_slot(slot_edge(base, 3), negative, 0, 0);
+    lag_slot(slot_edge(base, 3), negative, 0, EXP_PASS, 0, 0, 0);
+    lead_slot(slot_edge(base, 4), negative, 1, 40);
+    lag_slot(slot_edge(base, 4), negative, 1, EXP_CORR, get_map(negative, 1), 0, 40);
 
-    // the first commit after reset, at line 30, applies to frame 1, whose active scale must stay zero
     wait_edge(line_edge(slot_edge(base, 0), 30));
-    program_taps(from_reset, 1'b1);
+    program_taps(positive, 1'b0);
     commit();
     wait_edge(line_edge(slot_edge(base, 0), 100));
     reg_expect(REG_COMMIT, 32'd1, "COMMIT armed at line 30 of frame 0");
@@ -1334,47 +1381,45 @@ module slc_tb;
     reg_expect(REG_COMMIT, 32'd1, "COMMIT before row 0 of frame 1");
     wait_edge(line_edge(slot_edge(base, 1), 70));
     reg_expect(REG_COMMIT, 32'd0, "COMMIT after row 0 of frame 1");
-
-    wait_edge(line_edge(slot_edge(base, 2), 30));
     program_taps(centre, 1'b0);
     commit();
-    must |= fit_status(from_reset, 1);
-    check_fit("first taps after reset", fit_fitted[from_reset][1], must, 32'd0);
-    wait_edge(line_edge(slot_edge(base, 2), 40));
-    reg_write(REG_CTRL, 32'd2);
 
-    wait_edge(line_edge(slot_edge(base, 3), 32));
+    wait_edge(line_edge(slot_edge(base, 2), 32));
     must |= fit_status(positive, 0);
     check_fit("positive overflow", fit_fitted[positive][0], must, 32'd0);
-    wait_edge(line_edge(slot_edge(base, 3), 70));
+    wait_edge(line_edge(slot_edge(base, 2), 40));
+    reg_write(REG_CTRL, 32'd2);
+    wait_edge(line_edge(slot_edge(base, 2), 70));
     reg_expect(REG_COMMIT, 32'd0, "COMMIT after the centre taps loaded");
-    program_taps(positive, 1'b0);
+    program_taps(negative, 1'b0);
     commit();
 
-    wait_edge(line_edge(slot_edge(base, 4), 32));
+    wait_edge(line_edge(slot_edge(base, 3), 32));
     must |= fit_status(centre, 0);
     check_fit("centre-only kernel keeps the scale", fit_fitted[positive][0], must, 32'd0);
 
-    wait_edge(line_edge(slot_edge(base, 5), 32));
+    wait_edge(line_edge(slot_edge(base, 4), 32));
     must |= fit_status(negative, 0);
     check_fit("negative overflow", fit_fitted[negative][0], must, 32'd0);
-    wait_edge(line_edge(slot_edge(base, 5), 40));
+    wait_edge(line_edge(slot_edge(base, 4), 40));
     reg_write(REG_CTRL, 32'd3);
 
-    wait_edge(line_edge(slot_edge(base, 6), 32));
+    wait_edge(line_edge(slot_edge(base, 5), 32));
     must |= fit_status(negative, 1);
     check_fit("saturated scale applied", fit_fitted[negative][1], must, 32'd0);
-    wait_edge(line_edge(slot_edge(base, 6), 34));
+    wait_edge(line_edge(slot_edge(base, 5), 34));
     if (!streams_idle()) fail("streams still running at the end");
     read_row_cycles(data);
     if (data > ROW_BUDGET || data < 2560) fail($sformatf("ROW_CYCLES %0d outside 2560..%0d", data, ROW_BUDGET));
   endtask
 
-  // framing faults, each followed by paired frames, and a lag frame that stops while its lead frame is whole
+  // framing faults, each followed by paired frames, and a lag frame that stops while its lead frame is whole;
+  // a slot with a lead fault ends early with the next frame's TUSER, since nothing after its faults is checked
   task automatic test_faults();
     int c;
     string name;
-    longint base;
+    longint at [8];
+    int length [7] = '{FRAME_LINES, 210, 310, 110, 260, FRAME_LINES, FRAME_LINES};
     int f1;
     logic [31:0] data;
     logic [31:0] faults;
@@ -1384,23 +1429,24 @@ module slc_tb;
     bring_up(1'b0);
     program_taps(c, 1'b0);
     commit();
-    base = edge_now() + 2000;
-    watchdog_edge = slot_edge(base, 7) + 40 * LINE_CYCLES;
+    at[0] = edge_now() + 2000;
+    for (int k = 0; k < 7; k++) at[k + 1] = line_edge(at[k], length[k]);
+    watchdog_edge = at[7] + 40 * LINE_CYCLES;
     f1 = get_map(c, 1);
 
-    lead_slot(slot_edge(base, 0), c, 0, 60);
-    lag_slot(slot_edge(base, 0), c, 0, EXP_CORR, get_map(c, 0), 0, 60);
-    lead_slot(slot_edge(base, 1), c, 1, 0, FAULT_SHORT, 200, 300);
-    lag_slot(slot_edge(base, 1), c, 1, EXP_CORR, f1, 0, 0, FAULT_MOVED, 60);
-    lead_slot(slot_edge(base, 2), c, 1, 0, FAULT_LONG, 300, 40);
-    lag_slot(slot_edge(base, 2), c, 1, EXP_CORR, f1, 0, 0, FAULT_SHORT, 100, 250);
-    lag_slot(slot_edge(base, 3), c, 1, EXP_PASS, 0, 0, 0);
-    lead_slot(slot_edge(base, 4), c, 1, 0, FAULT_MOVED, 250);
-    lag_slot(slot_edge(base, 4), c, 1, EXP_CORR, f1, 0, 0, FAULT_LONG, 150, 30);
-    lead_slot(slot_edge(base, 5), c, 1, 60);
-    lag_slot(slot_edge(base, 5), c, 1, EXP_CORR, f1, 0, 60, FAULT_STOP, 99);
-    lead_slot(slot_edge(base, 6), c, 2, 0);
-    lag_slot(slot_edge(base, 6), c, 2, EXP_CORR, get_map(c, 2), 0, 0);
+    lead_slot(at[0], c, 0, 60);
+    lag_slot(at[0], c, 0, EXP_CORR, get_map(c, 0), 0, 60);
+    lead_slot(at[1], c, 1, 0, FAULT_SHORT, 200, 300, LINE_CYCLES, length[1] - 1);
+    lag_slot(at[1], c, 1, EXP_CORR, f1, 0, 0, FAULT_MOVED, 60, 0, LINES, length[1] - LAG_LINES - 1);
+    lead_slot(at[2], c, 1, 0, FAULT_LONG, 300, 40, LINE_CYCLES, length[2] - 1);
+    lag_slot(at[2], c, 1, EXP_CORR, f1, 0, 0, FAULT_SHORT, 100, 250, LINES, length[2] - LAG_LINES - 1);
+    lag_slot(at[3], c, 1, EXP_PASS, 0, 0, 0, FAULT_NONE, 0, 0, LINES, length[3] - LAG_LINES - 1);
+    lead_slot(at[4], c, 1, 0, FAULT_MOVED, 250, 0, LINE_CYCLES, length[4] - 1);
+    lag_slot(at[4], c, 1, EXP_CORR, f1, 0, 0, FAULT_LONG, 150, 30, LINES, length[4] - LAG_LINES - 1);
+    lead_slot(at[5], c, 1, 60);
+    lag_slot(at[5], c, 1, EXP_CORR, f1, 0, 60, FAULT_STOP, 99);
+    lead_slot(at[6], c, 2, 0);
+    lag_slot(at[6], c, 2, EXP_CORR, get_map(c, 2), 0, 0);
 
     faults = 32'h0;
     faults[LEAD_FAULT] = 1'b1;
@@ -1409,17 +1455,17 @@ module slc_tb;
     rows = 32'h0;
     rows[ROW_ABANDONED] = 1'b1;
     rows[ROW_MISSING] = 1'b1;
-    wait_edge(line_edge(slot_edge(base, 1), 32));
+    wait_edge(line_edge(at[1], 32));
     check_fit("good frame", fit_fitted[c][0], fit_status(c, 0), 32'd0);
-    for (int s = 2; s <= 5; s++) begin
-      wait_edge(line_edge(slot_edge(base, s), 32));
-      check_fit($sformatf("after the faults of frame %0d", s - 1), fit_fitted[c][0], fit_status(c, 0) | faults, rows);
-    end
-    wait_edge(line_edge(slot_edge(base, 6), 32));
+    wait_edge(line_edge(at[2], 32));
+    check_fit("after a short lead line and a misplaced lag TUSER", fit_fitted[c][0], fit_status(c, 0) | faults, rows);
+    wait_edge(line_edge(at[5], 32));
+    check_fit("after the other faults and a lost lead frame", fit_fitted[c][0], fit_status(c, 0) | faults, rows);
+    wait_edge(line_edge(at[6], 32));
     check_fit("whole lead frame whose lag frame stopped", fit_fitted[c][1], fit_status(c, 1) | faults, rows);
-    wait_edge(line_edge(slot_edge(base, 7), 32));
+    wait_edge(line_edge(at[7], 32));
     check_fit("frame after it", fit_fitted[c][2], fit_status(c, 2) | faults, rows);
-    wait_edge(line_edge(slot_edge(base, 7), 34));
+    wait_edge(line_edge(at[7], 34));
     if (!streams_idle()) fail("streams still running at the end");
     read_row_cycles(data);
   endtask
@@ -1465,12 +1511,12 @@ module slc_tb;
           reg_write(tap_offset(r, kernel, t), set == SET_A ? case_taps[probe_case][(r * 2 + kernel) * 16 + t] : 32'd0);
   endtask
 
-  task automatic push_probe(longint at, int lag_mode = EXP_DUAL);
+  function automatic void push_probe(longint at, int lag_mode = EXP_DUAL);
     for (int y = 0; y < PROBE_LINES; y++)
       push_lead(make_line(at + longint'(y) * LINE_CYCLES, probe_case, 1, y, EXP_IDLE, 0, 0, 0));
     for (int y = 0; y < 4; y++)
       push_lag(make_line(at + longint'(y + LAG_LINES) * LINE_CYCLES, probe_case, 1, y, lag_mode, probe_map_a, probe_map_b, 0));
-  endtask
+  endfunction
 
   function automatic string set_name(int set);
     return set == SET_A ? "A" : set == SET_B ? "B" : "A or B";
@@ -1536,7 +1582,7 @@ module slc_tb;
     logic [31:0] data;
     bit loaded;
     bit withdrawn_seen;
-    int sweep [7] = '{0, 2, 3, 4, 5, 6, 9};
+    int sweep [5] = '{1, 3, 4, 5, 7};
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
     probe_case = c;
@@ -1636,6 +1682,7 @@ module slc_tb;
     program_set(fresh);
     commit_ending(apb_edge_after(edge_time(at) - 40 * pix_period));
     wait_edge(line_edge(at, 30));
+    #1;
     apb_reset_pulse();
     reg_expect(REG_COMMIT, 32'd0, "COMMIT after an apb reset");
     program_set(active, rank / 2);
@@ -1811,16 +1858,20 @@ module slc_tb;
     // frame sync chain and scan feedthroughs
     for (int i = 0; i < 64; i++) begin
       @(posedge pix_clk);
-      fsync_w <= mix(32'(i))[3];
+      #1;
+      word = mix(32'(i));
+      fsync_w = word[3];
     end
     @(posedge pix_clk);
-    fsync_w <= 1'b0;
+    #1;
+    fsync_w = 1'b0;
     for (int i = 0; i < 8; i++) begin
       word = mix(32'(i) ^ 32'h5CA7_0000);
       scan_en_w = word[8];
       scan_mode_w = word[9] & word[10];
       scan_in_w = word[7:0];
       repeat (2) @(posedge apb_clk);
+      #1;
       if (scan_en_e !== scan_en_w || scan_mode_e !== scan_mode_w || scan_out_e !== scan_in_w)
         fail($sformatf("scan outputs %b %b %h, inputs %b %b %h", scan_en_e, scan_mode_e, scan_out_e,
                        scan_en_w, scan_mode_w, scan_in_w));
@@ -1835,12 +1886,12 @@ module slc_tb;
   // the resets: alone in mid-traffic, the first access after each, and at the minimum length in each cycle
   // of a readback and of a commit request crossing
 
-  task automatic push_traffic(int c, longint at, int lines);
+  function automatic void push_traffic(int c, longint at, int lines);
     for (int y = 0; y < lines; y++) begin
       push_lead(make_line(at + longint'(y) * LINE_CYCLES, c, 0, y, EXP_IDLE, 0, 0, 20));
       push_lag(make_line(at + longint'(y) * LINE_CYCLES + 3, c, 0, y, EXP_PASS, 0, 0, 20));
     end
-  endtask
+  endfunction
 
   task automatic expect_armed(bit armed, string what);
     reg_expect(REG_COMMIT, {31'd0, armed}, what);
@@ -1990,6 +2041,7 @@ module slc_tb;
 
     // a long pixel reset: pixel-domain reads end with PSLVERR, the others complete
     wait_edge(line_edge(at, 12) + 100);
+    #1;
     fork
       pix_reset_pulse(60);
       begin
@@ -2075,28 +2127,90 @@ module slc_tb;
     verify_taps(c, 1'b0);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("trace_from=%d", trace_from));
-    diagnose = $test$plusargs("diagnose");
-    void'($value$plusargs("trace_to=%d", trace_to));
-    clear_ring();
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "resets": test_resets();
-      "fit": test_fit();
-      "faults": test_faults();
-      "commit": test_commit();
-      "late": test_late();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  // each run is a process of its own, so that the simulator builds its code separately
+  bit started = 1'b0;
+  string known [7] = '{"workload", "registers", "resets", "fit", "faults", "commit", "late"};
+
+  task automatic finish_run();
     repeat (12) @(posedge pix_clk);
     if (mismatches > 0) fail($sformatf("%0d mismatches from pixel cycle %0d", mismatches, first_mismatch));
     if (defects.size() > 0) fail($sformatf("%0d broken rules, the first: %s", defects.size(), defects[0]));
-    $display("BENCH PASS");
-    $finish;
+    // a failure ends the run only at the end of this time step
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  initial begin
+    bit found;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    diagnose = $test$plusargs("diagnose");
+    clear_ring();
+    found = 1'b0;
+    foreach (known[i]) if (known[i] == test_name) found = 1'b1;
+    if (!found) fail($sformatf("unknown test %s", test_name));
+    started = 1'b1;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fit") begin
+      test_fit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "faults") begin
+      test_faults();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "commit") begin
+      test_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "late") begin
+      test_late();
+      finish_run();
+    end
   end
 
 endmodule

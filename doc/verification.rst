@@ -1,0 +1,104 @@
+Verification
+============
+
+The macro is verified by one self-checking testbench, ``slc_tb`` in ``tb/slc_tb.sv``, written from the
+specification and the interface description. It instantiates ``slc`` as ``dut`` with its default
+parameters, and the sign-off command runs it in the simulator once for each run below. Each run ends
+with ``BENCH PASS`` only when every check passed, and otherwise prints ``BENCH FAIL`` with the reason
+and the first mismatches, with their frame, line, column and values.
+
+Clocks and stimulus
+-------------------
+
+``pix_clk`` takes its period from ``+period_ns`` (8 ns), and ``apb_clk`` runs at 20 ns with a phase of
+7.3 ns, so that the two clocks never share an edge. The lead stream carries frame *f* of a case at the
+real timing (800-cycle lines, 640 beats, 520 lines), and the lag stream carries the same frame 72 lines
+later. Some runs drop TVALID inside lines at random, always leaving four idle cycles after a lag TLAST.
+Taps are written over APB and committed before the first lead TUSER. The west APB port is driven by
+the bench, and a model of the east neighbour answers the other instance's addresses with zero to three
+wait states and with errors, and drives noise on its return otherwise.
+
+Checks
+------
+
+Every lag beat is expected at the output a fixed number of cycles later, with its TUSER and TLAST and
+with every gap kept. The latency is taken from the first beat and must be the four cycles of the
+specification; a beat late, early, missing or extra is a mismatch. The expected data of a corrected
+beat is ``sat(lag - U(y,x), 16)``, where the bench forms ``U`` from the scaled stray map of the frame
+with the specification's upsampling rule. Beats of unpaired or faulty frames, beats outside a frame
+and beats after a fault must leave unchanged. During a pixel reset ``out_tvalid`` must be low, and beats
+in the reset synchronizer's window after it may be dropped. ``fsync_e`` must follow ``fsync_w`` one
+cycle later, and the east request must equal the west request at every ``apb_clk`` cycle.
+
+After each frame the bench pulses ``fsync_w`` and reads ``SCALE`` and ``STATUS``, which must equal the
+fitted scale and the sticky status bits of the model. ``ROW_CYCLES`` is read at the end of the frame
+runs and must lie between 2,560 and 3,200.
+
+Runs
+----
+
+=================  ============================================================================  ===========
+Run                What it covers                                                                Review
+=================  ============================================================================  ===========
+``workload``       two paired frames of ``workload`` back to back at the real timing, every        1, 3, C
+                   beat checked; the fit of each frame; prints ``FIGURE frame_cycles``,
+                   ``FIGURE latency_cycles`` and ``FIGURE row_cycles``; the activity for power
+``registers``      register map and reset values, wait states, PSLVERR on read-only, unmapped       7
+                   and absent-rank offsets, every pending tap, refused writes while a commit is
+                   armed, an APB reset that withdraws it, the snapshot taken at frame sync, the
+                   other instance through the feedthrough, the frame-sync chain, scan feedthrough
+``resets``         instance 1; each reset alone and both together in mid-traffic, the first         7, 8
+                   access after each reset at both instances, pixel-domain reads during a pixel
+                   reset, and resets of minimum length in each cycle of a readback and of a
+                   commit write and its request crossing
+``fit``            zero taps out of reset with a commit at line 30 (the next frame keeps scale      4, 6
+                   zero), fits saturating at N >= 4D and N <= -4D, a centre-only kernel with
+                   D = 0 that keeps the scale, a frame corrected with a saturated scale, and
+                   CTRL.CORR_EN low
+``faults``         lead short and long lines, a misplaced lead TUSER, a lost lead frame, lag        2, A
+                   short and long lines and a misplaced lag TUSER, each followed by paired frames;
+                   a lag frame that stops after line 99 while its lead frame is whole, followed
+                   by a frame checked in full with the scale fitted on all 556 bins
+``commit``         probe frames that show stray rows 0 and 1: CTRL.FIT_EN and CTRL.CORR_EN,         1, 6, 8, B
+                   commits from 5 cycles before to 5 cycles after the lead TUSER, APB resets
+                   around row 0 of a frame with an armed commit, an APB reset between the TUSER
+                   and row 0 followed by new tap writes, and pixel resets released at lead lines
+                   0, 20 and 60 with a commit armed
+``late``           lead lines of 640 cycles, so that stray rows queue; ``ROW_CYCLES`` must          3
+                   exceed 3,200
+=================  ============================================================================  ===========
+
+The seven runs take about 31 seconds together in the simulator that the sign-off command uses: 3.7 s for
+``workload``, 8.7 s for ``fit``, 8.4 s for ``faults``, 9.3 s for ``commit``, 0.8 s for ``late`` and under
+half a second for ``registers`` and ``resets``. Each run has a watchdog on the pixel cycle count.
+
+A probe frame is lines 0 to 75 of a lead frame and lines 0 to 3 of its lag frame. The next probe's
+TUSER cuts it short, so it never completes a fit and every probe runs with the scale fitted on the
+whole frame before them. Its lag lines use stray rows 0 and 1 only, under taps A (the case's taps) or B
+(all zero); a mixed kernel matches neither. A commit more than two pixel cycles before the TUSER must
+apply to that frame, and one more than two cycles after it to the next frame.
+
+Expected values and case files
+------------------------------
+
+Input pixels are not stored. The bench and the reference model ``model/slc_model.py`` both generate
+them from the scene formula of the case. The model writes, for each frame *K* of a case, the scaled
+stray map ``tests/cases/expected/NAME.fK.hex`` and one line of ``NAME.fit`` with the fitted and the
+active scale. A run that disturbs the streams chooses its frames so that each checked frame has the
+active scale of an undisturbed run; after a lead fault the next frame carries the same scene again.
+
+================  ===========================================================================
+Case              Used by
+================  ===========================================================================
+``workload``      ``workload``
+``stray``         ``faults``, ``commit``, ``late``, ``resets`` and ``registers`` (stimulus)
+``reset``         ``fit``: zero taps, then the taps of ``smooth.taps`` from frame 1
+``overflow_pos``  ``fit``: N >= 4D in both components
+``overflow_neg``  ``fit``: N <= -4D in both components
+``centre``        ``fit``: centre taps, D = 0
+================  ===========================================================================
+
+``make cases`` regenerates the expected files for the RTL's ``RANK``. ``+case=NAME`` replaces the case of
+the ``workload``, ``faults``, ``commit`` and ``late`` runs, ``+frames=N`` the frame count of
+``workload``, and ``+diagnose`` keeps a run going past mismatches to print the first one of each line
+(such a run never passes).
