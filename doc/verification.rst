@@ -78,6 +78,17 @@ whole frame before them. Its lag lines use stray rows 0 and 1 only, under taps A
 (all zero); a mixed kernel matches neither. A commit more than two pixel cycles before the TUSER must
 apply to that frame, and one more than two cycles after it to the next frame.
 
+Array test top
+--------------
+
+``slc_pair_tb`` in ``tb/slc_pair_tb.sv`` instantiates ``slc_pair`` as ``dut``. Its ``workload`` run streams
+two frames of ``workload`` through ``u_f0`` and two of ``stray`` through ``u_f1`` at once, checks every beat
+of both outputs, reads both fitted scales after one frame sync and prints the same figures. Its
+``chain`` run reaches each instance through the west port, with noise on the east return of ``u_f1``
+that must never come back, and covers separate registers, the first access after each reset at each
+instance, the frame sync through both registers (``fsync_e`` two cycles after ``fsync_w``) and the scan
+feedthroughs. The two runs take about 7.4 seconds together.
+
 Expected values and case files
 ------------------------------
 
