@@ -68,8 +68,8 @@ Run                What it covers                                               
                    exceed 3,200
 =================  ============================================================================  ===========
 
-The seven runs take about 31 seconds together in the simulator that the sign-off command uses: 3.7 s for
-``workload``, 8.7 s for ``fit``, 8.4 s for ``faults``, 9.3 s for ``commit``, 0.8 s for ``late`` and under
+The seven runs take about 30 seconds together in the simulator that the sign-off command uses: 3.7 s for
+``workload``, 8.7 s for ``fit``, 7.5 s for ``faults``, 9.0 s for ``commit``, 0.8 s for ``late`` and under
 half a second for ``registers`` and ``resets``. Each run has a watchdog on the pixel cycle count.
 
 A probe frame is lines 0 to 75 of a lead frame and lines 0 to 3 of its lag frame. The next probe's

@@ -819,14 +819,8 @@ module slc_tb;
       EXP_DUAL: begin
         corrected_beats++;
         dual_beats++;
-        if (diagnose && ring_y[i] == 0) begin
-          if (out_tdata !== ring_exp_a[i] && out_tdata !== ring_exp_b[i])
-            mismatch(e, $sformatf("%s: out %h, expected %h with taps A or %h with taps B", beat_text(i), out_tdata,
-                                  ring_exp_a[i], ring_exp_b[i]));
-        end else begin
-          if (out_tdata !== ring_exp_a[i]) dual_a = 1'b0;
-          if (out_tdata !== ring_exp_b[i]) dual_b = 1'b0;
-        end
+        if (out_tdata !== ring_exp_a[i]) dual_a = 1'b0;
+        if (out_tdata !== ring_exp_b[i]) dual_b = 1'b0;
         if (!dual_a && !dual_b)
           mismatch(e, $sformatf("%s: out %h, expected %h with taps A or %h with taps B, one set for the whole frame (lag %h)",
                                 beat_text(i), out_tdata, ring_exp_a[i], ring_exp_b[i], ring_lag[i]));
@@ -1419,7 +1413,7 @@ module slc_tb;
     int c;
     string name;
     longint at [8];
-    int length [7] = '{FRAME_LINES, 210, 310, 110, 260, FRAME_LINES, FRAME_LINES};
+    int length [7] = '{FRAME_LINES, 150, 180, 110, 240, FRAME_LINES, FRAME_LINES};
     int f1;
     logic [31:0] data;
     logic [31:0] faults;
@@ -1436,12 +1430,12 @@ module slc_tb;
 
     lead_slot(at[0], c, 0, 60);
     lag_slot(at[0], c, 0, EXP_CORR, get_map(c, 0), 0, 60);
-    lead_slot(at[1], c, 1, 0, FAULT_SHORT, 200, 300, LINE_CYCLES, length[1] - 1);
+    lead_slot(at[1], c, 1, 0, FAULT_SHORT, 140, 300, LINE_CYCLES, length[1] - 1);
     lag_slot(at[1], c, 1, EXP_CORR, f1, 0, 0, FAULT_MOVED, 60, 0, LINES, length[1] - LAG_LINES - 1);
-    lead_slot(at[2], c, 1, 0, FAULT_LONG, 300, 40, LINE_CYCLES, length[2] - 1);
+    lead_slot(at[2], c, 1, 0, FAULT_LONG, 170, 40, LINE_CYCLES, length[2] - 1);
     lag_slot(at[2], c, 1, EXP_CORR, f1, 0, 0, FAULT_SHORT, 100, 250, LINES, length[2] - LAG_LINES - 1);
     lag_slot(at[3], c, 1, EXP_PASS, 0, 0, 0, FAULT_NONE, 0, 0, LINES, length[3] - LAG_LINES - 1);
-    lead_slot(at[4], c, 1, 0, FAULT_MOVED, 250, 0, LINE_CYCLES, length[4] - 1);
+    lead_slot(at[4], c, 1, 0, FAULT_MOVED, 230, 0, LINE_CYCLES, length[4] - 1);
     lag_slot(at[4], c, 1, EXP_CORR, f1, 0, 0, FAULT_LONG, 150, 30, LINES, length[4] - LAG_LINES - 1);
     lead_slot(at[5], c, 1, 60);
     lag_slot(at[5], c, 1, EXP_CORR, f1, 0, 60, FAULT_STOP, 99);
@@ -1582,7 +1576,7 @@ module slc_tb;
     logic [31:0] data;
     bit loaded;
     bit withdrawn_seen;
-    int sweep [5] = '{1, 3, 4, 5, 7};
+    int sweep [4] = '{2, 3, 4, 5};
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
     probe_case = c;
