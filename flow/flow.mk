@@ -1,0 +1,45 @@
+# the router named in tools/tools.mk takes OpenROAD's command line and Tcl
+PNR ?= openroad
+THREADS ?= 8
+THREAD_CPUS ?= 0-7
+BUILD_DIR ?= build/slc
+NETLIST ?= build/synth/slc.v
+SDC ?= constraints/slc_func.sdc
+PICTURE ?= doc/layout/slc_placed.png
+
+FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
+RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
+SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
+
+.PHONY: floorplan scan pdn place groute picture check_floorplan
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+scan: $(BUILD_DIR)/2_scan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+groute: $(BUILD_DIR)/5_groute.odb
+
+$(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(NETLIST)
+	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD_DIR)/1_floorplan.log 2>&1
+
+$(BUILD_DIR)/2_scan.odb: flow/scan_swap.tcl flow/settings.tcl $(BUILD_DIR)/1_floorplan.odb
+	$(RUN_STAGE) flow/scan_swap.tcl > $(BUILD_DIR)/2_scan.log 2>&1
+
+$(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl flow/settings.tcl $(BUILD_DIR)/2_scan.odb
+	$(RUN_STAGE) flow/pdn.tcl > $(BUILD_DIR)/3_pdn.log 2>&1
+
+$(BUILD_DIR)/4_place.odb: flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/3_pdn.odb
+	$(RUN_STAGE) flow/place.tcl > $(BUILD_DIR)/4_place.log 2>&1
+
+$(BUILD_DIR)/5_groute.odb: flow/groute.tcl flow/settings.tcl $(BUILD_DIR)/4_place.odb
+	$(RUN_STAGE) flow/groute.tcl > $(BUILD_DIR)/5_groute.log 2>&1
+
+# the picture is drawn by OpenROAD itself, which reads the DEF, and shrunk in KLayout's Python
+PYTHON_EXE ?= python3
+picture: $(BUILD_DIR)/4_place.odb flow/picture.tcl flow/picture_shrink.py
+	PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/slc_placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture_shrink.py $(BUILD_DIR)/slc_placed_full.png $(PICTURE) 2
+
+check_floorplan: $(BUILD_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/1_floorplan.def $(BUILD_DIR)/4_place.def

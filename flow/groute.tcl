@@ -1,0 +1,92 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/4_place.odb
+read_sdc $sdc_file
+source $rc_script
+set reports $build_dir/reports
+file mkdir $reports
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/5_groute.rpt
+report_wns >> $reports/5_groute.rpt
+report_tns >> $reports/5_groute.rpt
+report_checks -path_delay max -group_path_count $report_paths -format end > $reports/5_groute_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $reports/5_groute_paths.rpt
+
+# nets through the line-buffer row: Metal2 and Metal4 pass only in its four gaps, since the
+# memories block Metal1 to Metal4, and Metal5 and TopMetal1 pass over them
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set row {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_lb([0-2])} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+    dict set row $index [$inst getBBox]
+  }
+}
+set edges [list [$core xMin]]
+foreach index {0 1 2} {
+  lappend edges [[dict get $row $index] xMin] [[dict get $row $index] xMax]
+}
+lappend edges [$core xMax]
+set middle [expr {([[dict get $row 0] yMin] + [[dict get $row 0] yMax]) / 2}]
+set gaps {}
+foreach {x0 x1} $edges name {west LB0/LB1 LB1/LB2 east} {
+  lappend gaps $name $x0 $x1
+}
+
+set through {}
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set gaps_used {}
+  set over_used 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box yMin] > $middle || [$box yMax] < $middle} {
+      continue
+    }
+    set layer [[$guide getLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$layer in {Metal2 Metal4}} {
+      foreach {name x0 x1} $gaps {
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+          dict set gaps_used $name 1
+        }
+      }
+    } elseif {$layer eq "TopMetal1"} {
+      set over_used 1
+    }
+  }
+  foreach name [dict keys $gaps_used] {
+    dict incr through $name
+  }
+  if {$over_used && [dict size $gaps_used] == 0} {
+    incr over
+  }
+}
+
+set channel_report [open $reports/5_groute_channels.rpt w]
+puts $channel_report [format "%-8s %10s %10s %8s %14s" gap x_from x_to nets "Metal2+4 tracks"]
+foreach {name x0 x1} $gaps {
+  set nets [expr {[dict exists $through $name] ? [dict get $through $name] : 0}]
+  set tracks [expr {2 * int(($x1 - $x0) / ($track_x_pitch * $dbu))}]
+  puts $channel_report [format "%-8s %10.2f %10.2f %8d %14d" $name [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $nets $tracks]
+}
+puts $channel_report "nets over the memories on TopMetal1 only: $over"
+close $channel_report
+puts [exec cat $reports/5_groute_channels.rpt]
+
+write_db $build_dir/5_groute.odb
+write_guides $build_dir/5_groute.guide
