@@ -265,7 +265,6 @@ module slc_correction (
   logic       inline_fetch;
   logic       load_column0;
   logic       load_column1;
-  logic       pass_issued;
   logic       tuser_ring_ok;
   logic       mark_missing;
   logic       squash;
@@ -278,10 +277,10 @@ module slc_correction (
                          (beat_x[9:2] != LastColumn);
   assign inline_column = 9'(beat_x[9:2]) + 9'd2;
 
-  // with four idle cycles before it, a line finds column 0 in the ring once its pass has issued it; a frame
-  // start without a pass for its own frame, or a line that meets a pass for line 0, reads the ring as missing
-  assign pass_issued   = (start_state == StartColumn1) | (start_state == StartWait) | (start_state == StartReady);
-  assign tuser_ring_ok = pass_issued & fetch_line0 & fetch_enable & (fetch_frame == lead_frame_id);
+  // with four idle cycles before it, a line finds column 0 in the ring once its pass has issued it. a frame
+  // start takes the ring only from a finished pass for its own frame, because a lag tuser may follow a lead
+  // tuser by a few cycles and meet the pass still in flight; otherwise it reads the ring as missing
+  assign tuser_ring_ok = (start_state == StartReady) & fetch_line0 & fetch_enable & (fetch_frame == lead_frame_id);
   assign mark_missing  = frame_start ? ~tuser_ring_ok : (line_start & fetch_line0);
   assign squash        = mark_missing;
 

@@ -746,8 +746,10 @@ module slc_tb;
   function automatic void check_output(longint e);
     int i;
     int mode;
+    // from a random start an asynchronous reset that finds its flops already low acts only at the first
+    // edge, so the rule holds from the second edge on
     if (pix_rst_n !== 1'b1) begin
-      if (out_tvalid !== 1'b0 && !valid_in_reset)
+      if (out_tvalid !== 1'b0 && !valid_in_reset && e >= 2)
         defect($sformatf("out_tvalid %b at pixel cycle %0d, with pix_rst_n low since before that edge", out_tvalid, e));
       valid_in_reset = out_tvalid !== 1'b0;
       clear_ring();
