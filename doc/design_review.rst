@@ -76,8 +76,9 @@ test or run that covers it. The bench runs are listed in the verification plan.
      - An APB reset during an armed commit clears pending taps at random while the request is still
        seen, so a mixed kernel loads. The scale readback has the same hazard under a pixel reset.
      - moderate
-     - Pending taps, snapshot and transfer registers have no reset. Reset clears only request,
-       acknowledge and armed state.
+     - Pending taps and the readback transfer register have no reset. Reset clears only request,
+       acknowledge and armed state. The snapshot behind the transfer register resets to zero,
+       since the APB side reads only the transfer register, after the acknowledge.
      - Bench: each reset asserted in each cycle of a commit and of a readback transfer, from a random
        start state.
    * - 9

@@ -306,7 +306,9 @@ Frame sync
 
 ``fsync_w`` is registered once in the pixel domain and leaves as ``fsync_e``. The registered pulse
 copies the fitted scale and the status bits into the readback snapshot, so software reads both
-instances as of one frame sync.
+instances as of one frame sync. A pixel reset clears the snapshot. The transfer register that the APB
+domain reads has no reset and is loaded only at a readback request, so a reset cannot change it while
+it is read.
 
 Modes and scan
 --------------

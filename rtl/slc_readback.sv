@@ -53,8 +53,12 @@ module slc_readback (
   end
 
   // snapshot at the frame sync
-  always_ff @(posedge clk) begin
-    if (fsync_q) begin
+  // it may reset: the apb side reads only the transfer register, and only after the acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_snapshot  <= '0;
+      status_snapshot <= '0;
+    end else if (fsync_q) begin
       scale_snapshot  <= fitted_scale;
       status_snapshot <= status_q;
     end
