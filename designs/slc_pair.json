@@ -58,7 +58,8 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,3 +94,9 @@ reason = "each instance's chains are stitched in its own layout, after its synth
 
 [power]
 workload = "test=workload"
+
+# the pair's register, reset and scan-chain runs, beside the main bench's workload and chain runs
+[[extra_bench]]
+top = "slc_pair_apb_tb"
+files = ["tb/slc_pair_apb_tb.sv"]
+plusargs = ["+test=apb", "+test=resets", "+test=chain"]
