@@ -11,6 +11,19 @@ Run                Date        Commit   Stage      WNS     TNS       Hold       
 synth-001          2026-12-22  031801a  synthesis  -1.236  -730.976  not timed  n/a       n/a    2.117
 synth-001 RANK 3   2026-12-22  031801a  synthesis  -1.194  -262.750  not timed  n/a       n/a    1.683
 synth-001 RANK 2   2026-12-22  031801a  synthesis  -1.231  -228.460  not timed  n/a       n/a    1.238
+place-001          2026-12-22  aaab0a1  placement  +0.09   0.00      not timed  4631      n/a    1.454
+place-002          2026-12-22  aaab0a1  placement  +0.40   0.00      not timed  681       n/a    1.451
+place-003          2026-12-22  aaab0a1  placement  -0.40   -2.83     not timed  1316      n/a    1.450
+place-004a         2026-12-22  aaab0a1  placement  -17.92  -3178.02  not timed  129328    n/a    1.456
+place-004b         2026-12-22  aaab0a1  placement  -2.02   -365.74   not timed  23102     n/a    1.458
+place-004c         2026-12-22  aaab0a1  placement  -2.48   -575.77   not timed  9151      n/a    1.457
+place-005          2026-12-22  aaab0a1  placement  -0.20   -0.27     not timed  635       n/a    1.449
+place-006          2026-12-22  aaab0a1  placement  -0.01   -0.01     not timed  171       n/a    1.451
 =================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
+
+The ``place`` rows are setup at the slow corner after legal placement, with ideal clocks and wires
+estimated from the placement; their overflow is that of the global route that follows. ``place-001`` to
+``place-005`` ran the stages of aaab0a1 with the settings that their records give, and ``place-004``
+with lane fences that were then dropped.
