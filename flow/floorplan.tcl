@@ -288,9 +288,9 @@ proc pin_vertical {name x y_edge direction length} {
     -pin_size [list $pin_width $length]
 }
 
-proc pin_horizontal {name x_edge y direction length} {
-  global pin_layer_horizontal pin_width
-  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$x_edge + $direction * $length / 2.0}] $y] \
+proc pin_horizontal {name layer x_edge y direction length} {
+  global pin_width
+  place_pin -pin_name $name -layer $layer -location [list [expr {$x_edge + $direction * $length / 2.0}] $y] \
     -pin_size [list $length $pin_width]
 }
 
@@ -326,9 +326,11 @@ foreach name $out_top {
   set x [expr {$x - $out_pin_pitch_tracks * $track_x_pitch}]
 }
 set y [snap_down [expr {$notch_h - $corner_clearance}] $track_y_pitch]
+set index 0
 foreach name $out_side {
-  pin_horizontal $name $notch_w $y 1 $pin_reach_x
+  pin_horizontal $name [lindex $pin_layers_horizontal [expr {$index % 2}]] $notch_w $y 1 $pin_reach_x
   set y [expr {$y - $out_pin_pitch_tracks * $track_y_pitch}]
+  incr index
 }
 
 # west and east edges: each west port and its east partner at the same height
@@ -341,9 +343,12 @@ foreach west [bus scan_in_w 8] east [bus scan_out_e 8] {
   lappend side_pairs $west $east
 }
 set y [snap_down [expr {$die_h - $margin_y - 15}] $track_y_pitch]
+set index 0
 foreach {west east} $side_pairs {
-  pin_horizontal $west 0 $y 1 $pin_reach_x
-  pin_horizontal $east $die_w $y -1 $pin_reach_x
+  set layer [lindex $pin_layers_horizontal [expr {$index % 2}]]
+  pin_horizontal $west $layer 0 $y 1 $pin_reach_x
+  pin_horizontal $east $layer $die_w $y -1 $pin_reach_x
+  incr index
   set y [expr {$y - $side_pin_pitch_tracks * $track_y_pitch}]
 }
 

@@ -14,7 +14,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/5_groute_unrepaired.rpt
+report_tns >> $reports/5_groute_unrepaired.rpt
 
+# electrical repair on the routed wires, then the routes of what it changed
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/5_groute.rpt
 report_wns >> $reports/5_groute.rpt

@@ -57,7 +57,7 @@ set top_track_offset 1.46
 
 # pins
 set pin_layer_vertical Metal4
-set pin_layer_horizontal Metal3
+set pin_layers_horizontal {Metal3 Metal5}
 set pin_width 0.2
 set side_pin_pitch_tracks 4
 set north_pin_pitch_tracks 8
