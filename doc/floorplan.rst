@@ -112,12 +112,12 @@ each gap.
 Gap      x (um)                Nets  Metal2 and Metal4 tracks
 =======  ====================  ====  ========================
 West     10.08..39.84          4     124
-LB0/LB1  824.32..854.40        32    124
-LB1/LB2  1,638.88..1,668.96    3     124
-East     2,453.44..2,483.52    8     124
+LB0/LB1  824.32..854.40        28    124
+LB1/LB2  1,638.88..1,668.96    5     124
+East     2,453.44..2,483.52    7     124
 =======  ====================  ====  ========================
 
-A further 165 nets cross over the memories on TopMetal1.
+A further 168 nets cross over the memories on TopMetal1.
 
 Pins
 ----
@@ -130,15 +130,17 @@ lag_*                                          north       Metal4     from x = 4
 pix_rst_n, pix_clk                             north       Metal4     at the middle of the edge
 lead_*                                         north       Metal4     from x = 1,267 um, above the bin memories
 out_tdata[17:0]                                notch top   Metal4     x = 742..694 um, 2.88 um apart
-out_tdata[31:18], out_tvalid, out_tuser,       notch side  Metal3     y = 543..503 um, 2.52 um apart
+out_tdata[31:18], out_tvalid, out_tuser,       notch side  Metal3/5   y = 543..503 um, 2.52 um apart
 out_tlast
-apbw_*, fsync_w, scan_en_w, scan_mode_w,       west        Metal3     y = 1,550..1,395 um, 1.68 um apart
+apbw_*, fsync_w, scan_en_w, scan_mode_w,       west        Metal3/5   y = 1,550..1,395 um, 1.68 um apart
 scan_in_w[7:0]
-apbe_*, fsync_e, scan_en_e, scan_mode_e,       east        Metal3     level with each west partner
+apbe_*, fsync_e, scan_en_e, scan_mode_e,       east        Metal3/5   level with each west partner
 scan_out_e[7:0]
 =============================================  ==========  =========  ========================================
 
-Each west port and its east partner sit at the same height on the same layer, in the order request,
+Pins on the west, east and notch side edges alternate between Metal3 and Metal5, which halves their
+density on each layer. Each west port and its east partner sit at the same height on the same layer, in
+the order request,
 return, frame sync, scan enable, scan mode and the eight chains, so that abutted instances meet pin to
 pin.
 

@@ -19,6 +19,7 @@ place-004b         2026-12-22  aaab0a1  placement  -2.02   -365.74   not timed  
 place-004c         2026-12-22  aaab0a1  placement  -2.48   -575.77   not timed  9151      n/a    1.457
 place-005          2026-12-22  aaab0a1  placement  -0.20   -0.27     not timed  635       n/a    1.449
 place-006          2026-12-22  aaab0a1  placement  -0.01   -0.01     not timed  171       n/a    1.451
+place-007          2026-12-22  d390753  placement  -0.01   -0.01     not timed  263       n/a    1.451
 =================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
