@@ -62,6 +62,10 @@ placement they still met by 0.19 ns, with ideal wires).
 What followed
 -------------
 
+A first attempt stopped at stitching: its first placement was timing-driven and had put a buffer
+between ``scan_in_w[2]`` and the lockup latch, so chain 2 no longer started at its port. The first
+placement is therefore by wire length alone, and the timing-driven placement comes after stitching.
+
 The capture flops of every memory are fixed at its pins before placement, and a density guide keeps
 the north strip for its own units (``place-002``). The picture of this run was not kept; that of the
 current layout is ``doc/layout/slc_placed.png``.

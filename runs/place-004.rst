@@ -15,7 +15,7 @@ place-004b   0.80            25%    -2.02 ns        -2.42 ns          23,102 (11
 place-004c   0.80            15%    -2.48 ns        -4.13 ns          9,151 (4,591)
 ===========  ==============  =====  ==============  ================  =================
 
-The fences work as drawn: the picture of ``place-004b`` showed the plan's bands, with the row engine and
+The fences work as drawn: the picture of ``place-004b`` showed the bands of the floorplan's regions, with the row engine and
 the taps in the centre and the correction at its memories. But the placer keeps every other cell out of
 a fence, so at 0.68 the centre overflowed (GPL-0302) and the correction's carry chain was torn over
 500 um, 0.1 pF a stage. At 0.80 the worst paths became the sequencer's broadcasts to the five lanes:
