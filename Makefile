@@ -100,10 +100,14 @@ eqcheck: $(NETLIST)
 	$(call equiv_job,$(TOP),$(EQ_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_DIR),$(EQ_DIR)/$(TOP).job)
 
-# sign-off groups that need only the sources
-signoff-design:
-	$(SIGNOFF) run signoff/slc.toml --only lock,design,bench --out $(SIGNOFF_DIR)/slc.design
-	$(SIGNOFF) run signoff/slc_pair.toml --only lock,design,bench --out $(SIGNOFF_DIR)/slc_pair.design
+# sign-off checks that need only the sources, with mutants where the bench passes
+SOURCE_CHECKS_slc := lock,design,bench,mutants
+SOURCE_CHECKS_slc_pair := lock,design,bench
+
+signoff-design: signoff-design-slc signoff-design-slc_pair
+
+signoff-design-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
 
 # constraints and taps before routing, on the placed design where there is one
 signoff-early: $(NETLIST)
@@ -111,11 +115,17 @@ signoff-early: $(NETLIST)
 	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
 	$(SIGNOFF) run signoff/slc.toml --early $$input
 
-ci: lint cases-check signoff-design synth eqcheck signoff-early
+# the layout stages join once the flow is in the repository
+ifneq ($(wildcard flow/flow.mk),)
+CI_LAYOUT := groute check_floorplan
+endif
 
-signoff:
-	$(SIGNOFF) run signoff/slc.toml
-	$(SIGNOFF) run signoff/slc_pair.toml
+ci: lint cases-check signoff-design synth eqcheck $(CI_LAYOUT) signoff-early
+
+signoff: signoff-slc signoff-slc_pair
+
+signoff-slc signoff-slc_pair: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml
 
 versions:
 	@$(tool_versions)
