@@ -39,7 +39,8 @@ lint:
 	  -f $(RTL_LIST) $(CELL_MODELS) $(SRAM_MODELS)
 	$(call elaborate,$(RTL_LIST),$(TOP)) $(CELL_MODELS) $(SRAM_MODELS)
 
-# benches in the simulator that sign-off uses, every run of each design's list
+# benches in the simulator that sign-off uses, every run of each design's list; the simulator's own
+# report lines after the bench's last line are left out
 BENCH_DESIGNS := slc slc_pair
 
 bench: $(addprefix bench-,$(BENCH_DESIGNS))
@@ -55,7 +56,7 @@ bench-%: designs/%.json
 	while read -r plusargs; do \
 	  log=$(BENCH_DIR)/$*/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
 	  $(BENCH_DIR)/$*/obj/bench $$plusargs +period_ns=$$period > $$log 2>&1 || true; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $* $$plusargs"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $* $$plusargs, see $$log"; \
