@@ -21,28 +21,7 @@ module slc_scale (
 
   localparam logic [7:0] LastColumn = 8'd159;
 
-  // operands, held for the four products
-  logic signed [15:0] stray_i;
-  logic signed [15:0] stray_q;
-  logic signed [15:0] scale_i;
-  logic signed [15:0] scale_q;
-  logic [6:0]         row;
-  logic [7:0]         column;
-  logic [1:0]         frame;
-
-  always_ff @(posedge clk) begin
-    if (stray_valid) begin
-      stray_i <= stray_data[15:0];
-      stray_q <= stray_data[31:16];
-      scale_i <= active_scale[15:0];
-      scale_q <= active_scale[31:16];
-      row     <= stray_row;
-      column  <= stray_col;
-      frame   <= stray_frame;
-    end
-  end
-
-  // one multiplier, four steps: SI*KI, SQ*KQ, SI*KQ, SQ*KI
+  // four steps: SI*KI, SQ*KQ, SI*KQ, SQ*KI
   logic       step_valid;
   logic [1:0] step;
 
@@ -59,42 +38,91 @@ module slc_scale (
     end
   end
 
-  logic signed [15:0] factor_s;
-  logic signed [15:0] factor_k;
+  // operands rotate into place for each step, so no select sits in front of the multipliers
+  logic signed [15:0] stray_now;
+  logic signed [15:0] stray_next;
+  logic signed [15:0] scale_now;
+  logic signed [15:0] scale_next;
+  logic [6:0]         row;
+  logic [7:0]         column;
+  logic [1:0]         frame;
 
-  assign factor_s = step[0] ? stray_q : stray_i;
-  assign factor_k = (step[0] ^ step[1]) ? scale_q : scale_i;
+  always_ff @(posedge clk) begin
+    if (stray_valid) begin
+      stray_now  <= stray_data[15:0];
+      stray_next <= stray_data[31:16];
+      scale_now  <= active_scale[15:0];
+      scale_next <= active_scale[31:16];
+      row        <= stray_row;
+      column     <= stray_col;
+      frame      <= stray_frame;
+    end else if (step_valid) begin
+      stray_now  <= stray_next;
+      stray_next <= stray_now;
+      if (step != 2'd1) begin
+        scale_now  <= scale_next;
+        scale_next <= scale_now;
+      end
+    end
+  end
 
-  logic               product_valid;
-  logic [1:0]         product_step;
-  logic signed [31:0] product;
+  // partial products by the low and high byte of K
+  logic               partial_valid;
+  logic [1:0]         partial_step;
+  logic signed [23:0] partial_low;
+  logic signed [23:0] partial_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      product_valid <= step_valid;
+      partial_valid <= step_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_step <= step;
-    product      <= factor_s * factor_k;
+    partial_step <= step;
+    partial_low  <= stray_now * $signed({1'b0, scale_now[7:0]});
+    partial_high <= stray_now * $signed(scale_now[15:8]);
   end
 
   // complex accumulation
+  // both partials and the sum meet in one carry-save row ahead of a single carry chain. The subtracting step
+  // adds to the inverted sum and inverts the total, which gives sum - high - low.
+  logic signed [32:0] low;
+  logic signed [32:0] high;
+  logic signed [32:0] base;
+  logic               invert;
+  logic signed [32:0] carry_save;
+  logic [31:0]        carry;
+  logic signed [32:0] total;
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
   logic               sum_valid;
 
+  assign low    = 33'(partial_low);
+  assign high   = 33'($signed({partial_high, 8'd0}));
+  assign invert = partial_step == 2'd1;
+
+  always_comb begin
+    case (partial_step)
+      2'd1: base = ~sum_i;
+      2'd3: base = sum_q;
+      default: base = '0;
+    endcase
+  end
+
+  assign carry_save = base ^ high ^ low;
+  assign carry      = (base[31:0] & high[31:0]) | (base[31:0] & low[31:0]) | (high[31:0] & low[31:0]);
+  assign total      = carry_save + {carry, 1'b0};
+
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      case (product_step)
-        2'd0: sum_i <= 33'(product);
-        2'd1: sum_i <= sum_i - 33'(product);
-        2'd2: sum_q <= 33'(product);
-        default: sum_q <= sum_q + 33'(product);
-      endcase
+    if (partial_valid) begin
+      if (partial_step[1]) begin
+        sum_q <= total;
+      end else begin
+        sum_i <= invert ? ~total : total;
+      end
     end
   end
 
@@ -102,7 +130,7 @@ module slc_scale (
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid & (product_step == 2'd3);
+      sum_valid <= partial_valid & (partial_step == 2'd3);
     end
   end
 
