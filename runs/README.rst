@@ -20,6 +20,7 @@ place-004c         2026-12-22  aaab0a1  placement  -2.48   -575.77   not timed  
 place-005          2026-12-22  aaab0a1  placement  -0.20   -0.27     not timed  635       n/a    1.449
 place-006          2026-12-22  aaab0a1  placement  -0.01   -0.01     not timed  171       n/a    1.451
 place-007          2026-12-22  d390753  placement  -0.01   -0.01     not timed  263       n/a    1.451
+place-008          2026-12-22  34e439d  placement  +0.04   0.00      not timed  103       n/a    1.452
 =================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
