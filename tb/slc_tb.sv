@@ -50,6 +50,8 @@ module slc_tb;
 
   // clocks; the edge counters step just before each rising edge, so every process sees the same number
   real pix_period = 8.0;
+  real apb_period = 20.0;
+  bit apb_stopped = 1'b0;
   logic pix_clk = 1'b0;
   logic apb_clk = 1'b0;
   longint pix_edges = 0;
@@ -67,15 +69,16 @@ module slc_tb;
     end
   end
 
-  // odd phase so that the two clocks never share an edge
+  // odd phase so that the two clocks never share an edge; a stopped clock still counts its edges, so the
+  // edge times stay valid
   initial begin
     #(APB_PHASE);
     forever begin
       apb_edges++;
-      apb_clk = 1'b1;
-      #(APB_PERIOD / 2.0);
+      if (!apb_stopped) apb_clk = 1'b1;
+      #(apb_period / 2.0);
       apb_clk = 1'b0;
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
     end
   end
 
@@ -1317,7 +1320,7 @@ module slc_tb;
     if (!streams_idle()) fail("streams still running at the end");
     read_row_cycles(data);
     if (figures) $display("FIGURE row_cycles %0d", data);
-    if (data > ROW_BUDGET || data < 2560) fail($sformatf("ROW_CYCLES %0d outside 2560..%0d", data, ROW_BUDGET));
+    if (data > ROW_BUDGET || data <= 2560) fail($sformatf("ROW_CYCLES %0d outside 2561..%0d", data, ROW_BUDGET));
     frame_figures(figures);
   endtask
 
@@ -1471,7 +1474,9 @@ module slc_tb;
     int c;
     string name;
     longint base;
+    longint offset;
     logic [31:0] data;
+    logic [31:0] first;
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
     bring_up(1'b0);
@@ -1483,15 +1488,36 @@ module slc_tb;
     wait_edge(base + 240 * BEATS + 30000);
     read_row_cycles(data);
     if (data <= ROW_BUDGET) fail($sformatf("ROW_CYCLES %0d with queued rows, expected above %0d", data, ROW_BUDGET));
+    first = data;
     fsync_pulse();
     reg_read(REG_STATUS, data);
     note($sformatf("STATUS %h", data));
+
+    // the monitor counts from each row's due time, so the same traffic after a pixel reset, started four
+    // cycles later against the reset, must give the same largest row time
+    offset = base - release_edge;
+    @(posedge pix_clk);
+    #1;
+    pix_reset_pulse();
+    commit();
+    base = release_edge + offset + 4;
+    if (base <= edge_now() + 2) fail("bench: second late frame scheduled too late");
+    lead_slot(base, c, 0, 0, FAULT_NONE, 0, 0, BEATS, 239);
+    watchdog_edge = base + 240 * BEATS + 40000;
+    wait_edge(base + 240 * BEATS + 30000);
+    read_row_cycles(data);
+    if (data !== first) fail($sformatf("ROW_CYCLES %0d for the same traffic four cycles later, %0d before", data, first));
   endtask
 
   // probe frames: lead lines 0..75 of frame 1 and lag lines 0..3, which show stray rows 0 and 1 under the
   // active taps; a probe is cut short by the next one's TUSER, so it never fits and the scale stays put
 
   localparam int PROBE_LINES = 76;
+
+  // the frame after the pixel reset is checked on lag lines 0..99, which need stray rows up to 25 (due at
+  // lead line 163)
+  localparam int CLIP_LAG_LINES = 100;
+  localparam int CLIP_LEAD_LINES = CLIP_LAG_LINES + LAG_LINES;
   localparam int PROBE_CYCLES = PROBE_LINES * LINE_CYCLES;
   localparam int EITHER = 2;
 
@@ -1579,6 +1605,8 @@ module slc_tb;
     bit loaded;
     bit withdrawn_seen;
     int sweep [4] = '{2, 3, 4, 5};
+    int clip;
+    longint frame;
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
     probe_case = c;
@@ -1717,6 +1745,44 @@ module slc_tb;
     wait_edge(line_edge(at, PROBE_LINES));
     fsync_pulse();
     reg_expect(REG_SCALE, 32'd0, "SCALE after a pixel reset");
+
+    // a pixel reset while the acknowledge of a loaded commit is high; the apb clock stands still from
+    // before row 0 and starts again as the reset asserts, so the request is still armed when the
+    // acknowledge drops, and it loads again at the next row 0; a whole frame of clip and the top of the
+    // next then show the inverted taps bit for bit
+    clip = load_case("clip");
+    program_taps(clip, 1'b0);
+    at = line_edge(at, PROBE_LINES) + 4000;
+    for (int y = 0; y < PROBE_LINES; y++)
+      push_lead(make_line(line_edge(at, y), clip, 0, y, EXP_IDLE, 0, 0, 0));
+    frame = at + PROBE_CYCLES;
+    lead_slot(frame, clip, 0, 0);
+    lag_slot(frame, clip, 0, EXP_CORR, get_map(clip, 0), 0, 0);
+    lead_slot(slot_edge(frame, 1), clip, 1, 0, FAULT_NONE, 0, 0, LINE_CYCLES, CLIP_LEAD_LINES - 1);
+    lag_slot(slot_edge(frame, 1), clip, 1, EXP_CORR, get_map(clip, 1), 0, 0, FAULT_NONE, 0, 0, LINES, CLIP_LAG_LINES - 1);
+    watchdog_edge = line_edge(slot_edge(frame, 1), CLIP_LEAD_LINES) + 40 * LINE_CYCLES;
+    commit_ending(apb_edge_after(edge_time(at) - 40 * pix_period));
+    wait_edge(line_edge(at, 56));
+    apb_stopped = 1'b1;
+    wait_edge(line_edge(at, 66));
+    #1;
+    fork
+      pix_reset_pulse();
+      begin
+        #1;
+        apb_stopped = 1'b0;
+      end
+    join
+    repeat (3) @(posedge apb_clk);
+    reg_expect(REG_COMMIT, 32'd1, "COMMIT after a pixel reset with its acknowledge high");
+    wait_edge(line_edge(frame, 40));
+    reg_expect(REG_COMMIT, 32'd1, "COMMIT before the first row 0 after the pixel reset");
+    wait_edge(line_edge(frame, 70));
+    reg_expect(REG_COMMIT, 32'd0, "COMMIT after the first row 0 after the pixel reset");
+    wait_edge(line_edge(slot_edge(frame, 1), 32));
+    check_fit("clip frame 0 after a pixel reset", fit_fitted[clip][0], fit_status(clip, 0), 32'd0);
+    wait_edge(line_edge(slot_edge(frame, 1), CLIP_LEAD_LINES) + 20);
+    if (!streams_idle()) fail("streams still running at the end");
   endtask
 
   // single-beat frames: a lag TUSER with no lead frame (unpaired, short line), then a short lead line
@@ -1872,11 +1938,73 @@ module slc_tb;
         fail($sformatf("scan outputs %b %b %h, inputs %b %b %h", scan_en_e, scan_mode_e, scan_out_e,
                        scan_en_w, scan_mode_w, scan_in_w));
     end
+    scan_lockup_check();
     scan_en_w = 1'b0;
     scan_mode_w = 1'b0;
     scan_in_w = '0;
     repeat (2) @(posedge apb_clk);
     reg_expect(REG_CTRL, 32'd3, "CTRL after the scan inputs moved");
+  endtask
+
+  // shift mode with both clocks at 40 ns: each chain's lockup latch holds while its clock is high and
+  // follows scan_in_w while it is low
+  task automatic check_lockup(logic [7:0] chains, logic [7:0] want, string phase);
+    if ((scan_out_e & chains) !== (want & chains))
+      fail($sformatf("scan_out_e %b, expected %b on chains %b while their clock is %s", scan_out_e, want, chains, phase));
+  endtask
+
+  task automatic scan_lockup_check();
+    logic [7:0] pix_chains = 8'h3F;
+    logic [7:0] apb_chains = 8'hC0;
+    logic [7:0] held;
+    logic [31:0] word;
+    scan_mode_w = 1'b1;
+    scan_en_w = 1'b1;
+    @(posedge pix_clk);
+    pix_period = 40.0;
+    apb_period = 40.0;
+    repeat (2) @(posedge apb_clk);
+    for (int i = 0; i < 16; i++) begin
+      @(posedge pix_clk);
+      #2;
+      held = scan_out_e;
+      word = mix(32'(i) ^ 32'h1A7C_0000);
+      scan_in_w = (scan_in_w & ~pix_chains) | (word[7:0] & pix_chains);
+      #3;
+      check_lockup(pix_chains, held, "high");
+      scan_in_w = (scan_in_w & ~pix_chains) | (~held & pix_chains);
+      #3;
+      check_lockup(pix_chains, held, "high");
+      @(negedge pix_clk);
+      #2;
+      check_lockup(pix_chains, scan_in_w, "low");
+      scan_in_w = (scan_in_w & ~pix_chains) | (word[15:8] & pix_chains);
+      #3;
+      check_lockup(pix_chains, scan_in_w, "low");
+    end
+    for (int i = 0; i < 16; i++) begin
+      @(posedge apb_clk);
+      #2;
+      held = scan_out_e;
+      word = mix(32'(i) ^ 32'h1A7C_5000);
+      scan_in_w = (scan_in_w & ~apb_chains) | (word[7:0] & apb_chains);
+      #3;
+      check_lockup(apb_chains, held, "high");
+      scan_in_w = (scan_in_w & ~apb_chains) | (~held & apb_chains);
+      #3;
+      check_lockup(apb_chains, held, "high");
+      @(negedge apb_clk);
+      #2;
+      check_lockup(apb_chains, scan_in_w, "low");
+      scan_in_w = (scan_in_w & ~apb_chains) | (word[15:8] & apb_chains);
+      #3;
+      check_lockup(apb_chains, scan_in_w, "low");
+    end
+    @(posedge pix_clk);
+    pix_period = 8.0;
+    void'($value$plusargs("period_ns=%f", pix_period));
+    apb_period = APB_PERIOD;
+    repeat (2) @(posedge apb_clk);
   endtask
 
   // the resets: alone in mid-traffic, the first access after each, and at the minimum length in each cycle
