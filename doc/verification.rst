@@ -32,7 +32,9 @@ cycle later, and the east request must equal the west request at every ``apb_clk
 
 After each frame the bench pulses ``fsync_w`` and reads ``SCALE`` and ``STATUS``, which must equal the
 fitted scale and the sticky status bits of the model. ``ROW_CYCLES`` is read at the end of the frame
-runs and must lie between 2,560 and 3,200.
+runs. It must exceed the 2,560 MAC cycles of a row and stay within 3,200 in ``workload``, and lie
+between 2,560 and 3,200 in ``fit``. Since the monitor counts from each row's due time, the same lead
+traffic must give the same value wherever it falls against the pixel reset.
 
 Runs
 ----
@@ -46,7 +48,9 @@ Run                What it covers                                               
 ``registers``      register map and reset values, wait states, PSLVERR on read-only, unmapped       7
                    and absent-rank offsets, every pending tap, refused writes while a commit is
                    armed, an APB reset that withdraws it, the snapshot taken at frame sync, the
-                   other instance through the feedthrough, the frame-sync chain, scan feedthrough
+                   other instance through the feedthrough, the frame-sync chain, scan feedthrough;
+                   in shift mode with both clocks at 40 ns, each lockup latch holding while its
+                   chain's clock is high and following ``scan_in_w`` while it is low
 ``resets``         instance 1; each reset alone and both together in mid-traffic, the first         7, 8
                    access after each reset at both instances, pixel-domain reads during a pixel
                    reset, and resets of minimum length in each cycle of a readback and of a
@@ -63,14 +67,25 @@ Run                What it covers                                               
                    commits from 5 cycles before to 5 cycles after the lead TUSER, APB resets
                    around row 0 of a frame with an armed commit, an APB reset between the TUSER
                    and row 0 followed by new tap writes, and pixel resets released at lead lines
-                   0, 20 and 60 with a commit armed
+                   0, 20 and 60 with a commit armed; a pixel reset while the acknowledge of a
+                   loaded commit is high, after which the commit stays armed and loads at the
+                   next row 0, and a frame of ``clip`` and lag lines 0 to 99 of the next checked
+                   with those taps
 ``late``           lead lines of 640 cycles, so that stray rows queue; ``ROW_CYCLES`` must          3
-                   exceed 3,200
+                   exceed 3,200, and the same frame after a pixel reset, four cycles later
+                   against it, must give the same value
 =================  ============================================================================  ===========
 
-The seven runs take about 30 seconds together in the simulator that the sign-off command uses: 3.7 s for
-``workload``, 8.7 s for ``fit``, 7.5 s for ``faults``, 9.0 s for ``commit``, 0.8 s for ``late`` and under
-half a second for ``registers`` and ``resets``. Each run has a watchdog on the pixel cycle count.
+The seven runs simulate about 65 ms of pixel time together: 23 ms in ``commit``, 17 ms in ``fit``,
+15 ms in ``faults``, 7 ms in ``workload``, 3 ms in ``late`` and under half a millisecond in ``registers``
+and ``resets``. The simulator that the sign-off command uses runs 1 to 2 ms of it per second, depending
+on the load of the host, so the runs take 33 to 60 seconds. Each run has a watchdog on the pixel cycle
+count.
+
+The apb clock stands still in ``commit`` from lead line 56 of a frame with an armed commit until the
+pixel reset at line 66 asserts, so the request is still armed when the reset drops the acknowledge.
+The clocks are asynchronous and the handshake is four-phase, so a pause of one clock changes no
+outcome that the specification gives.
 
 A probe frame is lines 0 to 75 of a lead frame and lines 0 to 3 of its lag frame. The next probe's
 TUSER cuts it short, so it never completes a fit and every probe runs with the scale fitted on the
@@ -107,6 +122,10 @@ Case              Used by
 ``overflow_pos``  ``fit``: N >= 4D in both components
 ``overflow_neg``  ``fit``: N <= -4D in both components
 ``centre``        ``fit``: centre taps, D = 0
+``clip``          ``commit``: the taps of ``smooth.taps`` with every bit inverted
+                  (``inverse.taps``, written by ``tests/cases/make_inverse.py``), so that each
+                  tap bit of every rank is seen both ways, and a strong negative interior that
+                  drives the rank sum below -32,768
 ================  ===========================================================================
 
 ``make cases`` regenerates the expected files for the RTL's ``RANK``. ``+case=NAME`` replaces the case of
