@@ -23,6 +23,10 @@ set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 
@@ -112,3 +116,11 @@ set picture_width 800
 
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# clock tree
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set cts_max_skew 0.4
+set hold_margin 0.1
+
