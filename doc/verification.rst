@@ -125,7 +125,7 @@ Case              Used by
 ``clip``          ``commit``: the taps of ``smooth.taps`` with every bit inverted
                   (``inverse.taps``, written by ``tests/cases/make_inverse.py``), so that each
                   tap bit of every rank is seen both ways, and a strong negative interior that
-                  drives the rank sum below -32,768
+                  drives the Q rank sum below -32,768
 ================  ===========================================================================
 
 ``make cases`` regenerates the expected files for the RTL's ``RANK``. ``+case=NAME`` replaces the case of
