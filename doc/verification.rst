@@ -132,3 +132,26 @@ Case              Used by
 the ``workload``, ``faults``, ``commit`` and ``late`` runs, ``+frames=N`` the frame count of
 ``workload``, and ``+diagnose`` keeps a run going past mismatches to print the first one of each line
 (such a run never passes).
+
+Known weaknesses
+----------------
+
+The sign-off mutant check of commit 1ae723e caught 28 of 30 mutants over all modules and 16 of 20 in
+control logic (``runs/bench-001.rst``). These survivors have no test:
+
+===========================================  ===========================================================
+Survivor                                     Reason
+===========================================  ===========================================================
+``run_due_time[9]`` inverted (sequencer)     read only when a row ends, at a time of fixed parity after
+                                             its start, so ROW_CYCLES never changes
+end of the fit window at row 119             matters only for a lead fault in the divider's 40 cycles
+(sequencer, ``fit_on``)                      after row 119, which the specification leaves open
+fit read address condition held true         changes the address only while no fit read is requested
+lane clock enable held on                    a power saving with no functional effect
+``in_line`` held in the line start           not yet analysed
+(correction)
+slot bit in the lane read enable             not yet analysed
+===========================================  ===========================================================
+
+The bench runs from a start of zeros in the sign-off command's simulator. Runs from random starts
+(``--x-initial unique``) and in four states pass, but are not part of the sign-off bench check.
