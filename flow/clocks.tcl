@@ -10,14 +10,20 @@ proc pin_clock_arrival {pin clock corner} {
 }
 
 # insertion and spread of each tree at each corner, over the registers that the port budgets count
-# from, and the latency at each memory's clock pin beside them
+# from, and the latency at each memory's clock pin beside them; the memories are tapped early on
+# purpose, so they stay out of the spread
 proc report_clock_trees {file} {
   set out [open $file w]
   puts $out [format "%-8s %-6s %8s %9s %9s %9s %9s" clock corner sinks earliest mean latest spread]
   set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
   foreach clock {pix_clk apb_clk} {
     dict for {corner pins} [::clock_arrival::sinks $clock] {
-      set times [dict values $pins]
+      set times {}
+      dict for {pin time} $pins {
+        if {![string match */A_CLK [get_full_name $pin]]} {
+          lappend times $time
+        }
+      }
       set earliest [tcl::mathfunc::min {*}$times]
       set latest [tcl::mathfunc::max {*}$times]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

@@ -16,9 +16,8 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set reports $build_dir/reports
 file mkdir $reports
 
-# the lane clock gate moves to the middle of the registers it drives, so that the gated branch from
-# the north pin is no longer than the direct one; the placer left it beside its enable logic at the
-# east end, which added 1.8 mm of wire before the gate
+# the lane clock gate moves to the middle of the registers it drives, since the tree is balanced to
+# its longest branch and the placer puts the gate beside its enable logic
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_gate_masters} {
@@ -51,6 +50,68 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew
 report_cts -out_file $reports/6_cts_tree.rpt
+
+# memory clocks tapped early: each memory's clock pin moves up the tree onto a net of the same
+# polarity that arrives at most the lead earlier, is driven from within reach and has room under the
+# fanout limit, since read data takes 5.1 to 6.7 ns of the period; a tree cell left without loads goes
+estimate_parasitics -placement
+set memory_arrivals {}
+foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  dict set memory_arrivals [get_full_name $memory] \
+    [pin_clock_arrival [get_pins -of_objects $memory -filter "lib_pin_name == A_CLK"] pix_clk slow]
+}
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  }
+}
+foreach inst $memories {
+  set pin [$inst findITerm A_CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set memory_arrival [dict get $memory_arrivals [string map {\\ {}} [$inst getName]]]
+  set net [$pin getNet]
+  set tap $net
+  set inverted 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+      break
+    }
+    set inverted [expr {$inverted ^ ($kind eq "inv")}]
+    set net [[[$driver getInst] findITerm A] getNet]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    if {$inverted} {
+      continue
+    }
+    set arrival [pin_clock_arrival [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]] pix_clk slow]
+    if {$arrival eq "" || $memory_arrival - $arrival > $memory_clock_lead} {
+      break
+    }
+    lassign [$source getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDefUnits])}]
+    if {$distance <= $memory_tap_reach && [llength [$net getITerms]] <= $cts_cluster_size} {
+      set tap $net
+    }
+  }
+  set old [$pin getNet]
+  if {$tap eq $old} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $tap
+  puts "memory clock [$inst getName] tapped on [$tap getName]"
+  while {[llength [$old getITerms]] == 1 && [$old getFirstOutput] ne "NULL"} {
+    set cell [[$old getFirstOutput] getInst]
+    set input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old
+    set old $input
+  }
+}
 
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -120,7 +120,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # clock tree
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set cts_cluster_size 8
-set cts_buffer_distance 200
+# a clock wire of up to 600 um between tree cells keeps the slew at the registers under 100 ps;
+# at 200 um the repeaters put 30 cells on each branch and 3 ns of insertion at the slow corner
+set cts_buffer_distance 600
 set cts_max_skew 0.4
+set memory_clock_lead 0.4
+set memory_tap_reach 300
 set hold_margin 0.1
 
