@@ -11,7 +11,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 
-.PHONY: floorplan scan pdn place groute cts picture check_floorplan
+.PHONY: floorplan scan pdn place groute cts route picture check_floorplan
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -19,6 +19,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 groute: $(BUILD_DIR)/5_groute.odb
 cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD_DIR)/1_floorplan.log 2>&1
@@ -37,6 +38,9 @@ $(BUILD_DIR)/5_groute.odb: flow/groute.tcl flow/settings.tcl $(BUILD_DIR)/4_plac
 
 $(BUILD_DIR)/6_cts.odb: flow/cts.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/5_groute.odb
 	$(RUN_STAGE) flow/cts.tcl > $(BUILD_DIR)/6_cts.log 2>&1
+
+$(BUILD_DIR)/final.odb: flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/6_cts.odb
+	$(RUN_STAGE) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 
 # the picture is drawn by OpenROAD itself, which reads the DEF, and shrunk in KLayout's Python
 PYTHON_EXE ?= python3

@@ -128,3 +128,10 @@ set memory_clock_lead 0.4
 set memory_tap_reach 300
 set hold_margin 0.1
 
+# routing
+set route_setup_limit 0.2
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_time_limit 2400
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
