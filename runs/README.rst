@@ -5,23 +5,27 @@ Each run that decided something has a record beside this file. Slacks are setup 
 ns. Before placement they are at ideal clocks with wires by fan-out, and rest on the slow Liberty views
 of the SRAMs, so they are estimates. Area is the standard-cell area without the SRAMs (1.047 mm2).
 
-=================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
-Run                Date        Commit   Stage      WNS     TNS       Hold       Overflow  DRC    Area mm2
-=================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
-synth-001          2026-12-22  031801a  synthesis  -1.236  -730.976  not timed  n/a       n/a    2.117
-synth-001 RANK 3   2026-12-22  031801a  synthesis  -1.194  -262.750  not timed  n/a       n/a    1.683
-synth-001 RANK 2   2026-12-22  031801a  synthesis  -1.231  -228.460  not timed  n/a       n/a    1.238
-place-001          2026-12-22  aaab0a1  placement  +0.09   0.00      not timed  4631      n/a    1.454
-place-002          2026-12-22  aaab0a1  placement  +0.40   0.00      not timed  681       n/a    1.451
-place-003          2026-12-22  aaab0a1  placement  -0.40   -2.83     not timed  1316      n/a    1.450
-place-004a         2026-12-22  aaab0a1  placement  -17.92  -3178.02  not timed  129328    n/a    1.456
-place-004b         2026-12-22  aaab0a1  placement  -2.02   -365.74   not timed  23102     n/a    1.458
-place-004c         2026-12-22  aaab0a1  placement  -2.48   -575.77   not timed  9151      n/a    1.457
-place-005          2026-12-22  aaab0a1  placement  -0.20   -0.27     not timed  635       n/a    1.449
-place-006          2026-12-22  aaab0a1  placement  -0.01   -0.01     not timed  171       n/a    1.451
-place-007          2026-12-22  d390753  placement  -0.01   -0.01     not timed  263       n/a    1.451
-place-008          2026-12-22  34e439d  placement  +0.04   0.00      not timed  103       n/a    1.452
-=================  ==========  =======  =========  ======  ========  =========  ========  =====  =========
+=================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
+Run                Date        Commit   Stage         WNS     TNS       Hold       Overflow  DRC         Area mm2
+=================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
+synth-001          2026-12-22  031801a  synthesis     -1.236  -730.976  not timed  n/a       n/a         2.117
+synth-001 RANK 3   2026-12-22  031801a  synthesis     -1.194  -262.750  not timed  n/a       n/a         1.683
+synth-001 RANK 2   2026-12-22  031801a  synthesis     -1.231  -228.460  not timed  n/a       n/a         1.238
+place-001          2026-12-22  aaab0a1  placement     +0.09   0.00      not timed  4631      n/a         1.454
+place-002          2026-12-22  aaab0a1  placement     +0.40   0.00      not timed  681       n/a         1.451
+place-003          2026-12-22  aaab0a1  placement     -0.40   -2.83     not timed  1316      n/a         1.450
+place-004a         2026-12-22  aaab0a1  placement     -17.92  -3178.02  not timed  129328    n/a         1.456
+place-004b         2026-12-22  aaab0a1  placement     -2.02   -365.74   not timed  23102     n/a         1.458
+place-004c         2026-12-22  aaab0a1  placement     -2.48   -575.77   not timed  9151      n/a         1.457
+place-005          2026-12-22  aaab0a1  placement     -0.20   -0.27     not timed  635       n/a         1.449
+place-006          2026-12-22  aaab0a1  placement     -0.01   -0.01     not timed  171       n/a         1.451
+place-007          2026-12-22  d390753  placement     -0.01   -0.01     not timed  263       n/a         1.451
+place-008          2026-12-22  34e439d  placement     +0.04   0.00      not timed  103       n/a         1.452
+route-001          2026-12-22  20d5a44  clock tree    +0.41   0.00      +0.10      n/a       n/a         1.463
+route-001          2026-12-22  20d5a44  global route  +0.31   0.00      +0.07      255       not routed  1.472
+route-002          2026-12-22  83292ec  clock tree    +0.50   0.00      +0.10      n/a       n/a         1.454
+route-002          2026-12-22  83292ec  global route  +0.59   0.00      +0.06      226       not routed  1.458
+=================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
 
@@ -29,3 +33,9 @@ The ``place`` rows are setup at the slow corner after legal placement, with idea
 estimated from the placement; their overflow is that of the global route that follows. ``place-001`` to
 ``place-005`` ran the stages of aaab0a1 with the settings that their records give, and ``place-004``
 with lane fences that were then dropped.
+
+The ``route`` rows are at the slow corner for setup and at the worse of the slow and fast corners for
+hold, with propagated clocks. The tree row is after the tree stage's repair, with wires estimated from
+the placement; the global-route row is after the route stage's repair on the routed wires, with its
+overflow. ``route-001`` ran the tree stage as 20d5a44 holds it, at a buffer distance of 200 um, and
+``route-002`` the stages of 7a99952 and 83292ec. Neither went on to detailed routing.
