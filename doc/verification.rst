@@ -39,31 +39,31 @@ traffic must give the same value wherever it falls against the pixel reset.
 Runs
 ----
 
-=================  ============================================================================  ===========
-Run                What it covers                                                                Review
-=================  ============================================================================  ===========
-``workload``       two paired frames of ``workload`` back to back at the real timing, every        1, 3, C
+=================  ====================================================================================  ===========
+Run                What it covers                                                                        Review
+=================  ====================================================================================  ===========
+``workload``       two paired frames of ``workload`` back to back at the real timing, every              1, 3, C
                    beat checked; the fit of each frame; prints ``FIGURE frame_cycles``,
                    ``FIGURE latency_cycles`` and ``FIGURE row_cycles``; the activity for power
-``registers``      register map and reset values, wait states, PSLVERR on read-only, unmapped       7
+``registers``      register map and reset values, wait states, PSLVERR on read-only, unmapped            7
                    and absent-rank offsets, every pending tap, refused writes while a commit is
                    armed, an APB reset that withdraws it, the snapshot taken at frame sync, the
                    other instance through the feedthrough, the frame-sync chain, scan feedthrough;
                    in shift mode with both clocks at 40 ns, each lockup latch holding while its
                    chain's clock is high and following ``scan_in_w`` while it is low
-``resets``         instance 1; each reset alone and both together in mid-traffic, the first         7, 8
+``resets``         instance 1; each reset alone and both together in mid-traffic, the first              7, 8
                    access after each reset at both instances, pixel-domain reads during a pixel
                    reset, and resets of minimum length in each cycle of a readback and of a
                    commit write and its request crossing
-``fit``            zero taps out of reset with a commit at line 30 (the next frame keeps scale      4, 6
+``fit``            zero taps out of reset with a commit at line 30 (the next frame keeps scale           4, 6
                    zero), fits saturating at N >= 4D and N <= -4D, a centre-only kernel with
                    D = 0 that keeps the scale, a frame corrected with a saturated scale, and
                    CTRL.CORR_EN low
-``faults``         lead short and long lines, a misplaced lead TUSER, a lost lead frame, lag        2, A
+``faults``         lead short and long lines, a misplaced lead TUSER, a lost lead frame, lag             2, A
                    short and long lines and a misplaced lag TUSER, each followed by paired frames;
                    a lag frame that stops after line 99 while its lead frame is whole, followed
                    by a frame checked in full with the scale fitted on all 556 bins
-``commit``         probe frames that show stray rows 0 and 1: CTRL.FIT_EN and CTRL.CORR_EN,         1, 6, 8, B
+``commit``         probe frames that show stray rows 0 and 1: CTRL.FIT_EN and CTRL.CORR_EN,              1, 6, 8, B
                    commits from 5 cycles before to 5 cycles after the lead TUSER, APB resets
                    around row 0 of a frame with an armed commit, an APB reset between the TUSER
                    and row 0 followed by new tap writes, and pixel resets released at lead lines
@@ -71,10 +71,10 @@ Run                What it covers                                               
                    loaded commit is high, after which the commit stays armed and loads at the
                    next row 0, and a frame of ``clip`` and lag lines 0 to 99 of the next checked
                    with those taps
-``late``           lead lines of 640 cycles, so that stray rows queue; ``ROW_CYCLES`` must          3
+``late``           lead lines of 640 cycles, so that stray rows queue; ``ROW_CYCLES`` must               3
                    exceed 3,200, and the same frame after a pixel reset, four cycles later
                    against it, must give the same value
-=================  ============================================================================  ===========
+=================  ====================================================================================  ===========
 
 The seven runs simulate about 65 ms of pixel time together: 23 ms in ``commit``, 17 ms in ``fit``,
 15 ms in ``faults``, 7 ms in ``workload``, 3 ms in ``late`` and under half a millisecond in ``registers``
