@@ -138,7 +138,9 @@ Known weaknesses
 
 The sign-off mutant check of commit 1ae723e caught 28 of 30 mutants over all modules and 16 of 20 in
 control logic (``runs/bench-001.rst``). A CI run of the same commit, with the same bench, caught 27 of
-30, with the readback survivor below among its draw. These survivors have no test:
+30. Its one survivor outside this list, the readback's transfer load condition inverted, is now caught
+by the registers run, which pulses ``fsync_w`` while a STATUS read waits and expects the values copied
+at the request. These survivors have no test:
 
 ===========================================  ===========================================================
 Survivor                                     Reason
@@ -149,8 +151,6 @@ end of the fit window at row 119             matters only for a lead fault in th
 (sequencer, ``fit_on``)                      after row 119, which the specification leaves open
 fit read address condition held true         changes the address only while no fit read is requested
 lane clock enable held on                    a power saving with no functional effect
-transfer load condition inverted (readback)  no run pulses ``fsync_w`` while a readback waits, so the
-                                             transfer register is never seen to hold; a test is open
 ``in_line`` held in the line start           not yet analysed
 (correction)
 slot bit in the lane read enable             not yet analysed

@@ -1896,7 +1896,16 @@ module slc_tb;
     provoke_status();
     repeat (8) @(posedge pix_clk);
     reg_expect(REG_STATUS, 32'd0, "STATUS before the frame sync");
-    fsync_pulse();
+
+    // a frame sync while a readback waits leaves the values copied at the request
+    fork
+      reg_expect(REG_STATUS, 32'd0, "STATUS read across a frame sync");
+      begin
+        @(posedge apb_clk);
+        #45;
+        fsync_pulse();
+      end
+    join
     reg_expect(REG_STATUS, framing_status(), "STATUS after framing faults");
 
     // the other instance through the feedthrough, with its wait states and errors
