@@ -28,7 +28,7 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v 
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := tb/models/sg13g2_cells.sv
 
-.PHONY: lint bench cases cases-check synth eqcheck signoff-design signoff-early ci signoff versions
+.PHONY: lint bench cases cases-check synth equivalence signoff-design signoff-early ci signoff versions
 
 # placement and routing stages: floorplan, scan, pdn, place, groute, picture, check_floorplan
 -include flow/flow.mk
@@ -92,7 +92,7 @@ $(NETLIST): $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(wildcard constrai
 	cat $(SYNTH_DIR)/$(TOP).units.txt
 
 # synthesized netlist against the RTL
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(NETLIST) $(EQ_DIR)/in/$(TOP).v
@@ -121,7 +121,7 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := groute check_floorplan
 endif
 
-ci: lint cases-check signoff-design synth eqcheck $(CI_LAYOUT) signoff-early
+ci: lint cases-check signoff-design synth equivalence $(CI_LAYOUT) signoff-early
 
 signoff: signoff-slc signoff-slc_pair
 

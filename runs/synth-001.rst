@@ -5,7 +5,7 @@ The first synthesis of the whole macro ran on commit 031801a on 2026-12-22, as `
 then default ``RANK`` of 4, at the slow corner (1.08 V, 125 C) with the functional constraints. The
 same script then ran at ``RANK`` 2 and 3 on the same commit, to measure how the size follows the rank.
 Timing at this stage uses the slow Liberty views of the SRAMs and estimated wires, so every slack here
-is an estimate. Equivalence of the ``RANK`` 4 netlist with the RTL was proved (``make eqcheck``, 60 s).
+is an estimate. Equivalence of the ``RANK`` 4 netlist with the RTL was proved (``make equivalence``, 60 s).
 
 Size
 ----
