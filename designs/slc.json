@@ -50,6 +50,7 @@
   "bench": {
     "top": "slc_tb",
     "files": [
+      "tb/slc_scene_pkg.sv",
       "tb/slc_tb.sv"
     ],
     "inc": [],

@@ -51,6 +51,7 @@
   "bench": {
     "top": "slc_pair_tb",
     "files": [
+      "tb/slc_scene_pkg.sv",
       "tb/slc_pair_tb.sv"
     ],
     "inc": [],

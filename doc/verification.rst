@@ -107,8 +107,8 @@ feedthroughs. The two runs take about 7.4 seconds together.
 Expected values and case files
 ------------------------------
 
-Input pixels are not stored. The bench and the reference model ``model/slc_model.py`` both generate
-them from the scene formula of the case. The model writes, for each frame *K* of a case, the scaled
+Input pixels are not stored. The benches and the reference model ``model/slc_model.py`` all generate
+them from the scene formula of the case, which both benches take from ``tb/slc_scene_pkg.sv``. The model writes, for each frame *K* of a case, the scaled
 stray map ``tests/cases/expected/NAME.fK.hex`` and one line of ``NAME.fit`` with the fitted and the
 active scale. A run that disturbs the streams chooses its frames so that each checked frame has the
 active scale of an undisturbed run; after a lead fault the next frame carries the same scene again.

@@ -2,6 +2,8 @@
 
 module slc_pair_tb;
 
+  import slc_scene_pkg::*;
+
   localparam int BEATS = 640;
   localparam int LINES = 480;
   localparam int LINE_CYCLES = 800;
@@ -297,55 +299,9 @@ module slc_pair_tb;
     end
   endfunction
 
-  function automatic logic [31:0] mix(logic [31:0] value);
-    logic [31:0] v;
-    v = value;
-    v = v ^ (v >> 16);
-    v = v * 32'h7FEB_352D;
-    v = v ^ (v >> 15);
-    v = v * 32'h846C_A68B;
-    v = v ^ (v >> 16);
-    return v;
-  endfunction
-
-  function automatic int sat16(int value);
-    if (value > 32767) return 32767;
-    if (value < -32768) return -32768;
-    return value;
-  endfunction
-
   function automatic logic [31:0] pixel(int i, int frame, int y, int x);
-    logic [31:0] n;
-    int noise_i;
-    int noise_q;
-    int value_i;
-    int value_q;
-    bit border;
-    n = mix((32'(case_seed[i]) << 24) ^ (32'(frame) << 19) ^ (32'(y) << 10) ^ 32'(x));
-    noise_i = int'($signed(n[15:0])) >>> case_shift[i];
-    noise_q = int'($signed(n[31:16])) >>> case_shift[i];
-    value_i = sat16(case_dc_i[i] + noise_i);
-    value_q = sat16(case_dc_q[i] + noise_q);
-    border = x < 4 || x >= 636 || y < 4 || y >= 476;
-    if (border && case_border[i] == 1) begin
-      value_i = case_border_i[i];
-      value_q = case_border_q[i];
-    end else if (border && case_border[i] == 2) begin
-      value_i = sat16((noise_i * case_gain[i]) >>> 2);
-      value_q = sat16((noise_q * case_gain[i]) >>> 2);
-    end
-    return {value_q[15:0], value_i[15:0]};
-  endfunction
-
-  function automatic int clamp(int value, int high);
-    if (value < 0) return 0;
-    if (value > high) return high;
-    return value;
-  endfunction
-
-  function automatic int round6(int value);
-    if (value >= 0) return (value + 32) >>> 6;
-    return -((-value + 32) >>> 6);
+    return scene_pixel(case_seed[i], case_shift[i], case_dc_i[i], case_dc_q[i], case_border[i],
+                       case_border_i[i], case_border_q[i], case_gain[i], frame, y, x);
   endfunction
 
   function automatic int stray_part(int i, int f, int r, int c, bit q);
