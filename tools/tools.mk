@@ -31,6 +31,9 @@ equivalence = cd "$$(realpath $(1))" && eqcheck --config $(notdir $(2))
 # place and route: runs the OpenROAD Tcl stages of flow/flow.mk
 PNR := laypnr
 
+# static timing: the clock report and flat timing of mk/timing.mk, in OpenROAD's Tcl
+TIMER := laypnr
+
 # four-state simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
