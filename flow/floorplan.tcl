@@ -75,7 +75,7 @@ set width_min [expr {2 * $margin_x + 3 * $lb_w + 4 * $channel_min}]
 
 # macro places and keep-outs for a die of width W and height H with the notch's corner at (WN, HN)
 proc macro_layout {W H WN HN} {
-  global margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height
+  global correction_channel_width margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height
   global north_logic_height corner_band_height correction_band_height
 
   # line-buffer row under the north strip, pins down to lanes 0..2
@@ -100,7 +100,10 @@ proc macro_layout {W H WN HN} {
   # west column: two facing pairs above the notch, the output registers below them at the corner
   set low_y [snap_up [expr {$HN + $margin_y + $corner_band_height}] $site_height]
   set high_y [snap_up [expr {$low_y + $cb_h + $correction_band_height}] $site_height]
-  set east_x [snap_up [expr {$margin_x + $cb_w + 2 * $halo_x}] $track_x_pitch]
+  # the channel between the columns carries the output data and the correction logic's wiring
+  # past the memories; with only their halos between them it was a track short, and with cells in
+  # it the pins of those cells overflowed its mouths
+  set east_x [snap_up [expr {$margin_x + $cb_w + $correction_channel_width}] $track_x_pitch]
   dict set places CB0 [list $margin_x $low_y MX]
   dict set places CB1 [list $margin_x $high_y R0]
   dict set places CB2 [list $east_x $low_y MX]
@@ -119,6 +122,7 @@ proc macro_layout {W H WN HN} {
     }
     lappend keepouts [list [expr {$x - $halo_x}] [expr {$y - $halo_y}] [expr {$x + $w + $halo_x}] [expr {$y + $h + $halo_y}]]
   }
+  lappend keepouts [list [expr {$margin_x + $cb_w}] [expr {$low_y - $halo_y}] $east_x [expr {$high_y + $cb_h + $halo_y}]]
   set gap_edges [list $margin_x]
   for {set i 0} {$i < 3} {incr i} {
     set x [lindex [dict get $places LB$i] 0]
@@ -362,12 +366,15 @@ if {[llength $unplaced] > 0} {
   error "ports without a pin: $unplaced"
 }
 
-# clean margins along the abutted and notch edges: routing obstructions, open only where a pin crosses
+# clean bands along the abutted and notch edges: routing obstructions, open only where a pin crosses
+# the band is only the outer part of the margin, since a band over the whole margin left the global
+# router two tracks in each pin's gcell for four or five pins' nets
+set band $clean_band_width
 set clean_margins [list \
-  [list 0 $notch_h $margin_x $die_h] \
-  [list 0 $notch_h [expr {$notch_w + $margin_x}] [expr {$notch_h + $margin_y}]] \
-  [list $notch_w 0 [expr {$notch_w + $margin_x}] [expr {$notch_h + $margin_y}]] \
-  [list [expr {$die_w - $margin_x}] 0 $die_w $die_h]]
+  [list 0 $notch_h $band $die_h] \
+  [list 0 $notch_h [expr {$notch_w + $band}] [expr {$notch_h + $band}]] \
+  [list $notch_w 0 [expr {$notch_w + $band}] [expr {$notch_h + $band}]] \
+  [list [expr {$die_w - $band}] 0 $die_w $die_h]]
 set pin_boxes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $reports/5_groute_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/5_groute_unrepaired.rpt

@@ -22,7 +22,14 @@ file mkdir $reports
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/7_groute_congestion.rpt
+# without -allow_congestion the router stops on overflow, which is the gate's signal below, since it
+# writes no congestion report for a route without overflow
+file delete -force $reports/7_groute_congestion.rpt
+set congested {}
+if {[catch {global_route -congestion_report_file $reports/7_groute_congestion.rpt} message]} {
+  lappend congested "first route: $message"
+  global_route -allow_congestion -congestion_report_file $reports/7_groute_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_corner_slacks $reports/7_groute_unrepaired.rpt
 
@@ -32,7 +39,9 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+if {[catch {global_route -end_incremental} message]} {
+  lappend congested "after repair: $message"
+}
 estimate_parasitics -global_routing
 report_corner_slacks $reports/7_groute.rpt
 report_clock_trees $reports/7_groute_clocks.rpt
@@ -40,33 +49,40 @@ report_checks -path_delay max -group_path_count $report_paths -format end > $rep
 report_checks -path_delay min -group_path_count $report_paths -format end > $reports/7_groute_hold.rpt
 
 # detailed routing only from a global route without overflow and with setup nearly met
-set congestion [open $reports/7_groute_congestion.rpt]
-set overflow [regexp -all {violation type} [read $congestion]]
-close $congestion
+set overflow 0
+if {[file exists $reports/7_groute_congestion.rpt]} {
+  set congestion [open $reports/7_groute_congestion.rpt]
+  set overflow [regexp -all {violation type} [read $congestion]]
+  close $congestion
+}
+foreach line $congested {
+  puts "global route: $line"
+}
 set setup [sta::worst_slack -max]
 puts [format "global route: %d congested gcell edges, worst setup slack %.3f ns" $overflow $setup]
 write_db $build_dir/7_groute.odb
-if {$overflow > 0 || $setup < -$route_setup_limit} {
+if {[llength $congested] > 0 || $overflow > 0 || $setup < -$route_setup_limit} {
   error "detailed routing skipped: the global route is congested or misses setup"
 }
 
-# antennas on the global routes, then the detailed route
+# antennas on the global routes, then fill, which routes clean when it stands before the router
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
+filler_placement $fill_cells
+global_connect
 check_placement
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_time_limit $route_time_limit
+# the router cures the antenna violations that its wires leave, so this is the count after it
+set antenna_violations [check_antennas -report_file $reports/7_route_antennas.rpt]
+puts "antenna violations: $antenna_violations"
 set violations [open $reports/7_route_drc.rpt]
 puts "router violations: [regexp -all {violation type} [read $violations]]"
 close $violations
-check_antennas -report_file $reports/7_route_antennas.rpt
-
-# fill without decap, which breaks Metal1 spacing
-filler_placement $fill_cells
-global_connect
 check_placement
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # timing on extracted wires, after the database is written since extraction drops the router's patches
 extract_parasitics -ext_model_file $rcx_rules

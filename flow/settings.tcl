@@ -39,6 +39,7 @@ set edge_margin 10.0
 set halo_x 10.08
 set halo_y 15.12
 set channel_min 30.0
+set correction_channel_width 40.0
 set row_min_width 10.0
 set north_logic_height 60.0
 set corner_band_height 50.0
@@ -50,6 +51,7 @@ set macro_roles {
   CB {u_cb([0-3])\M|g_cb\W*([0-3])\M}
   BIN_ {u_bin_([iq])\M}
 }
+set clean_band_width 1.44
 set margin_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # tracks
@@ -115,7 +117,7 @@ set picture_units {
 set picture_width 800
 
 # global route
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 
 # clock tree
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
