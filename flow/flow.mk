@@ -11,7 +11,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 
-.PHONY: floorplan scan pdn place groute cts route picture check_floorplan
+.PHONY: floorplan scan pdn place groute cts route gds picture check_floorplan
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -20,6 +20,7 @@ place: $(BUILD_DIR)/4_place.odb
 groute: $(BUILD_DIR)/5_groute.odb
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(NETLIST)
 	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD_DIR)/1_floorplan.log 2>&1
@@ -41,6 +42,18 @@ $(BUILD_DIR)/6_cts.odb: flow/cts.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FIL
 
 $(BUILD_DIR)/final.odb: flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/6_cts.odb
 	$(RUN_STAGE) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
+
+# the layout stream, merged with the cells' and memories' drawn layouts in KLayout's Python
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_LAYOUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(BUILD_DIR)/final.gds: flow/gds.py $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --top slc --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
+	  --out $@ > $(BUILD_DIR)/8_gds.log 2>&1
 
 # the picture is drawn by OpenROAD itself, which reads the DEF, and shrunk in KLayout's Python
 PYTHON_EXE ?= python3
