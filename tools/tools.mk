@@ -16,9 +16,10 @@ synthesize = gatesyn --run-record $(4)/$(1).run.json tools/synth.tcl top=$(1) ra
 comma := ,
 space := $(subst ,, )
 
-# reference for equivalence: $(call equiv_reference,TOP,FILE_LIST,OUT_FILE)
+# reference for equivalence, less the outputs that the netlist lacks:
+# $(call equiv_reference,TOP,FILE_LIST,OUT_FILE[,REMOVED_PORTS])
 equiv_reference = gatesyn ref --top $(1) -G RANK=$(RANK) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
-                  --findings $(3).findings -o $(3) -f $(2)
+                  $(addprefix --remove-port ,$(4)) --findings $(3).findings -o $(3) -f $(2)
 
 # equivalence job from the template: $(call equiv_job,TOP,JOB_FILE)
 equiv_libs = $(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(lib)'))
@@ -34,8 +35,17 @@ PNR := laypnr
 # static timing: the clock report and flat timing of mk/timing.mk, in OpenROAD's Tcl
 TIMER := laypnr
 
+SIM_THREADS ?= 3
+
 # four-state simulation: $(call simulate,FILE_LIST,TOP,SEED)
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# the same, with the macro's rank given to the bench: $(call simulate_ranked,FILE_LIST,TOP,SEED)
+simulate_ranked = $(call simulate,$(1),$(2),$(3)) -G RANK=$(RANK)
+
+# four-state simulation of a netlist on the kit's cell models, whose delay paths and timing checks
+# stay off: $(call simulate_netlist,FILE_LIST,TOP,SEED)
+simulate_netlist = poppy sim -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 
 # elaboration check: $(call elaborate,FILE_LIST,TOP)
 elaborate = poppy elab -f $(1) --top $(2) -G RANK=$(RANK)
