@@ -61,6 +61,17 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# the timer's skew, which counts memories and clock gates too, with uncertainty and CRPR
+# all clocks in one call, since OpenSTA's own command fails when given a clock
+with_output_to_variable text {report_clock_skew -digits 3}
+set timer_skews {}
+foreach line [split $text \n] {
+  regexp {^Clock (\S+)} $line -> clock
+  if {[regexp {(-?[0-9]+\.[0-9]+) setup skew} $line -> value]} {
+    dict set timer_skews $clock $value
+  }
+}
+
 # arrivals at every sink, registers apart from memories and latches
 # an arrival is the midpoint of early and late, which is the arrival without the 5% derates
 set failures {}
@@ -106,9 +117,9 @@ foreach clock {pix_clk apb_clk} {
   set latest [lindex $arrivals end]
   set spread [expr {$latest - $earliest}]
 
-  # the timer's skew, which counts memories and clock gates too, with uncertainty and CRPR
-  with_output_to_variable text [list report_clock_skew -clock $clock -digits 3]
-  if {![regexp {(-?[0-9]+\.[0-9]+) setup skew} $text -> timer_skew]} {
+  if {[dict exists $timer_skews $clock]} {
+    set timer_skew [dict get $timer_skews $clock]
+  } else {
     lappend failures "$clock: report_clock_skew gave no figure"
     set timer_skew nan
   }
