@@ -20,10 +20,11 @@ foreach lib [dict get $corner_libs $corner] {
 }
 if {[file exists $build_dir/final.v]} {
   set parasitics [env_or CLOCK_PARASITICS $build_dir/final.spef]
-  foreach file [list $build_dir/final.v $parasitics] {
-    if {![file exists $file]} {
-      error "$file is missing"
-    }
+  if {![file exists $parasitics]} {
+    error "$parasitics is missing"
+  }
+  if {[file mtime $parasitics] < [file mtime $build_dir/final.v]} {
+    error "$parasitics is older than $build_dir/final.v"
   }
   read_verilog $build_dir/final.v
   link_design $design
@@ -46,6 +47,10 @@ if {[info exists parasitics]} {
 } else {
   source $rc_script
   estimate_parasitics -placement
+}
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]} {
+  error "parasitic annotation unread"
 }
 
 # rise latency at a pin, early and late
@@ -146,6 +151,7 @@ set out [open $file w]
 puts $out "layout   $layout"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "mode     [file tail $sdc_file], clocks propagated from their ports"
+puts $out "drivers without parasitics: $unannotated"
 puts $out ""
 puts $out "registers: rise arrival in ns, skew as latest less earliest, clock slew in ps"
 puts $out [format "%-8s %7s %8s %8s %8s %8s %10s %9s %9s" clock sinks earliest mean latest skew timer_skew \
