@@ -22,11 +22,23 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# hardened blocks of a top, by their slow views
+if {[info exists option(libs)]} {
+  foreach lib [split $option(libs) ,] {
+    read_liberty $lib
+  }
+}
+
 # wires from the technology, not from the library's wire load model
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+if {[info exists option(lefs)]} {
+  foreach lef [split $option(lefs) ,] {
+    read_lef $lef
+  }
+}
 
 # cells left to layout
 set_dont_use {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold}
@@ -68,7 +80,12 @@ foreach line [split [read $list] \n] {
   }
 }
 close $list
-read_rtl -top $top -parameter RANK=$option(rank) {*}$includes {*}$sources
+# the rank is the block's parameter, so a top over hardened blocks takes none
+set parameters [list -parameter RANK=$option(rank)]
+if {[info exists option(libs)]} {
+  set parameters {}
+}
+read_rtl -top $top {*}$parameters {*}$includes {*}$sources
 
 # the constraints may source the sign-off helper
 read_sdc -read_dir /opt/signoff $option(sdc)

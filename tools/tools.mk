@@ -9,9 +9,11 @@ EQUIV_THREADS ?= 4
 
 TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
 
-# synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR)
+# synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR[,BLOCK_LIBS,BLOCK_LEFS]), the hardened blocks of a top
+# by their slow Liberty and LEF views
 synthesize = gatesyn --run-record $(4)/$(1).run.json tools/synth.tcl top=$(1) rank=$(RANK) list=$(2) sdc=$(3) \
-             out=$(4) threads=$(SYNTH_THREADS) 2>&1 | tee $(4)/$(1).log
+             out=$(4) threads=$(SYNTH_THREADS) $(if $(5),libs=$(subst $(space),$(comma),$(strip $(5)))) \
+             $(if $(6),lefs=$(subst $(space),$(comma),$(strip $(6)))) 2>&1 | tee $(4)/$(1).log
 
 comma := ,
 space := $(subst ,, )
