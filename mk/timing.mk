@@ -27,3 +27,31 @@ clock-report:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+FLAT_DIR := build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+.PHONY: flat-timing
+
+# the pair timed flat, one session for each mode and corner, on the latest layout of each level
+# the stand-ins stand for the layouts that are not routed yet, and each table names what it read
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/flat_*.rpt
+	BUILD_DIR=$(BUILD_DIR) FLAT_REPORT_DIR=$(FLAT_DIR) $(RUN_TIMER) scripts/flat_standin.tcl > $(FLAT_DIR)/standin.log 2>&1
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
+	    BUILD_DIR=$(BUILD_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR) \
+	      $(RUN_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    if [ -f $(FLAT_DIR)/flat_$${mode}_$$corner.rpt ]; then \
+	      echo "$$mode $$corner: $$(sed -n 's/^result *//p' $(FLAT_DIR)/flat_$${mode}_$$corner.rpt), $$(( $$(date +%s) - start )) s"; \
+	    else \
+	      failed=1; echo "$$mode $$corner: no table, see $(FLAT_DIR)/flat_$${mode}_$$corner.log"; \
+	      tail -n 3 $(FLAT_DIR)/flat_$${mode}_$$corner.log; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0

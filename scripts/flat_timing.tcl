@@ -1,0 +1,205 @@
+source flow/settings.tcl
+
+# mode and corner of this session
+set mode [env_or FLAT_MODE func]
+set corner [env_or FLAT_CORNER slow]
+set flat_dir [env_or FLAT_REPORT_DIR build/flat]
+set signoff_dir [env_or FLAT_SIGNOFF_DIR build/signoff]
+set pair_dir [env_or FLAT_PAIR_DIR build/slc_pair]
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set corner_conditions {slow "1.08 V, 125 C" fast "1.32 V, -40 C"}
+if {![dict exists $corner_libs $corner]} {
+  error "no corner $corner: name slow or fast"
+}
+set pair_sdc constraints/slc_pair_$mode.sdc
+if {![file exists $pair_sdc]} {
+  error "no mode $mode: $pair_sdc is missing"
+}
+
+# each level's netlist and parasitics, the first whose netlist exists
+# a netlist found without its parasitics fails, rather than falling back to an older layout
+proc pick_layout {level candidates} {
+  foreach {netlist parasitics label} $candidates {
+    if {![file exists $netlist]} {
+      continue
+    }
+    if {$parasitics ne "" && ![file exists $parasitics]} {
+      error "$level: $netlist has no parasitics in $parasitics"
+    }
+    if {$parasitics ne "" && [file mtime $parasitics] < [file mtime $netlist]} {
+      error "$level: $parasitics is older than $netlist"
+    }
+    return [list $netlist $parasitics $label]
+  }
+  error "$level: no netlist, tried [join [lmap {netlist parasitics label} $candidates {set netlist}] {, }]"
+}
+lassign [pick_layout macro [list \
+  $signoff_dir/slc/layout/final.v $signoff_dir/slc/parasitics/$corner.spef "sign-off extraction" \
+  $build_dir/final.v $build_dir/final.spef "routed, the flow's extraction" \
+  $flat_dir/slc_cts.v $flat_dir/slc_cts.spef "stand-in: the tree stage's database, wires estimated from the placement"]] \
+  macro_netlist macro_parasitics macro_label
+lassign [pick_layout pair [list \
+  $signoff_dir/slc_pair/layout/final.v $signoff_dir/slc_pair/parasitics/$corner.spef "sign-off extraction" \
+  $pair_dir/final.v $pair_dir/final.spef "routed, the flow's extraction" \
+  $flat_dir/slc_pair_standin.v "" "stand-in: the RTL's structure linked to the macro's netlist, abutted links without wires"]] \
+  pair_netlist pair_parasitics pair_label
+
+# design, linked flat across both instances
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_verilog $macro_netlist
+read_verilog $pair_netlist
+link_design slc_pair
+
+# constraints after the tree
+# the pair's constraints leave the crossings between pix_clk and apb_clk to the instances, which flat
+# timing opens up, so the macro's exceptions bound them here as they do in each instance
+set ::clock_tree_built 1
+read_sdc $pair_sdc
+read_sdc constraints/slc_exceptions.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics, each instance's under its path
+foreach instance {u_f0 u_f1} {
+  read_spef -path $instance $macro_parasitics
+}
+if {$pair_parasitics ne ""} {
+  read_spef $pair_parasitics
+}
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]} {
+  error "parasitic annotation unread"
+}
+
+set failures {}
+set paths [open $flat_dir/flat_${mode}_${corner}_paths.rpt w]
+
+# worst slack of each path group
+set group_slacks {}
+foreach delay {max min} {
+  with_output_to_variable text [list report_checks -path_delay $delay -group_path_count 1 -format slack_only -digits 3]
+  puts $paths $text
+  set found 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
+      dict set group_slacks $group $delay $slack
+      incr found
+    }
+  }
+  if {!$found} {
+    lappend failures "no $delay slack by group"
+  }
+}
+
+# one hop, its worst path: slack, ends, and the time that it spends in each instance
+proc hop_path {delay arguments paths} {
+  with_output_to_variable text [list report_checks -path_delay $delay {*}$arguments -format full -digits 3]
+  puts $paths $text
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] ||
+      ![regexp {(-?[0-9]+\.[0-9]+)\s+slack} $text -> slack]} {
+    return {}
+  }
+  set inside {u_f0 {} u_f1 {}}
+  set previous 0
+  foreach line [split [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0] \n] {
+    if {![regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+(.*)$} $line -> time description]} {
+      continue
+    }
+    if {[regexp {^[\^v] ([^/ ]+)/} $description -> instance] && [dict exists $inside $instance]} {
+      if {![llength [dict get $inside $instance]]} {
+        dict set inside $instance [list $previous $time]
+      }
+      dict set inside $instance [list [lindex [dict get $inside $instance] 0] $time]
+    }
+    set previous $time
+  }
+  set spent {}
+  foreach instance {u_f0 u_f1} {
+    lassign [dict get $inside $instance] entry exit
+    if {$entry eq ""} {
+      lappend spent -
+    } else {
+      lappend spent [format %.3f [expr {$exit - $entry}]]
+    }
+  }
+  return [list $slack $start $end {*}$spent]
+}
+
+# hops across the abutted edge, each with the mode that must time it
+set request_west [get_ports {apbw_psel apbw_penable apbw_pwrite apbw_paddr* apbw_pwdata*}]
+set request_east [get_ports {apbe_psel apbe_penable apbe_pwrite apbe_paddr* apbe_pwdata*}]
+set return_east [get_ports {apbe_prdata* apbe_pready apbe_pslverr}]
+set return_west [get_ports {apbw_prdata* apbw_pready apbw_pslverr}]
+set hops [list \
+  "frame sync" func [list -through [get_pins u_f0/fsync_e]] \
+  "apb request, both feedthroughs" func [list -from $request_west -to $request_east] \
+  "apb request into u_f1" func [list -from $request_west \
+    -through [get_pins {u_f1/apbw_psel u_f1/apbw_penable u_f1/apbw_pwrite u_f1/apbw_paddr* u_f1/apbw_pwdata*}] \
+    -to [all_registers -data_pins]] \
+  "apb return, both feedthroughs" func [list -from $return_east -to $return_west] \
+  "apb return from u_f1" func [list -from [all_registers -clock apb_clk -clock_pins] \
+    -through [get_pins {u_f1/apbw_prdata* u_f1/apbw_pready u_f1/apbw_pslverr}] -to $return_west]]
+foreach chain {0 1 2 3 4 5 6 7} {
+  lappend hops "scan chain $chain" shift [list -through [get_pins "u_f0/scan_out_e\[$chain\]"]]
+}
+
+set rows {}
+foreach {hop needed arguments} $hops {
+  foreach delay {max min} check {setup hold} {
+    set found [hop_path $delay $arguments $paths]
+    if {![llength $found]} {
+      if {$mode eq $needed} {
+        lappend failures "$hop: no $check path"
+      }
+      lappend rows [format "%-32s %-5s %8s" $hop $check "no path"]
+      continue
+    }
+    lassign $found slack start end in_west in_east
+    if {$slack < 0} {
+      lappend failures "$hop: $check slack $slack"
+    }
+    lappend rows [format "%-32s %-5s %8.3f %6s %6s  %s -> %s" $hop $check $slack $in_west $in_east $start $end]
+  }
+}
+close $paths
+
+# table
+set file $flat_dir/flat_${mode}_${corner}.rpt
+set out [open $file w]
+puts $out "pair     $pair_netlist[expr {$pair_parasitics eq "" ? ", no parasitics" : " with $pair_parasitics"}] ($pair_label)"
+puts $out "macro    $macro_netlist with $macro_parasitics, read under u_f0 and u_f1 ($macro_label)"
+puts $out "mode     $mode, $pair_sdc with the macro's crossing bounds"
+puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
+puts $out "drivers without parasitics: $unannotated"
+puts $out ""
+puts $out "worst slack by path group, ns"
+puts $out [format "%-16s %8s %8s" group setup hold]
+dict for {group slacks} $group_slacks {
+  puts $out [format "%-16s %8s %8s" $group \
+    [expr {[dict exists $slacks max] ? [dict get $slacks max] : "-"}] \
+    [expr {[dict exists $slacks min] ? [dict get $slacks min] : "-"}]]
+  foreach delay {max min} {
+    if {[dict exists $slacks $delay] && [dict get $slacks $delay] < 0} {
+      lappend failures "$group: $delay slack [dict get $slacks $delay]"
+    }
+  }
+}
+puts $out ""
+puts $out "hops across the abutment: worst slack and the time spent in each instance, ns"
+puts $out [format "%-32s %-5s %8s %6s %6s  %s" hop check slack u_f0 u_f1 "startpoint -> endpoint"]
+puts $out [join $rows \n]
+puts $out ""
+if {[llength $failures]} {
+  puts $out "result   FAIL: [join $failures {; }]"
+} else {
+  puts $out "result   PASS"
+}
+close $out
+
+set text [open $file]
+puts [read $text]
+close $text
+if {[llength $failures]} {
+  exit 1
+}
