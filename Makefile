@@ -28,10 +28,14 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v 
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := tb/models/sg13g2_cells.sv
 
-.PHONY: lint bench cases cases-check synth equivalence signoff-design signoff-early ci signoff versions
+.PHONY: lint bench cases cases-check synth equivalence equivalence-layout route-check signoff-design signoff-early ci signoff versions
 
 # placement and routing stages: floorplan, scan, pdn, place, groute, picture, check_floorplan
 -include flow/flow.mk
+
+# the test top's layout, and the checks that have make files of their own
+-include flow/pair.mk
+-include $(wildcard mk/*.mk)
 
 # lint
 lint:
@@ -101,6 +105,20 @@ equivalence: $(NETLIST)
 	$(call equiv_job,$(TOP),$(EQ_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_DIR),$(EQ_DIR)/$(TOP).job)
 
+# routed netlist against the RTL: the scan outputs, which the stitched chains drive and the RTL
+# holds low, leave both sides, and the job holds scan_en_w and scan_mode_w at 0
+LAYOUT_NETLIST := $(FLOW_DIR)/final.v
+EQ_LAYOUT_DIR := build/eq_layout
+
+equivalence-layout: $(LAYOUT_NETLIST)
+	rm -rf $(EQ_LAYOUT_DIR)
+	mkdir -p $(EQ_LAYOUT_DIR)/in
+	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(LAYOUT_NETLIST) > $(EQ_LAYOUT_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_LAYOUT_DIR)/in/stages
+	$(call equiv_reference,$(TOP),$(RTL_LIST),$(EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
+	$(call equiv_job,$(TOP),$(EQ_LAYOUT_DIR)/$(TOP).job)
+	$(call equivalence,$(EQ_LAYOUT_DIR),$(EQ_LAYOUT_DIR)/$(TOP).job)
+
 # sign-off checks that need only the sources, with mutants where the bench passes
 SOURCE_CHECKS_slc := lock,design,bench,mutants
 SOURCE_CHECKS_slc_pair := lock,design,bench
@@ -116,9 +134,14 @@ signoff-early: $(NETLIST)
 	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
 	$(SIGNOFF) run signoff/slc.toml --early $$input
 
+# the routed macro: router markers and negative slack fail unless the pending list names them
+route-check: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/check_route.py --level $(TOP) --drc $(FLOW_DIR)/reports/7_route_drc.rpt \
+	  --slack $(FLOW_DIR)/reports/7_route.rpt --pending signoff/pending
+
 # the layout stages join once the flow is in the repository
 ifneq ($(wildcard flow/flow.mk),)
-CI_LAYOUT := groute check_floorplan
+CI_LAYOUT := route-check gds check_floorplan equivalence-layout
 endif
 
 ci: lint cases-check signoff-design synth equivalence $(CI_LAYOUT) signoff-early
