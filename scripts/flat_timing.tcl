@@ -68,7 +68,8 @@ if {$pair_parasitics ne ""} {
   read_spef $pair_parasitics
 }
 with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]} {
+if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated] ||
+    ![regexp {Found ([0-9]+) partially unannotated drivers} $text -> partial]} {
   error "parasitic annotation unread"
 }
 
@@ -172,6 +173,8 @@ puts $out "macro    $macro_netlist with $macro_parasitics, read under u_f0 and u
 puts $out "mode     $mode, $pair_sdc with the macro's crossing bounds"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "drivers without parasitics: $unannotated"
+# a net across an instance's edge has its far side's capacitance on the driver, but not its resistance
+puts $out "drivers whose loads are not all joined by resistors: $partial, the nets across the instances' edges"
 puts $out ""
 puts $out "worst slack by path group, ns"
 puts $out [format "%-16s %8s %8s" group setup hold]
