@@ -42,3 +42,55 @@ $(PAIR_NETLIST): rtl/slc_pair.sv $(PAIR_SDC) constraints/slc_pair_io.sdc constra
 	echo rtl/slc_pair.sv > build/synth/$(PAIR)/files.f
 	taskset -c $(PAIR_CPUS) $(call synthesize,$(PAIR),build/synth/$(PAIR)/files.f,$(PAIR_SDC),build/synth/$(PAIR),$(BLOCK_DIR)/slc_slow.lib,$(BLOCK_LEF))
 	cp build/synth/$(PAIR)/$(PAIR).v $@
+
+# layout of the top, stage by stage; each stage's wall time goes beside its log
+PAIR_ENV = BUILD_DIR=$(PAIR_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) BLOCK_DIR=$(BLOCK_DIR)
+PAIR_RUN = mkdir -p $(PAIR_DIR) && $(PAIR_ENV) /usr/bin/time -f '%e s' -o $(PAIR_DIR)/$(1).time \
+           taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) flow/pair/$(2).tcl > $(PAIR_DIR)/$(1).log 2>&1
+PAIR_SDC_FILES = $(wildcard constraints/slc_pair_*.sdc) constraints/slc_clocks.sdc
+PAIR_BLOCK_VIEWS = $(BLOCK_LEF) $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_fast.lib
+
+.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-timing pair-gds
+
+pair-floorplan: $(PAIR_DIR)/1_floorplan.odb
+pair-pdn: $(PAIR_DIR)/2_pdn.odb
+pair-place: $(PAIR_DIR)/3_place.odb
+pair-cts: $(PAIR_DIR)/4_cts.odb
+pair-route: $(PAIR_DIR)/final.odb
+
+$(PAIR_DIR)/1_floorplan.odb: flow/pair/floorplan.tcl flow/pair/settings.tcl $(PAIR_NETLIST) $(PAIR_BLOCK_VIEWS)
+	$(call PAIR_RUN,1_floorplan,floorplan)
+
+$(PAIR_DIR)/2_pdn.odb: flow/pair/pdn.tcl flow/pair/settings.tcl $(PAIR_DIR)/1_floorplan.odb
+	$(call PAIR_RUN,2_pdn,pdn)
+
+$(PAIR_DIR)/3_place.odb: flow/pair/place.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/2_pdn.odb
+	$(call PAIR_RUN,3_place,place)
+
+$(PAIR_DIR)/4_cts.odb: flow/pair/cts.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/3_place.odb
+	$(call PAIR_RUN,4_cts,cts)
+
+$(PAIR_DIR)/final.odb: flow/pair/route.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/4_cts.odb
+	$(call PAIR_RUN,5_route,route)
+	grep -E '^(antenna diodes|antenna violations|router violations)' $(PAIR_DIR)/5_route.log
+
+# slack of each mode at the slow and the fast corner, one corner in each session
+pair-timing: $(PAIR_DIR)/final.odb flow/pair/timing.tcl
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(PAIR_ENV) PAIR_CORNER=$$corner PAIR_SDC=constraints/slc_pair_$$mode.sdc taskset -c $(PAIR_CPUS) \
+	      $(PNR) -no_init -exit -threads $(PAIR_THREADS) flow/pair/timing.tcl > $(PAIR_DIR)/7_timing_$${mode}_$$corner.log 2>&1; \
+	    grep '^timing' $(PAIR_DIR)/7_timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# the layout stream, with the block's own GDS merged in beside the cells'; the reader takes relative
+# LEF and layout paths from the DEF's folder, so every path is given whole
+pair-gds: $(PAIR_DIR)/final.gds
+
+$(PAIR_DIR)/final.gds: flow/gds.py $(PAIR_DIR)/final.odb
+	test -f $(BLOCK_DIR)/final.gds || { echo "pair-gds: $(BLOCK_DIR)/final.gds is not built"; exit 1; }
+	$(PYTHON_EXE) flow/gds.py --def $(PAIR_DIR)/final.def --top $(PAIR) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(abspath $(BLOCK_LEF)) --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  --gds $(abspath $(BLOCK_DIR)/final.gds) --out $@ > $(PAIR_DIR)/8_gds.log 2>&1

@@ -4,6 +4,7 @@ set corner [env_or VIEW_CORNER slow]
 set view_db [env_or VIEW_DB $build_dir/final.odb]
 set view_parasitics [env_or VIEW_PARASITICS $build_dir/final.spef]
 set view_dir [env_or VIEW_DIR build/views]/$corner
+set pin_clearance 0.42
 file mkdir $view_dir
 
 # libraries of this corner alone, since a session with several gives every view the slow
@@ -91,26 +92,26 @@ report_checks -path_delay max -group_path_count 5 -format end > $view_dir/${desi
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
-proc cut_notch {box notch} {
+proc cut_box {box hole} {
   lassign $box x0 y0 x1 y1
-  lassign $notch nx0 ny0 nx1 ny1
-  if {$x1 <= $nx0 || $x0 >= $nx1 || $y1 <= $ny0 || $y0 >= $ny1} {
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$x1 <= $hx0 || $x0 >= $hx1 || $y1 <= $hy0 || $y0 >= $hy1} {
     return [list $box]
   }
   set pieces {}
-  if {$x0 < $nx0} {
-    lappend pieces [list $x0 $y0 $nx0 $y1]
+  if {$x0 < $hx0} {
+    lappend pieces [list $x0 $y0 $hx0 $y1]
   }
-  if {$x1 > $nx1} {
-    lappend pieces [list $nx1 $y0 $x1 $y1]
+  if {$x1 > $hx1} {
+    lappend pieces [list $hx1 $y0 $x1 $y1]
   }
-  set left [expr {max($x0, $nx0)}]
-  set right [expr {min($x1, $nx1)}]
-  if {$y0 < $ny0} {
-    lappend pieces [list $left $y0 $right $ny0]
+  set left [expr {max($x0, $hx0)}]
+  set right [expr {min($x1, $hx1)}]
+  if {$y0 < $hy0} {
+    lappend pieces [list $left $y0 $right $hy0]
   }
-  if {$y1 > $ny1} {
-    lappend pieces [list $left $ny1 $right $y1]
+  if {$y1 > $hy1} {
+    lappend pieces [list $left $hy1 $right $y1]
   }
   return $pieces
 }
@@ -149,9 +150,23 @@ if {$corner eq "slow"} {
     [expr {max($cx, $ix) / double($dbu)}] [expr {max($cy, $iy) / double($dbu)}]]
   puts "abstract: notch $notch um left open"
 
+  # the abstract grows the shapes next to each pin over it, which closes the openings that the
+  # block's clean bands keep at its pins, so each pin is cut out again with a track of room beside it
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend holes [[$box getTechLayer] getName] [list \
+          [expr {[$box xMin] / double($dbu) - $pin_clearance}] [expr {[$box yMin] / double($dbu) - $pin_clearance}] \
+          [expr {[$box xMax] / double($dbu) + $pin_clearance}] [expr {[$box yMax] / double($dbu) + $pin_clearance}]]
+      }
+    }
+  }
+
   set in [open $view_dir/$design.raw.lef]
   set out [open $build_dir/$design.lef w]
   set in_obstruction 0
+  set layer ""
   set layer_line ""
   foreach line [split [string trimright [read $in] \n] \n] {
     if {[regexp {^\s*OBS\s*$} $line]} {
@@ -159,15 +174,21 @@ if {$corner eq "slow"} {
     } elseif {[regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
     }
-    if {$in_obstruction && [regexp {^\s*LAYER\s} $line]} {
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set layer_line $line
     } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      foreach piece [cut_notch [list $x0 $y0 $x1 $y1] $notch] {
+      set pieces [cut_box [list $x0 $y0 $x1 $y1] $notch]
+      if {[dict exists $holes $layer]} {
+        foreach hole [dict get $holes $layer] {
+          set pieces [concat {*}[lmap piece $pieces {cut_box $piece $hole}]]
+        }
+      }
+      foreach piece $pieces {
         if {$layer_line ne ""} {
           puts $out $layer_line
           set layer_line ""
         }
-        puts $out "${indent}RECT [join $piece { }] ;"
+        puts $out "${indent}RECT [join [lmap value $piece {format %.3f $value}] { }] ;"
       }
     } else {
       puts $out $line

@@ -1,0 +1,30 @@
+source flow/pair/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/2_pdn.odb
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+
+# a buffer on each port that switches, clocks aside, which get their own buffers with the tree
+buffer_ports -inputs -outputs
+
+# placement by wire length: each port buffer lands between its port and its block pin
+global_placement -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+report_design_area > $reports/3_place.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_place.rpt
+report_checks -path_delay max -group_path_count $report_paths -format end > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count $report_paths -format end > $reports/3_place_hold.rpt
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

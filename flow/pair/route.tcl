@@ -1,0 +1,124 @@
+source flow/pair/settings.tcl
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_width [expr {[$diode_master getWidth] / double($dbu)}]
+
+# antenna diodes: the blocks' abstract hides the gates and drivers behind their pins, so each block
+# input that a top wire reaches gets a diode just outside the block's edge, and each gate that a
+# block output drives gets one beside it; the links between the abutted blocks have no top wire
+proc add_diode {net x y} {
+  global block diode_master antenna_cell
+  set name antenna_[llength [$block getInsts]]
+  place_inst -name $name -cell $antenna_cell -location [list $x $y]
+  set inst [$block findInst $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+}
+
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set edge [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        lappend others $other
+      }
+    }
+    if {[llength $others] == 0 && [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+      if {[$pin yMax] == [$edge yMax]} {
+        set y [expr {[$edge yMax] / double($dbu) + $halo_y}]
+      } elseif {[$pin xMin] == [$edge xMin]} {
+        set x [expr {[$edge xMin] / double($dbu) - $halo_x - $diode_width}]
+      } else {
+        set x [expr {[$edge xMax] / double($dbu) + $halo_x}]
+      }
+      add_diode $net $x $y
+      incr diodes
+    } else {
+      foreach other $others {
+        if {[$other isInputSignal]} {
+          lassign [[$other getInst] getLocation] x y
+          add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+          incr diodes
+        }
+      }
+    }
+  }
+}
+puts "antenna diodes at the blocks' pins: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# global route with repair on the routed wires
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_groute_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -warn_on_max_buffer_count -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/5_groute.rpt
+report_worst_slack -min >> $reports/5_groute.rpt
+
+# antennas on the global routes, fill, then the router
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_time_limit $route_time_limit
+set antenna_violations [check_antennas -report_file $reports/6_route_antennas.rpt]
+puts "antenna violations: $antenna_violations"
+set violations [open $reports/6_route_drc.rpt]
+puts "router violations: [regexp -all {violation type} [read $violations]]"
+close $violations
+check_placement
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# extracted parasitics for the timing sessions of each corner
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
