@@ -84,7 +84,7 @@ def reaches_port(net, port, loads, instances):
     return None
 
 
-# the port behind a clock net, the clock gates passed and the inversion
+# the port behind a clock or enable net, the clock gates passed and the inversion
 def clock_root(net, drivers, instances):
     gates = []
     inverted = 0
@@ -121,6 +121,7 @@ def trace(netlist):
         clocks = {}
         gated = 0
         falling = 0
+        stray_enable = 0
         hops = 0
         latch = None
         while latch is None:
@@ -144,6 +145,8 @@ def trace(netlist):
             root, gates, clock_inverted = clock_root(pins["CLK"], drivers, instances)
             clocks[root] = clocks.get(root, 0) + 1
             falling += clock_inverted
+            enable, _, enable_inverted = clock_root(pins["SCE"], drivers, instances)
+            stray_enable += enable != "scan_en_w" or enable_inverted
             gated += bool(gates)
             net = pins["Q"]
         if latch is not None:
@@ -157,6 +160,8 @@ def trace(netlist):
                 problems.append((chain, f"latch {latch} opens on {'inverted ' * latch_inverted}{latch_clock}"))
         if falling:
             problems.append((chain, f"{falling} flops on an inverted clock"))
+        if stray_enable:
+            problems.append((chain, f"{stray_enable} flops whose scan enable is not scan_en_w"))
         if set(clocks) - {CHAIN_CLOCKS[chain]}:
             problems.append((chain, f"flops on {sorted(clocks)}, expected {CHAIN_CLOCKS[chain]} only"))
         chains.append({
