@@ -29,12 +29,14 @@ if {[file exists $build_dir/final.v]} {
   read_verilog $build_dir/final.v
   link_design $design
   set layout "$build_dir/final.v, parasitics extracted in $parasitics"
+  set layout_file $build_dir/final.v
 } else {
   if {![file exists $build_dir/6_cts.odb]} {
     error "neither $build_dir/final.v nor $build_dir/6_cts.odb exists"
   }
   read_db $build_dir/6_cts.odb
   set layout "$build_dir/6_cts.odb, not routed: wires estimated from the placement"
+  set layout_file $build_dir/6_cts.odb
 }
 
 # constraints after the tree, then wires
@@ -148,7 +150,9 @@ foreach clock {pix_clk apb_clk} {
 file mkdir $report_dir
 set file $report_dir/clocks_$corner.rpt
 set out [open $file w]
+puts $out "timer    [file tail [info nameofexecutable]], [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "layout   $layout"
+puts $out "written  [clock format [file mtime $layout_file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "mode     [file tail $sdc_file], clocks propagated from their ports"
 puts $out "drivers without parasitics: $unannotated"

@@ -16,11 +16,15 @@ if {![file exists $pair_sdc]} {
   error "no mode $mode: $pair_sdc is missing"
 }
 
-# each level's netlist and parasitics, the first whose netlist exists
-# a netlist found without its parasitics fails, rather than falling back to an older layout
+# each level's netlist and parasitics, the first whose netlist exists and is not older than the
+# flow's next one; a netlist found without its parasitics fails, rather than falling back to an older layout
 proc pick_layout {level candidates} {
-  foreach {netlist parasitics label} $candidates {
+  foreach {netlist parasitics label} $candidates {next_netlist - next_label} [lrange $candidates 3 end] {
     if {![file exists $netlist]} {
+      continue
+    }
+    if {$next_netlist ne "" && ![string match stand-in* $next_label] && [file exists $next_netlist] &&
+        [file mtime $next_netlist] > [file mtime $netlist]} {
       continue
     }
     if {$parasitics ne "" && ![file exists $parasitics]} {
@@ -168,8 +172,10 @@ close $paths
 # table
 set file $flat_dir/flat_${mode}_${corner}.rpt
 set out [open $file w]
+puts $out "timer    [file tail [info nameofexecutable]], [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "pair     $pair_netlist[expr {$pair_parasitics eq "" ? ", no parasitics" : " with $pair_parasitics"}] ($pair_label)"
 puts $out "macro    $macro_netlist with $macro_parasitics, read under u_f0 and u_f1 ($macro_label)"
+puts $out "         netlist written [clock format [file mtime $macro_netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "mode     $mode, $pair_sdc with the macro's crossing bounds"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "drivers without parasitics: $unannotated"
