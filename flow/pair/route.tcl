@@ -103,17 +103,57 @@ report_worst_slack -min >> $reports/5_groute.rpt
 
 # antennas on the global routes, fill, then the router
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
 detailed_placement
 filler_placement $fill_cells
 global_connect
 check_placement
 detailed_route -output_drc $reports/6_route_drc.rpt -droute_time_limit $route_time_limit
+# the router pads its own antenna repairs with decap cells, which break the kit's Metal1 spacing
+# rule, so they give way to fill cells
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+filler_placement $fill_cells
+global_connect
 set antenna_violations [check_antennas -report_file $reports/6_route_antennas.rpt]
 puts "antenna violations: $antenna_violations"
 set violations [open $reports/6_route_drc.rpt]
 puts "router violations: [regexp -all {violation type} [read $violations]]"
 close $violations
 check_placement
+
+# links between the abutted blocks: their pins meet at the shared edge, and the router leaves them
+# without wire, so each gets a short straight wire across the edge on the pins' layer, which gives the
+# net its extracted parasitics
+set links 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 2 || ![[[[lindex $pins 0] getInst] getMaster] isBlock] || ![[[[lindex $pins 1] getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [lmap pin $pins {$pin getBBox}] first second
+  if {[$first xMax] != [$second xMin] && [$second xMax] != [$first xMin]} {
+    error "link [$net getName] has pins that do not meet"
+  }
+  set edge [expr {[$first xMax] == [$second xMin] ? [$first xMax] : [$first xMin]}]
+  set y [expr {([$first yMin] + [$first yMax]) / 2}]
+  set mpin [lindex [[[lindex $pins 0] getMTerm] getMPins] 0]
+  set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [expr {$edge - round($link_length * $dbu / 2)}] $y
+  $encoder addPoint [expr {$edge + round($link_length * $dbu / 2)}] $y
+  $encoder end
+  incr links
+}
+puts "links across the shared edge: $links"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

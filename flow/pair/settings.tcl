@@ -68,6 +68,7 @@ set hold_margin 0.05
 
 # routing
 set route_time_limit 1800
+set link_length 1.0
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
