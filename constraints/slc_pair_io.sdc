@@ -3,9 +3,16 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {pix_clk apb_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# the pair has no registers of its own, so once its clocks are distributed the ports count from the
+# clocks' arrival at the west block's clock pins, where the blocks take over; without this the
+# top's distribution would count against every port budget on top of the blocks' own trees
 source /opt/signoff/sdc.tcl
 set pix_outside [at_mean_arrival pix_clk]
 set apb_outside [at_mean_arrival apb_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set pix_outside [list -clock pix_clk -reference_pin [get_pins u_f0/pix_clk]]
+  set apb_outside [list -clock apb_clk -reference_pin [get_pins u_f0/apb_clk]]
+}
 
 # pixel streams of both instances
 set stream_in [get_ports {f0_lead_* f0_lag_* f1_lead_* f1_lag_*}]
