@@ -45,6 +45,7 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
 	    BUILD_DIR=$(BUILD_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR) \
+	      $(if $(FLAT_CONSTRAINTS),FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS)) \
 	      $(RUN_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    if [ -f $(FLAT_DIR)/flat_$${mode}_$$corner.rpt ]; then \
 	      echo "$$mode $$corner: $$(sed -n 's/^result *//p' $(FLAT_DIR)/flat_$${mode}_$$corner.rpt), $$(( $$(date +%s) - start )) s"; \

@@ -11,7 +11,8 @@ set corner_conditions {slow "1.08 V, 125 C" fast "1.32 V, -40 C"}
 if {![dict exists $corner_libs $corner]} {
   error "no corner $corner: name slow or fast"
 }
-set pair_sdc constraints/slc_pair_$mode.sdc
+set constraints_dir [env_or FLAT_CONSTRAINTS constraints]
+set pair_sdc $constraints_dir/slc_pair_$mode.sdc
 if {![file exists $pair_sdc]} {
   error "no mode $mode: $pair_sdc is missing"
 }
@@ -61,7 +62,7 @@ link_design slc_pair
 # timing opens up, so the macro's exceptions bound them here as they do in each instance
 set ::clock_tree_built 1
 read_sdc $pair_sdc
-read_sdc constraints/slc_exceptions.sdc
+read_sdc $constraints_dir/slc_exceptions.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics, each instance's under its path
@@ -174,25 +175,32 @@ set file $flat_dir/flat_${mode}_${corner}.rpt
 set out [open $file w]
 puts $out "timer    [file tail [info nameofexecutable]], [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "pair     $pair_netlist[expr {$pair_parasitics eq "" ? ", no parasitics" : " with $pair_parasitics"}] ($pair_label)"
+puts $out "         netlist written [clock format [file mtime $pair_netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "macro    $macro_netlist with $macro_parasitics, read under u_f0 and u_f1 ($macro_label)"
 puts $out "         netlist written [clock format [file mtime $macro_netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "mode     $mode, $pair_sdc with the macro's crossing bounds"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "drivers without parasitics: $unannotated"
-# a net across an instance's edge has its far side's capacitance on the driver, but not its resistance
-puts $out "drivers whose loads are not all joined by resistors: $partial, the nets across the instances' edges"
+# without the top's parasitics, a net across an instance's edge has the far side's capacitance on its
+# driver but not its resistance
+puts $out "drivers on nets only partly annotated: $partial"
 puts $out ""
 puts $out "worst slack by path group, ns"
 puts $out [format "%-16s %8s %8s" group setup hold]
 dict for {group slacks} $group_slacks {
-  puts $out [format "%-16s %8s %8s" $group \
-    [expr {[dict exists $slacks max] ? [dict get $slacks max] : "-"}] \
-    [expr {[dict exists $slacks min] ? [dict get $slacks min] : "-"}]]
-  foreach delay {max min} {
-    if {[dict exists $slacks $delay] && [dict get $slacks $delay] < 0} {
-      lappend failures "$group: $delay slack [dict get $slacks $delay]"
+  set columns {}
+  foreach delay {max min} check {setup hold} {
+    if {![dict exists $slacks $delay]} {
+      lappend columns -
+      continue
+    }
+    set slack [dict get $slacks $delay]
+    lappend columns [format %.3f $slack]
+    if {$slack < 0} {
+      lappend failures "$group: $check slack $slack"
     }
   }
+  puts $out [format "%-16s %8s %8s" $group {*}$columns]
 }
 puts $out ""
 puts $out "hops across the abutment: worst slack and the time spent in each instance, ns"
