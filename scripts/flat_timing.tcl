@@ -165,6 +165,9 @@ foreach {hop needed arguments} $hops {
     if {$slack < 0} {
       lappend failures "$hop: $check slack $slack"
     }
+    if {[string match "scan chain*" $hop] && ![string match u_f0/u_lockup* $start]} {
+      lappend failures "$hop: starts at $start, not at a lockup latch"
+    }
     lappend rows [format "%-32s %-5s %8.3f %6s %6s  %s -> %s" $hop $check $slack $in_west $in_east $start $end]
   }
 }
