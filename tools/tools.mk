@@ -28,6 +28,13 @@ equiv_libs = $(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LI
 equiv_job = sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(equiv_libs)|g" -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
             tools/eqcheck.job > $(2)
 
+# equivalence job of two netlists, which has no synthesis hints: $(call equiv_job_netlists,TOP,JOB_FILE)
+equiv_job_netlists = $(call equiv_job,$(1),$(2)) && sed -i '/^hints:/d' $(2)
+
+# reference from a synthesized netlist: $(call equiv_netlist_reference,TOP,NETLIST,OUT_FILE[,REMOVED_PORTS])
+equiv_netlist_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
+                          $(addprefix --remove-port ,$(4)) --findings $(3).findings -o $(3) $(2)
+
 # equivalence, run in the real folder of the job with the inputs in in/: $(call equivalence,DIR,JOB_FILE)
 equivalence = cd "$$(realpath $(1))" && eqcheck --config $(notdir $(2))
 
