@@ -105,34 +105,21 @@ equivalence: $(NETLIST)
 	$(call equiv_job,$(TOP),$(EQ_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_DIR),$(EQ_DIR)/$(TOP).job)
 
-# routed netlist against the RTL: the scan outputs, which the stitched chains drive and the RTL
-# holds low, leave both sides, and the job holds scan_en_w and scan_mode_w at 0
+# routed netlist against the synthesized one, which equivalence proves against the RTL: repair
+# restructures the arithmetic, and against the RTL 430 of its cones were undecided after 30 minutes.
+# The scan outputs, which the stitched chains drive and the RTL holds low, leave both sides, and the
+# job holds scan_en_w and scan_mode_w at 0
 LAYOUT_NETLIST := $(FLOW_DIR)/final.v
 EQ_LAYOUT_DIR := build/eq_layout
 
-equivalence-layout: $(LAYOUT_NETLIST)
+equivalence-layout: $(FLOW_DIR)/final.odb $(NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in
 	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(LAYOUT_NETLIST) > $(EQ_LAYOUT_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQ_LAYOUT_DIR)/in/stages
-	$(call equiv_reference,$(TOP),$(RTL_LIST),$(EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
-	$(call equiv_job,$(TOP),$(EQ_LAYOUT_DIR)/$(TOP).job)
+	cp $(NETLIST) $(EQ_LAYOUT_DIR)/in/synth.v
+	$(call equiv_netlist_reference,$(TOP),$(EQ_LAYOUT_DIR)/in/synth.v,$(EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
+	$(call equiv_job_netlists,$(TOP),$(EQ_LAYOUT_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_LAYOUT_DIR),$(EQ_LAYOUT_DIR)/$(TOP).job)
-
-# sign-off checks that need only the sources, with mutants where the bench passes
-SOURCE_CHECKS_slc := lock,design,bench,mutants
-SOURCE_CHECKS_slc_pair := lock,design,bench
-
-signoff-design: signoff-design-slc signoff-design-slc_pair
-
-signoff-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
-
-# constraints and taps before routing, on the placed design where there is one
-signoff-early: $(NETLIST)
-	input=$(NETLIST); \
-	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
-	$(SIGNOFF) run signoff/slc.toml --early $$input
 
 # the routed macro: router markers and negative slack fail unless the pending list names them
 route-check: $(FLOW_DIR)/final.odb

@@ -321,18 +321,21 @@ foreach {x_start names} $north_groups {
 }
 
 # output stream on the notch's inner edges, on both sides of its corner
+# the router takes the outside of the outline for an obstruction, and a pin that touches the notch's
+# edge counts as a short against it, so these pins stand a spacing back from the edge
 set out_bits [concat [bus out_tdata 32] out_tvalid out_tuser out_tlast]
 set out_top [lrange $out_bits 0 17]
 set out_side [lrange $out_bits 18 end]
 set x [snap_down [expr {$notch_w - $corner_clearance}] $track_x_pitch]
 foreach name $out_top {
-  pin_vertical $name $x $notch_h 1 $pin_reach_y
+  pin_vertical $name $x [expr {$notch_h + $notch_pin_inset}] 1 [expr {$pin_reach_y - $notch_pin_inset}]
   set x [expr {$x - $out_pin_pitch_tracks * $track_x_pitch}]
 }
 set y [snap_down [expr {$notch_h - $corner_clearance}] $track_y_pitch]
 set index 0
 foreach name $out_side {
-  pin_horizontal $name [lindex $pin_layers_horizontal [expr {$index % 2}]] $notch_w $y 1 $pin_reach_x
+  pin_horizontal $name [lindex $pin_layers_horizontal [expr {$index % 2}]] [expr {$notch_w + $notch_pin_inset}] $y 1 \
+    [expr {$pin_reach_x - $notch_pin_inset}]
   set y [expr {$y - $out_pin_pitch_tracks * $track_y_pitch}]
   incr index
 }

@@ -11,7 +11,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 
-.PHONY: floorplan scan pdn place groute cts route gds picture check_floorplan
+.PHONY: floorplan scan pdn place groute cts route gds picture picture-routed check_floorplan
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -61,6 +61,12 @@ picture: $(BUILD_DIR)/4_place.odb flow/picture.tcl flow/picture_shrink.py
 	PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/slc_placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture_shrink.py $(BUILD_DIR)/slc_placed_full.png $(PICTURE) 2
+
+ROUTED_PICTURE ?= doc/layout/slc_routed.png
+picture-routed: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture_shrink.py
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/slc_routed_full.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+	$(PYTHON_EXE) flow/picture_shrink.py $(BUILD_DIR)/slc_routed_full.png $(ROUTED_PICTURE) 1 routed
 
 check_floorplan: $(BUILD_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/1_floorplan.def $(BUILD_DIR)/4_place.def

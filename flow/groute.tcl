@@ -13,6 +13,12 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# the database carries an earlier route's congestion markers, which the router would write into this
+# route's report
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 file delete -force $reports/5_groute_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
 estimate_parasitics -global_routing

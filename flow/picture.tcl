@@ -12,12 +12,17 @@ set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-# units in colours over plain cells, no routing layers, so that the regions read at a glance
-gui::set_display_controls "Layers/*" visible false
+# units in colours over plain cells, no routing layers, so that the regions read at a glance; the
+# routed picture shows the wiring and the supply grid instead
+set routed [env_or PICTURE_ROUTED 0]
+gui::set_display_controls "Layers/*" visible [expr {$routed ? true : false}]
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 set group 0
+if {$routed} {
+  set picture_units {}
+}
 foreach unit $picture_units {
   foreach pattern $unit {
     select -type Inst -name $pattern -highlight $group

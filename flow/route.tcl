@@ -24,9 +24,16 @@ foreach {layer adjustment} $layer_adjustments {
 }
 # without -allow_congestion the router stops on overflow, which is the gate's signal below, since it
 # writes no congestion report for a route without overflow
+# the database carries an earlier route's congestion markers, which the router would write into this
+# route's report
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 file delete -force $reports/7_groute_congestion.rpt
 set congested {}
-if {[catch {global_route -congestion_report_file $reports/7_groute_congestion.rpt} message]} {
+# the full count of rounds, since the router's early end left single edges of one track over
+if {[catch {global_route -congestion_iterations $groute_rounds -congestion_report_file $reports/7_groute_congestion.rpt} message]} {
   lappend congested "first route: $message"
   global_route -allow_congestion -congestion_report_file $reports/7_groute_congestion.rpt
 }

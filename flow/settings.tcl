@@ -69,6 +69,7 @@ set side_pin_pitch_tracks 4
 set north_pin_pitch_tracks 8
 set out_pin_pitch_tracks 6
 set corner_clearance 5.0
+set notch_pin_inset 0.48
 
 # power grid
 set rail_width 0.44
@@ -117,7 +118,8 @@ set picture_units {
 set picture_width 800
 
 # global route
-set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set groute_rounds 100
 
 # clock tree
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}

@@ -27,7 +27,7 @@ def fail(message):
 def settings():
     script = ('source flow/settings.tcl\n'
               'foreach name {utilization aspect_ratio notch_width_share notch_height_share edge_margin halo_x halo_y '
-              'utilization_limit scan_enable_fanout tech_lef cell_lef channel_min lb_master scan_sync_first_stage} '
+              'utilization_limit scan_enable_fanout tech_lef cell_lef channel_min lb_master scan_sync_first_stage notch_pin_inset clean_band_width} '
               '{ puts "$name\\t[set $name]" }\n'
               'dict for {role pattern} $macro_roles { puts "role_$role\\t$pattern" }\n'
               'puts "macro_lefs\\t[join $macro_lefs { }]"\n'
@@ -285,6 +285,7 @@ def main():
 
     # pins on their edges, west and east partners level
     pin_edges = {}
+    inset = round(float(values['notch_pin_inset']) * dbu)
     for name, pin in layout['pins'].items():
         if pin['special']:
             continue
@@ -300,7 +301,7 @@ def main():
             edge = 'east'
         elif y1 == height:
             edge = 'north'
-        elif y0 == notch[1] and x1 <= notch[0] or x0 == notch[0] and y1 <= notch[1]:
+        elif 0 <= y0 - notch[1] <= inset and x1 <= notch[0] or 0 <= x0 - notch[0] <= inset and y1 <= notch[1]:
             edge = 'notch'
         else:
             edge = 'inside'
@@ -344,8 +345,9 @@ def main():
         if not any(pin.get('special') and pin['net'] == net for pin in layout['pins'].values()):
             fail('supply net %s has no block pin' % net)
     grid = defaultdict(list)
-    margin_boxes = [(0, notch[1], margin, height), (0, notch[1], notch[0] + margin, notch[1] + margin),
-                    (notch[0], 0, notch[0] + margin, notch[1] + margin), (width - margin, 0, width, height)]
+    band = float(values['clean_band_width']) * dbu
+    margin_boxes = [(0, notch[1], band, height), (0, notch[1], notch[0] + band, notch[1] + band),
+                    (notch[0], 0, notch[0] + band, notch[1] + band), (width - band, 0, width, height)]
     for net, layer, section, words in layout['shapes']:
         if LAYER_ORDER.index(layer) > LAYER_ORDER.index('TopMetal1'):
             fail('net %s has wiring on %s, above TopMetal1' % (net, layer))
@@ -356,8 +358,8 @@ def main():
             box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
             grid[(net, layer)].append(box)
             if any(overlaps(box, margin_box) for margin_box in margin_boxes) or \
-                    not inside_polygon((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, core):
-                fail('%s wiring on %s in an edge margin or the notch' % (net, layer))
+                    not inside_polygon((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, die):
+                fail('%s wiring on %s in a clean band or the notch' % (net, layer))
     for name, box in macros.items():
         for net in ('VDD', 'VSS'):
             if not any(overlaps(box, strap) for strap in grid[(net, 'Metal5')]):
