@@ -25,6 +25,9 @@ route-001          2026-12-22  20d5a44  clock tree    +0.41   0.00      +0.10   
 route-001          2026-12-22  20d5a44  global route  +0.31   0.00      +0.07      255       not routed  1.472
 route-002          2026-12-22  83292ec  clock tree    +0.50   0.00      +0.10      n/a       n/a         1.454
 route-002          2026-12-22  83292ec  global route  +0.59   0.00      +0.06      226       not routed  1.458
+route-003          2026-12-23  206bb35  clock tree    +0.62   0.00      +0.10      n/a       n/a         1.488
+route-003          2026-12-23  206bb35  global route  +0.63   0.00      +0.10      0         not routed  n/a
+route-003          2026-12-23  206bb35  routed        +0.67   0.00      +0.04      0         0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -38,4 +41,5 @@ The ``route`` rows are at the slow corner for setup and at the worse of the slow
 hold, with propagated clocks. The tree row is after the tree stage's repair, with wires estimated from
 the placement; the global-route row is after the route stage's repair on the routed wires, with its
 overflow. ``route-001`` ran the tree stage as 20d5a44 holds it, at a buffer distance of 200 um, and
-``route-002`` the stages of 7a99952 and 83292ec. Neither went on to detailed routing.
+``route-002`` the stages of 7a99952 and 83292ec. Neither went on to detailed routing. The routed row
+of ``route-003`` is on the route stage's own extraction, with its router markers in the DRC column.
