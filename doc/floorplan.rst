@@ -5,7 +5,8 @@ The macro ``slc`` is an L-shaped block whose south-west corner is left free for 
 stage of the same frequency, which takes the output stream at the notch. The floorplan script
 (``flow/floorplan.tcl``) derives every size below from the synthesized netlist and the memories' LEF,
 and the settings of each stage stand in ``flow/settings.tcl``. The figures here are those of the
-synthesized netlist at ``RANK`` 2 (82,837 cells, 1,225,752 um2 of standard cells).
+synthesized netlist at ``RANK`` 2 (82,837 cells, 1,225,752 um2 of standard cells) and of its layout in
+run ``route-003``.
 
 .. image:: layout/slc_placed.png
 
@@ -15,23 +16,28 @@ binning and the stream intakes pink, correction and scale orange, and the fit da
 line-buffer memories are dark blue, the correction-buffer memories dark red and the bin memories
 purple.
 
+.. image:: layout/slc_routed.png
+
+The routed block of ``route-003`` shows the signal wiring in the colours of the layers, the
+TopMetal1 straps upright and the Metal5 straps over the memories.
+
 Die and core
 ------------
 
 =========================  ===================================================================
 Quantity                   Value
 =========================  ===================================================================
-Bounding box               2,493.60 x 1,576.26 um (1.58:1)
-Notch (south-west)         747.84 x 548.10 um (30% x 35% of the bounding box)
-Die area                   3.52 mm2
+Bounding box               2,493.60 x 1,580.04 um (1.58:1)
+Notch (south-west)         747.84 x 551.88 um (30% x 35% of the bounding box)
+Die area                   3.53 mm2 (3,527,310 um2; bounding box 3,940,028 um2)
 Edge margin                10.08 um in x and 11.34 um in y, on the site and row grid
 Core                       the die inset by the margin, an L with the notch's corner at
-                           (757.92, 559.44) um
+                           (757.92, 563.22) um
 Site and rows              CoreSite, 0.48 x 3.78 um; rows alternate R0 and MX from y = 11.34 um
 Tracks                     Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die's
                            origin; TopMetal1 at 2.28 um, offset 1.46 um
 Halos                      10.08 um beside each memory and 15.12 um above and below it
-Starting utilization       62.8% (standard cells over the rows, which exclude halos and gaps)
+Starting utilization       62.9% (standard cells over the rows, which exclude halos and gaps)
 =========================  ===================================================================
 
 The die is a polygon of six corners, which OpenROAD takes as die and core areas, so the notch needs
@@ -42,9 +48,13 @@ are cut out. Its width is the larger of 1.3 times that height and the width of t
 the line-buffer row sets the width, so the outline is 1.58:1 rather than the planned 1.3:1; at 1.3:1
 the same netlist would fill only about 44% of the rows.
 
-The margins along the west, east and notch edges hold no metal but pins. Each of them carries a
-routing obstruction on Metal1 to TopMetal1 that is open only where a pin crosses it, and every pin
-reaches 1 um into the core, where routing meets it.
+The margins hold no cells. Along the west, east and notch edges their outer 1.44 um hold no metal
+but pins: a routing obstruction on Metal1 to TopMetal1 there is open only where a pin crosses it.
+Wires and the supply grid may use the rest of the margin, since a band over the whole margin left the
+global router two tracks in each pin's gcell for four or five pins' nets. Every pin reaches 1 um
+into the core, where routing meets it. The output pins stand 0.48 um back from the notch's edges,
+since the router takes the outside of the L for an obstruction and counts a pin that touches it as a
+short.
 
 Regions
 -------
@@ -58,15 +68,20 @@ Bin memories             820..1,674             1,383..1,502            BIN_I, B
 Flanks of the bins       10..820, 1,674..2,484  1,367..1,517            empty
 Line-buffer row          40..2,453              1,176..1,367            LB0, LB1, LB2, R0, pins down
 Gaps of the row          see Channels           1,160..1,382            routing only
-West column              10..873                559..958                CB0..CB3 in two facing pairs
-Corner band              10..873                559..597                output registers at the notch corner
-Correction band          10..873                731..824                correction-buffer capture and interpolation
+West column              10..884                563..947                CB0..CB3 in two facing pairs
+Corner band              10..884                563..601                output registers at the notch corner
+Correction band          10..884                750..813                correction-buffer capture and interpolation
+Correction channel       427..467               601..962                routing only, between the two columns
 Centre and lanes         40..2,484              217..1,160              lanes, row engine, taps, fit, scale,
                                                                         sequencer, placed by the placer
 South row                894..2,483             11..203                 LB3, LB4, MX, pins up
 =======================  =====================  ======================  ============================================
 
-Only the memories, the halos, the gaps and the flanks are fixed. The units find their places in the
+The channel between the two correction-buffer columns is 40 um wide and holds no cells. With only
+the memories' halos between the columns it was a track short, and the cells that the placer put into
+a wider channel overflowed its mouths at global route (``route-003``).
+
+Only the memories, the halos, the gaps, the channel and the flanks are fixed. The units find their places in the
 remaining rows through their connections and the pins. The first placements showed why the flanks of
 the bin memories stay empty: logic placed there talks to the lanes or the row engine across the
 line-buffer row, and the detour through the gaps cost up to 5 ns after global routing. During global
