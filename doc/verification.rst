@@ -104,6 +104,65 @@ that must never come back, and covers separate registers, the first access after
 instance, the frame sync through both registers (``fsync_e`` two cycles after ``fsync_w``) and the scan
 feedthroughs. The two runs take about 7.4 seconds together.
 
+Coverage
+--------
+
+``make coverage`` builds ``slc_tb`` with the simulator's line coverage, which also marks both arms of
+each ``if`` and ``?:`` and each ``case`` item, runs the seven runs and counts the points in the RTL
+files of the design description only (``scripts/coverage_report.py``). It fails under 90% of lines or
+of branches, and on a run that fails or a file it can't read. At RTL freeze (34e439d) the bench
+covered 1,237 of 1,271 lines (97.3%) and 546 of 574 branches (95.1%). The sign-off command's coverage
+check of the same bench read 98.2% and 97.2%, since it leaves out the arms of constant functions,
+which the simulator never counts when they end in ``return``.
+
+=====================  ===========  ===========
+Module                 Lines        Branches
+=====================  ===========  ===========
+``slc_column_lane``    52 of 55     49 of 51
+``slc_correction``     214 of 226   98 of 107
+``slc_row_engine``     156 of 160   56 of 60
+``slc_scale``          76 of 82     30 of 33
+``slc_sequencer``      311 of 320   117 of 127
+eight other modules    all          all
+=====================  ===========  ===========
+
+Uncovered and unreachable by design: the row engine's default state and its waits for a column group,
+which never occur since the lanes keep a group ahead; the sequencer's entry for a lead TUSER while the
+frame before is still scheduled, and its monitor's saturation above 65,535 cycles. Reachable but not
+driven: positive saturation of column results, of the stray map and of the output; a lead fault in
+the first lines of a frame that follows a whole frame; and row 0 of a new frame falling due while rows
+of the old one still wait, which needs lines shorter than about 750 cycles over a whole frame.
+
+Scan and reset checks on the netlists
+-------------------------------------
+
+``make scan-shift`` traces the eight chains of the routed netlist from ``scan_in_w[i]`` through the
+scan inputs to the lockup latch and ``scan_out_e[i]``, checks that every scan flop is on one chain of
+its own clock and that its scan enable comes from ``scan_en_w``, and then shifts a random pattern of
+the longest chain plus 256 bits through all chains at once in the simulator with the kit's cell
+models, at 40 ns. Each output must repeat the pattern after exactly the traced length. On the netlist
+of ``route-003`` the chains hold 1,704 or 1,705 flops on ``pix_clk`` (chains 0 to 5) and 664 or 665 on
+``apb_clk`` (6 and 7), 11,556 in all, and all eight pass. A wrong expected length and a netlist with
+one scan input cut each fail it. The shift runs without delays, so it checks order and polarity, not
+hold or the lockup latches' margin, which timing in shift mode covers.
+
+``make reset-xcheck`` runs the RTL, the synthesized and the routed netlist in four states from
+unknown, applies and releases both resets with the clocks running, and samples the eleven control
+outputs in both domains through idle periods and four APB accesses. None may be unknown. An RTL copy
+with one control flop's reset removed fails it. The check counts ``apbw_pready`` and ``apbw_pslverr``
+only in access phases: while the bus is idle after power-up they follow the instance decision flop,
+which has no reset by design, and are unknown until the first setup phase when the east returns
+differ from the bank's. APB samples them only in access phases. ``RESET_STRICT=1`` counts them always,
+and then fails on all three netlists.
+
+Equivalence
+-----------
+
+``make equivalence`` proves the synthesized netlist equal to the RTL, and ``make equivalence-layout``
+proves the routed netlist equal to the synthesized one, with ``scan_en_w`` and ``scan_mode_w`` held
+at 0 and the scan outputs off both sides (13 s in ``route-003``). Proved directly against the RTL, the
+routed netlist left 430 arithmetic cones undecided after 30 minutes, since repair restructures them.
+
 Expected values and case files
 ------------------------------
 
