@@ -26,6 +26,8 @@ if {[file exists $build_dir/final.v]} {
   if {[file mtime $parasitics] < [file mtime $build_dir/final.v]} {
     error "$parasitics is older than $build_dir/final.v"
   }
+  set inputs [list $build_dir/final.v $parasitics]
+  set input_times [lmap file $inputs {file mtime $file}]
   read_verilog $build_dir/final.v
   link_design $design
   set layout "$build_dir/final.v, parasitics extracted in $parasitics"
@@ -34,6 +36,8 @@ if {[file exists $build_dir/final.v]} {
   if {![file exists $build_dir/6_cts.odb]} {
     error "neither $build_dir/final.v nor $build_dir/6_cts.odb exists"
   }
+  set inputs [list $build_dir/6_cts.odb]
+  set input_times [lmap file $inputs {file mtime $file}]
   read_db $build_dir/6_cts.odb
   set layout "$build_dir/6_cts.odb, not routed: wires estimated from the placement"
   set layout_file $build_dir/6_cts.odb
@@ -53,6 +57,13 @@ if {[info exists parasitics]} {
 with_output_to_variable text {report_parasitic_annotation}
 if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]} {
   error "parasitic annotation unread"
+}
+
+# the flow may rewrite the layout while it is read, which mixes two runs
+foreach file $inputs time $input_times {
+  if {![file exists $file] || [file mtime $file] != $time} {
+    error "$file was rewritten while it was read"
+  }
 }
 
 # rise latency at a pin, early and late

@@ -18,10 +18,11 @@ if {![file exists $pair_sdc]} {
 }
 
 # each level's netlist and parasitics, the first whose netlist exists and is not older than the
-# flow's next one; a netlist found without its parasitics fails, rather than falling back to an older layout
+# flow's next one; a netlist of the flow's without its parasitics fails, rather than falling back to
+# an older layout, while sign-off's copy is passed over until its run has written both
 proc pick_layout {level candidates} {
   foreach {netlist parasitics label} $candidates {next_netlist - next_label} [lrange $candidates 3 end] {
-    if {![file exists $netlist]} {
+    if {![file exists $netlist] || ([string match sign-off* $label] && ![file exists $parasitics])} {
       continue
     }
     if {$next_netlist ne "" && ![string match stand-in* $next_label] && [file exists $next_netlist] &&
@@ -38,16 +39,24 @@ proc pick_layout {level candidates} {
   }
   error "$level: no netlist, tried [join [lmap {netlist parasitics label} $candidates {set netlist}] {, }]"
 }
+
+# sign-off names its corners after the Liberty views, such as slow_1p08V_125C
+proc signoff_parasitics {folder corner} {
+  lindex [lsort [glob -nocomplain $folder/parasitics/${corner}_*.spef]] 0
+}
 lassign [pick_layout macro [list \
-  $signoff_dir/slc/layout/final.v $signoff_dir/slc/parasitics/$corner.spef "sign-off extraction" \
+  $signoff_dir/slc/layout/final.v [signoff_parasitics $signoff_dir/slc $corner] "sign-off extraction" \
   $build_dir/final.v $build_dir/final.spef "routed, the flow's extraction" \
   $flat_dir/slc_cts.v $flat_dir/slc_cts.spef "stand-in: the tree stage's database, wires estimated from the placement"]] \
   macro_netlist macro_parasitics macro_label
 lassign [pick_layout pair [list \
-  $signoff_dir/slc_pair/layout/final.v $signoff_dir/slc_pair/parasitics/$corner.spef "sign-off extraction" \
+  $signoff_dir/slc_pair/layout/final.v [signoff_parasitics $signoff_dir/slc_pair $corner] "sign-off extraction" \
   $pair_dir/final.v $pair_dir/final.spef "routed, the flow's extraction" \
   $flat_dir/slc_pair_standin.v "" "stand-in: the RTL's structure linked to the macro's netlist, abutted links without wires"]] \
   pair_netlist pair_parasitics pair_label
+
+set inputs [lsearch -all -inline -not [list $macro_netlist $macro_parasitics $pair_netlist $pair_parasitics] {}]
+set input_times [lmap file $inputs {file mtime $file}]
 
 # design, linked flat across both instances
 foreach lib [dict get $corner_libs $corner] {
@@ -76,6 +85,13 @@ with_output_to_variable text {report_parasitic_annotation}
 if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found ([0-9]+) partially unannotated drivers} $text -> partial]} {
   error "parasitic annotation unread"
+}
+
+# the flows may rewrite a layout while it is read, which mixes two runs
+foreach file $inputs time $input_times {
+  if {![file exists $file] || [file mtime $file] != $time} {
+    error "$file was rewritten while it was read"
+  }
 }
 
 set failures {}
