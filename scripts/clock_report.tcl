@@ -14,33 +14,43 @@ set report_dir [env_or CLOCK_REPORT_DIR build/clocks]
 set insertion_limit [env_or CLOCK_INSERTION_LIMIT 3.0]
 set skew_limit [env_or CLOCK_SKEW_LIMIT 0.6]
 
-# layout, the routed netlist where there is one
+# layout: sign-off's copy with its parasitics of this corner while the flow has none newer, else
+# the flow's routed netlist, else the tree stage's database
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-if {[file exists $build_dir/final.v]} {
-  set parasitics [env_or CLOCK_PARASITICS $build_dir/final.spef]
+set signoff_dir [env_or CLOCK_SIGNOFF_DIR build/signoff]
+set netlist $signoff_dir/$design/layout/final.v
+set parasitics [lindex [lsort [glob -nocomplain $signoff_dir/$design/parasitics/${corner}_*.spef]] 0]
+set source "sign-off's extraction"
+if {$parasitics eq "" || ![file exists $netlist] ||
+    ([file exists $build_dir/final.v] && [file mtime $build_dir/final.v] > [file mtime $netlist])} {
+  set netlist $build_dir/final.v
+  set parasitics $build_dir/final.spef
+  set source "the flow's extraction"
+}
+if {[file exists $netlist]} {
   if {![file exists $parasitics]} {
     error "$parasitics is missing"
   }
-  if {[file mtime $parasitics] < [file mtime $build_dir/final.v]} {
-    error "$parasitics is older than $build_dir/final.v"
+  if {[file mtime $parasitics] < [file mtime $netlist]} {
+    error "$parasitics is older than $netlist"
   }
-  set inputs [list $build_dir/final.v $parasitics]
+  set inputs [list $netlist $parasitics]
   set input_times [lmap file $inputs {file mtime $file}]
-  read_verilog $build_dir/final.v
+  read_verilog $netlist
   link_design $design
-  set layout "$build_dir/final.v, parasitics extracted in $parasitics"
-  set layout_file $build_dir/final.v
+  set layout "$netlist with $parasitics, $source"
 } else {
   if {![file exists $build_dir/6_cts.odb]} {
     error "neither $build_dir/final.v nor $build_dir/6_cts.odb exists"
   }
-  set inputs [list $build_dir/6_cts.odb]
+  set netlist $build_dir/6_cts.odb
+  set parasitics ""
+  set inputs [list $netlist]
   set input_times [lmap file $inputs {file mtime $file}]
-  read_db $build_dir/6_cts.odb
-  set layout "$build_dir/6_cts.odb, not routed: wires estimated from the placement"
-  set layout_file $build_dir/6_cts.odb
+  read_db $netlist
+  set layout "$netlist, not routed: wires estimated from the placement"
 }
 
 # constraints after the tree, then wires
@@ -48,7 +58,7 @@ if {[file exists $build_dir/final.v]} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {[info exists parasitics]} {
+if {$parasitics ne ""} {
   read_spef $parasitics
 } else {
   source $rc_script
@@ -163,7 +173,7 @@ set file $report_dir/clocks_$corner.rpt
 set out [open $file w]
 puts $out "timer    [file tail [info nameofexecutable]], [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "layout   $layout"
-puts $out "written  [clock format [file mtime $layout_file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+puts $out "written  [clock format [file mtime $netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 puts $out "corner   $corner ([dict get $corner_conditions $corner]), [file tail [lindex [dict get $corner_libs $corner] 0]]"
 puts $out "mode     [file tail $sdc_file], clocks propagated from their ports"
 puts $out "drivers without parasitics: $unannotated"
