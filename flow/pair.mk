@@ -14,23 +14,34 @@ BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
 # views of the block, one router session for each corner with only that corner's libraries; the
 # routed database and its parasitics by default, or VIEW_DB=...6_cts.odb VIEW_PARASITICS=placement.
-# the database is no prerequisite, so that these targets never start the block's own flow
+# the database is no prerequisite, so that these targets never start the block's own flow; a
+# database newer than any view marks the views out of date instead
 VIEW_DB ?= $(BLOCK_DIR)/final.odb
 VIEW_PARASITICS ?= $(BLOCK_DIR)/final.spef
 VIEW_ENV = BUILD_DIR=$(BLOCK_DIR) VIEW_DB=$(VIEW_DB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=build/views
+VIEW_STALE := $(sort $(foreach view,$(BLOCK_VIEWS),$(shell test -f $(VIEW_DB) && test $(VIEW_DB) -nt $(view) && echo views-stale)))
 
+.PHONY: views-stale
 views: $(BLOCK_VIEWS) $(BLOCK_LEF)
 
-$(BLOCK_DIR)/slc_%.lib: flow/views.tcl flow/views_check.tcl flow/settings.tcl
+$(BLOCK_DIR)/slc_%.lib: flow/views.tcl flow/settings.tcl $(VIEW_STALE)
 	test -f $(VIEW_DB) || { echo "views: $(VIEW_DB) is not built"; exit 1; }
 	mkdir -p build/views/$*
 	$(VIEW_ENV) VIEW_CORNER=$* taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) \
 	  flow/views.tcl > build/views/$*/views.log 2>&1
-	$(VIEW_ENV) VIEW_CORNER=$* taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) \
-	  flow/views_check.tcl > build/views/$*/check.log 2>&1
-	grep '^views:' build/views/$*/check.log
 
 $(BLOCK_LEF): $(BLOCK_DIR)/slc_slow.lib
+
+# each model against the block's own timing at every port, corner by corner
+.PHONY: views-check
+views-check: $(BLOCK_VIEWS) flow/views_check.tcl
+	failed=0; \
+	for corner in slow typ fast; do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) \
+	    flow/views_check.tcl > build/views/$$corner/check.log 2>&1 || failed=1; \
+	  grep '^views:' build/views/$$corner/check.log; \
+	done; \
+	test $$failed -eq 0
 
 # synthesis of the top with the block as a black box of its slow view
 pair-synth: $(PAIR_NETLIST)

@@ -5,6 +5,7 @@ set view_db [env_or VIEW_DB $build_dir/final.odb]
 set view_parasitics [env_or VIEW_PARASITICS $build_dir/final.spef]
 set view_dir [env_or VIEW_DIR build/views]/$corner
 set pin_clearance 0.42
+set pin_standoff 2.0
 file mkdir $view_dir
 
 # libraries of this corner alone, since a session with several gives every view the slow
@@ -151,14 +152,33 @@ if {$corner eq "slow"} {
   puts "abstract: notch $notch um left open"
 
   # the abstract grows the shapes next to each pin over it, which closes the openings that the
-  # block's clean bands keep at its pins, so each pin is cut out again with a track of room beside it
+  # block's clean bands keep at its pins, so each pin is cut out again with a track of room beside it,
+  # and out to the outline where the pin stands back from it
+  lassign $notch nx0 ny0 nx1 ny1
+  lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
+    die_x0 die_y0 die_x1 die_y1
   set holes {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        dict lappend holes [[$box getTechLayer] getName] [list \
-          [expr {[$box xMin] / double($dbu) - $pin_clearance}] [expr {[$box yMin] / double($dbu) - $pin_clearance}] \
-          [expr {[$box xMax] / double($dbu) + $pin_clearance}] [expr {[$box yMax] / double($dbu) + $pin_clearance}]]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+          x0 y0 x1 y1
+        set left [expr {$y1 <= $ny1 ? $nx1 : $die_x0}]
+        set bottom [expr {$x1 <= $nx1 ? $ny1 : $die_y0}]
+        if {$x0 - $left <= $pin_standoff} {
+          set x0 $left
+        }
+        if {$y0 - $bottom <= $pin_standoff} {
+          set y0 $bottom
+        }
+        if {$die_x1 - $x1 <= $pin_standoff} {
+          set x1 $die_x1
+        }
+        if {$die_y1 - $y1 <= $pin_standoff} {
+          set y1 $die_y1
+        }
+        dict lappend holes [[$box getTechLayer] getName] [list [expr {$x0 - $pin_clearance}] [expr {$y0 - $pin_clearance}] \
+          [expr {$x1 + $pin_clearance}] [expr {$y1 + $pin_clearance}]]
       }
     }
   }
