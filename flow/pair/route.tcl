@@ -24,12 +24,14 @@ set diode_width [expr {[$diode_master getWidth] / double($dbu)}]
 
 # antenna diodes: the blocks' abstract hides the gates and drivers behind their pins, so each block
 # input that a top wire reaches gets a diode just outside the block's edge, and each gate that a
-# block output drives gets one beside it; the links between the abutted blocks have no top wire
+# block output drives gets one beside it; the links between the abutted blocks get no more top wire
+# than a short piece over their pins
 proc add_diode {net x y} {
-  global block diode_master antenna_cell
+  global block antenna_cell
   set name antenna_[llength [$block getInsts]]
   place_inst -name $name -cell $antenna_cell -location [list $x $y]
   set inst [$block findInst $name]
+  # the clock nets are kept from repair, which also refuses a new pin on them
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   [$inst findITerm A] connect $net
