@@ -34,7 +34,11 @@ set north_guide [create_blockage -region [list [expr {[$core xMin] / double($dbu
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
-# second placement from the start, timing-driven, with the chains and the enable tree
+# a buffer at each port that switches, so that a port's outside load and drive meet one cell; the
+# scan controls, held constant in both modes, are left out
+buffer_ports -inputs -outputs
+
+# second placement from the start, timing-driven, with the chains, the enable tree and the port buffers
 global_placement -density $place_density -timing_driven
 odb::dbBlockage_destroy $north_guide
 estimate_parasitics -placement
