@@ -14,6 +14,11 @@ lef = "build/slc/slc.lef"
 gds = "build/slc/final.gds"
 lib = { slow = "build/slc/slc_slow.lib", typical = "build/slc/slc_typ.lib", fast = "build/slc/slc_fast.lib" }
 
+# the decks' release set: the kit's extra rules run on one core each, took 92 minutes of a whole run
+# of the macro at 206bb35, where they passed, and over 90 minutes on the pair's die without an end
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
