@@ -379,7 +379,15 @@ Latency            at most 7 cycles from lag input to output (four in this desig
 Size
 ----
 
-``RANK`` (default 4, range 2 to 6) is the top parameter. It sets the number of MACs in each lane and
+``RANK`` (default 2, range 2 to 6) is the top parameter. It sets the number of MACs in each lane and
 in the row engine and the number of tap registers, and leaves throughput unchanged. The plan's estimate
 is 20,000 synthesized cells plus 21,500 per rank. The chosen rank and the measured counts are recorded
 in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 34e439d, the last commit that changed ``rtl/``. The routed layout, its
+whole sign-off run, the scan and reset checks on the netlists and the bench's coverage
+(97.3% of lines, 95.1% of branches) called for no further RTL change. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
