@@ -28,7 +28,7 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v 
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := tb/models/sg13g2_cells.sv
 
-.PHONY: lint bench cases cases-check synth equivalence equivalence-layout route-check signoff-design signoff-early ci signoff versions
+.PHONY: lint bench cases cases-check synth equivalence equivalence-layout route-check pair-route-check signoff-design signoff-early ci signoff versions
 
 # placement and routing stages: floorplan, scan, pdn, place, groute, picture, check_floorplan
 -include flow/flow.mk
@@ -126,12 +126,23 @@ route-check: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/check_route.py --level $(TOP) --drc $(FLOW_DIR)/reports/7_route_drc.rpt \
 	  --slack $(FLOW_DIR)/reports/7_route.rpt --pending signoff/pending
 
-# the layout stages join once the flow is in the repository
+# the routed test top: router markers and negative slack of either mode at the slow and fast corners
+pair-route-check: pair-timing
+	$(PYTHON) scripts/check_route.py --level slc_pair --drc build/slc_pair/reports/6_route_drc.rpt \
+	  $$(for log in build/slc_pair/7_timing_*.log; do echo --timing $$log; done) --pending signoff/pending
+
+# the layout stages join once the flow is in the repository; the test top follows the macro's views
 ifneq ($(wildcard flow/flow.mk),)
-CI_LAYOUT := route-check gds check_floorplan equivalence-layout
+CI_LAYOUT := route-check gds check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
+endif
+ifneq ($(wildcard flow/pair.mk),)
+CI_PAIR := views pair-synth pair-route pair-route-check pair-gds flat-timing
 endif
 
-ci: lint cases-check signoff-design synth equivalence $(CI_LAYOUT) signoff-early
+# from RTL freeze on
+CI_COVERAGE := coverage
+
+ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_PAIR) signoff-early
 
 signoff: signoff-slc signoff-slc_pair
 

@@ -9,9 +9,22 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set pix_outside [at_mean_arrival pix_clk]
 set apb_outside [at_mean_arrival apb_clk]
+# timed flat, u_f0 is a module, whose pins can't be reference pins: the first cell inside on the
+# clock net stands for the block's pin, the antenna diode aside
+proc block_clock_pin {name} {
+  if {![get_property [get_cells u_f0] is_hierarchical]} {
+    return [get_pins u_f0/$name]
+  }
+  foreach pin [get_pins -of_objects [get_nets u_f0/$name] -filter "direction == input"] {
+    if {![string match *antenna* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      return $pin
+    }
+  }
+  error "no cell inside u_f0 on its clock net $name"
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set pix_outside [list -clock pix_clk -reference_pin [get_pins u_f0/pix_clk]]
-  set apb_outside [list -clock apb_clk -reference_pin [get_pins u_f0/apb_clk]]
+  set pix_outside [list -clock pix_clk -reference_pin [block_clock_pin pix_clk]]
+  set apb_outside [list -clock apb_clk -reference_pin [block_clock_pin apb_clk]]
 }
 
 # pixel streams of both instances

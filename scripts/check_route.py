@@ -5,7 +5,9 @@ import sys
 parser = argparse.ArgumentParser(description='fail on router markers or negative slack of a routed level that the pending list does not name')
 parser.add_argument('--level', required=True)
 parser.add_argument('--drc', required=True, help='the router\'s report of the markers left')
-parser.add_argument('--slack', required=True, help='the route stage\'s corner table on extracted wires')
+parser.add_argument('--slack', help='the route stage\'s corner table on extracted wires')
+parser.add_argument('--timing', action='append', default=[],
+                    help='a timing log with lines "timing NAME CORNER: setup X ns, hold Y ns"')
 parser.add_argument('--pending', required=True)
 args = parser.parse_args()
 
@@ -26,12 +28,19 @@ elif not markers and key in pending:
     failures.append('no router markers, but the pending row %s stands' % key)
 
 corners = {}
-for line in open(args.slack):
-    match = re.match(r'^(\w+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$', line)
-    if match:
-        corners[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-if not corners:
-    failures.append('no corner rows in %s' % args.slack)
+sources = ([args.slack] if args.slack else []) + args.timing
+for source in sources:
+    found = 0
+    for line in open(source):
+        match = re.match(r'^(\w+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$', line) or \
+            re.match(r'^timing (\S+ \w+): setup (-?\d+\.\d+) ns, hold (-?\d+\.\d+) ns\s*$', line)
+        if match:
+            corners[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            found += 1
+    if not found:
+        failures.append('no corner rows in %s' % source)
+if not sources:
+    failures.append('no slack report given')
 negative = []
 for corner, (setup, hold) in sorted(corners.items()):
     print('%s: %s setup %+.3f hold %+.3f ns' % (args.level, corner, setup, hold))
