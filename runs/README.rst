@@ -28,6 +28,8 @@ route-002          2026-12-22  83292ec  global route  +0.59   0.00      +0.06   
 route-003          2026-12-23  206bb35  clock tree    +0.62   0.00      +0.10      n/a       n/a         1.488
 route-003          2026-12-23  206bb35  global route  +0.63   0.00      +0.10      0         not routed  n/a
 route-003          2026-12-23  206bb35  routed        +0.67   0.00      +0.04      0         0           n/a
+route-004          2026-12-23  f3bf82c  routed        +0.66   0.00      +0.04      0         0           n/a
+route-004 pair     2026-12-23  2dda9a7  routed        +0.375  0.00      +0.040     23        0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
