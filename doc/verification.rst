@@ -49,8 +49,10 @@ Run                What it covers                                               
                    and absent-rank offsets, every pending tap, refused writes while a commit is
                    armed, an APB reset that withdraws it, the snapshot taken at frame sync, the
                    other instance through the feedthrough, the frame-sync chain, scan feedthrough;
-                   in shift mode with both clocks at 40 ns, each lockup latch holding while its
-                   chain's clock is high and following ``scan_in_w`` while it is low
+                   in shift mode with both clocks at 40 ns, flushes of 2,048 cycles with ``a5``
+                   and ``5a`` on ``scan_in_w``, each chain's length measured twice in opposite
+                   launch orders, and each lockup latch moving ``scan_out_e`` only while its
+                   chain's clock is low; both resets after scan, which restore the reset values
 ``resets``         instance 1; each reset alone and both together in mid-traffic, the first              7, 8
                    access after each reset at both instances, pixel-domain reads during a pixel
                    reset, and resets of minimum length in each cycle of a readback and of a

@@ -58,6 +58,8 @@ module slc_tb;
   logic apb_clk = 1'b0;
   longint pix_edges = 0;
   longint apb_edges = 0;
+  realtime pix_fall = 0.0;
+  realtime apb_fall = 0.0;
 
   initial begin
     real period;
@@ -67,6 +69,7 @@ module slc_tb;
       pix_edges++;
       pix_clk = 1'b1;
       #(pix_period / 2.0);
+      pix_fall = $realtime;
       pix_clk = 1'b0;
     end
   end
@@ -79,6 +82,7 @@ module slc_tb;
       apb_edges++;
       if (!apb_stopped) apb_clk = 1'b1;
       #(apb_period / 2.0);
+      apb_fall = $realtime;
       apb_clk = 1'b0;
       #(apb_period / 2.0);
     end
@@ -1792,7 +1796,7 @@ module slc_tb;
     reg_write_error(REG_SCALE, 32'h1234_5678);
     reg_write_error(REG_STATUS, 32'h7F);
     reg_write_error(REG_ROW_CYCLES, 32'h1);
-    reg_expect(REG_INFO, {23'd0, inst_id, 4'(rank)}, "INFO after a write");
+    reg_expect(REG_INFO, {23'd0, inst_id, 4'd0, 4'(rank)}, "INFO after a write");
     expect_no_waits("INFO read");
 
     // unmapped offsets and taps of ranks at or above RANK
@@ -1882,7 +1886,7 @@ module slc_tb;
     reg_expect(REG_CTRL, 32'd3, "own CTRL after writes to the other instance");
     reg_expect(REG_COMMIT, 32'd0, "own COMMIT after writes to the other instance");
 
-    // frame sync chain and scan feedthroughs
+    // frame sync chain
     for (int i = 0; i < 64; i++) begin
       @(posedge pix_clk);
       #1;
@@ -1892,79 +1896,149 @@ module slc_tb;
     @(posedge pix_clk);
     #1;
     fsync_w = 1'b0;
+
+    // scan feedthroughs; every flop shifts while scan is on, so the functional checks rest until both
+    // resets have followed it
+    checks_on = 1'b0;
     for (int i = 0; i < 8; i++) begin
       word = mix(32'(i) ^ 32'h5CA7_0000);
-      scan_en_w = word[8];
-      scan_mode_w = word[9] & word[10];
+      scan_en_w = i[0];
+      scan_mode_w = i[1] ^ i[2];
       scan_in_w = word[7:0];
       repeat (2) @(posedge apb_clk);
       #1;
-      if (scan_en_e !== scan_en_w || scan_mode_e !== scan_mode_w || scan_out_e !== scan_in_w)
-        fail($sformatf("scan outputs %b %b %h, inputs %b %b %h", scan_en_e, scan_mode_e, scan_out_e,
-                       scan_en_w, scan_mode_w, scan_in_w));
+      if (scan_en_e !== scan_en_w || scan_mode_e !== scan_mode_w)
+        fail($sformatf("scan outputs %b %b, inputs %b %b", scan_en_e, scan_mode_e, scan_en_w, scan_mode_w));
     end
-    scan_lockup_check();
+    scan_chain_check();
     scan_en_w = 1'b0;
     scan_mode_w = 1'b0;
     scan_in_w = '0;
-    repeat (2) @(posedge apb_clk);
-    reg_expect(REG_CTRL, 32'd3, "CTRL after the scan inputs moved");
+
+    // both resets restore the reset values
+    @(posedge apb_clk);
+    #1;
+    pix_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (6) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    checks_on = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    reg_expect(REG_CTRL, 32'd3, "CTRL after scan and both resets");
+    reg_expect(REG_COMMIT, 32'd0, "COMMIT after scan and both resets");
+    reg_expect(REG_INFO, {23'd0, inst_id, 4'd0, 4'(rank)}, "INFO after scan and both resets");
+    fsync_pulse();
+    reg_expect(REG_SCALE, 32'd0, "SCALE after scan and both resets");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after scan and both resets");
+    reg_expect(REG_ROW_CYCLES, 32'd0, "ROW_CYCLES after scan and both resets");
   endtask
 
-  // shift mode with both clocks at 40 ns: each chain's lockup latch holds while its clock is high and
-  // follows scan_in_w while it is low
-  task automatic check_lockup(logic [7:0] chains, logic [7:0] want, string phase);
-    if ((scan_out_e & chains) !== (want & chains))
-      fail($sformatf("scan_out_e %b, expected %b on chains %b while their clock is %s", scan_out_e, want, chains, phase));
+  // shift mode with both clocks at 40 ns. the netlist has up to 1,705 flops before each lockup latch and
+  // the RTL none, so a chain's length is measured in the high phase and must hold in the low phase. the
+  // latch moves scan_out_e at a falling edge, or at once in the low phase when the chain holds no flops.
+  localparam int SCAN_FLUSH = 2048;
+  localparam logic [7:0] PIX_CHAINS = 8'h3F;
+
+  bit scan_watch = 1'b0;
+  logic [7:0] scan_seen;
+  int scan_changes [8];
+  longint scan_change_edge [8];
+  realtime scan_change_time [8];
+  bit scan_change_fall [8];
+  longint scan_launch_edge [8];
+  realtime scan_launch_time [8];
+  longint scan_length [8];
+
+  function automatic logic chain_clock(int i);
+    return PIX_CHAINS[i] ? pix_clk : apb_clk;
+  endfunction
+
+  function automatic longint chain_edges(int i);
+    return PIX_CHAINS[i] ? pix_edges : apb_edges;
+  endfunction
+
+  function automatic realtime chain_fall(int i);
+    return PIX_CHAINS[i] ? pix_fall : apb_fall;
+  endfunction
+
+  always @(scan_out_e) begin
+    if (scan_watch)
+      for (int i = 0; i < 8; i++)
+        if (scan_out_e[i] !== scan_seen[i]) begin
+          if (chain_clock(i) !== 1'b0) fail($sformatf("scan_out_e[%0d] moved to %b while its clock was high", i, scan_out_e[i]));
+          scan_changes[i]++;
+          scan_change_edge[i] = chain_edges(i);
+          scan_change_time[i] = $realtime;
+          scan_change_fall[i] = $realtime == chain_fall(i);
+        end
+    scan_seen = scan_out_e;
+  end
+
+  task automatic shift_cycles(int count);
+    fork
+      repeat (count) @(posedge pix_clk);
+      repeat (count) @(posedge apb_clk);
+    join
   endtask
 
-  task automatic scan_lockup_check();
-    logic [7:0] pix_chains = 8'h3F;
-    logic [7:0] apb_chains = 8'hC0;
-    logic [7:0] held;
-    logic [31:0] word;
+  // in the high phase the input moves twice more before it settles, which a closed latch must not pass
+  task automatic launch_chain(int i, logic value, bit high);
+    if (PIX_CHAINS[i] && high) @(posedge pix_clk);
+    if (PIX_CHAINS[i] && !high) @(negedge pix_clk);
+    if (!PIX_CHAINS[i] && high) @(posedge apb_clk);
+    if (!PIX_CHAINS[i] && !high) @(negedge apb_clk);
+    #2;
+    scan_launch_edge[i] = chain_edges(i);
+    scan_launch_time[i] = $realtime;
+    scan_in_w[i] = value;
+    if (high) begin
+      #3;
+      scan_in_w[i] = !value;
+      #3;
+      scan_in_w[i] = value;
+    end
+  endtask
+
+  // one chain a cycle, in opposite orders in the high and the low phase, so that swapped chains show
+  // lengths that disagree
+  task automatic scan_transition(logic [7:0] value, bit high);
+    longint delay;
+    bit at_fall;
+    foreach (scan_changes[i]) scan_changes[i] = 0;
+    scan_seen = scan_out_e;
+    scan_watch = 1'b1;
+    for (int k = 0; k < 8; k++) launch_chain(high ? k : 7 - k, value[high ? k : 7 - k], high);
+    shift_cycles(SCAN_FLUSH);
+    scan_watch = 1'b0;
+    if (scan_out_e !== value) fail($sformatf("scan_out_e %h after a flush with scan_in_w %h", scan_out_e, value));
+    for (int i = 0; i < 8; i++) begin
+      if (scan_changes[i] != 1) fail($sformatf("scan_out_e[%0d] moved %0d times after scan_in_w[%0d] went to %b", i, scan_changes[i], i, value[i]));
+      delay = scan_change_edge[i] - scan_launch_edge[i];
+      if (high) scan_length[i] = delay;
+      if (delay != scan_length[i])
+        fail($sformatf("scan_out_e[%0d] followed after %0d cycles, %0d in the high phase", i, delay, scan_length[i]));
+      at_fall = scan_length[i] == 0 && !high ? scan_change_time[i] == scan_launch_time[i] : scan_change_fall[i];
+      if (!at_fall)
+        fail($sformatf("scan_out_e[%0d] moved at %0t, not at the falling edge of its clock after %0d cycles", i, scan_change_time[i], delay));
+    end
+  endtask
+
+  task automatic scan_chain_check();
     scan_mode_w = 1'b1;
     scan_en_w = 1'b1;
     @(posedge pix_clk);
     pix_period = 40.0;
     apb_period = 40.0;
     repeat (2) @(posedge apb_clk);
-    for (int i = 0; i < 16; i++) begin
-      @(posedge pix_clk);
-      #2;
-      held = scan_out_e;
-      word = mix(32'(i) ^ 32'h1A7C_0000);
-      scan_in_w = (scan_in_w & ~pix_chains) | (word[7:0] & pix_chains);
-      #3;
-      check_lockup(pix_chains, held, "high");
-      scan_in_w = (scan_in_w & ~pix_chains) | (~held & pix_chains);
-      #3;
-      check_lockup(pix_chains, held, "high");
-      @(negedge pix_clk);
-      #2;
-      check_lockup(pix_chains, scan_in_w, "low");
-      scan_in_w = (scan_in_w & ~pix_chains) | (word[15:8] & pix_chains);
-      #3;
-      check_lockup(pix_chains, scan_in_w, "low");
-    end
-    for (int i = 0; i < 16; i++) begin
-      @(posedge apb_clk);
-      #2;
-      held = scan_out_e;
-      word = mix(32'(i) ^ 32'h1A7C_5000);
-      scan_in_w = (scan_in_w & ~apb_chains) | (word[7:0] & apb_chains);
-      #3;
-      check_lockup(apb_chains, held, "high");
-      scan_in_w = (scan_in_w & ~apb_chains) | (~held & apb_chains);
-      #3;
-      check_lockup(apb_chains, held, "high");
-      @(negedge apb_clk);
-      #2;
-      check_lockup(apb_chains, scan_in_w, "low");
-      scan_in_w = (scan_in_w & ~apb_chains) | (word[15:8] & apb_chains);
-      #3;
-      check_lockup(apb_chains, scan_in_w, "low");
-    end
+    scan_in_w = 8'hA5;
+    shift_cycles(SCAN_FLUSH);
+    if (scan_out_e !== 8'hA5) fail($sformatf("scan_out_e %h after a flush with scan_in_w a5", scan_out_e));
+    scan_transition(8'h5A, 1'b1);
+    scan_transition(8'hA5, 1'b0);
+    note($sformatf("scan chain lengths %0d %0d %0d %0d %0d %0d %0d %0d", scan_length[0], scan_length[1], scan_length[2],
+                   scan_length[3], scan_length[4], scan_length[5], scan_length[6], scan_length[7]));
     @(posedge pix_clk);
     pix_period = 8.0;
     void'($value$plusargs("period_ns=%f", pix_period));
