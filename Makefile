@@ -121,6 +121,21 @@ equivalence-layout: $(FLOW_DIR)/final.odb $(NETLIST)
 	$(call equiv_job_netlists,$(TOP),$(EQ_LAYOUT_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_LAYOUT_DIR),$(EQ_LAYOUT_DIR)/$(TOP).job)
 
+# sign-off checks that need only the sources, with mutants where the bench passes
+SOURCE_CHECKS_slc := lock,design,bench,mutants
+SOURCE_CHECKS_slc_pair := lock,design,bench
+
+signoff-design: signoff-design-slc signoff-design-slc_pair
+
+signoff-design-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
+
+# constraints and taps before routing, on the placed design where there is one
+signoff-early: $(NETLIST)
+	input=$(NETLIST); \
+	if [ -f $(FLOW_DIR)/4_place.def ]; then input=$(FLOW_DIR)/4_place.def; fi; \
+	$(SIGNOFF) run signoff/slc.toml --early $$input
+
 # the routed macro: router markers and negative slack fail unless the pending list names them
 route-check: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/check_route.py --level $(TOP) --drc $(FLOW_DIR)/reports/7_route_drc.rpt \
