@@ -38,6 +38,17 @@ source flow/scan_stitch.tcl
 # scan controls, held constant in both modes, are left out
 buffer_ports -inputs -outputs
 
+# the scan controls are constant in both modes, which buffer_ports leaves out, but scan_mode_w
+# reaches every reset bypass and clock gate's test pin, 0.43 pF for the west neighbour to drive
+foreach name {scan_en_w scan_mode_w} {
+  insert_buffer -buffer_cell $scan_enable_buffer -net [get_full_name [get_nets -of_objects [get_ports $name]]]
+}
+
+# timing repair restructured the logic behind one port and took its buffer out, so the ports' nets
+# are out of its reach; the route stage frees them again for the antenna repair
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch $port_nets
+
 # second placement from the start, timing-driven, with the chains, the enable tree and the port buffers
 global_placement -density $place_density -timing_driven
 odb::dbBlockage_destroy $north_guide

@@ -73,6 +73,7 @@ if {[llength $congested] > 0 || $overflow > 0 || $setup < -$route_setup_limit} {
 }
 
 # antennas on the global routes, then fill, which routes clean when it stands before the router
+unset_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 filler_placement $fill_cells
