@@ -30,6 +30,8 @@ route-003          2026-12-23  206bb35  global route  +0.63   0.00      +0.10   
 route-003          2026-12-23  206bb35  routed        +0.67   0.00      +0.04      0         0           n/a
 route-004          2026-12-23  f3bf82c  routed        +0.66   0.00      +0.04      0         0           n/a
 route-004 pair     2026-12-23  2dda9a7  routed        +0.375  0.00      +0.040     23        0           n/a
+route-005          2026-12-23  eadeb5b  routed        +0.54   0.00      +0.07      0         0           n/a
+route-005 pair     2026-12-23  eadeb5b  routed        -0.257  -0.257    +0.055     17        0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
