@@ -53,7 +53,7 @@ flat-timing:
 	      if [ "$${session:-0}" = 1 ]; then \
 	        if echo "$$result" | sed 's/^FAIL: //' | tr ';' '\n' | grep -qv '^ *[a-z_]*: \(setup\|hold\) slack -'; then \
 	          failed=1; \
-	        elif grep -q '^slc_pair:flow:flat_slack ' signoff/pending; then \
+	        elif grep -q '^flow:slc_pair:flat_slack ' signoff/pending; then \
 	          echo "$$mode $$corner: negative slack listed in signoff/pending"; \
 	        else \
 	          failed=1; \

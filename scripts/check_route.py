@@ -20,7 +20,7 @@ for line in open(args.pending):
 failures = []
 
 markers = open(args.drc).read().count('violation type')
-key = '%s:flow:router_markers' % args.level
+key = 'flow:%s:router_markers' % args.level
 print('%s: %d router markers' % (args.level, markers))
 if markers and key not in pending:
     failures.append('%d router markers, and no pending row %s' % (markers, key))
@@ -47,7 +47,7 @@ for corner, (setup, hold) in sorted(corners.items()):
     for kind, slack in (('setup', setup), ('hold', hold)):
         if slack < 0:
             negative.append('%s %s %+.3f' % (corner, kind, slack))
-key = '%s:flow:slack' % args.level
+key = 'flow:%s:slack' % args.level
 if negative and key not in pending:
     failures.append('negative slack (%s), and no pending row %s' % (', '.join(negative), key))
 elif corners and not negative and key in pending:
