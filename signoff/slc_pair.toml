@@ -91,6 +91,20 @@ name = ["scan_en_e", "scan_mode_e"]
 modes = ["shift"]
 output_ns = [0.0, 25.75]
 
+# resets into the macros, each of which releases them through its own reset synchronizers, which
+# the macro's own run checks; at this level the macros are cells, so the entries are not verified here
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n"]
+to = ["u_f0.pix_rst_n", "u_f1.pix_rst_n"]
+reason = "asserted asynchronously; each macro releases it through its pixel-domain reset synchronizer and clears its pixel reset state on apb_clk through another"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_rst_n"]
+to = ["u_f0.apb_rst_n", "u_f1.apb_rst_n"]
+reason = "asserted asynchronously; each macro releases it through its APB-domain reset synchronizer"
+
 [[inserted]]
 hold = { scan_en_w = 0, scan_mode_w = 0 }
 ports = ["scan_in_w*", "scan_out_e*"]
