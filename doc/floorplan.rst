@@ -29,7 +29,7 @@ Quantity                   Value
 =========================  ===================================================================
 Bounding box               2,493.60 x 1,580.04 um (1.58:1)
 Notch (south-west)         747.84 x 551.88 um (30% x 35% of the bounding box)
-Die area                   3.53 mm2 (3,527,310 um2; bounding box 3,940,028 um2)
+Die area                   3.53 mm2 (3,527,270 um2; bounding box 3,939,988 um2)
 Edge margin                10.08 um in x and 11.34 um in y, on the site and row grid
 Core                       the die inset by the margin, an L with the notch's corner at
                            (757.92, 563.22) um
