@@ -105,3 +105,11 @@ $(PAIR_DIR)/final.gds: flow/gds.py $(PAIR_DIR)/final.odb
 	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(abspath $(BLOCK_LEF)) --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  --gds $(abspath $(BLOCK_DIR)/final.gds) --out $@ > $(PAIR_DIR)/8_gds.log 2>&1
+
+# picture of the routed top, drawn as the macro's is
+PAIR_PICTURE ?= doc/layout/slc_pair_routed.png
+pair-picture: $(PAIR_DIR)/final.odb flow/picture.tcl flow/picture_shrink.py
+	PICTURE_DEF=$(PAIR_DIR)/final.def PICTURE_PNG=$(PAIR_DIR)/slc_pair_routed_full.png PICTURE_ROUTED=1 \
+	  PICTURE_EXTRA_LEFS=$(BLOCK_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture.tcl > $(PAIR_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture_shrink.py $(PAIR_DIR)/slc_pair_routed_full.png $(PAIR_PICTURE) 1 routed

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
-foreach lef $macro_lefs {
+foreach lef [concat $macro_lefs [env_or PICTURE_EXTRA_LEFS {}]] {
   read_lef $lef
 }
 read_def [env_or PICTURE_DEF $build_dir/4_place.def]
