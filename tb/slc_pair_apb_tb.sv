@@ -534,6 +534,23 @@ module slc_pair_apb_tb;
       finish_run();
     end
 
+  // idle cycles with PSEL low and a random request, in which the west return must stay that of the
+  // instance chosen at the last setup phase, with PREADY and PSLVERR low
+  task automatic idle_return_check(logic [31:0] held, int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      apbw_paddr = {n[0], 12'(random32())};
+      apbw_pwrite = random32() % 2 == 0;
+      apbw_pwdata = random32();
+      @(negedge apb_clk);
+      #1;
+      check(apbw_pready === 1'b0 && apbw_pslverr === 1'b0 && apbw_prdata === held,
+            $sformatf("idle cycle %0d after an access: PREADY %b PSLVERR %b PRDATA %h, expected 0 0 %h", n, apbw_pready,
+                      apbw_pslverr, apbw_prdata, held));
+      @(posedge apb_clk);
+      #1;
+    end
+  endtask
+
   // registers of both instances through the chain
 
   task automatic run_apb();
@@ -544,6 +561,10 @@ module slc_pair_apb_tb;
     logic [31:0] tap_f1 [4];
     logic [11:0] unmapped [$];
     logic [31:0] value;
+    logic [11:0] offset;
+    logic [31:0] all_f0 [192];
+    logic [31:0] all_f1 [192];
+    logic [31:0] ctrl_f0;
 
     reset_all();
 
@@ -659,6 +680,44 @@ module slc_pair_apb_tb;
     value = tap_value();
     expect_write(1'b0, taps[0], value, "TAP write after the apb reset", 1'b1);
     expect_read(1'b0, taps[0], value, "TAP after the apb reset", 1'b1);
+
+    // every tap of both instances, among other registers, refused offsets and the other instance
+    for (int n = 0; n < rank * 32; n++) begin
+      offset = tap_offset(n / 32, (n / 16) % 2, n % 16);
+      all_f0[n] = tap_value();
+      all_f1[n] = tap_value() ^ 32'h0002_0002;
+      expect_write(1'b1, offset, all_f1[n], "TAP", 1'b1);
+      case (n % 5)
+        0: begin
+          ctrl_f0 = random32() & 32'h3;
+          expect_write(1'b0, REG_CTRL, ctrl_f0 | 32'hFFFF_FFFC, "CTRL among tap writes", 1'b1);
+        end
+        1: expect_write(1'b0, REG_COMMIT, 32'hFFFF_FFFE, "COMMIT without bit 0 among tap writes", 1'b1);
+        2: expect_write_error(1'b0, unmapped[n % unmapped.size()], all_f0[n], "unmapped offset among tap writes");
+        3: expect_read_error(1'b0, offset | 12'(1 + n % 3), "misaligned tap offset");
+        default: if (n > 0) expect_read(1'b0, tap_offset((n - 1) / 32, ((n - 1) / 16) % 2, (n - 1) % 16), all_f0[n - 1],
+                                        "TAP among tap writes", 1'b1);
+      endcase
+      expect_write(1'b0, offset, all_f0[n], "TAP", 1'b1);
+      expect_write_error(1'b0, offset | 12'(1 + n % 3), ~all_f0[n], "misaligned tap offset");
+      expect_write_error(1'b1, offset | 12'(3 - n % 3), ~all_f1[n], "misaligned tap offset");
+      expect_read(1'b1, offset, all_f1[n], "TAP after a write at u_f0", 1'b1);
+    end
+    for (int n = 0; n < rank * 32; n++) begin
+      offset = tap_offset(n / 32, (n / 16) % 2, n % 16);
+      expect_read(1'b0, offset, all_f0[n], "TAP after writing all", 1'b1);
+      expect_read(1'b1, offset, all_f1[n], "TAP after writing all", 1'b1);
+    end
+    expect_read(1'b0, REG_CTRL, ctrl_f0, "CTRL after the tap writes", 1'b1);
+    expect_read(1'b1, REG_CTRL, 32'h3, "u_f1 CTRL after the tap writes", 1'b1);
+    expect_read(1'b0, REG_COMMIT, 32'h0, "COMMIT after writes without bit 0", 1'b1);
+    note($sformatf("%0d taps written and read back at each instance", rank * 32));
+
+    // with PSEL low the decision of the last setup phase holds, whatever PADDR shows
+    expect_read(1'b1, REG_CTRL, 32'h3, "u_f1 CTRL before idle cycles", 1'b1);
+    idle_return_check(32'h3, 12);
+    expect_read(1'b0, REG_CTRL, ctrl_f0, "u_f0 CTRL before idle cycles", 1'b1);
+    idle_return_check(ctrl_f0, 12);
 
     // every access showed its request on the east port once
     apb_idle(2);
@@ -990,12 +1049,26 @@ module slc_pair_apb_tb;
     // status as of the frame sync, at both instances
     apb_idle(1);
     for (int inst = 0; inst < 2; inst++) expect_read(inst[0], REG_STATUS, 32'h0, "STATUS before the frame sync");
-    @(posedge pix_clk);
-    #1;
-    fsync_w = 1'b1;
-    @(posedge pix_clk);
-    #1;
-    fsync_w = 1'b0;
+
+    // frame sync during a STATUS read at u_f1
+    // it arrives one apb cycle after the read request rose, when the request has crossed and the
+    // transfer register holds the value to return, so the read must not see it
+    apb_idle(1);
+    fork
+      apb_access(1'b0, {1'b1, REG_STATUS}, 32'h0);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #1;
+        fsync_w = 1'b1;
+        #(pix_period);
+        fsync_w = 1'b0;
+      end
+    join
+    note($sformatf("STATUS read at u_f1 with a frame sync in its wait states: %h after %0d wait states", read_data,
+                   access_waits));
+    check(read_error === 1'b0 && read_data === 32'h0,
+          $sformatf("STATUS at u_f1 read %h with PSLVERR %b, expected the value of the transfer made before the frame sync",
+                    read_data, read_error));
     apb_idle(2);
     for (int inst = 0; inst < 2; inst++) begin
       apb_access(1'b0, {inst[0], REG_STATUS}, 32'h0);
