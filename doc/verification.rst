@@ -106,6 +106,14 @@ that must never come back, and covers separate registers, the first access after
 instance, the frame sync through both registers (``fsync_e`` two cycles after ``fsync_w``) and the scan
 feedthroughs. The two runs take about 7.4 seconds together.
 
+``slc_pair_apb_tb`` in ``tb/slc_pair_apb_tb.sv`` adds three runs. ``apb`` writes every tap of both
+instances with its own value among CTRL and COMMIT writes, unmapped and misaligned offsets and the
+same tap of the other instance, reads all of them back, and holds the west return low while PSEL is
+low between transfers. ``resets`` covers the first access after each reset at each instance, and
+``chain`` pulses a frame sync while a STATUS read of ``u_f1`` waits, which must return the value
+transferred before it. The sign-off command's mutant check of the pair caught 28 of 30 mutants with
+these runs (``runs/signoff-003.rst``).
+
 Coverage
 --------
 
