@@ -32,6 +32,9 @@ route-004          2026-12-23  f3bf82c  routed        +0.66   0.00      +0.04   
 route-004 pair     2026-12-23  2dda9a7  routed        +0.375  0.00      +0.040     23        0           n/a
 route-005          2026-12-23  eadeb5b  routed        +0.54   0.00      +0.07      0         0           n/a
 route-005 pair     2026-12-23  eadeb5b  routed        -0.257  -0.257    +0.055     17        0           n/a
+signoff-001        2026-12-23  206bb35  sign-off      +0.606  0.00      +0.038     n/a       0           1.492
+signoff-002        2026-12-23  eadeb5b  sign-off      +0.459  0.00      +0.061     n/a       0           1.496
+signoff-003 pair   2026-12-23  26cb69b  sign-off      -0.233  -0.233    +0.050     n/a       0           0.012
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -47,3 +50,5 @@ the placement; the global-route row is after the route stage's repair on the rou
 overflow. ``route-001`` ran the tree stage as 20d5a44 holds it, at a buffer distance of 200 um, and
 ``route-002`` the stages of 7a99952 and 83292ec. Neither went on to detailed routing. The routed row
 of ``route-003`` is on the route stage's own extraction, with its router markers in the DRC column.
+The sign-off rows are the sign-off command's own extraction at its three corners, with the decks'
+markers in the DRC column; the pair's area is its own cells.
