@@ -1100,11 +1100,8 @@ module slc_tb;
     note($sformatf("%s: SCALE %h STATUS %h", what, scale, data));
   endtask
 
-  task automatic bring_up(bit instance_id);
-    logic [31:0] data;
-    inst_id = instance_id;
-    // a falling edge after time zero, so that every asynchronous reset sees it
-    #1;
+  // both resets for six apb_clk edges, released together, then the checks on again
+  task automatic both_resets();
     pix_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     repeat (6) @(posedge apb_clk);
@@ -1113,6 +1110,14 @@ module slc_tb;
     pix_rst_n = 1'b1;
     checks_on = 1'b1;
     repeat (4) @(posedge apb_clk);
+  endtask
+
+  task automatic bring_up(bit instance_id);
+    logic [31:0] data;
+    inst_id = instance_id;
+    // a falling edge after time zero, so that every asynchronous reset sees it
+    #1;
+    both_resets();
     reg_read(REG_INFO, data);
     rank = int'(data[3:0]);
     if (rank < 2 || rank > 6) fail($sformatf("INFO reads %h: RANK %0d outside 2..6", data, rank));
@@ -1918,14 +1923,7 @@ module slc_tb;
     // both resets restore the reset values
     @(posedge apb_clk);
     #1;
-    pix_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    repeat (6) @(posedge apb_clk);
-    #1;
-    apb_rst_n = 1'b1;
-    pix_rst_n = 1'b1;
-    checks_on = 1'b1;
-    repeat (4) @(posedge apb_clk);
+    both_resets();
     reg_expect(REG_CTRL, 32'd3, "CTRL after scan and both resets");
     reg_expect(REG_COMMIT, 32'd0, "COMMIT after scan and both resets");
     reg_expect(REG_INFO, {23'd0, inst_id, 4'd0, 4'(rank)}, "INFO after scan and both resets");
