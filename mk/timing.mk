@@ -44,13 +44,14 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
+	    session=0; \
 	    BUILD_DIR=$(BUILD_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR) \
 	      $(if $(FLAT_CONSTRAINTS),FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS)) \
 	      $(RUN_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || session=1; \
 	    if [ -f $(FLAT_DIR)/flat_$${mode}_$$corner.rpt ]; then \
 	      result=$$(sed -n 's/^result *//p' $(FLAT_DIR)/flat_$${mode}_$$corner.rpt); \
 	      echo "$$mode $$corner: $$result, $$(( $$(date +%s) - start )) s"; \
-	      if [ "$${session:-0}" = 1 ]; then \
+	      if [ $$session = 1 ]; then \
 	        if echo "$$result" | sed 's/^FAIL: //' | tr ';' '\n' | grep -qv '^ *[a-z_]*: \(setup\|hold\) slack -'; then \
 	          failed=1; \
 	        elif grep -q '^flow:slc_pair:flat_slack ' signoff/pending; then \
@@ -59,7 +60,6 @@ flat-timing:
 	          failed=1; \
 	        fi; \
 	      fi; \
-	      session=0; \
 	    else \
 	      failed=1; echo "$$mode $$corner: no table, see $(FLAT_DIR)/flat_$${mode}_$$corner.log"; \
 	      tail -n 3 $(FLAT_DIR)/flat_$${mode}_$$corner.log; \
