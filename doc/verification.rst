@@ -158,12 +158,11 @@ hold or the lockup latches' margin, which timing in shift mode covers.
 
 ``make reset-xcheck`` runs the RTL, the synthesized and the routed netlist in four states from
 unknown, applies and releases both resets with the clocks running, and samples the eleven control
-outputs in both domains through idle periods and four APB accesses. None may be unknown. An RTL copy
-with one control flop's reset removed fails it. The check counts ``apbw_pready`` and ``apbw_pslverr``
-only in access phases: while the bus is idle after power-up they follow the instance decision flop,
-which has no reset by design, and are unknown until the first setup phase when the east returns
-differ from the bank's. APB samples them only in access phases. ``RESET_STRICT=1`` counts them always,
-and then fails on all three netlists.
+outputs in both domains through idle periods and four APB accesses. None may be unknown at any
+sample, ``apbw_pready`` and ``apbw_pslverr`` included while the bus is idle. An RTL copy with one
+control flop's reset removed fails it, and so did the RTL of 34e439d, whose instance decision flop
+loaded only in setup phases: both response outputs were unknown in 213 of 487 samples (run
+``reset-001``).
 
 Equivalence
 -----------

@@ -42,15 +42,12 @@ scan-shift:
 # the RTL, the synthesized netlist and, once there is a layout, its netlist
 RESET_RTL ?= $(RTL_LIST)
 
-# RESET_STRICT=1 also fails on apbw_pready and apbw_pslverr while the bus is idle
-RESET_STRICT ?=
-RESET_PLUSARGS := $(if $(RESET_STRICT),+strict_response)
 RESET_LAYOUT := $(if $(wildcard $(FLOW_DIR)/final.v $(LAYOUTS)),layout=$(LAYOUT_NETLIST_OUT))
 
 reset-xcheck:
 	rm -rf $(SCAN_DIR)/reset
 	$(if $(RESET_LAYOUT),$(layout_netlist))
 	$(SCAN_RUN) $(PYTHON) scripts/reset_xcheck.py --bench tb/reset_x_tb.sv --models $(SCAN_MODELS) \
-	  --rtl $(RESET_RTL) --rtl-simulate "$(call simulate_ranked,{files},reset_x_tb,$(SCAN_SEED)) $(RESET_PLUSARGS)" \
+	  --rtl $(RESET_RTL) --rtl-simulate "$(call simulate_ranked,{files},reset_x_tb,$(SCAN_SEED))" \
 	  --netlist synth=$(NETLIST) $(addprefix --netlist ,$(RESET_LAYOUT)) \
-	  --netlist-simulate "$(call simulate_netlist,{files},reset_x_tb,$(SCAN_SEED)) $(RESET_PLUSARGS)" --out $(SCAN_DIR)/reset
+	  --netlist-simulate "$(call simulate_netlist,{files},reset_x_tb,$(SCAN_SEED))" --out $(SCAN_DIR)/reset

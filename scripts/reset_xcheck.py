@@ -28,14 +28,14 @@ def simulate(template, files, log, timeout):
     return status, time.monotonic() - started
 
 
-# verdict of one run, with the bench's lines for outputs that failed or were unknown while idle
+# verdict of one run, with the bench's lines for outputs that failed
 def judge(log_text, status):
     notes = []
     closing = None
     for line in log_text.splitlines():
         line = line.strip()
         match = OUTPUT.match(line)
-        if match and (match.group(2) == "FAIL" or "idle" in match.group(3)):
+        if match and match.group(2) == "FAIL":
             notes.append(line)
         match = CLOSING.match(line)
         if match:

@@ -90,33 +90,19 @@ module reset_x_tb #(
                      apbw_pready, out_tlast, out_tuser, out_tvalid};
 
   bit      checking;
-  bit      strict_response;
   int      unknown [CONTROLS];
-  int      idle_unknown [CONTROLS];
-  int      access_samples;
   realtime first_unknown [CONTROLS];
   int      samples;
 
-  // apbw_pready and apbw_pslverr mean something only in an access phase; the instance decision flop
-  // has no reset, so they follow its unknown state while the bus is idle
-  function automatic bit response(int unsigned k);
-    return names[k] == "apbw_pready" || names[k] == "apbw_pslverr";
-  endfunction
-
+  // every control output counts at every sample, the APB response idle or not: no control output may be
+  // unknown after both resets
   task automatic sample();
-    bit access_phase;
-    access_phase = apbw_psel && apbw_penable;
-    access_samples += int'(access_phase);
     for (int k = 0; k < CONTROLS; k++) begin
       if ($isunknown(controls[k])) begin
-        if (response(k) && !access_phase && !strict_response) begin
-          idle_unknown[k]++;
-        end else begin
-          if (unknown[k] == 0) begin
-            first_unknown[k] = $realtime;
-          end
-          unknown[k]++;
+        if (unknown[k] == 0) begin
+          first_unknown[k] = $realtime;
         end
+        unknown[k]++;
       end
     end
     samples++;
@@ -201,8 +187,6 @@ module reset_x_tb #(
     drive_inputs(1'b0);
     checking = 1'b0;
     samples = 0;
-    access_samples = 0;
-    strict_response = $test$plusargs("strict_response");
 
     // both resets asserted together, released apart and off the clock edges
     #(1.0);
@@ -239,9 +223,6 @@ module reset_x_tb #(
         failed++;
         $display("%sFAIL  unknown in %0d of %0d samples, first at %0.1f ns", padded(names[k]), unknown[k], samples,
                  first_unknown[k]);
-      end else if (idle_unknown[k] != 0) begin
-        $display("%spass  known in %0d access phase samples, unknown in %0d idle samples of %0d",
-                 padded(names[k]), access_samples, idle_unknown[k], samples);
       end else begin
         $display("%spass  known in %0d samples", padded(names[k]), samples);
       end
