@@ -73,7 +73,8 @@ APB
 
 The access is APB with wait states and PSLVERR. An instance decides in the setup phase whether the
 access is its own (``apbw_paddr[12] == inst_id``) and keeps that decision in a flop without reset for
-the access phase. Own accesses are answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``;
+the access phase. The flop also loads on every apb_clk edge while PSEL is low, so the response
+outputs follow the idle bus's address one edge later and are never unknown with the bus idle. Own accesses are answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``;
 others return the east neighbour's response. The request always passes east unchanged.
 
 Registers

@@ -278,7 +278,9 @@ synchronizers hold their resets released.
 * clears ``CTRL`` to its reset value, the commit request and armed state, and the readback request;
 * leaves pending taps and readback holding registers as they are (data registers without reset);
 * holds PREADY low on this instance's own addresses, so an access waits until the reset ends, while
-  accesses to the other instance pass through; the instance decision flop has no reset;
+  accesses to the other instance pass through; the instance decision flop has no reset, and loads
+  the decision on every apb_clk edge while PSEL is low as well as in the setup phase, so the response
+  outputs are known one edge after the bus is idle with a known address;
 * the pixel domain sees the request fall within three pix_clk cycles and drops a sampled commit,
   long before a tap write can be accepted again.
 
@@ -391,3 +393,10 @@ The RTL is frozen at commit 34e439d, the last commit that changed ``rtl/``. The 
 whole sign-off run, the scan and reset checks on the netlists and the bench's coverage
 (97.3% of lines, 95.1% of branches) called for no further RTL change. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
+
+One change followed the freeze. The four-state reset check, read strictly, found ``apbw_pready``
+and ``apbw_pslverr`` unknown in 213 of 487 samples after both resets while the bus was idle
+(run ``reset-001``), against the requirement that no control output is unknown after reset. The
+instance decision flop now loads on every apb_clk edge while PSEL is low, as well as in the setup
+phase; it still has no reset, so an access whose setup phase falls in the first cycle after an APB
+reset ends is answered by the right instance.

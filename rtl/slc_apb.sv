@@ -42,12 +42,14 @@ module slc_apb (
 
   // instance decision
   // no reset here, so an access whose setup phase falls inside an apb reset is still answered by
-  // this instance when the reset ends
+  // this instance when the reset ends; the flop also loads on every edge while PSEL is low, so that it
+  // is known one apb_clk edge after the bus is idle with a known address, reset or not, and the
+  // response outputs are never unknown then
   assign setup_phase = apbw_psel & !apbw_penable;
   assign own_now     = (apbw_paddr[12] == inst_id);
 
   always_ff @(posedge clk) begin
-    if (setup_phase) begin
+    if (setup_phase | !apbw_psel) begin
       own_q <= own_now;
     end
   end
