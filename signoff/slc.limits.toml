@@ -85,3 +85,15 @@ max = 7
 [[goal]]
 figure = "bench_row_cycles"
 max = 3200
+
+# Outline at RTL freeze: the bounding box of the L that 63% starting utilization gives (3.94 mm2),
+# about 1.3:1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 3960000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35

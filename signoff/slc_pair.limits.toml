@@ -1,6 +1,7 @@
 # Array test top: two abutted stray-light correction macros, one per modulation frequency.
 kind = "block"
 kit = "ihp-sg13g2"
+cells = 2500                    # ceiling: twice the top's own 1,250 port, clock, hold, tie and antenna cells
 
 [limits]
 ir_drop_pct = 1.0               # the chip grid's share of the 3% per rail; each macro has its own 2%
