@@ -1,138 +1,537 @@
 Interface
 =========
 
-This is what is seen at the ports and registers of ``slc``, and of the test top ``slc_pair``. Number
-formats, the frame timing and the stray-row schedule are in the specification.
+``slc`` takes a lead and a lag pixel stream and an APB port, and gives one corrected pixel stream. What
+is seen at its ports and registers is described here, for the macro and for the test top ``slc_pair``.
+The arithmetic of the bins, the stray map, the fit and the correction is given in the specification
+(sections Number formats, Fit and Correction), and the reference model computes it bit for bit.
+
+The two clocks are asynchronous. ``pix_clk`` runs at 125 MHz (8.0 ns) and ``apb_clk`` at 50 MHz
+(20.0 ns), and both run at 25 MHz (40 ns) in scan shift. Inputs are sampled at the rising edge of their
+clock and outputs change after it, except ``scan_out_e``, which changes while its clock is low. A cycle
+is a ``pix_clk`` cycle unless ``apb_clk`` is named.
 
 Ports of slc
 ------------
 
-All stream, frame-sync and pixel-domain ports are timed on ``pix_clk``; the APB ports on ``apb_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 10 60
 
-=====================  =====  =======  ===========================================================
-Port                   Dir.   Edge     Function
-=====================  =====  =======  ===========================================================
-pix_clk                in     north    pixel clock, 125 MHz (25 MHz in shift)
-apb_clk                in     north    APB clock, 50 MHz (25 MHz in shift), asynchronous
-pix_rst_n              in     north    pixel-domain reset, active low, asynchronous assertion
-apb_rst_n              in     north    APB-domain reset, active low, asynchronous assertion
-inst_id                in     north    instance strap, compared with ``apbw_paddr[12]``
-lead_tvalid            in     north    lead stream beat valid, no back-pressure
-lead_tdata[31:0]       in     north    lead pixel, I in 15:0, Q in 31:16
-lead_tuser             in     north    start of frame, on beat 0 of line 0
-lead_tlast             in     north    end of line, on beat 639
-lag_tvalid, lag_tdata, in     north    lag stream, the same frame 72 lines later, same format
-lag_tuser, lag_tlast
-out_tvalid             out    notch    corrected beat valid, four cycles after the lag beat
-out_tdata[31:0]        out    notch    corrected pixel
-out_tuser, out_tlast   out    notch    copies of the lag beat's TUSER and TLAST
-apbw_psel              in     west     APB select
-apbw_penable           in     west     APB enable
-apbw_pwrite            in     west     APB write
-apbw_paddr[12:0]       in     west     bit 12 instance, 11:0 byte address
-apbw_pwdata[31:0]      in     west     write data
-apbw_prdata[31:0]      out    west     read data, own or the east neighbour's
-apbw_pready            out    west     ready, own or the east neighbour's
-apbw_pslverr           out    west     error, own or the east neighbour's
-apbe_psel .. pwdata    out    east     the west request, passed through without a register
-apbe_prdata            in     east     read data of the east neighbour
-apbe_pready            in     east     ready of the east neighbour
-apbe_pslverr           in     east     error of the east neighbour
-fsync_w                in     west     frame-sync pulse from the west
-fsync_e                out    east     ``fsync_w`` registered once
-scan_en_w              in     west     scan enable
-scan_mode_w            in     west     scan mode
-scan_in_w[7:0]         in     west     scan chain inputs
-scan_en_e              out    east     ``scan_en_w`` buffered
-scan_mode_e            out    east     ``scan_mode_w`` buffered
-scan_out_e[7:0]        out    east     scan chain outputs, each from a lockup latch
-=====================  =====  =======  ===========================================================
+   * - Port
+     - Dir.
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock
+   * - ``apb_clk``
+     - in
+     -
+     - APB clock
+   * - ``pix_rst_n``
+     - in
+     -
+     - pixel-domain reset, active low, asserts asynchronously
+   * - ``apb_rst_n``
+     - in
+     -
+     - APB-domain reset, active low, asserts asynchronously
+   * - ``inst_id``
+     - in
+     - static
+     - instance strap, compared with ``apbw_paddr[12]``
+   * - ``lead_tvalid``, ``lead_tdata[31:0]``, ``lead_tuser``, ``lead_tlast``
+     - in
+     - pix_clk
+     - lead stream: beat valid, pixel (I in 15:0, Q in 31:16), start of frame, end of line
+   * - ``lag_tvalid``, ``lag_tdata[31:0]``, ``lag_tuser``, ``lag_tlast``
+     - in
+     - pix_clk
+     - lag stream, the same frame 72 lines later, same format
+   * - ``out_tvalid``, ``out_tdata[31:0]``, ``out_tuser``, ``out_tlast``
+     - out
+     - pix_clk
+     - corrected stream, same format, four cycles after the lag stream
+   * - ``apbw_psel``, ``apbw_penable``, ``apbw_pwrite``, ``apbw_paddr[12:0]``, ``apbw_pwdata[31:0]``
+     - in
+     - apb_clk
+     - APB request from the west
+   * - ``apbw_prdata[31:0]``, ``apbw_pready``, ``apbw_pslverr``
+     - out
+     - apb_clk
+     - APB response to the west, of this instance or of the east neighbour
+   * - ``apbe_psel``, ``apbe_penable``, ``apbe_pwrite``, ``apbe_paddr[12:0]``, ``apbe_pwdata[31:0]``
+     - out
+     - apb_clk
+     - the west request, passed through without a register
+   * - ``apbe_prdata[31:0]``, ``apbe_pready``, ``apbe_pslverr``
+     - in
+     - apb_clk
+     - APB response of the east neighbour
+   * - ``fsync_w``
+     - in
+     - pix_clk
+     - frame sync from the west
+   * - ``fsync_e``
+     - out
+     - pix_clk
+     - ``fsync_w`` registered once
+   * - ``scan_en_w``, ``scan_mode_w``
+     - in
+     -
+     - scan enable and scan mode, low in functional operation
+   * - ``scan_in_w[7:0]``
+     - in
+     - both
+     - scan chain inputs, chains 0 to 5 on ``pix_clk`` and 6 and 7 on ``apb_clk``
+   * - ``scan_en_e``, ``scan_mode_e``
+     - out
+     -
+     - ``scan_en_w`` and ``scan_mode_w`` passed through buffers
+   * - ``scan_out_e[7:0]``
+     - out
+     - both
+     - scan chain outputs, each from a lockup latch
 
 Ports of slc_pair
 -----------------
 
-``slc_pair`` holds ``u_f0`` (``inst_id`` 0, west) and ``u_f1`` (``inst_id`` 1, east). The stream ports of
-each instance appear with the prefix ``f0_`` or ``f1_`` (for example ``f0_lead_tdata``, ``f1_out_tvalid``).
-``pix_clk``, ``apb_clk``, ``pix_rst_n`` and ``apb_rst_n`` are shared. The west ports of ``u_f0``
-(``apbw_*``, ``fsync_w``, ``scan_*_w``) and the east ports of ``u_f1`` (``apbe_*``, ``fsync_e``,
-``scan_*_e``) keep their names. Between the instances, ``u_f0``'s east ports meet ``u_f1``'s west ports.
+``slc_pair`` holds ``u_f0`` (``inst_id`` 0, west) and ``u_f1`` (``inst_id`` 1, east), abutted. The
+stream ports of each instance appear with the prefix ``f0_`` or ``f1_`` (for example ``f0_lead_tdata``,
+``f1_out_tvalid``). ``pix_clk``, ``apb_clk``, ``pix_rst_n`` and ``apb_rst_n`` are shared by both
+instances. The west ports of ``u_f0`` (``apbw_*``, ``fsync_w``, ``scan_*_w``) and the east ports of
+``u_f1`` (``apbe_*``, ``fsync_e``, ``scan_*_e``) keep their names, and the east ports of ``u_f0`` meet
+the west ports of ``u_f1``. At the ports of the pair, ``fsync_e`` follows ``fsync_w`` by two cycles and
+each scan chain is the chain of ``u_f0`` followed by that of ``u_f1``.
 
 Streams
 -------
 
-Beats are counted only when TVALID is high. A frame opens on a TUSER beat. Lines are 640 beats with
-TLAST on beat 639, and a frame has 480 lines. The framing faults are listed in the specification. A
-faulty lead frame stops binning and its remaining stray rows until the next TUSER, and keeps the
-previous scale. A faulty or unpaired lag frame passes unchanged from the fault on. The output stream
-carries every lag beat, corrected or not, four cycles after it arrived, with its TUSER and TLAST, so
-gaps in TVALID are kept. During a pixel reset both inputs are ignored and ``out_tvalid`` is low; after
-the reset each intake waits for a TUSER.
+A beat is a rising edge of ``pix_clk`` with TVALID high. The streams have no TREADY: the macro takes
+every input beat, and the receiver of the output stream must take every output beat. TDATA carries a
+signed 16-bit I in bits 15:0 and Q in bits 31:16.
+
+=====================  ================================================================================
+Item                   Rule
+=====================  ================================================================================
+Line                   640 beats, TLAST on beat 639
+Frame                  480 lines, TUSER on beat 0 of line 0
+Gaps                   TVALID may be low in any cycle
+Lag stream             the frame of the lead stream, starting 72 lines after it
+Lag line end           at least four cycles with ``lag_tvalid`` low after each lag TLAST
+Line and frame timing  the design is sized for 800-cycle lines and 520-line frames (416,000 cycles)
+=====================  ================================================================================
+
+With lead lines shorter than 800 cycles stray rows start late, which ``ROW_CYCLES`` shows, and can be
+abandoned. The four rows of the correction buffer are placed for the 72-line offset, so at another
+offset some stray rows are gone or not yet written when the lag stream needs them. Such a row counts
+as zero and sets ``ROW_MISSING``. If a lag line starts less than four cycles after the TLAST before it,
+the corrected values of its first beats are not defined, while TVALID, TUSER and TLAST still pass.
+
+Framing
+~~~~~~~
+
+Each intake counts the beats and lines of its stream. A TUSER beat opens a frame and is pixel (0, 0).
+The following are framing faults of an open frame:
+
+==================  ===============================================================================
+Fault               Condition
+==================  ===============================================================================
+Short line          TLAST on a beat before beat 639
+Long line           beat 639 without TLAST; the beats up to the next TLAST are out of frame
+Extra line          a beat after line 479 that is not a TUSER
+Misplaced TUSER     TUSER on any beat of an open frame other than the one after line 479 ends
+==================  ===============================================================================
+
+A fault sets ``LEAD_FAULT`` or ``LAG_FAULT``, and the frame stays faulty until the next TUSER. A
+misplaced TUSER faults the frame in progress and opens a new one. While no frame is open, beats are
+out of frame and raise no fault, and a TUSER opens a frame wherever it falls. A lead frame is whole
+when line 479 ends without a fault.
+
+A lead fault stops binning of that frame, abandons its remaining stray rows (``ROW_ABANDONED``) and
+discards its fit, so the fitted scale keeps its value. A lag fault ends the correction of its frame,
+and the rest of that frame passes unchanged.
+
+Pairing
+~~~~~~~
+
+At a lag TUSER the lag frame pairs with the current lead frame, if that frame is open, has no fault
+and has not been paired yet. Otherwise the lag frame is unpaired, passes unchanged and sets
+``LAG_UNPAIRED``.
+
+Output stream
+~~~~~~~~~~~~~
+
+Each lag beat leaves four cycles after it arrives. A lag beat sampled at edge n is driven on
+``out_*`` from edge n+3, so the receiver samples it at edge n+4. ``out_tvalid`` repeats ``lag_tvalid``
+with every gap, and ``out_tuser`` and ``out_tlast`` copy the beat's TUSER and TLAST. ``out_tdata``,
+``out_tuser`` and ``out_tlast`` have a meaning only while ``out_tvalid`` is high.
+
+A lag beat is corrected while its frame is paired, has had no fault and ``CTRL.CORR_EN`` is set. Its
+data are then ``sat(lag - U(y,x), 16)`` per component, where ``U`` is the upsampled scaled stray map of
+the paired lead frame (specification, Correction). Any other beat leaves with its data unchanged,
+including beats out of frame.
 
 APB
 ---
 
-The access is APB with wait states and PSLVERR. An instance decides in the setup phase whether the
-access is its own (``apbw_paddr[12] == inst_id``) and keeps that decision in a flop without reset for
-the access phase. The flop also loads on every apb_clk edge while PSEL is low, so the response
-outputs follow the idle bus's address one edge later and are never unknown with the bus idle. Own accesses are answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``;
-others return the east neighbour's response. The request always passes east unchanged.
+The port is an APB slave with wait states and PSLVERR, without byte strobes, so every write stores a
+whole register. ``apbw_paddr[12]`` selects the instance, ``apbw_paddr[11:2]`` the register, and
+``apbw_paddr[1:0]`` must be zero.
+
+The instance decides in the setup phase whether the access is its own (``apbw_paddr[12] == inst_id``)
+and keeps the decision in a flop for the access phase. The flop has no reset, so that an access just
+after an APB reset is still answered by the right instance. It also loads on every ``apb_clk`` edge
+while PSEL is low, so with the bus idle the response outputs follow the idle address one edge later:
+for an address of this instance PREADY and PSLVERR are low, and for another they repeat the east
+return. An access of this instance is answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``.
+For any other access these outputs repeat ``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` without
+a register. The request is passed to ``apbe_*`` without a register in every mode and reset state.
+
+Accesses to CTRL, COMMIT, INFO and TAP, accesses to unmapped offsets and writes to read-only
+registers complete without wait states. Reads of SCALE, STATUS and ROW_CYCLES fetch their values from
+the pixel domain through a request and acknowledge handshake with a two-flop synchronizer in each
+direction.
+At 125 MHz and 50 MHz such a read takes 3 or 4 wait states while the handshake is idle, up to two more
+while the handshake of the previous such read is still returning to idle, and one more for each
+synchronizer that resolves late. A read waits without limit while ``pix_clk`` is stopped.
+
+PSLVERR
+~~~~~~~
+
+=========================================================  ==================================================
+Access                                                     Outcome
+=========================================================  ==================================================
+Read or write of an unmapped offset (see below)            PSLVERR, no wait state, read data zero
+Address with ``apbw_paddr[1:0]`` not zero                  as unmapped
+Write to INFO, SCALE, STATUS or ROW_CYCLES                 PSLVERR, no wait state, nothing changes
+Write to TAP or COMMIT while a commit is armed             PSLVERR, no wait state, nothing changes
+Read of SCALE, STATUS or ROW_CYCLES during a pixel reset   PSLVERR, see Resets
+=========================================================  ==================================================
 
 Registers
 ---------
 
-================  ======  ======  =====================================================================
-Offset            Name    Reset   Content and access
-================  ======  ======  =====================================================================
-0x000             CTRL    0x3     bit 0 CORR_EN, bit 1 FIT_EN; read and write, no wait state
-0x004             COMMIT  0x0     write bit 0 = 1 to arm a commit; reads bit 0 = armed
-0x008             INFO    --      bits 3:0 RANK, bit 8 inst_id; read only
-0x010             SCALE   0x0     fitted scale at the last frame sync (I 15:0, Q 31:16); read only
-0x014             STATUS  0x0     status at the last frame sync; read only
-0x018             ROW_CY  0x0     largest stray-row time since the pixel reset; read only
-0x400..0x6FC      TAP     --      pending taps; I in 9:0, Q in 25:16; read and write
-================  ======  ======  =====================================================================
+All registers are 32 bits wide. Fields not listed read as zero and ignore writes.
 
-Tap ``t`` of kernel ``k`` (0 column, 1 row) of rank ``r`` is at ``0x400 + 0x80 r + 0x40 k + 4 t``. Taps of a
-rank at or above ``RANK`` are unmapped. Pending taps have no reset and read back as written.
+==============================  ==============  ======  ===========  =========================================
+Offset                          Name            Access  Reset        Domain of the content
+==============================  ==============  ======  ===========  =========================================
+0x000                           CTRL            RW      0x00000003   APB
+0x004                           COMMIT          RW      0x00000000   APB
+0x008                           INFO            RO      see below    strap and parameter
+0x010                           SCALE           RO      0x00000000   pixel, snapshot at frame sync
+0x014                           STATUS          RO      0x00000000   pixel, snapshot at frame sync
+0x018                           ROW_CYCLES      RO      0x00000000   pixel, at the read
+0x400 + 0x80 r + 0x40 k + 4 t   TAP             RW      none         APB
+==============================  ==============  ======  ===========  =========================================
 
-STATUS bits are sticky since the pixel reset: 0 D_ZERO, 1 SCALE_SAT, 2 ROW_ABANDONED, 3 ROW_MISSING,
-4 LEAD_FAULT, 5 LAG_FAULT, 6 LAG_UNPAIRED.
+CTRL and COMMIT take their reset values from ``apb_rst_n``. SCALE, STATUS and ROW_CYCLES read as
+zero after ``pix_rst_n`` until the pixel domain gives them new values. The unmapped offsets are 0x00C,
+0x01C to 0x3FC, and 0x400 + 0x80 x ``RANK`` to 0xFFC.
 
-SCALE, STATUS and ROW_CYCLES live in the pixel domain. A read of one of them requests a transfer,
-waits with PREADY low until the pixel domain has copied them into a transfer register, and then
-completes. Reads and writes of other registers complete without wait states. A write to a read-only
-register ends with PSLVERR.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Field
+     - Bits
+     - Reset
+     - Meaning
+   * - CTRL.CORR_EN
+     - 0
+     - 1
+     - correct paired lag frames; takes effect beat by beat
+   * - CTRL.FIT_EN
+     - 1
+     - 1
+     - at row 0 of a frame the active scale takes the fitted scale; while clear it keeps its value
+   * - COMMIT.ARMED
+     - 0
+     - 0
+     - write 1 to arm a commit, write 0 to do nothing; reads 1 from the write until the APB domain has
+       seen the load
+   * - INFO.RANK
+     - 3:0
+     - ``RANK``
+     - the kernel rank of the build (2)
+   * - INFO.INST_ID
+     - 8
+     - strap
+     - the level of ``inst_id``
+   * - SCALE.I, SCALE.Q
+     - 15:0, 31:16
+     - 0
+     - fitted scale at the last frame sync, signed, 13 fraction bits
+   * - STATUS
+     - 6:0
+     - 0
+     - status bits at the last frame sync, see below
+   * - ROW_CYCLES
+     - 15:0
+     - 0
+     - largest stray-row time since the pixel reset, in cycles, saturating at 65,535
+   * - TAP.I, TAP.Q
+     - 9:0, 25:16
+     - none
+     - pending tap, signed 10-bit, 9 fraction bits
+
+TAP holds tap ``t`` (0 to 15, 0 the centre) of kernel ``k`` (0 column, 1 row) of rank ``r`` (below
+``RANK``). The pending taps are data registers without reset. After power-up they hold unknown values,
+so every tap of every rank must be written before the first commit, and they keep their values through
+both resets.
+
+The status bits are sticky from the pixel reset on. Each is set by the event in the table and cleared
+only by ``pix_rst_n``.
+
+===  ===============  ===========================================================================
+Bit  Name             Set when
+===  ===============  ===========================================================================
+0    D_ZERO           a fit ends with D = 0; the fitted scale keeps its value
+1    SCALE_SAT        a fit saturates a component of the scale (``|N| >= 4D``)
+2    ROW_ABANDONED    a stray row is abandoned
+3    ROW_MISSING      a corrected lag beat needs a stray row that is not in the correction buffer
+4    LEAD_FAULT       a framing fault of the lead stream
+5    LAG_FAULT        a framing fault of the lag stream
+6    LAG_UNPAIRED     a lag TUSER finds no lead frame to pair with
+===  ===============  ===========================================================================
+
+Taps, commit and frame boundary
+-------------------------------
+
+Taps are written to the pending registers and take effect together at a frame boundary:
+
+#. Software writes the taps of every rank below ``RANK``.
+#. Software writes 1 to ``COMMIT.ARMED``. From then on writes to TAP and COMMIT end with PSLVERR.
+#. At each lead TUSER the pixel domain samples the synchronized commit request. The first lead frame
+   whose TUSER samples it loads the whole pending set into the active taps when its stray row 0 starts.
+   Row 0 starts when bin row 15 is complete (at the end of lead line 63) and the row engine is free.
+#. The load is acknowledged back to the APB domain. ``COMMIT.ARMED`` reads 0 from the third or
+   fourth ``apb_clk`` edge after the load, and the taps can then be written again.
+
+The reference points of the boundary are the ``apb_clk`` edge that completes the COMMIT write (PENABLE
+and PREADY high) and the ``pix_clk`` edge that samples the lead TUSER beat. A commit that completes more
+than two cycles before that edge applies to that frame. One that completes more than two cycles after
+it applies to the next frame. Within two cycles either way the frame is not determined, but the whole
+set loads at one row 0 or not at all. If the sampling frame ends before its row 0 starts (a lead fault
+before bin row 15, or row 0 abandoned), the commit stays armed and loads at row 0 of the next frame.
+
+The stray map of lead frame n is computed with the taps and the active scale of its row 0, and it
+corrects the lag frame that pairs with lead frame n. Out of reset the active taps and the active scale
+are zero, so the lag stream passes with its data unchanged.
+
+Fit and readback
+----------------
+
+The fit of a lead frame sums its 556 border bins while its stray rows 0 to 119 are computed, and
+divides when row 119 is done. At the real timing rows 105 to 119 follow bin row 119 on a 3,200-cycle
+cadence, so the fit of frame n ends in lines 0 to 23 of frame n+1, long before row 0 of frame n+1.
+The result becomes the fitted scale, and it sets ``D_ZERO`` or ``SCALE_SAT`` when they apply. At row
+0 of the next frame the active scale takes the fitted scale, if ``CTRL.FIT_EN`` is set then. The scale
+fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead fault or an
+abandoned row keeps the previous fitted scale.
+
+The fitted scale and the status bits reach the registers through a snapshot that each frame sync
+takes, so SCALE and STATUS of both instances belong to one frame sync. ROW_CYCLES is not part of the
+snapshot. A read of SCALE, STATUS or ROW_CYCLES copies the snapshot and the monitor's present value
+into a transfer register once the request reaches the pixel domain, and the read returns that copy.
+The transfer register has no reset and is loaded only for a read, so a reset cannot change it while
+it is read.
+
+ROW_CYCLES is the largest time, over the stray rows written since the pixel reset, from a row's due
+time to its last write into the correction buffer. Stray row q is due when bin row q+15 is complete.
+For q up to 104 that is the real bin row. For q from 105 on it is the 3,200-cycle cadence after bin
+row 119, so row 105 is due 3,200 cycles after bin row 119 completes and each later row 3,200 cycles
+after the one before. Abandoned rows do not count.
+
+Frame sync
+----------
+
+``fsync_w`` is sampled at every ``pix_clk`` edge and leaves as ``fsync_e`` one cycle later. In each
+cycle in which ``fsync_e`` is high the snapshot takes the fitted scale and the status bits, so a pulse
+longer than one cycle leaves the values of its last cycle. In ``slc_pair`` the east instance takes its
+snapshot one cycle after the west one. During a pixel reset ``fsync_e`` is low, frame syncs are lost
+and the snapshot is zero.
+
+A read of SCALE or STATUS returns the snapshot of the last frame sync that is registered before its
+request reaches the pixel domain. The request is raised at the ``apb_clk`` edge that ends the read's
+setup phase, or later if the read waits for the previous handshake. Counted in ``pix_clk`` edges after
+that ``apb_clk`` edge, a frame sync whose ``fsync_w`` is sampled at the first such edge or earlier is
+included, one sampled at the third edge or later is not, and one sampled at the second edge may be
+either.
+
+Resets
+------
+
+Each domain has its own active-low reset. It asserts asynchronously and is released through a
+two-flop reset synchronizer, so the domain leaves reset at the second edge of its clock after the
+input rises, or at the third when the first stage resolves late. Both clocks must run while a reset
+is released. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``pix_rst_n``
+     - 4 ``pix_clk`` cycles
+     - Clears the intakes, binning, the schedule, the pairing and the slot tags, the fit, the monitor,
+       the status bits, the snapshot and ``fsync_e``, and sets the active taps, the active scale and the
+       fitted scale to zero. Stream beats are dropped and ``out_tvalid`` is low. Beats sampled at the
+       first two edges after the input rises, and possibly the third, are dropped too, and each intake
+       then waits for a TUSER. Reads of SCALE, STATUS and ROW_CYCLES end with PSLVERR, and one already
+       waiting gets PREADY and PSLVERR after the next ``apb_clk`` edge. The APB registers, the pending
+       taps and an armed commit are kept.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - Sets CTRL to 0x3 and clears the arming, the commit request and the readback request. A commit
+       that is armed but not loaded is withdrawn, and the pixel domain sees that within three cycles.
+       Pending taps and the transfer register keep their values. Accesses to this instance wait with
+       PREADY low, and accesses to the other instance pass through. The pixel domain, the streams and
+       the active taps and scale run on.
+   * - both
+     - both of the above
+     - Both effects. After both, CTRL reads 0x3, COMMIT 0, and SCALE, STATUS and ROW_CYCLES 0.
+
+After the end of a reset the following holds:
+
+* An access to this instance whose setup phase ends before the APB domain leaves reset is held with
+  PREADY low and then completes normally. The wait lasts until the second or third ``apb_clk`` edge
+  after ``apb_rst_n`` rises.
+* A read of SCALE, STATUS or ROW_CYCLES whose setup phase ends at the first or second ``apb_clk`` edge
+  after ``pix_rst_n`` rises ends with PSLVERR, because the APB domain's copy of the pixel reset state
+  is released through its own synchronizer. One ending at the fourth edge or later completes normally,
+  and at the third edge either outcome may occur.
+* When both resets end, a read of SCALE, STATUS or ROW_CYCLES that waited through them completes with
+  data if ``pix_rst_n`` rose no later than ``apb_rst_n``, and ends with PSLVERR if it rose two or more
+  ``apb_clk`` cycles later. In between either outcome may occur.
+* The first beat accepted after a pixel reset is sampled at the third or fourth edge after
+  ``pix_rst_n`` rises. Lag beats from then on leave unchanged until a paired frame starts.
+
+After power-up the pending taps, the transfer register and ``apbw_prdata`` are unknown until written or
+read. The instance decision is unknown until the first ``apb_clk`` edge with PSEL low or in a setup
+phase, with a known ``apbw_paddr[12]``.
+
+Scan
+----
+
+===========  ===============  =============  ========================================================
+Mode         ``scan_mode_w``  ``scan_en_w``  Behaviour
+===========  ===============  =============  ========================================================
+func         0                0              functional operation
+shift        1                1              every scan flop takes its scan input, every clock gate
+                                             is open, both clocks at 40 ns
+capture      1                0              functional clocking with the resets held released; not
+                                             a timed mode
+===========  ===============  =============  ========================================================
+
+While ``scan_mode_w`` is high the reset synchronizers hold both domains out of reset, and the APB
+domain's copy of the pixel reset state is held released. The synchronizers' own flops are on the
+chains and still reset from the pins, so ``pix_rst_n`` and ``apb_rst_n`` must stay high during scan.
+``scan_en_w`` selects the scan input of every flop and opens every clock gate in any mode, so it must
+be low in functional operation.
+
+The macro has eight chains. Chains 0 to 5 hold ``pix_clk`` flops and chains 6 and 7 ``apb_clk`` flops,
+so no chain mixes clocks. Chain i runs from ``scan_in_w[i]`` through its flops to the lockup latch
+``u_lockup<i>``, which is open while the chain's clock is low and drives ``scan_out_e[i]``. The latch
+passes the last flop's value after the falling edge, so the first flop of the next instance takes it
+at the following rising edge. The chains do not invert, and ``scan_out_e[i]`` repeats ``scan_in_w[i]``
+after as many rising edges as chain i has flops. In the RTL the chains are empty and ``scan_in_w[i]``
+reaches the latch directly. The flow stitches the flops in after a first placement, and the chain
+lengths of the hardened macro are given in Chip integration (section Scan).
+``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers.
+
+After scan both resets must be pulsed. They restore every register with a reset, while the pending
+taps and the transfer register keep the values that scan left in them, so the taps must be written
+again before the next commit.
 
 Where requests meet
 -------------------
 
-==========================================  ====================================================================
-Requests                                    Outcome
-==========================================  ====================================================================
-TAP write while a commit is armed           PSLVERR, the pending tap is unchanged
-COMMIT write while armed                    PSLVERR, nothing changes
-Commit armed near a lead TUSER              applies to the frame whose TUSER follows the request's arrival in
-                                            the pixel domain; within two pixel cycles either side of the TUSER
-                                            beat the frame is not determined, but the whole set loads at one
-                                            row 0 or not at all
-Commit armed during a frame                 applies to the next frame, never to the one streaming
-APB reset with a commit armed or sampled    the commit is withdrawn; no part of it loads
-Pixel reset with a commit armed             active taps reset to zero; the armed commit loads at the first
-                                            row 0 after the reset
-APB access during the own APB reset         waits with PREADY low until the reset ends, then completes
-APB access during the other domain's reset  pixel-domain reads end with PSLVERR; others complete
-Pixel reset during a readback wait          the access ends with PSLVERR
-Frame sync during a readback                the transfer register holds the values copied at the request;
-                                            the next read sees the new snapshot
-Binning write against a lane read           the write goes first; lanes and their address counter stall one
-                                            cycle, results are unchanged
-Binning write against a fit read            the write goes first; the fit read waits one cycle
-Fit read against a lane read                the fit read goes first; lanes stall one cycle
-Correction-buffer write against a fetch     the write goes first; the fetch is for a slot whose tag is clear,
-                                            and reads zero
-Lead TUSER while old rows are still due     old rows continue on the cadence until row 0 of the new frame is
-                                            due; any not started then is abandoned
-Lag TUSER while a lag frame is open         the open frame ends as faulty; the new one pairs if its lead frame
-                                            is open, has no fault and is not yet paired
-Lead frame later than its lag frame         the lag frame is unpaired and passes unchanged
-==========================================  ====================================================================
+The single-port memories inside the macro are shared in a fixed order (specification, Line buffer).
+No order there changes a result or the timing at the ports. Wherever requests meet at the ports and
+registers, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - TAP write while a commit is armed, including during the load
+     - PSLVERR and the tap is unchanged. The arming lasts until the APB domain has seen the load, so a
+       tap write never meets a load.
+   * - COMMIT write, of 1 or 0, while armed
+     - PSLVERR, nothing changes
+   * - TAP read or CTRL access while armed
+     - completes normally
+   * - COMMIT write within a few ``apb_clk`` cycles after ``ARMED`` clears
+     - accepted and armed at once. The request reaches the pixel domain when the previous handshake is
+       idle, so the frame boundary counts from then.
+   * - Commit armed during a frame
+     - applies to the next frame whose TUSER samples it, never to the frame streaming
+   * - Commit near a lead TUSER
+     - the frame is determined outside two cycles either way of the TUSER, see Taps, commit and frame
+       boundary; the set loads whole or not at all
+   * - ``apb_rst_n`` with a commit armed and not yet loaded
+     - the commit is withdrawn and no part of it loads. If the reset asserts within three cycles
+       before the row 0 that would load it, the set may still load whole. ``COMMIT`` reads 0 after
+       the reset in either case.
+   * - ``pix_rst_n`` with a commit armed and not yet loaded
+     - the active taps reset to zero, and the commit loads at the first row 0 after the reset
+   * - ``pix_rst_n`` after a load that the APB domain has seen
+     - the commit is complete and the active taps stay zero until the next commit
+   * - ``pix_rst_n`` within about two ``apb_clk`` cycles after a load
+     - either of the two rows above. ``COMMIT.ARMED`` tells which: while it reads 1, the commit will
+       load again at the first row 0 after the reset.
+   * - CTRL write of ``CORR_EN``
+     - lag beats sampled after the ``apb_clk`` edge that completes the write follow the new value.
+       Beats sampled during the write's access phase may follow either.
+   * - CTRL write of ``FIT_EN``
+     - sampled when row 0 starts; a write that completes within three cycles of that may count
+       for either frame
+   * - Access to this instance during its APB reset
+     - held with PREADY low until the reset ends, then completes
+   * - ``apb_rst_n`` during an access to this instance
+     - the access is held and executed again once the reset ends, so a write is applied to the reset
+       state and a read returns the value after the reset
+   * - Access to the other instance during this instance's APB reset
+     - passes through unaffected
+   * - Read of SCALE, STATUS or ROW_CYCLES during a pixel reset
+     - PSLVERR, see Resets
+   * - ``pix_rst_n`` while such a read waits
+     - PREADY and PSLVERR after the next ``apb_clk`` edge, with read data zero. If the transfer
+       completes at that same edge, PSLVERR comes with the transferred data.
+   * - Two reads of SCALE, STATUS or ROW_CYCLES back to back
+     - the second waits until the first handshake is idle, with up to two more wait states
+   * - Frame sync during such a read
+     - the read returns the snapshot as defined in Frame sync; the new snapshot is seen by the next read
+   * - Frame sync whose ``fsync_w`` is sampled at the edge at which a fit ends
+     - the snapshot takes the new fitted scale but not yet its ``D_ZERO`` or ``SCALE_SAT`` bit, which
+       the next frame sync shows
+   * - Frame sync during a pixel reset
+     - lost, and ``fsync_e`` stays low
+   * - Lead TUSER while rows of the previous frame are still due
+     - those rows continue on the cadence until row 0 of the new frame is due. Any not started then
+       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded.
+   * - TUSER and TLAST on one beat
+     - the frame opens and faults at once (short line). For the lead stream, the lag frame that
+       follows finds no lead frame to pair with and is unpaired.
+   * - Lag TUSER in an open lag frame before its line 479 ends
+     - the open frame faults, and the new one pairs by the rule in Pairing
+   * - Lag TUSER before the TUSER of its lead frame
+     - the lead frame before it is already paired or gone, so the lag frame is unpaired and passes
+       unchanged
+   * - Both instances on one bus (``slc_pair``)
+     - both see every request at once. Only the instance whose ``inst_id`` equals ``apbw_paddr[12]``
+       acts on it and answers, and ``u_f0`` returns that answer. The east return of ``u_f1`` is never
+       returned.
+   * - Two instances strapped alike
+     - not allowed: both execute every write to their address, and only the west one's response
+       returns
+   * - Resets of the pair released
+     - each instance releases through its own synchronizers, so the two may leave reset one cycle apart
