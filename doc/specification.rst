@@ -9,8 +9,8 @@ The macro is ``slc``, hardened in IHP SG13G2 for 125 MHz. Two instances abut wes
 array test top ``slc_pair``.
 
 This document is the specification. The ports and registers, and the outcome wherever two requests
-meet, are in the interface description (``doc/interface.rst``). The reference model in ``model/`` is
-bit-exact against the RTL and follows the arithmetic given here.
+meet, are specified in Interface, and the placement of the macro in a chip in Chip integration. The
+reference model in ``model/`` is bit-exact against the RTL and follows the arithmetic given here.
 
 Frame timing
 ------------
@@ -226,8 +226,11 @@ Active taps and the active scale change only when the sequencer starts stray row
 written to pending registers in the APB domain and armed by ``COMMIT``. The pixel domain samples the
 synchronized commit request on the lead TUSER beat, and loads at row 0 only a commit sampled there. A
 commit therefore applies to the frame whose TUSER follows it, with a window of two pixel cycles either
-way in which the frame is not determined (see Clocks and crossings). A sampled commit is cleared when
-the synchronized request falls, so a commit withdrawn by an APB reset never loads.
+way in which the frame is not determined (see Clocks and crossings). The window is counted from the
+apb_clk edge that completes the COMMIT write to the pix_clk edge that samples the lead TUSER beat. If
+that frame ends before its row 0 starts, the commit stays armed and loads at row 0 of the next frame.
+A sampled commit is cleared when the synchronized request falls, so a commit withdrawn by an APB reset
+never loads.
 
 At row 0 the active scale takes the fitted scale, if ``CTRL.FIT_EN`` is set. Active taps and scale
 reset to zero, so a macro out of reset passes the lag stream unchanged.
@@ -269,9 +272,11 @@ synchronizers hold their resets released.
   and its status, and sets active taps, active and fitted scale to zero;
 * drops stream beats and holds ``out_tvalid`` low; after release both intakes wait for a TUSER;
 * drops the commit acknowledge; a request still armed in the APB domain is then sampled at a later
-  lead TUSER and loads as usual;
+  lead TUSER and loads as usual, while a commit whose acknowledge the APB domain has already seen is
+  complete, so the active taps stay zero until the next commit;
 * makes APB accesses that need the pixel domain (``SCALE``, ``STATUS``, ``ROW_CYCLES``) end with
-  PSLVERR, including one already waiting, from the cycle in which the reset is asserted.
+  PSLVERR, including one already waiting, from the cycle in which the reset is asserted until the APB
+  domain's copy of the pixel reset state is released, two or three apb_clk edges after the reset ends.
 
 ``apb_rst_n`` alone (minimum 4 apb_clk cycles):
 
@@ -284,20 +289,20 @@ synchronizers hold their resets released.
 * the pixel domain sees the request fall within three pix_clk cycles and drops a sampled commit,
   long before a tap write can be accepted again.
 
-==================  ====================  ==========================================================
-Crossing            Scheme                Notes
-==================  ====================  ==========================================================
-CTRL bits           two-flop synchronizer quasi-static
-commit request      two-flop synchronizer four-phase with the acknowledge; pending taps are held
-                                          stable while armed and are loaded only after the request
-                                          is seen
+==================  =====================  ==========================================================
+Crossing            Scheme                 Notes
+==================  =====================  ==========================================================
+CTRL bits           two-flop synchronizer  quasi-static
+commit request      two-flop synchronizer  four-phase with the acknowledge; pending taps are held
+                                           stable while armed and are loaded only after the request
+                                           is seen
 commit acknowledge  two-flop synchronizer
-readback request    two-flop synchronizer four-phase; the pixel side copies scale snapshot, status
-                                          snapshot and the monitor into a transfer register and
-                                          holds it until the request falls
-readback data       qualified             read by the APB domain only after the acknowledge is seen
-pixel reset state   reset synchronizer    asynchronous set in the APB domain
-==================  ====================  ==========================================================
+readback request    two-flop synchronizer  four-phase; the pixel side copies scale snapshot, status
+                                           snapshot and the monitor into a transfer register and
+                                           holds it until the request falls
+readback data       qualified              read by the APB domain only after the acknowledge is seen
+pixel reset state   reset synchronizer     asynchronous set in the APB domain
+==================  =====================  ==========================================================
 
 All synchronizers, reset synchronizers, clock gates, lockup latches and SRAMs sit behind wrappers:
 ``slc_sync``, ``slc_reset_sync``, ``slc_clock_gate``, ``slc_lockup_latch``, ``slc_sram_256x32`` and
@@ -308,9 +313,10 @@ Frame sync
 
 ``fsync_w`` is registered once in the pixel domain and leaves as ``fsync_e``. The registered pulse
 copies the fitted scale and the status bits into the readback snapshot, so software reads both
-instances as of one frame sync. A pixel reset clears the snapshot. The transfer register that the APB
-domain reads has no reset and is loaded only at a readback request, so a reset cannot change it while
-it is read.
+instances as of one frame sync. A status bit that a fit sets reaches the snapshot one cycle after the
+fitted scale, so a frame sync registered in that cycle shows it only at the next frame sync. A pixel
+reset clears the snapshot. The transfer register that the APB domain reads has no reset and is loaded
+only at a readback request, so a reset cannot change it while it is read.
 
 Modes and scan
 --------------
@@ -339,7 +345,8 @@ Offset   Name          Acc.   Content
 0x008    INFO          RO     bits 3:0 RANK, bit 8 inst_id
 0x010    SCALE         RO     fitted scale at the last frame sync, I in 15:0, Q in 31:16
 0x014    STATUS        RO     status bits at the last frame sync
-0x018    ROW_CYCLES    RO     largest stray-row time since the pixel reset, in cycles
+0x018    ROW_CYCLES    RO     largest stray-row time since the pixel reset, in cycles, saturating
+                              at 65,535
 0x400    TAP           RW     pending taps: rank r, kernel k (0 column, 1 row), tap t at
                               ``0x400 + 0x80 r + 0x40 k + 4 t``; I in 9:0, Q in 25:16
 =======  ============  =====  ============================================================================
@@ -349,6 +356,8 @@ Status bits (sticky since the pixel reset): 0 D_ZERO, 1 SCALE_SAT, 2 ROW_ABANDON
 
 A write to TAP or COMMIT while a commit is armed ends with PSLVERR and changes nothing. An access to an
 unmapped offset, or to the taps of a rank at or above ``RANK``, ends with PSLVERR; a read returns zero.
+An address with bits 1:0 not zero counts as unmapped, and a write to a read-only register also ends
+with PSLVERR and changes nothing.
 
 Timing budgets
 --------------
