@@ -110,7 +110,7 @@ Streams
 -------
 
 A beat is a rising edge of ``pix_clk`` with TVALID high. The streams have no TREADY: the macro takes
-every input beat, and the receiver of the output stream must take every output beat. TDATA carries a
+each input beat, and the receiver of the output stream must take each output beat. TDATA carries a
 signed 16-bit I in bits 15:0 and Q in bits 31:16.
 
 =====================  ================================================================================
@@ -166,7 +166,7 @@ Output stream
 
 Each lag beat leaves four cycles after it arrives. A lag beat sampled at edge n is driven on
 ``out_*`` from edge n+3, so the receiver samples it at edge n+4. ``out_tvalid`` repeats ``lag_tvalid``
-with every gap, and ``out_tuser`` and ``out_tlast`` copy the beat's TUSER and TLAST. ``out_tdata``,
+with its gaps, and ``out_tuser`` and ``out_tlast`` copy the beat's TUSER and TLAST. ``out_tdata``,
 ``out_tuser`` and ``out_tlast`` have a meaning only while ``out_tvalid`` is high.
 
 A lag beat is corrected while its frame is paired, has had no fault and ``CTRL.CORR_EN`` is set. Its
@@ -177,7 +177,7 @@ including beats out of frame.
 APB
 ---
 
-The port is an APB slave with wait states and PSLVERR, without byte strobes, so every write stores a
+The port is an APB slave with wait states and PSLVERR, without byte strobes, so a write stores a
 whole register. ``apbw_paddr[12]`` selects the instance, ``apbw_paddr[11:2]`` the register, and
 ``apbw_paddr[1:0]`` must be zero.
 
@@ -188,7 +188,7 @@ while PSEL is low, so with the bus idle the response outputs follow the idle add
 for an address of this instance PREADY and PSLVERR are low, and for another they repeat the east
 return. An access of this instance is answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``.
 For any other access these outputs repeat ``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` without
-a register. The request is passed to ``apbe_*`` without a register in every mode and reset state.
+a register. The request is passed to ``apbe_*`` without a register in all modes and reset states.
 
 Accesses to CTRL, COMMIT, INFO and TAP, accesses to unmapped offsets and writes to read-only
 registers complete without wait states. Reads of SCALE, STATUS and ROW_CYCLES fetch their values from
@@ -280,7 +280,7 @@ zero after ``pix_rst_n`` until the pixel domain gives them new values. The unmap
 
 TAP holds tap ``t`` (0 to 15, 0 the centre) of kernel ``k`` (0 column, 1 row) of rank ``r`` (below
 ``RANK``). The pending taps are data registers without reset. After power-up they hold unknown values,
-so every tap of every rank must be written before the first commit, and they keep their values through
+so all taps of the ranks below ``RANK`` must be written before the first commit, and they keep their values through
 both resets.
 
 The status bits are sticky from the pixel reset on. Each is set by the event in the table and cleared
@@ -303,7 +303,7 @@ Taps, commit and frame boundary
 
 Taps are written to the pending registers and take effect together at a frame boundary:
 
-#. Software writes the taps of every rank below ``RANK``.
+#. Software writes the taps of the ranks below ``RANK``.
 #. Software writes 1 to ``COMMIT.ARMED``. From then on writes to TAP and COMMIT end with PSLVERR.
 #. At each lead TUSER the pixel domain samples the synchronized commit request. The first lead frame
    whose TUSER samples it loads the whole pending set into the active taps when its stray row 0 starts.
@@ -349,7 +349,7 @@ after the one before. Abandoned rows do not count.
 Frame sync
 ----------
 
-``fsync_w`` is sampled at every ``pix_clk`` edge and leaves as ``fsync_e`` one cycle later. In each
+``fsync_w`` is sampled at each ``pix_clk`` edge and leaves as ``fsync_e`` one cycle later. In each
 cycle in which ``fsync_e`` is high the snapshot takes the fitted scale and the status bits, so a pulse
 longer than one cycle leaves the values of its last cycle. In ``slc_pair`` the east instance takes its
 snapshot one cycle after the west one. During a pixel reset ``fsync_e`` is low, frame syncs are lost
@@ -407,8 +407,8 @@ After the end of a reset the following holds:
   is released through its own synchronizer. One ending at the fourth edge or later completes normally,
   and at the third edge either outcome may occur.
 * When both resets end, a read of SCALE, STATUS or ROW_CYCLES that waited through them completes with
-  data if ``pix_rst_n`` rose no later than ``apb_rst_n``, and ends with PSLVERR if it rose two or more
-  ``apb_clk`` cycles later. In between either outcome may occur.
+  data if ``pix_rst_n`` rose at least one ``apb_clk`` cycle before ``apb_rst_n``, and ends with PSLVERR
+  if it rose two or more ``apb_clk`` cycles after it. In between either outcome may occur.
 * The first beat accepted after a pixel reset is sampled at the third or fourth edge after
   ``pix_rst_n`` rises. Lag beats from then on leave unchanged until a paired frame starts.
 
@@ -423,8 +423,8 @@ Scan
 Mode         ``scan_mode_w``  ``scan_en_w``  Behaviour
 ===========  ===============  =============  ========================================================
 func         0                0              functional operation
-shift        1                1              every scan flop takes its scan input, every clock gate
-                                             is open, both clocks at 40 ns
+shift        1                1              the scan flops take their scan inputs, the clock gates
+                                             are open, both clocks at 40 ns
 capture      1                0              functional clocking with the resets held released; not
                                              a timed mode
 ===========  ===============  =============  ========================================================
@@ -432,7 +432,7 @@ capture      1                0              functional clocking with the resets
 While ``scan_mode_w`` is high the reset synchronizers hold both domains out of reset, and the APB
 domain's copy of the pixel reset state is held released. The synchronizers' own flops are on the
 chains and still reset from the pins, so ``pix_rst_n`` and ``apb_rst_n`` must stay high during scan.
-``scan_en_w`` selects the scan input of every flop and opens every clock gate in any mode, so it must
+``scan_en_w`` selects the scan inputs of the flops and opens the clock gates in any mode, so it must
 be low in functional operation.
 
 The macro has eight chains. Chains 0 to 5 hold ``pix_clk`` flops and chains 6 and 7 ``apb_clk`` flops,
@@ -445,7 +445,7 @@ reaches the latch directly. The flow stitches the flops in after a first placeme
 lengths of the hardened macro are given in Chip integration (section Scan).
 ``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers.
 
-After scan both resets must be pulsed. They restore every register with a reset, while the pending
+After scan both resets must be pulsed. They restore the registers that have a reset, while the pending
 taps and the transfer register keep the values that scan left in them, so the taps must be written
 again before the next commit.
 
@@ -527,11 +527,11 @@ registers, the outcome is as follows.
      - the lead frame before it is already paired or gone, so the lag frame is unpaired and passes
        unchanged
    * - Both instances on one bus (``slc_pair``)
-     - both see every request at once. Only the instance whose ``inst_id`` equals ``apbw_paddr[12]``
+     - both see each request at once. Only the instance whose ``inst_id`` equals ``apbw_paddr[12]``
        acts on it and answers, and ``u_f0`` returns that answer. The east return of ``u_f1`` is never
        returned.
    * - Two instances strapped alike
-     - not allowed: both execute every write to their address, and only the west one's response
+     - not allowed: both execute the writes to their address, and only the west one's response
        returns
    * - Resets of the pair released
      - each instance releases through its own synchronizers, so the two may leave reset one cycle apart
