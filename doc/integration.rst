@@ -4,7 +4,7 @@ Chip integration
 ``slc`` is a hard macro for one modulation frequency. The chip places two instances side by side, west
 to east, and the depth-and-confidence stage of each frequency sits in the notch of its instance, where
 it takes the corrected stream. The APB request and response, the frame sync and the scan chains pass
-from the west instance to the east one through abutted pins, so the pair needs no routing of its own
+from the west instance to the east one through abutted pins, so the pair needs no routing
 between them. ``slc_pair`` is the test top that abuts two instances this way. The ports and registers
 are specified in Interface, and the views handed to the chip are described in Hand-off views.
 
@@ -40,7 +40,7 @@ meet pin to pin. The side pins lie above the notch, between y = @FIGURE:side_pin
 enable, scan mode and the eight chains. The output pins stand on the notch's inner edges near its corner
 (x = @FIGURE:out_top_x_low_um@ to @FIGURE:out_top_x_high_um@ um on the top edge,
 y = @FIGURE:out_side_y_low_um@ to @FIGURE:out_side_y_high_um@ um on the side edge), set back 0.48 um
-from the edge. The position, layer and width of every pin are in the pin table of the hand-off.
+from the edge. The position, layer and width of each pin are in the pin table of the hand-off.
 
 A margin of about 10 um along the west, east and notch edges holds no cells, and its outer 1.44 um
 holds no metal but the pins, so that abutted neighbours stay clean. The macro uses Metal1 to TopMetal1.
@@ -78,7 +78,7 @@ The static IR drop is limited to 3% per rail and shared out between the levels, 
      - @FIGURE:ir_pair_pct@, on the test top's grid
      - @FIGURE:run_ir_pair@
 
-The chip must hold the drop of its own grid to the macro's TopMetal1 pins within 1.0%. The test top's
+The chip must hold the drop of its grid to the macro's TopMetal1 pins within 1.0%. The test top's
 grid is not the chip's, so its figure shows only that the share can be met.
 
 Clocks
@@ -140,7 +140,7 @@ to the mean clock arrival at the macro's registers, that is the arrival at the m
 the mean arrival in the table for the corner, and not to the clock pin itself. Every port budget below
 counts from that same point, so the macro's insertion is common to both ends of a port path. Two
 abutted instances time against each other on the frame-sync and scan hops, so the chip must also keep
-their mean arrivals within its own skew target.
+their mean arrivals within its skew target.
 
 Port budgets
 ------------
@@ -276,8 +276,8 @@ instance's ``scan_in_w``, ``scan_en_w`` and ``scan_mode_w`` and reads the east i
 so each of the pair's eight chains holds the flops of both instances, and no chain mixes clocks.
 
 Both clocks shift at 25 MHz (40 ns). The two clocks need no phase relation, since no chain crosses
-between them. ``scan_mode_w`` holds every reset released, ``scan_en_w`` selects the scan inputs and
-opens every clock gate, and ``pix_rst_n`` and ``apb_rst_n`` must stay high during scan. After scan both
+between them. ``scan_mode_w`` holds the resets released, ``scan_en_w`` selects the scan inputs and
+opens the clock gates, and ``pix_rst_n`` and ``apb_rst_n`` must stay high during scan. After scan both
 resets are pulsed, and the taps are written again. Shift-mode timing of the test top gives the hop
 @FIGURE:scan_hop_hold_slack_ns@ ns of hold slack at the fast corner (@FIGURE:run_flat_timing@).
 
