@@ -308,8 +308,9 @@ Taps are written to the pending registers and take effect together at a frame bo
 #. At each lead TUSER the pixel domain samples the synchronized commit request. The first lead frame
    whose TUSER samples it loads the whole pending set into the active taps when its stray row 0 starts.
    Row 0 starts when bin row 15 is complete (at the end of lead line 63) and the row engine is free.
-#. The load is acknowledged back to the APB domain. ``COMMIT.ARMED`` reads 0 from the third or
-   fourth ``apb_clk`` edge after the load, and the taps can then be written again.
+#. The load is acknowledged back to the APB domain. ``COMMIT.ARMED`` clears at the third ``apb_clk``
+   edge after the load, or at the fourth when a synchronizer resolves late, and the taps can then be
+   written again.
 
 The reference points of the boundary are the ``apb_clk`` edge that completes the COMMIT write (PENABLE
 and PREADY high) and the ``pix_clk`` edge that samples the lead TUSER beat. A commit that completes more
