@@ -10,6 +10,16 @@ JOBS ?= 8
 
 include tools/tools.mk
 
+# a stage is redone when its inputs' content changes, not their dates: each source stands for a
+# checksum file that is rewritten only when the source's content differs from the last one seen
+HASH_DIR := build/hash
+hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
+
+.PHONY: content-check
+$(HASH_DIR)/%.sha256: % content-check
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 TOP := slc
 RTL_LIST := rtl/slc.f
 FUNC_SDC := constraints/slc_func.sdc
@@ -89,7 +99,9 @@ cases-check:
 # synthesis at the slow corner
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_SDC_FILES := $(filter-out constraints/slc_pair%,$(wildcard constraints/*.sdc))
+
+$(NETLIST): $(call hashed,$(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(SYNTH_SDC_FILES) tools/synth.tcl)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(TOP),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_DIR))

@@ -9,7 +9,7 @@ PICTURE ?= doc/layout/slc_placed.png
 
 FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
-SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
+SDC_FILES = $(filter-out $(dir $(SDC))slc_pair%,$(wildcard $(dir $(SDC))*.sdc))
 
 .PHONY: floorplan scan pdn place groute cts route gds picture picture-routed check_floorplan
 
@@ -22,25 +22,25 @@ cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(NETLIST)
+$(BUILD_DIR)/1_floorplan.odb: $(call hashed,flow/floorplan.tcl flow/settings.tcl) $(NETLIST)
 	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD_DIR)/1_floorplan.log 2>&1
 
-$(BUILD_DIR)/2_scan.odb: flow/scan_swap.tcl flow/settings.tcl $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/2_scan.odb: $(call hashed,flow/scan_swap.tcl flow/settings.tcl) $(BUILD_DIR)/1_floorplan.odb
 	$(RUN_STAGE) flow/scan_swap.tcl > $(BUILD_DIR)/2_scan.log 2>&1
 
-$(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl flow/settings.tcl $(BUILD_DIR)/2_scan.odb
+$(BUILD_DIR)/3_pdn.odb: $(call hashed,flow/pdn.tcl flow/settings.tcl) $(BUILD_DIR)/2_scan.odb
 	$(RUN_STAGE) flow/pdn.tcl > $(BUILD_DIR)/3_pdn.log 2>&1
 
-$(BUILD_DIR)/4_place.odb: flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/4_place.odb: $(call hashed,flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/3_pdn.odb
 	$(RUN_STAGE) flow/place.tcl > $(BUILD_DIR)/4_place.log 2>&1
 
-$(BUILD_DIR)/5_groute.odb: flow/groute.tcl flow/settings.tcl $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/5_groute.odb: $(call hashed,flow/groute.tcl flow/settings.tcl) $(BUILD_DIR)/4_place.odb
 	$(RUN_STAGE) flow/groute.tcl > $(BUILD_DIR)/5_groute.log 2>&1
 
-$(BUILD_DIR)/6_cts.odb: flow/cts.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/5_groute.odb
+$(BUILD_DIR)/6_cts.odb: $(call hashed,flow/cts.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/5_groute.odb
 	$(RUN_STAGE) flow/cts.tcl > $(BUILD_DIR)/6_cts.log 2>&1
 
-$(BUILD_DIR)/final.odb: flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES) $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/final.odb: $(call hashed,flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/6_cts.odb
 	$(RUN_STAGE) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 
 # the layout stream, merged with the cells' and memories' drawn layouts in KLayout's Python
@@ -50,7 +50,7 @@ SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 GDS_LAYOUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(BUILD_DIR)/final.gds: flow/gds.py $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.gds: $(call hashed,flow/gds.py) $(BUILD_DIR)/final.odb
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --top slc --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
 	  --out $@ > $(BUILD_DIR)/8_gds.log 2>&1
