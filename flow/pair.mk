@@ -12,34 +12,64 @@ BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
 .PHONY: views pair-synth
 
-# views of the block, one router session for each corner with only that corner's libraries; the
-# routed database and its parasitics by default, or VIEW_DB=...6_cts.odb VIEW_PARASITICS=placement.
+# views of the block, one router session for each corner with only that corner's libraries and
+# parasitics; the routed database by default, or VIEW_DB=...6_cts.odb VIEW_PARASITICS=placement.
 # the database is no prerequisite, so that these targets never start the block's own flow; a
 # database newer than any view marks the views out of date instead
+VIEW_DIR := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_CPUS ?= 8-11
+VIEW_THREADS ?= 4
 VIEW_DB ?= $(BLOCK_DIR)/final.odb
-VIEW_PARASITICS ?= $(BLOCK_DIR)/final.spef
-VIEW_ENV = BUILD_DIR=$(BLOCK_DIR) VIEW_DB=$(VIEW_DB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=build/views
-VIEW_STALE := $(sort $(foreach view,$(BLOCK_VIEWS),$(shell test -f $(VIEW_DB) && test $(VIEW_DB) -nt $(view) && echo views-stale)))
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEW_DIR)/slc_%.spef)
+VIEW_ENV = BUILD_DIR=$(BLOCK_DIR) VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
+VIEW_RUN = taskset -c $(VIEW_CPUS) $(PNR) -no_init -exit -threads $(VIEW_THREADS)
+VIEW_STALE := $(sort $(foreach view,$(BLOCK_VIEWS) $(VIEW_SPEFS),$(shell test -f $(VIEW_DB) && test $(VIEW_DB) -nt $(view) && echo views-stale)))
 
 .PHONY: views-stale
 views: $(BLOCK_VIEWS) $(BLOCK_LEF)
 
-$(BLOCK_DIR)/slc_%.lib: flow/views.tcl flow/settings.tcl $(VIEW_STALE)
+# wire capacitance of the route stage's extraction, 12% over nominal at the slow corner and 12%
+# under at the fast one, the RC corners that sign-off extracts at
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1
+VIEW_CAPACITANCE_fast := 0.88
+
+$(VIEW_DIR)/slc_%.spef: $(VIEW_STALE)
+	test -f $(BLOCK_DIR)/final.spef || { echo "views: $(BLOCK_DIR)/final.spef is not built"; exit 1; }
+	mkdir -p $(VIEW_DIR)
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $(BLOCK_DIR)/final.spef > $@.part
+	head -n 40 $@.part | grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' || { echo "views: no capacitance unit in $(BLOCK_DIR)/final.spef"; exit 1; }
+	mv $@.part $@
+
+# the model, then its checks that carry a bound without clock latency raised by that latency
+$(BLOCK_DIR)/slc_%.lib: flow/views.tcl flow/settings.tcl scripts/raise_checks.py $(VIEW_STALE) \
+  $(if $(VIEW_PARASITICS),,$(VIEW_DIR)/slc_%.spef)
 	test -f $(VIEW_DB) || { echo "views: $(VIEW_DB) is not built"; exit 1; }
-	mkdir -p build/views/$*
-	$(VIEW_ENV) VIEW_CORNER=$* taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) \
-	  flow/views.tcl > build/views/$*/views.log 2>&1
+	mkdir -p $(VIEW_DIR)/$*
+	$(VIEW_ENV) VIEW_CORNER=$* $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/$*/views.log 2>&1
+	$(PYTHON) scripts/raise_checks.py --offsets $(VIEW_DIR)/$*/slc_$*.offsets --out $@ $(VIEW_DIR)/$*/slc_$*.raw.lib
 
 $(BLOCK_LEF): $(BLOCK_DIR)/slc_slow.lib
 
-# each model against the block's own timing at every port, corner by corner
+# each model against the routed block at every port, clock and check, corner by corner, the three
+# corners side by side; VIEW_MODELS=DIR checks the models in another folder
+VIEW_MODELS ?= $(BLOCK_DIR)
+VIEW_CHECK = $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_MODEL=$(VIEW_MODELS)/slc_$$corner.lib $(VIEW_RUN) flow/views_check.tcl
+
 .PHONY: views-check
-views-check: $(BLOCK_VIEWS) flow/views_check.tcl
+views-check: $(BLOCK_VIEWS) $(VIEW_SPEFS) flow/views_check.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(VIEW_DIR)/$$corner; \
+	  ( VIEW_SIDE=block $(VIEW_CHECK) > $(VIEW_DIR)/$$corner/check_block.log 2>&1 && \
+	    VIEW_SIDE=model $(VIEW_CHECK) > $(VIEW_DIR)/$$corner/check.log 2>&1; \
+	    echo $$? > $(VIEW_DIR)/$$corner/check.status ) & \
+	done; \
+	wait; \
 	failed=0; \
-	for corner in slow typ fast; do \
-	  $(VIEW_ENV) VIEW_CORNER=$$corner taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) \
-	    flow/views_check.tcl > build/views/$$corner/check.log 2>&1 || failed=1; \
-	  grep '^views:' build/views/$$corner/check.log; \
+	for corner in $(VIEW_CORNERS); do \
+	  grep -h -A20 '^views:' $(VIEW_DIR)/$$corner/check_block.log $(VIEW_DIR)/$$corner/check.log || true; \
+	  test "$$(cat $(VIEW_DIR)/$$corner/check.status)" = 0 || failed=1; \
 	done; \
 	test $$failed -eq 0
 

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set corner [env_or VIEW_CORNER slow]
 set view_db [env_or VIEW_DB $build_dir/final.odb]
-set view_parasitics [env_or VIEW_PARASITICS $build_dir/final.spef]
+set view_parasitics [env_or VIEW_PARASITICS build/views/${design}_$corner.spef]
 set view_dir [env_or VIEW_DIR build/views]/$corner
 set pin_clearance 0.42
 set pin_standoff 2.0
@@ -41,57 +41,48 @@ set ::clock_tree_built 0
 read_sdc $sdc_copy/[file tail $sdc_file]
 set_propagated_clock [all_clocks]
 
-# routed parasitics; a database before routing takes the placement estimate
+# parasitics of this corner; a database before routing takes the placement estimate
 source $rc_script
 if {$view_parasitics eq "placement"} {
   estimate_parasitics -placement
 } else {
   read_spef $view_parasitics
 }
+report_checks -path_delay max -group_path_count 5 -format end > $view_dir/${design}_$corner.setup.rpt
 
-# the block's own timing at its ports, for the comparison with the model, and a top with only the
-# block in it to time the model in the same way
-set ports [open $view_dir/${design}_$corner.ports w]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set name [get_full_name $port]
-  foreach delay {max min} {
-    set path [find_timing_paths -path_delay $delay -through $port -group_path_count 1]
-    if {[llength $path] > 0} {
-      puts $ports [format "%-22s %s %9.4f" $name $delay [get_property [lindex $path 0] slack]]
+# lockup latches launch only where they open, on the falling edge. Their D to Q arc is taken out
+# of the model, because through it the model writer added a rising-edge arc to scan_out_e that
+# the block does not have, 2.9 to 3.7 ns early for hold on the layout of 206bb35
+set latches [all_registers -level_sensitive -cells]
+foreach data [all_registers -level_sensitive -data_pins] {
+  set latch [get_cells -of_objects $data]
+  foreach output [get_pins -of_objects $latch -filter "direction == output"] {
+    set_disable_timing -from [get_property $data name] -to [get_property $output name] $latch
+  }
+}
+puts "views: D to Q arcs of [llength $latches] latches left out"
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.raw.lib
+
+# inputs that the constraints bound with set_max_delay -ignore_clock_latency (the resets, and scan
+# controls that reach the other clock's registers). A Liberty check counts the block's clock tree,
+# so the model would be optimistic there by the capture register's clock arrival. That arrival is
+# written out for each such arc, and the model's check is raised by it afterwards.
+set offsets [open $view_dir/${design}_$corner.offsets w]
+foreach port [all_inputs -no_clocks] {
+  foreach clock [all_clocks] {
+    set path [lindex [find_timing_paths -path_delay max -through $port -to $clock -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || ![$path is_path_delay] || [$path target_clk_delay] != 0.0} {
+      continue
+    }
+    set arrival [expr {([$path target_clk_arrival] - [$path target_clk_time]) * 1e9}]
+    if {$arrival > 0.0} {
+      puts $offsets [format "%s %s setup %.4f %s" [get_full_name $port] [get_full_name $clock] $arrival \
+        [get_full_name [get_property $path endpoint]]]
     }
   }
 }
-close $ports
-
-set buses {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set width 1
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> name bit]} {
-    set width [expr {$bit + 1}]
-  }
-  set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  if {![dict exists $buses $name] || [lindex [dict get $buses $name] 1] < $width} {
-    dict set buses $name [list $direction $width]
-  }
-}
-set wrapper [open $view_dir/${design}_view.v w]
-puts $wrapper "module ${design}_view ("
-puts $wrapper "  [join [dict keys $buses] ",\n  "]\n);"
-dict for {name port} $buses {
-  lassign $port direction width
-  puts $wrapper [format "  %s %s%s;" $direction [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}] $name]
-}
-puts $wrapper "  $design u_view ("
-puts $wrapper "    [join [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}] ",\n    "]\n  );"
-puts $wrapper "endmodule"
-close $wrapper
-report_checks -path_delay max -group_path_count 5 -format end > $view_dir/${design}_$corner.setup.rpt
-
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+close $offsets
 
 proc cut_box {box hole} {
   lassign $box x0 y0 x1 y1
