@@ -62,3 +62,36 @@ foreach inst [$block getInsts] {
   }
 }
 puts "capture: $captured flops fixed at the memory pins"
+
+# the frame-sync register drives fsync_e into the east neighbour on a 4.0 ns budget, so it stands at
+# the east pin, fixed, and the long wire from fsync_w is on the input side; synthesis put the port
+# behind the buffers that also carry the pulse to the readback snapshot, which the place stage takes
+# out of the port's path
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set fsync_port [$block findBTerm fsync_e]
+set driver [net_driver [$fsync_port getNet]]
+while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+}
+if {$driver eq "" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+  error "fsync_e is not driven by a register through buffers"
+}
+set fsync_register [$driver getInst]
+set pin_box [[lindex [$fsync_port getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set width [[$fsync_register getMaster] getWidth]
+set x [expr {([$core xMax] - $width) / $site_width * $site_width}]
+set y [expr {($pin_y - [$core yMin]) / $site_height_dbu * $site_height_dbu + [$core yMin]}]
+$fsync_register setOrient [dict get $row_orient $y]
+$fsync_register setLocation $x $y
+$fsync_register setPlacementStatus FIRM
+puts "capture: [$fsync_register getName] fixed at the fsync_e pin"

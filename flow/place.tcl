@@ -38,6 +38,12 @@ source flow/scan_stitch.tcl
 # scan controls, held constant in both modes, are left out
 buffer_ports -inputs -outputs
 
+# fsync_e straight from its register through its port buffer, both at the east pin
+set port_buffer [net_driver [[$block findBTerm fsync_e] getNet]]
+set buffer_input [[$port_buffer getInst] findITerm A]
+$buffer_input disconnect
+$buffer_input connect [[$fsync_register findITerm Q] getNet]
+
 # the scan controls are constant in both modes, which buffer_ports leaves out, but scan_mode_w
 # reaches every reset bypass and clock gate's test pin, 0.43 pF for the west neighbour to drive
 foreach name {scan_en_w scan_mode_w} {
