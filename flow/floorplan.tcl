@@ -71,14 +71,60 @@ foreach inst [$block getInsts] {
 # margins on the site and row grid
 set margin_x [snap_up $edge_margin $track_x_pitch]
 set margin_y [snap_up $edge_margin $site_height]
-set width_min [expr {2 * $margin_x + 3 * $lb_w + 4 * $channel_min}]
+set width_min [dict get [list \
+  row [expr {2 * $margin_x + 3 * $lb_w + 4 * $channel_min}] \
+  column [expr {2 * $margin_x + $east_strip_width + $lb_w + 2 * $cb_w + $correction_channel_width + 2 * $channel_min}] \
+  rows [expr {2 * $margin_x + $east_strip_width + 2 * $lb_w + $channel_min + $cb_w + 6 * $halo_x}]] $floorplan_topology]
 
-# macro places and keep-outs for a die of width W and height H with the notch's corner at (WN, HN)
-proc macro_layout {W H WN HN} {
-  global correction_channel_width margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height
-  global north_logic_height corner_band_height correction_band_height
+# the correction buffers in two facing pairs above the notch, with the output registers below them at
+# the corner; the channel between the columns carries the output data and the correction logic's
+# wiring past the memories: with only their halos between them it was a track short, and with cells
+# in it the pins of those cells overflowed its mouths
+# the correction buffers stand off the west edge by a channel of their own, since the wires from the
+# correction band to the corner and the north that pass west of them filled the margin alone
+proc west_column {HN} {
+  global correction_channel_width margin_x margin_y cb_w cb_h halo_y track_x_pitch site_height
+  global corner_band_height correction_band_height west_channel_width
+  set low_y [snap_up [expr {$HN + $margin_y + $corner_band_height}] $site_height]
+  set high_y [snap_up [expr {$low_y + $cb_h + $correction_band_height}] $site_height]
+  set west_x [snap_up [expr {$margin_x + $west_channel_width}] $track_x_pitch]
+  set east_x [snap_up [expr {$west_x + $cb_w + $correction_channel_width}] $track_x_pitch]
+  dict set places CB0 [list $west_x $low_y MX]
+  dict set places CB1 [list $west_x $high_y R0]
+  dict set places CB2 [list $east_x $low_y MX]
+  dict set places CB3 [list $east_x $high_y R0]
+  set channel [list [expr {$west_x + $cb_w}] [expr {$low_y - $halo_y}] $east_x [expr {$high_y + $cb_h + $halo_y}]]
+  set west [list $margin_x [expr {$low_y - $halo_y}] $west_x [expr {$high_y + $cb_h + $halo_y}]]
+  return [list $places [list $channel $west]]
+}
 
-  # line-buffer row under the north strip, pins down to lanes 0..2
+proc macro_size {name} {
+  global lb_w lb_h cb_w cb_h
+  if {[string match LB* $name]} {
+    return [list $lb_w $lb_h]
+  }
+  return [list $cb_w $cb_h]
+}
+
+proc halo_boxes {places} {
+  global halo_x halo_y
+  set boxes {}
+  dict for {name place} $places {
+    lassign $place x y
+    lassign [macro_size $name] w h
+    lappend boxes [list [expr {$x - $halo_x}] [expr {$y - $halo_y}] [expr {$x + $w + $halo_x}] [expr {$y + $h + $halo_y}]]
+  }
+  return $boxes
+}
+
+# macro places and keep-outs for a die of width W and height H with the notch's corner at (WN, HN),
+# one procedure for each topology; each returns the places, the keep-outs and the routing channels
+# that the line buffer leaves
+
+# row: the line buffer in one row of three under the north strip and two at the south edge
+proc macro_layout_row {W H WN HN} {
+  global margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height north_logic_height
+
   set gap [expr {($W - 2 * $margin_x - 3 * $lb_w) / 4.0}]
   set bin_y [snap_down [expr {$H - $margin_y - $north_logic_height - $cb_h}] $site_height]
   set lb_y [snap_down [expr {$bin_y - $halo_y - $lb_h}] $site_height]
@@ -86,43 +132,16 @@ proc macro_layout {W H WN HN} {
     set x [snap_down [expr {$margin_x + $gap + $i * ($lb_w + $gap)}] $track_x_pitch]
     dict set places LB$i [list $x $lb_y R0]
   }
-
-  # bin memories on the line-buffer row, pins up to binning and the input registers
   dict set places BIN_I [list [snap_down [expr {$W / 2.0 - $cb_w - $halo_x}] $track_x_pitch] $bin_y MX]
   dict set places BIN_Q [list [snap_up [expr {$W / 2.0 + $halo_x}] $track_x_pitch] $bin_y MX]
-
-  # south row flush with the east and south core edges, pins up to lanes 3 and 4
   set lb4_x [snap_down [expr {$W - $margin_x - $lb_w}] $track_x_pitch]
   set lb3_x [snap_down [expr {$lb4_x - 2 * $halo_x - $lb_w}] $track_x_pitch]
   dict set places LB3 [list $lb3_x $margin_y MX]
   dict set places LB4 [list $lb4_x $margin_y MX]
+  lassign [west_column $HN] west correction_channels
+  set places [dict merge $places $west]
 
-  # west column: two facing pairs above the notch, the output registers below them at the corner
-  set low_y [snap_up [expr {$HN + $margin_y + $corner_band_height}] $site_height]
-  set high_y [snap_up [expr {$low_y + $cb_h + $correction_band_height}] $site_height]
-  # the channel between the columns carries the output data and the correction logic's wiring
-  # past the memories; with only their halos between them it was a track short, and with cells in
-  # it the pins of those cells overflowed its mouths
-  set east_x [snap_up [expr {$margin_x + $cb_w + $correction_channel_width}] $track_x_pitch]
-  dict set places CB0 [list $margin_x $low_y MX]
-  dict set places CB1 [list $margin_x $high_y R0]
-  dict set places CB2 [list $east_x $low_y MX]
-  dict set places CB3 [list $east_x $high_y R0]
-
-  # keep-outs: halos, and the four routing gaps of the line-buffer row
-  set keepouts {}
-  dict for {name place} $places {
-    lassign $place x y
-    if {[string match LB* $name]} {
-      set w $lb_w
-      set h $lb_h
-    } else {
-      set w $cb_w
-      set h $cb_h
-    }
-    lappend keepouts [list [expr {$x - $halo_x}] [expr {$y - $halo_y}] [expr {$x + $w + $halo_x}] [expr {$y + $h + $halo_y}]]
-  }
-  lappend keepouts [list [expr {$margin_x + $cb_w}] [expr {$low_y - $halo_y}] $east_x [expr {$high_y + $cb_h + $halo_y}]]
+  set keepouts [concat [halo_boxes $places] $correction_channels]
   set gap_edges [list $margin_x]
   for {set i 0} {$i < 3} {incr i} {
     set x [lindex [dict get $places LB$i] 0]
@@ -143,6 +162,86 @@ proc macro_layout {W H WN HN} {
   lappend keepouts [list $margin_x $flank_y0 $bin_i_x $flank_y1]
   lappend keepouts [list [expr {$bin_q_x + $cb_w}] $flank_y0 [expr {$W - $margin_x}] $flank_y1]
   return [list $places [concat $keepouts $channels] $channels]
+}
+
+# column: the line buffer stacked along the east edge in facing pairs, LB0 over LB1 and LB2 over LB3
+# with two lanes in the band between each pair, and LB4 over the fourth band at the south edge; the
+# bands open west onto the row engine, and back-to-back memories share their halos. A strip of rows
+# east of the column holds the east ports' buffers and the frame-sync register
+proc macro_layout_column {W H WN HN} {
+  global margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height north_logic_height
+  global channel_min east_strip_width east_pocket_height
+
+  set top [expr {$H - $margin_y - $north_logic_height}]
+  set unit [expr {($top - $margin_y - 5 * $lb_h - 10 * $halo_y) / 5.0}]
+  set x [snap_down [expr {$W - $margin_x - $east_strip_width - $halo_x - $lb_w}] $track_x_pitch]
+  set y [expr {$top - $halo_y - $lb_h}]
+  set stack [list LB0 R0 [expr {2 * $unit + 2 * $halo_y}] LB1 MX [expr {2 * $halo_y}] LB2 R0 [expr {2 * $unit + 2 * $halo_y}] \
+    LB3 MX [expr {2 * $halo_y}] LB4 R0 0]
+  foreach {name orient below} $stack {
+    set y [snap_down $y $site_height]
+    dict set places $name [list $x $y $orient]
+    set y [expr {$y - $below - $lb_h}]
+  }
+
+  # bins under the north strip, west of the column by a channel, pins up to binning
+  set bin_y [snap_down [expr {$top - $cb_h}] $site_height]
+  set bin_q_x [snap_down [expr {$x - $halo_x - $channel_min - $halo_x - $cb_w}] $track_x_pitch]
+  set bin_i_x [snap_down [expr {$bin_q_x - 2 * $halo_x - $cb_w}] $track_x_pitch]
+  dict set places BIN_I [list $bin_i_x $bin_y MX]
+  dict set places BIN_Q [list $bin_q_x $bin_y MX]
+  lassign [west_column $HN] west correction_channels
+  set places [dict merge $places $west]
+
+  # the strip east of the column keeps rows only beside the side pins, for the port buffers and the
+  # frame-sync register; below them it is a routing channel, since cells placed there filled it
+  set strip [list [expr {$x + $lb_w + $halo_x}] $margin_y [expr {$W - $margin_x}] [expr {$top - $east_pocket_height}]]
+  set keepouts [concat [halo_boxes $places] $correction_channels [list $strip]]
+  set channels [list [list [expr {$bin_q_x + $cb_w + $halo_x}] [expr {$bin_y - $halo_y}] [expr {$x - $halo_x}] $top]]
+  return [list $places [concat $keepouts $channels] $channels]
+}
+
+# rows: the line buffer in two facing rows of two, LB0 and LB1 under the bins with their pins down and
+# LB2 and LB3 on the notch with their pins up, lanes 0 to 3 in the band between them, and LB4 at the
+# south edge east of the notch; the correction buffers stand in one column west of the rows. A band
+# between the notch and the lower row carries the row engine's wiring from the south to the correction
+# and the output to the notch's pins: with the row on the notch, all of it met at the corner
+proc macro_layout_rows {W H WN HN} {
+  global margin_x margin_y lb_w lb_h cb_w cb_h halo_x halo_y track_x_pitch site_height north_logic_height
+  global channel_min east_strip_width corner_band_height correction_band_height corner_channel_height
+
+  set top [expr {$H - $margin_y - $north_logic_height}]
+  set bin_y [snap_down [expr {$top - $cb_h}] $site_height]
+  set x_east [snap_down [expr {$W - $margin_x - $east_strip_width - $halo_x - $lb_w}] $track_x_pitch]
+  set x_west [snap_down [expr {$x_east - 2 * $halo_x - $channel_min - $lb_w}] $track_x_pitch]
+  set row_a_y [snap_down [expr {$bin_y - 2 * $halo_y - $lb_h}] $site_height]
+  set row_b_y [snap_up [expr {$HN + $margin_y + $corner_channel_height}] $site_height]
+  dict set places LB0 [list $x_west $row_a_y R0]
+  dict set places LB1 [list $x_east $row_a_y R0]
+  dict set places LB2 [list $x_west $row_b_y MX]
+  dict set places LB3 [list $x_east $row_b_y MX]
+  dict set places LB4 [list $x_east $margin_y MX]
+  dict set places BIN_I [list $x_west $bin_y MX]
+  dict set places BIN_Q [list [snap_up [expr {$x_west + $cb_w + 2 * $halo_x}] $track_x_pitch] $bin_y MX]
+
+  set y [snap_up [expr {$HN + $margin_y + $corner_band_height}] $site_height]
+  foreach {name orient above} [list CB0 MX $correction_band_height CB1 R0 [expr {2 * $halo_y}] \
+      CB2 MX $correction_band_height CB3 R0 0] {
+    dict set places $name [list $margin_x $y $orient]
+    set y [snap_up [expr {$y + $cb_h + $above}] $site_height]
+  }
+
+  set keepouts [halo_boxes $places]
+  set channels {}
+  foreach row_y [list $row_a_y $row_b_y] {
+    lappend channels [list [expr {$x_west + $lb_w}] [expr {$row_y - $halo_y}] $x_east [expr {$row_y + $lb_h + $halo_y}]]
+  }
+  return [list $places [concat $keepouts $channels] $channels]
+}
+
+proc macro_layout {W H WN HN} {
+  global floorplan_topology
+  return [macro_layout_$floorplan_topology $W $H $WN $HN]
 }
 
 # row pieces of the core at height y, less the keep-outs
@@ -218,14 +317,28 @@ lassign [die_for_height $high] die_w die_h notch_w notch_h places keepouts chann
 puts [format "floorplan: cells %.0f um2, die %.2f x %.2f um (%.2f:1), notch %.2f x %.2f um, free %.0f um2, utilization %.3f" \
   $cell_area $die_w $die_h [expr {$die_w / $die_h}] $notch_w $notch_h $free [expr {$cell_area / $free}]]
 
-# the west column and the lane bands must keep room between the macros
-set top_of_west [expr {[lindex [dict get $places CB1] 1] + $cb_h + $halo_y}]
-set lb_y [lindex [dict get $places LB0] 1]
-if {$top_of_west > $lb_y - $halo_y - 4 * $site_height} {
-  error "the west column reaches the line-buffer row"
-}
-if {[lindex [dict get $places LB3] 0] - $halo_x < $notch_w + $margin_x} {
-  error "the south row reaches the notch"
+# every memory with its halo inside the core's L and clear of the others
+set boxes [halo_boxes $places]
+foreach name [dict keys $places] box $boxes {
+  lassign [macro_size $name] w h
+  lassign [dict get $places $name] mx my
+  set inside_x [expr {$my < $notch_h + $margin_y - 1e-6 ? $notch_w + $margin_x : $margin_x}]
+  if {$mx < $inside_x - 1e-6 || $mx + $w > $die_w - $margin_x + 1e-6 || $my < $margin_y - 1e-6 || \
+      $my + $h > $die_h - $margin_y + 1e-6 || ($my < $notch_h + $margin_y - 1e-6 && $mx < $notch_w + $margin_x - 1e-6)} {
+    error "macro $name at $mx $my leaves the core"
+  }
+  foreach other [dict keys $places] other_box $boxes {
+    if {$other eq $name} {
+      continue
+    }
+    lassign $other_box ox0 oy0 ox1 oy1
+    lassign [dict get $places $other] ox oy
+    lassign [macro_size $other] ow oh
+    if {$mx < $ox + $ow + $halo_x - 1e-6 && $ox < $mx + $w + $halo_x - 1e-6 && \
+        $my < $oy + $oh + $halo_y - 1e-6 && $oy < $my + $h + $halo_y - 1e-6} {
+      error "macros $name and $other overlap with their halos"
+    }
+  }
 }
 
 # die polygon: OpenROAD takes an L-shaped die and core, so the notch is no rectangle with a blockage

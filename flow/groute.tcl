@@ -37,26 +37,36 @@ report_tns >> $reports/5_groute.rpt
 report_checks -path_delay max -group_path_count $report_paths -format end > $reports/5_groute_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $reports/5_groute_paths.rpt
 
-# nets through the line-buffer row: Metal2 and Metal4 pass only in its four gaps, since the
-# memories block Metal1 to Metal4, and Metal5 and TopMetal1 pass over them
+# nets through each row of line-buffer memories: Metal2 and Metal4 pass only in the row's gaps, since
+# the memories block Metal1 to Metal4, and Metal5 and TopMetal1 pass over them
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set row {}
+set rows {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_lb([0-2])} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
-    dict set row $index [$inst getBBox]
+  if {[regexp {u_lb([0-4])} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] LB$index [$box yMax]]
   }
 }
-set edges [list [$core xMin]]
-foreach index {0 1 2} {
-  lappend edges [[dict get $row $index] xMin] [[dict get $row $index] xMax]
-}
-lappend edges [$core xMax]
-set middle [expr {([[dict get $row 0] yMin] + [[dict get $row 0] yMax]) / 2}]
+
+# a row of two or more memories has gaps from the core's west edge to its first memory, between
+# its memories and on to the east edge; a memory alone in its row has no gap to count
 set gaps {}
-foreach {x0 x1} $edges name {west LB0/LB1 LB1/LB2 east} {
-  lappend gaps $name $x0 $x1
+dict for {y members} $rows {
+  if {[llength $members] < 2} {
+    continue
+  }
+  set edge [$core xMin]
+  set previous west
+  foreach member [lsort -integer -index 0 $members] {
+    lassign $member x0 x1 name top
+    set middle [expr {($y + $top) / 2}]
+    lappend gaps $previous/$name $edge $x0 $middle
+    set edge $x1
+    set previous $name
+  }
+  lappend gaps $previous/east $edge [$core xMax] $middle
 }
 
 set through {}
@@ -69,19 +79,16 @@ foreach net [$block getNets] {
   set over_used 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    if {[$box yMin] > $middle || [$box yMax] < $middle} {
-      continue
-    }
     set layer [[$guide getLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$layer in {Metal2 Metal4}} {
-      foreach {name x0 x1} $gaps {
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
-          dict set gaps_used $name 1
-        }
+    foreach {name x0 x1 middle} $gaps {
+      if {[$box yMin] > $middle || [$box yMax] < $middle} {
+        continue
       }
-    } elseif {$layer eq "TopMetal1"} {
-      set over_used 1
+      if {$layer in {Metal2 Metal4} && [$box xMax] >= $x0 && [$box xMin] <= $x1} {
+        dict set gaps_used $name 1
+      } elseif {$layer eq "TopMetal1"} {
+        set over_used 1
+      }
     }
   }
   foreach name [dict keys $gaps_used] {
@@ -93,11 +100,12 @@ foreach net [$block getNets] {
 }
 
 set channel_report [open $reports/5_groute_channels.rpt w]
-puts $channel_report [format "%-8s %10s %10s %8s %14s" gap x_from x_to nets "Metal2+4 tracks"]
-foreach {name x0 x1} $gaps {
+puts $channel_report [format "%-12s %10s %10s %10s %8s %14s" gap x_from x_to y_middle nets "Metal2+4 tracks"]
+foreach {name x0 x1 middle} $gaps {
   set nets [expr {[dict exists $through $name] ? [dict get $through $name] : 0}]
   set tracks [expr {2 * int(($x1 - $x0) / ($track_x_pitch * $dbu))}]
-  puts $channel_report [format "%-8s %10.2f %10.2f %8d %14d" $name [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $nets $tracks]
+  puts $channel_report [format "%-12s %10.2f %10.2f %10.2f %8d %14d" $name [expr {$x0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$middle / double($dbu)}] $nets $tracks]
 }
 puts $channel_report "nets over the memories on TopMetal1 only: $over"
 close $channel_report

@@ -31,6 +31,7 @@ set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 
 # floorplan
+set floorplan_topology [env_or FLOORPLAN_TOPOLOGY column]
 set utilization 0.63
 set aspect_ratio 1.3
 set notch_width_share 0.30
@@ -39,7 +40,11 @@ set edge_margin 10.0
 set halo_x 10.08
 set halo_y 15.12
 set channel_min 30.0
+set east_strip_width 40.0
+set east_pocket_height 220.0
+set corner_channel_height 60.0
 set correction_channel_width 40.0
+set west_channel_width 20.0
 set row_min_width 10.0
 set north_logic_height 60.0
 set corner_band_height 50.0

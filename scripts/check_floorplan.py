@@ -9,9 +9,17 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# which way each memory's pins face (R0 pins down, MX pins up): to the lanes, the binning and the correction
-ORIENTATIONS = {'LB0': 'N', 'LB1': 'N', 'LB2': 'N', 'LB3': 'FS', 'LB4': 'FS', 'BIN_I': 'FS', 'BIN_Q': 'FS',
-                'CB0': 'FS', 'CB1': 'N', 'CB2': 'FS', 'CB3': 'N'}
+# which way each memory's pins face (R0 pins down, MX pins up) in each topology: to the lanes, the
+# binning and the correction
+CORRECTION = {'CB0': 'FS', 'CB1': 'N', 'CB2': 'FS', 'CB3': 'N'}
+ORIENTATIONS = {
+    'row': {'LB0': 'N', 'LB1': 'N', 'LB2': 'N', 'LB3': 'FS', 'LB4': 'FS', 'BIN_I': 'FS', 'BIN_Q': 'FS', **CORRECTION},
+    'column': {'LB0': 'N', 'LB1': 'FS', 'LB2': 'N', 'LB3': 'FS', 'LB4': 'N', 'BIN_I': 'FS', 'BIN_Q': 'FS', **CORRECTION},
+    'rows': {'LB0': 'N', 'LB1': 'N', 'LB2': 'FS', 'LB3': 'FS', 'LB4': 'FS', 'BIN_I': 'FS', 'BIN_Q': 'FS', **CORRECTION},
+}
+# the outline's goals: the bounding box's aspect ratio and the notch's shares of it
+ASPECT_TOLERANCE = 0.05
+NOTCH_TOLERANCE = 0.03
 ORIENT_NAMES = {'N': 'R0', 'FS': 'MX'}
 LAYER_ORDER = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
 PASS_THROUGH = {'A': 'X', 'CLK': 'GCLK'}
@@ -27,7 +35,8 @@ def fail(message):
 def settings():
     script = ('source flow/settings.tcl\n'
               'foreach name {utilization aspect_ratio notch_width_share notch_height_share edge_margin halo_x halo_y '
-              'utilization_limit scan_enable_fanout tech_lef cell_lef channel_min lb_master scan_sync_first_stage notch_pin_inset clean_band_width} '
+              'utilization_limit scan_enable_fanout tech_lef cell_lef channel_min lb_master scan_sync_first_stage notch_pin_inset clean_band_width '
+              'floorplan_topology} '
               '{ puts "$name\\t[set $name]" }\n'
               'dict for {role pattern} $macro_roles { puts "role_$role\\t$pattern" }\n'
               'puts "macro_lefs\\t[join $macro_lefs { }]"\n'
@@ -182,20 +191,23 @@ def main():
             fail('die has no south-west notch')
     aspect = width / height
     print('die %.2f x %.2f um (%.2f:1), notch %.2f x %.2f um' % (width / dbu, height / dbu, aspect, notch[0] / dbu, notch[1] / dbu))
-    # the die is as wide as the aspect ratio asks, or as the line-buffer row needs where that is wider
-    row_width = 2 * margin + 3 * masters[values['lb_master']]['size'][0] * dbu + 4 * float(values['channel_min']) * dbu
-    if aspect < float(values['aspect_ratio']) - 0.1 or \
-            (aspect > float(values['aspect_ratio']) + 0.1 and width > row_width + 2 * dbu):
-        fail('aspect ratio %.2f, planned %s or the line-buffer row' % (aspect, values['aspect_ratio']))
-    if abs(notch[0] / width - float(values['notch_width_share'])) > 0.03 or \
-            abs(notch[1] / height - float(values['notch_height_share'])) > 0.03:
-        fail('notch %.0f%% x %.0f%% of the die' % (100 * notch[0] / width, 100 * notch[1] / height))
+    if abs(aspect - float(values['aspect_ratio'])) > ASPECT_TOLERANCE:
+        fail('aspect ratio %.2f, planned %s within %.2f' % (aspect, values['aspect_ratio'], ASPECT_TOLERANCE))
+    if abs(notch[0] / width - float(values['notch_width_share'])) > NOTCH_TOLERANCE or \
+            abs(notch[1] / height - float(values['notch_height_share'])) > NOTCH_TOLERANCE:
+        fail('notch %.1f%% x %.1f%% of the bounding box, planned %.0f%% x %.0f%% within %.0f points' % (
+            100 * notch[0] / width, 100 * notch[1] / height, 100 * float(values['notch_width_share']),
+            100 * float(values['notch_height_share']), 100 * NOTCH_TOLERANCE))
     core = [(max(margin, min(x, width - margin)), max(margin, min(y, height - margin))) for x, y in die]
     core = [(notch[0] + margin if x == notch[0] else x, notch[1] + margin if y == notch[1] else y) for x, y in core]
 
     # macros: legal, facing their logic, apart by their halos
     halo_x = float(values['halo_x']) * dbu
     halo_y = float(values['halo_y']) * dbu
+    facing = ORIENTATIONS.get(values['floorplan_topology'])
+    if facing is None:
+        fail('floorplan topology %s is unknown' % values['floorplan_topology'])
+        facing = {}
     macros = {}
     for name, component in layout['components'].items():
         master = masters.get(component['master'])
@@ -218,10 +230,10 @@ def main():
                 roles.append(key[len('role_'):] + [group for group in match.groups() if group][0].upper())
         if orient not in ORIENT_NAMES:
             fail('macro %s in orientation %s, only R0 and MX are allowed' % (name, orient))
-        elif len(roles) != 1 or roles[0] not in ORIENTATIONS:
+        elif len(roles) != 1 or roles[0] not in facing:
             fail('macro %s has no role in the floorplan' % name)
-        elif orient != ORIENTATIONS[roles[0]]:
-            fail('macro %s in %s, its pins must face its logic in %s' % (name, ORIENT_NAMES[orient], ORIENT_NAMES[ORIENTATIONS[roles[0]]]))
+        elif orient != facing[roles[0]]:
+            fail('macro %s in %s, its pins must face its logic in %s' % (name, ORIENT_NAMES[orient], ORIENT_NAMES[facing[roles[0]]]))
         if box[0] % 5 or box[1] % 5:
             fail('macro %s off the manufacturing grid' % name)
         if box[0] % 480 or box[1] % 3780:
