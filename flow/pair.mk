@@ -61,7 +61,9 @@ VIEW_CHECK = $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_MODEL=$(VIEW_MODELS)/slc_$$co
 views-check: $(BLOCK_VIEWS) $(VIEW_SPEFS) flow/views_check.tcl
 	for corner in $(VIEW_CORNERS); do \
 	  mkdir -p $(VIEW_DIR)/$$corner; \
-	  ( VIEW_SIDE=block $(VIEW_CHECK) > $(VIEW_DIR)/$$corner/check_block.log 2>&1 && \
+	  rm -f $(VIEW_DIR)/$$corner/check.status $(VIEW_DIR)/$$corner/check_block.log $(VIEW_DIR)/$$corner/check.log; \
+	  ( set +e; \
+	    VIEW_SIDE=block $(VIEW_CHECK) > $(VIEW_DIR)/$$corner/check_block.log 2>&1 && \
 	    VIEW_SIDE=model $(VIEW_CHECK) > $(VIEW_DIR)/$$corner/check.log 2>&1; \
 	    echo $$? > $(VIEW_DIR)/$$corner/check.status ) & \
 	done; \
@@ -69,7 +71,7 @@ views-check: $(BLOCK_VIEWS) $(VIEW_SPEFS) flow/views_check.tcl
 	failed=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  grep -h -A20 '^views:' $(VIEW_DIR)/$$corner/check_block.log $(VIEW_DIR)/$$corner/check.log || true; \
-	  test "$$(cat $(VIEW_DIR)/$$corner/check.status)" = 0 || failed=1; \
+	  test "$$(cat $(VIEW_DIR)/$$corner/check.status 2>/dev/null)" = 0 || failed=1; \
 	done; \
 	test $$failed -eq 0
 

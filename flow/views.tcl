@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set corner [env_or VIEW_CORNER slow]
 set view_db [env_or VIEW_DB $build_dir/final.odb]
-set view_parasitics [env_or VIEW_PARASITICS build/views/${design}_$corner.spef]
+set view_parasitics [env_or VIEW_PARASITICS [env_or VIEW_DIR build/views]/${design}_$corner.spef]
 set view_dir [env_or VIEW_DIR build/views]/$corner
 set pin_clearance 0.42
 set pin_standoff 2.0

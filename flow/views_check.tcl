@@ -3,7 +3,7 @@ source flow/settings.tcl
 set corner [env_or VIEW_CORNER slow]
 set side [env_or VIEW_SIDE model]
 set view_db [env_or VIEW_DB $build_dir/final.odb]
-set view_parasitics [env_or VIEW_PARASITICS build/views/${design}_$corner.spef]
+set view_parasitics [env_or VIEW_PARASITICS [env_or VIEW_DIR build/views]/${design}_$corner.spef]
 set view_model [env_or VIEW_MODEL $build_dir/${design}_$corner.lib]
 set check_dir [env_or VIEW_DIR build/views]/$corner/check
 set view_limit [env_or VIEW_LIMIT 0.160]
