@@ -1,14 +1,12 @@
 source flow/pair/settings.tcl
+source flow/pair/corners.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
 }
 read_db $build_dir/3_place.odb
-read_sdc $sdc_file
+define_corner_scenes
+read_corner_constraints $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
@@ -66,18 +64,14 @@ foreach cell $clock_cells {
 
 # timing on the built tree at both corners
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_corner_constraints $sdc_file
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $report_paths -format end > $reports/4_cts_unrepaired_setup.rpt
 report_checks -path_delay min -group_path_count $report_paths -format end > $reports/4_cts_unrepaired_hold.rpt
 
 repair_design
 repair_timing -setup
-# the blocks' inputs hold for as long as their own trees take, and the ports count from the clock
-# ports, so every input gets delay cells; they may take setup slack, which the inputs have in hand
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -warn_on_max_buffer_count -allow_setup_violations
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -warn_on_max_buffer_count -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/2_pdn.odb
+set pair_corner slow
 read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers

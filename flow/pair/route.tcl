@@ -1,16 +1,13 @@
 source flow/pair/settings.tcl
+source flow/pair/corners.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
 }
 read_db $build_dir/4_cts.odb
+define_corner_scenes
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_corner_constraints $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
@@ -96,7 +93,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -warn_on_max_buffer_count -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

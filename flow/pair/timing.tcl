@@ -9,6 +9,7 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+set pair_corner $corner
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
