@@ -4,6 +4,7 @@ source flow/settings.tcl
 set mode [env_or FLAT_MODE func]
 set corner [env_or FLAT_CORNER slow]
 set flat_dir [env_or FLAT_REPORT_DIR build/flat]
+file mkdir $flat_dir
 set signoff_dir [env_or FLAT_SIGNOFF_DIR build/signoff]
 set pair_dir [env_or FLAT_PAIR_DIR build/slc_pair]
 set corner_libs [dict create slow $slow_libs fast $fast_libs]
@@ -58,6 +59,29 @@ lassign [pick_layout pair [list \
 set inputs [lsearch -all -inline -not [list $macro_netlist $macro_parasitics $pair_netlist $pair_parasitics] {}]
 set input_times [lmap file $inputs {file mtime $file}]
 
+# the flows extract at the rules' nominal capacitance, which sign-off scales to its RC corner, so
+# their files are read through a copy scaled alike; sign-off's own files are read as they are
+set capacitance [dict get [env_or RC_CAPACITANCE {}] $corner]
+proc scaled {file level capacitance} {
+  global flat_dir corner
+  set copy $flat_dir/${level}_$corner.spef
+  exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $capacitance PF/" $file > $copy
+  if {[catch {exec head -n 40 $copy | grep -q "^\\*C_UNIT $capacitance PF\$"}]} {
+    error "$file: no capacitance unit of 1 PF to scale"
+  }
+  return $copy
+}
+set macro_spef $macro_parasitics
+if {[string match routed* $macro_label]} {
+  set macro_spef [scaled $macro_parasitics macro $capacitance]
+  append macro_label ", capacitance times $capacitance"
+}
+set pair_spef $pair_parasitics
+if {[string match routed* $pair_label]} {
+  set pair_spef [scaled $pair_parasitics pair $capacitance]
+  append pair_label ", capacitance times $capacitance"
+}
+
 # design, linked flat across both instances
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
@@ -65,6 +89,15 @@ foreach lib [dict get $corner_libs $corner] {
 read_verilog $macro_netlist
 read_verilog $pair_netlist
 link_design slc_pair
+
+# parasitics, each instance's under its path, ahead of the constraints, whose reference registers
+# are found from the clock arrivals
+foreach instance {u_f0 u_f1} {
+  read_spef -path $instance $macro_spef
+}
+if {$pair_spef ne ""} {
+  read_spef $pair_spef
+}
 
 # constraints after the tree
 # the pair's constraints leave the crossings between pix_clk and apb_clk to the instances, which flat
@@ -74,12 +107,9 @@ read_sdc $pair_sdc
 read_sdc $constraints_dir/slc_exceptions.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics, each instance's under its path
-foreach instance {u_f0 u_f1} {
-  read_spef -path $instance $macro_parasitics
-}
-if {$pair_parasitics ne ""} {
-  read_spef $pair_parasitics
+# the ports' loads of the constraints count only once the top's parasitics are read again
+if {$pair_spef ne ""} {
+  read_spef $pair_spef
 }
 with_output_to_variable text {report_parasitic_annotation}
 if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated] ||
@@ -96,6 +126,40 @@ foreach file $inputs time $input_times {
 
 set failures {}
 set paths [open $flat_dir/flat_${mode}_${corner}_paths.rpt w]
+
+# the insertion that the pair's constraints add behind the blocks' clock pins where the blocks are
+# their views, against the registers' mean arrival here less the arrival at the first cells inside
+# the pins; a difference moves every port budget of the pair flow and of sign-off by as much
+source $constraints_dir/slc_pair_insertion.sdc
+set insertion_tolerance [env_or FLAT_INSERTION_TOLERANCE 0.02]
+proc midpoint {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rise arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set insertion_rows {}
+foreach clock {pix_clk apb_clk} {
+  set entries {}
+  foreach instance {u_f0 u_f1} {
+    foreach pin [get_pins -of_objects [get_nets $instance/$clock] -filter "direction == input"] {
+      if {![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend entries [midpoint $pin $clock]
+      }
+    }
+  }
+  if {![llength $entries]} {
+    error "no cell inside the blocks on their clock nets $clock"
+  }
+  set measured [expr {[mean_clock_arrival $clock] - [tcl::mathop::+ {*}$entries] / [llength $entries]}]
+  set given [dict get $block_insertion $corner $clock]
+  set difference [expr {$measured - $given}]
+  lappend insertion_rows [format "%-8s %9.3f %11.3f %10.3f" $clock $measured $given $difference]
+  if {abs($difference) > $insertion_tolerance} {
+    lappend failures [format "insertion %s: %.3f ns here, %.3f ns in the constraints" $clock $measured $given]
+  }
+}
 
 # worst slack of each path group
 set group_slacks {}
@@ -154,7 +218,9 @@ set request_east [get_ports {apbe_psel apbe_penable apbe_pwrite apbe_paddr* apbe
 set return_east [get_ports {apbe_prdata* apbe_pready apbe_pslverr}]
 set return_west [get_ports {apbw_prdata* apbw_pready apbw_pslverr}]
 set hops [list \
+  "frame sync in" func [list -from [get_ports fsync_w]] \
   "frame sync" func [list -through [get_pins u_f0/fsync_e]] \
+  "frame sync out" func [list -to [get_ports fsync_e]] \
   "apb request, both feedthroughs" func [list -from $request_west -to $request_east] \
   "apb request into u_f1" func [list -from $request_west \
     -through [get_pins {u_f1/apbw_psel u_f1/apbw_penable u_f1/apbw_pwrite u_f1/apbw_paddr* u_f1/apbw_pwdata*}] \
@@ -204,6 +270,10 @@ puts $out "drivers without parasitics: $unannotated"
 # driver but not its resistance
 puts $out "drivers on nets only partly annotated: $partial"
 puts $out ""
+puts $out "blocks' clock insertion behind their clock pins, ns, within $insertion_tolerance"
+puts $out [format "%-8s %9s %11s %10s" clock measured constraints difference]
+puts $out [join $insertion_rows \n]
+puts $out ""
 puts $out "worst slack by path group, ns"
 puts $out [format "%-16s %8s %8s" group setup hold]
 dict for {group slacks} $group_slacks {
@@ -222,7 +292,7 @@ dict for {group slacks} $group_slacks {
   puts $out [format "%-16s %8s %8s" $group {*}$columns]
 }
 puts $out ""
-puts $out "hops across the abutment: worst slack and the time spent in each instance, ns"
+puts $out "hops across the abutment and the frame-sync ports: worst slack and the time spent in each instance, ns"
 puts $out [format "%-32s %-5s %8s %6s %6s  %s" hop check slack u_f0 u_f1 "startpoint -> endpoint"]
 puts $out [join $rows \n]
 puts $out ""
