@@ -84,21 +84,59 @@ global_connect
 detailed_placement
 check_placement
 
+# the router lists each gcell edge over its adjusted capacity in the congestion report, which it
+# writes only where there is one, and it goes on over edges that still have free tracks; it also
+# writes the database's markers of an earlier route into the report, so both go before each route,
+# and the first route's report is kept apart
+proc clear_congestion {file} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete -force $file
+}
+
+proc congested_edges {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set in [open $file]
+  set count [regexp -all {violation type} [read $in]]
+  close $in
+  return $count
+}
+
 # global route with repair on the routed wires
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/5_groute_congestion.rpt
+set congestion $reports/5_groute_congestion.rpt
+clear_congestion $congestion
+file delete -force $reports/5_groute_congestion_first.rpt
+global_route -congestion_report_file $congestion
+set first_overflow [congested_edges $congestion]
+if {$first_overflow > 0} {
+  file rename -force $congestion $reports/5_groute_congestion_first.rpt
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+clear_congestion $congestion
 global_route -end_incremental
+set overflow [congested_edges $congestion]
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/5_groute.rpt
 report_worst_slack -min >> $reports/5_groute.rpt
+
+# detailed routing only from a global route without overflow
+puts "global route: $first_overflow congested gcell edges, $overflow after repair"
+write_db $build_dir/5_groute.odb
+if {$first_overflow > 0 || $overflow > 0} {
+  error "detailed routing skipped: the global route overflows, see $reports/5_groute_congestion*.rpt"
+}
 
 # antennas on the global routes, fill, then the router
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -73,5 +73,8 @@ set route_time_limit 1800
 set link_length 1.0
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# the blocks' abstract leaves one track open at each notch pin, and any reserve on a pin's layer
+# rounds the gcell edges there below the pins that cross them, so only Metal2, which reaches the
+# cells' pins, keeps one
+set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set report_paths 20
