@@ -71,12 +71,15 @@ FLAT_CORNERS := slow fast
 .PHONY: flat-timing
 
 # the pair timed flat, one session for each mode and corner, on the latest layout of each level
-# the stand-ins stand for the layouts that are not routed yet, and each table names what it read
+# the stand-ins stand for the layouts that are not routed yet, and each table names what it read.
+# negative slack passes only while the pending list names it, and that row must go once none is left
+FLAT_PENDING := flow:slc_pair:flat_slack
+
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/flat_*.rpt
 	BUILD_DIR=$(BUILD_DIR) FLAT_REPORT_DIR=$(FLAT_DIR) $(RUN_TIMER) scripts/flat_standin.tcl > $(FLAT_DIR)/standin.log 2>&1
-	failed=0; \
+	failed=0; negative=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
@@ -88,12 +91,12 @@ flat-timing:
 	      result=$$(sed -n 's/^result *//p' $(FLAT_DIR)/flat_$${mode}_$$corner.rpt); \
 	      echo "$$mode $$corner: $$result, $$(( $$(date +%s) - start )) s"; \
 	      if [ $$session = 1 ]; then \
-	        if echo "$$result" | sed 's/^FAIL: //' | tr ';' '\n' | grep -qv '^ *[a-z_]*: \(setup\|hold\) slack -'; then \
+	        if echo "$$result" | sed 's/^FAIL: //' | tr ';' '\n' | grep -qv '^ *[^:]*: \(setup\|hold\) slack -'; then \
 	          failed=1; \
-	        elif grep -q '^flow:slc_pair:flat_slack ' signoff/pending; then \
-	          echo "$$mode $$corner: negative slack listed in signoff/pending"; \
+	        elif grep -q '^$(FLAT_PENDING) ' signoff/pending; then \
+	          negative=1; echo "$$mode $$corner: negative slack listed in signoff/pending"; \
 	        else \
-	          failed=1; \
+	          negative=1; failed=1; \
 	        fi; \
 	      fi; \
 	    else \
@@ -102,4 +105,7 @@ flat-timing:
 	    fi; \
 	  done; \
 	done; \
+	if [ $$failed = 0 ] && [ $$negative = 0 ] && grep -q '^$(FLAT_PENDING) ' signoff/pending; then \
+	  failed=1; echo "flat timing: no negative slack, but the pending row $(FLAT_PENDING) stands"; \
+	fi; \
 	test $$failed -eq 0
