@@ -129,9 +129,11 @@ set paths [open $flat_dir/flat_${mode}_${corner}_paths.rpt w]
 
 # the insertion that the pair's constraints add behind the blocks' clock pins where the blocks are
 # their views, against the registers' mean arrival here less the arrival at the first cells inside
-# the pins; a difference moves every port budget of the pair flow and of sign-off by as much
+# the pins; a difference moves every port budget of the pair flow and of sign-off by as much. the
+# constraints take the flows' extraction, which the views are written from, and sign-off's own
+# extraction of the block gives up to 0.042 ns more at the fast corner, hence the tolerance
 source $constraints_dir/slc_pair_insertion.sdc
-set insertion_tolerance [env_or FLAT_INSERTION_TOLERANCE 0.02]
+set insertion_tolerance [env_or FLAT_INSERTION_TOLERANCE 0.05]
 proc midpoint {pin clock} {
   with_output_to_variable text [list report_arrival -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
