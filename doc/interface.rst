@@ -8,8 +8,14 @@ The arithmetic of the bins, the stray map, the fit and the correction is given i
 
 The two clocks are asynchronous. ``pix_clk`` runs at 125 MHz (8.0 ns) and ``apb_clk`` at 50 MHz
 (20.0 ns), and both run at 25 MHz (40 ns) in scan shift. Inputs are sampled at the rising edge of their
-clock and outputs change after it, except ``scan_out_e``, which changes while its clock is low. A cycle
-is a ``pix_clk`` cycle unless ``apb_clk`` is named.
+clock and outputs change after it, with two exceptions. ``scan_out_e`` changes while its clock is low.
+Four paths carry no register: the APB request from ``apbw_*`` to ``apbe_*``, the east return from
+``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` to ``apbw_*`` while another instance answers, and
+``scan_en_w`` and ``scan_mode_w`` to ``scan_en_e`` and ``scan_mode_e``. Each of these paths takes at most
+2.0 ns from its input pin to its output pin, which the timing constraints hold.
+
+A cycle is a ``pix_clk`` cycle unless ``apb_clk`` is named. An edge is a rising edge, and edge n+k is
+the k-th edge of the same clock after edge n.
 
 Ports of slc
 ------------
@@ -61,7 +67,8 @@ Ports of slc
    * - ``apbw_prdata[31:0]``, ``apbw_pready``, ``apbw_pslverr``
      - out
      - apb_clk
-     - APB response to the west, of this instance or of the east neighbour
+     - APB response to the west, from registers of this instance, or the east neighbour's passed
+       through without a register
    * - ``apbe_psel``, ``apbe_penable``, ``apbe_pwrite``, ``apbe_paddr[12:0]``, ``apbe_pwdata[31:0]``
      - out
      - apb_clk
@@ -89,7 +96,7 @@ Ports of slc
    * - ``scan_en_e``, ``scan_mode_e``
      - out
      -
-     - ``scan_en_w`` and ``scan_mode_w`` passed through buffers
+     - ``scan_en_w`` and ``scan_mode_w`` passed through buffers, without a register
    * - ``scan_out_e[7:0]``
      - out
      - both
@@ -119,16 +126,72 @@ Item                   Rule
 Line                   640 beats, TLAST on beat 639
 Frame                  480 lines, TUSER on beat 0 of line 0
 Gaps                   TVALID may be low in any cycle
-Lag stream             the frame of the lead stream, starting 72 lines after it
+Lag stream             the frame of the lead stream, starting 72 lines after it within the window
+                       given in Stray rows, with the line and frame period of the lead stream
 Lag line end           at least four cycles with ``lag_tvalid`` low after each lag TLAST
 Line and frame timing  the design is sized for 800-cycle lines and 520-line frames (416,000 cycles)
 =====================  ================================================================================
 
-With lead lines shorter than 800 cycles stray rows start late, which ``ROW_CYCLES`` shows, and can be
-abandoned. The four rows of the correction buffer are placed for the 72-line offset, so at another
-offset some stray rows are gone or not yet written when the lag stream needs them. Such a row counts
-as zero and sets ``ROW_MISSING``. If a lag line starts less than four cycles after the TLAST before it,
-the corrected values of its first beats are not defined, while TVALID, TUSER and TLAST still pass.
+Stray rows
+~~~~~~~~~~
+
+Stray row q of a frame is computed from bin rows q-15 to q+15 and written into slot q mod 4 of the
+correction buffer, where the lag stream reads it. In the table, T is the edge that samples the TLAST
+beat of the lead line named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Timing
+   * - Bin row q complete
+     - edge T+5, for the TLAST of lead line 4q+3
+   * - Stray row q due
+     - when bin row q+15 is complete, for q up to 104. Rows 105 to 119 fall due on a cadence of
+       3,200 cycles after bin row 119 is complete, row 105 first, so row 119 is due 48,000 cycles
+       after it.
+   * - Stray row q starts
+     - two edges after it is due (edge T+7 for the TLAST of lead line 4q+63) if the row engine is
+       free. Rows start in order, and a row that finds the engine busy starts 2,721 cycles after the
+       row before it started, or up to two cycles later where binning writes delay that row.
+   * - Last write of row q
+     - 2,723 cycles after its start, up to 2,725 where binning writes take the line buffer while the
+       row is computed. The row can be read from the next edge on.
+   * - Row q overwritten
+     - when row q+4 starts
+   * - Row q abandoned
+     - if it has not started when bin row q+16 is complete, when row 0 of the next frame falls due
+       (rows 105 to 119), or when its frame faults (Framing)
+
+The lag stream reads row j for the first time at the first beat of lag line 4j-2, whose column 0 it
+fetches ahead of the beat and fetches again while the row is missing, and for the last time at beat
+633 of lag line 4j+5. With both streams in 800-cycle lines of 640 consecutive beats, every row is in
+the buffer when the lag stream needs it if each lag line y starts between 55,375 and 59,211 cycles
+after lead line y, that is from 2,225 cycles before to 1,611 cycles after the nominal 57,600 (69.2 to
+74.0 lines). A lag stream outside this window reads rows that are not yet written (too early) or
+already overwritten (too late). Such a row counts as zero for the beats that need it and
+sets ``ROW_MISSING``. TVALID gaps move the beats inside the window: a gap in a lag line delays the
+beats after it, and a gap in a lead line delays the rows that its TLAST completes. The window applies
+to every line, so the lag stream must keep the line and frame period of the lead stream.
+
+Other line periods, with both streams at line period P, 520-line frames and the lag stream 72 lines
+later, have these effects:
+
+=================  ================================================================================
+Line period P      Effect
+=================  ================================================================================
+828 or more        rows 105 to 119 keep the 3,200-cycle cadence while the lag stream moves slower,
+                   so they overwrite rows that the last lag lines of the frame still need
+                   (``ROW_MISSING``)
+767 to 827         none; every row starts when it falls due
+766 or less        rows 105 to 119 keep the 3,200-cycle cadence while the lag stream moves faster,
+                   so the last lag lines of each frame read rows not yet written (``ROW_MISSING``)
+680 or less        four lines take less than 2,721 cycles, so rows start late and ``ROW_CYCLES``
+                   rises above 2,727
+673 or less        the delay grows by 2,721 - 4P cycles a row until a row is not started when bin row
+                   q+16 is complete, and it is abandoned (``ROW_ABANDONED``)
+=================  ================================================================================
 
 Framing
 ~~~~~~~
@@ -145,21 +208,46 @@ Extra line          a beat after line 479 that is not a TUSER
 Misplaced TUSER     TUSER on any beat of an open frame other than the one after line 479 ends
 ==================  ===============================================================================
 
-A fault sets ``LEAD_FAULT`` or ``LAG_FAULT``, and the frame stays faulty until the next TUSER. A
-misplaced TUSER faults the frame in progress and opens a new one. While no frame is open, beats are
-out of frame and raise no fault, and a TUSER opens a frame wherever it falls. A lead frame is whole
-when line 479 ends without a fault.
+A fault sets ``LEAD_FAULT`` or ``LAG_FAULT``, and the frame stays faulty until the next TUSER. The
+beat that raises a short line, long line or extra line fault is itself out of frame. A misplaced TUSER
+faults the frame in progress and opens a new one, of which it is pixel (0, 0). While no frame is open,
+beats are out of frame and raise no fault, and a TUSER opens a frame wherever it falls.
 
-A lead fault stops binning of that frame, abandons its remaining stray rows (``ROW_ABANDONED``) and
-discards its fit, so the fitted scale keeps its value. A lag fault ends the correction of its frame,
-and the rest of that frame passes unchanged.
+A frame stays open from its TUSER beat until it faults or the next TUSER arrives. A lead frame is whole
+when line 479 ends without a fault, and it stays open through the blanking that follows. A TUSER there
+opens the next frame without a fault, and any other beat there is an extra line fault of the whole
+frame.
+
+A lead fault stops binning of its frame. Rows of the frame that have started are completed and can be
+read. Rows not yet started are abandoned, which sets ``ROW_ABANDONED``, and the frame's fit is
+discarded, so the fitted scale keeps its value. This holds for every lead fault before row 119 of the
+frame starts, also before its row 0 (a short line in line 10, for example) and in the blanking after
+a whole frame, while its rows 105 to 119 are still due. A lag fault ends the correction of its frame.
+The faulting beat and the rest of that frame leave unchanged.
+
+A fault on a lead TUSER beat, a misplaced TUSER or a TUSER with TLAST on the same beat, counts against
+the frame before it: that frame's rows not yet started are abandoned and its fit is discarded, even
+when it was whole. A lead frame whose TUSER beat carries TLAST is closed at once. None of its beats is
+binned, none of its rows is computed, and its 120 rows are abandoned at the next lead TUSER.
 
 Pairing
 ~~~~~~~
 
-At a lag TUSER the lag frame pairs with the current lead frame, if that frame is open, has no fault
-and has not been paired yet. Otherwise the lag frame is unpaired, passes unchanged and sets
-``LAG_UNPAIRED``.
+A lead frame can be paired from its TUSER beat until the next lead TUSER or a lead fault after its
+TUSER beat. A whole lead frame can therefore still be paired in the blanking after it. At a lag TUSER
+the lag frame pairs with the current lead frame if that frame can be paired and has not been paired
+yet. The lag TUSER must be sampled at least one edge after the lead TUSER of that frame. Otherwise the
+lag frame is unpaired, passes unchanged and sets ``LAG_UNPAIRED``.
+
+A fault on the TUSER beat itself does not prevent pairing. A lead frame whose TUSER beat carries TLAST
+pairs with the next lag TUSER, and since none of its rows is computed, the lag frame reads every row
+as missing: its data leave unchanged and, while ``CTRL.CORR_EN`` is set, it sets ``ROW_MISSING``. A lag
+frame whose TUSER beat carries TLAST takes the pairing of the current lead frame although none of its
+beats is corrected, so a further lag TUSER before the next lead TUSER is unpaired.
+
+A lead fault after the pairing leaves the lag frame paired. Its beats are corrected with the rows that
+had started before the fault, and rows not started count as zero and set ``ROW_MISSING``. Lag lines
+that need only such rows leave unchanged.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -169,10 +257,16 @@ Each lag beat leaves four cycles after it arrives. A lag beat sampled at edge n 
 with its gaps, and ``out_tuser`` and ``out_tlast`` copy the beat's TUSER and TLAST. ``out_tdata``,
 ``out_tuser`` and ``out_tlast`` have a meaning only while ``out_tvalid`` is high.
 
-A lag beat is corrected while its frame is paired, has had no fault and ``CTRL.CORR_EN`` is set. Its
-data are then ``sat(lag - U(y,x), 16)`` per component, where ``U`` is the upsampled scaled stray map of
-the paired lead frame (specification, Correction). Any other beat leaves with its data unchanged,
-including beats out of frame.
+A lag beat is corrected while its frame is paired, has had no fault up to and including that beat,
+and ``CTRL.CORR_EN`` is set. Its data are then ``sat(lag - U(y,x), 16)`` per component, where ``U`` is
+the upsampled scaled stray map of the paired lead frame (specification, Correction). A row that is not
+in the correction buffer counts as zero in ``U`` and sets ``ROW_MISSING``. Any other beat leaves with
+its data unchanged, including beats out of frame and the beat that faults the frame.
+
+If a lag line starts with fewer than four idle cycles after the TLAST before it, the corrected data
+of its first beats are not defined: beats 0 to 4 with no idle cycle, 0 to 3 with one, 0 to 2 with two,
+and beat 0 with three. The later beats of the line are corrected as usual. TVALID, TUSER and TLAST
+pass in every case, and no status bit is set.
 
 APB
 ---
@@ -188,15 +282,43 @@ while PSEL is low, so with the bus idle the response outputs follow the idle add
 for an address of this instance PREADY and PSLVERR are low, and for another they repeat the east
 return. An access of this instance is answered on ``apbw_prdata``, ``apbw_pready`` and ``apbw_pslverr``.
 For any other access these outputs repeat ``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` without
-a register. The request is passed to ``apbe_*`` without a register in all modes and reset states.
+a register, within 2.0 ns. The request is passed to ``apbe_*`` without a register, within 2.0 ns, in all
+modes and reset states.
 
 Accesses to CTRL, COMMIT, INFO and TAP, accesses to unmapped offsets and writes to read-only
-registers complete without wait states. Reads of SCALE, STATUS and ROW_CYCLES fetch their values from
-the pixel domain through a request and acknowledge handshake with a two-flop synchronizer in each
-direction.
-At 125 MHz and 50 MHz such a read takes 3 or 4 wait states while the handshake is idle, up to two more
-while the handshake of the previous such read is still returning to idle, and one more for each
-synchronizer that resolves late. A read waits without limit while ``pix_clk`` is stopped.
+registers complete without wait states. A write takes effect at the ``apb_clk`` edge that ends its
+setup phase, one cycle before the edge that completes it.
+
+Reads of SCALE, STATUS and ROW_CYCLES fetch their values from the pixel domain through a request and
+acknowledge handshake with a two-flop synchronizer in each direction. The request is raised at the
+edge that ends the setup phase. It is seen at the second ``pix_clk`` edge after it and the transfer
+register is loaded at the third, then the acknowledge is seen at the second ``apb_clk`` edge after that
+and the response is given at the next. With ``Tpix`` and ``Tapb`` the two clock periods, a read whose
+handshake is idle therefore takes at most 2 + ceil(3 ``Tpix`` / ``Tapb``) wait states. A read whose
+setup phase ends before the previous such read's handshake has returned to idle raises its request up
+to ceil(3 ``Tpix`` / ``Tapb``) cycles later. A synchronizer that resolves late adds one cycle of its
+clock. A read waits without limit while ``pix_clk`` is stopped. At 125 MHz and 50 MHz:
+
+====================================================================  =====================
+Read of SCALE, STATUS or ROW_CYCLES                                   Wait states
+====================================================================  =====================
+two or more idle ``apb_clk`` cycles after the previous such read      3 or 4
+one idle cycle after the previous such read                           3 to 5
+directly after the previous such read                                 3 to 6
+any of the above with synchronizers that resolve late                 at most 8
+====================================================================  =====================
+
+Read data
+~~~~~~~~~
+
+While the instance decision selects this instance, ``apbw_prdata`` shows a read data register of this
+instance. The register is loaded at the edge that ends the setup phase of each access to this
+instance and at each of its wait states. A read loads the value it returns, which is zero in the wait
+states of a read of SCALE, STATUS or ROW_CYCLES. A write loads the value that a read of the same
+address would have returned before the write: the old value of CTRL, COMMIT or a tap, INFO for a
+write to INFO, and zero for an unmapped offset or a write to SCALE, STATUS or ROW_CYCLES, whether the
+write is accepted or ends with PSLVERR. The register then holds its value through idle cycles, accesses
+to other instances and both resets until the next access to this instance. It has no reset.
 
 PSLVERR
 ~~~~~~~
@@ -208,7 +330,8 @@ Read or write of an unmapped offset (see below)            PSLVERR, no wait stat
 Address with ``apbw_paddr[1:0]`` not zero                  as unmapped
 Write to INFO, SCALE, STATUS or ROW_CYCLES                 PSLVERR, no wait state, nothing changes
 Write to TAP or COMMIT while a commit is armed             PSLVERR, no wait state, nothing changes
-Read of SCALE, STATUS or ROW_CYCLES during a pixel reset   PSLVERR, see Resets
+Read of SCALE, STATUS or ROW_CYCLES during a pixel reset   PSLVERR, no wait state, read data zero
+                                                           (window in Resets)
 =========================================================  ==================================================
 
 Registers
@@ -306,10 +429,11 @@ Taps are written to the pending registers and take effect together at a frame bo
 #. Software writes the taps of the ranks below ``RANK``.
 #. Software writes 1 to ``COMMIT.ARMED``. From then on writes to TAP and COMMIT end with PSLVERR.
 #. At each lead TUSER the pixel domain samples the synchronized commit request. The first lead frame
-   whose TUSER samples it loads the whole pending set into the active taps when its stray row 0 starts.
-   Row 0 starts when bin row 15 is complete (at the end of lead line 63) and the row engine is free.
+   whose TUSER samples it loads the whole pending set into the active taps at the edge R at which its
+   stray row 0 starts. R is the seventh edge after the edge that samples the TLAST beat of lead line
+   63, or later if the row engine is still busy with a row of the previous frame (Stray rows).
 #. The load is acknowledged back to the APB domain. ``COMMIT.ARMED`` clears at the third ``apb_clk``
-   edge after the load, or at the fourth when a synchronizer resolves late, and the taps can then be
+   edge after edge R, or at the fourth when a synchronizer resolves late, and the taps can then be
    written again.
 
 The reference points of the boundary are the ``apb_clk`` edge that completes the COMMIT write (PENABLE
@@ -327,12 +451,19 @@ Fit and readback
 ----------------
 
 The fit of a lead frame sums its 556 border bins while its stray rows 0 to 119 are computed, and
-divides when row 119 is done. At the real timing rows 105 to 119 follow bin row 119 on a 3,200-cycle
-cadence, so the fit of frame n ends in lines 0 to 23 of frame n+1, long before row 0 of frame n+1.
-The result becomes the fitted scale, and it sets ``D_ZERO`` or ``SCALE_SAT`` when they apply. At row
-0 of the next frame the active scale takes the fitted scale, if ``CTRL.FIT_EN`` is set then. The scale
-fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead fault or an
-abandoned row keeps the previous fitted scale.
+divides when row 119 is done. The fit ends at the edge at which the fitted scale takes the result and
+``D_ZERO`` or ``SCALE_SAT`` is raised when it applies. That edge follows the last write of row 119 by
+41 cycles, by 26 when one component saturates, by 11 when both do, and by 5 when D = 0, which leaves
+the fitted scale unchanged. Row 119 is due 48,000 cycles after bin row 119, so at nominal timing the
+fit of frame n ends 50,771 cycles after the edge that samples the TLAST beat of its lead line 479, in
+lead line 23 of frame n+1 and long before row 0 of frame n+1.
+
+At row 0 of the next frame the active scale takes the fitted scale if ``CTRL.FIT_EN`` is set then. The
+scale fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead fault or an
+abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain through a two-flop
+synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
+``pix_clk`` edge R-3 counts for that row 0, one whose setup phase ends after edge R-2 counts from the
+next frame on, and one in between may count either way.
 
 The fitted scale and the status bits reach the registers through a snapshot that each frame sync
 takes, so SCALE and STATUS of both instances belong to one frame sync. ROW_CYCLES is not part of the
@@ -341,11 +472,12 @@ into a transfer register once the request reaches the pixel domain, and the read
 The transfer register has no reset and is loaded only for a read, so a reset cannot change it while
 it is read.
 
-ROW_CYCLES is the largest time, over the stray rows written since the pixel reset, from a row's due
-time to its last write into the correction buffer. Stray row q is due when bin row q+15 is complete.
-For q up to 104 that is the real bin row. For q from 105 on it is the 3,200-cycle cadence after bin
-row 119, so row 105 is due 3,200 cycles after bin row 119 completes and each later row 3,200 cycles
-after the one before. Abandoned rows do not count.
+ROW_CYCLES is the largest time, over the stray rows written since the pixel reset, from the edge at
+which a row falls due (Stray rows) to the edge of its last write into the correction buffer.
+Abandoned rows do not count. While every row starts when it falls due, ROW_CYCLES reads 2,725 to
+2,727, and 2,725 at nominal timing. A row that falls due while the engine is busy waits at most for
+the row in the engine, so ROW_CYCLES stays below 5,446 (2,721 + 2,725), and its saturation at 65,535 is
+not reached.
 
 Frame sync
 ----------
@@ -354,7 +486,25 @@ Frame sync
 cycle in which ``fsync_e`` is high the snapshot takes the fitted scale and the status bits, so a pulse
 longer than one cycle leaves the values of its last cycle. In ``slc_pair`` the east instance takes its
 snapshot one cycle after the west one. During a pixel reset ``fsync_e`` is low, frame syncs are lost
-and the snapshot is zero.
+and the snapshot is zero. After ``pix_rst_n`` rises, ``fsync_w`` is sampled from the third edge on, or
+from the fourth when the reset synchronizer resolves late.
+
+A status event and a frame sync are ordered by the edges at which they are sampled. With n the edge
+that samples the beat that causes the event, a frame sync includes the event when its ``fsync_w`` is
+sampled at the edge given below or later, and leaves it to the next frame sync when it is sampled
+earlier:
+
+=========================================================  ==========================================
+Event                                                      ``fsync_w`` sampled at
+=========================================================  ==========================================
+framing fault of a beat (``LEAD_FAULT``, ``LAG_FAULT``)    n+2
+lag TUSER that finds no lead frame (``LAG_UNPAIRED``)      n+3
+lag beat that reads a missing row (``ROW_MISSING``)        n+3
+row abandoned by a lead fault or a lead TUSER              n+3
+row abandoned at a bin row, TLAST beat of its lead line    n+7
+fit end at edge F: fitted scale                            F
+fit end at edge F: ``D_ZERO``, ``SCALE_SAT``               F+1
+=========================================================  ==========================================
 
 A read of SCALE or STATUS returns the snapshot of the last frame sync that is registered before its
 request reaches the pixel domain. The request is raised at the ``apb_clk`` edge that ends the read's
@@ -362,6 +512,12 @@ setup phase, or later if the read waits for the previous handshake. Counted in `
 that ``apb_clk`` edge, a frame sync whose ``fsync_w`` is sampled at the first such edge or earlier is
 included, one sampled at the third edge or later is not, and one sampled at the second edge may be
 either.
+
+A read of SCALE or STATUS whose setup phase directly follows another such read raises its request
+when the previous handshake has returned to idle, one or two ``apb_clk`` edges after its setup phase
+ends, or three with a late synchronizer. Its window counts from those edges. A frame sync sampled at
+or before the first ``pix_clk`` edge after the first of them is included, one sampled at or after the
+third ``pix_clk`` edge after the last of them is not, and one in between may be either.
 
 Resets
 ------
@@ -384,9 +540,14 @@ is released. No port accepts a transfer while the logic behind it is in reset.
        the status bits, the snapshot and ``fsync_e``, and sets the active taps, the active scale and the
        fitted scale to zero. Stream beats are dropped and ``out_tvalid`` is low. Beats sampled at the
        first two edges after the input rises, and possibly the third, are dropped too, and each intake
-       then waits for a TUSER. Reads of SCALE, STATUS and ROW_CYCLES end with PSLVERR, and one already
-       waiting gets PREADY and PSLVERR after the next ``apb_clk`` edge. The APB registers, the pending
-       taps and an armed commit are kept.
+       then waits for a TUSER. The APB domain's copy of the pixel reset state asserts with
+       ``pix_rst_n`` without a clock, so every pixel reset, the minimum of four ``pix_clk`` cycles
+       included, is seen there, and that copy is released at the second or third ``apb_clk`` edge
+       after ``pix_rst_n`` rises. A read of SCALE, STATUS or ROW_CYCLES whose setup phase ends while
+       that copy is asserted ends with PSLVERR, without wait states and with read data zero, and one
+       already waiting
+       gets PREADY and PSLVERR after the next ``apb_clk`` edge. The APB registers, the pending taps and
+       an armed commit are kept.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - Sets CTRL to 0x3 and clears the arming, the commit request and the readback request. A commit
@@ -400,9 +561,12 @@ is released. No port accepts a transfer while the logic behind it is in reset.
 
 After the end of a reset the following holds:
 
-* An access to this instance whose setup phase ends before the APB domain leaves reset is held with
-  PREADY low and then completes normally. The wait lasts until the second or third ``apb_clk`` edge
-  after ``apb_rst_n`` rises.
+* The APB domain leaves reset at the second ``apb_clk`` edge after ``apb_rst_n`` rises and acts from
+  the third. An access to this instance whose setup phase ends before the third edge is held with
+  PREADY low. An access to CTRL, COMMIT, INFO or TAP, or to an unmapped offset, then completes at the
+  fourth edge. A read of SCALE, STATUS or ROW_CYCLES raises its request at the third edge and completes
+  at the seventh or eighth. Each synchronizer that resolves late, the reset synchronizer included,
+  adds one edge.
 * A read of SCALE, STATUS or ROW_CYCLES whose setup phase ends at the first or second ``apb_clk`` edge
   after ``pix_rst_n`` rises ends with PSLVERR, because the APB domain's copy of the pixel reset state
   is released through its own synchronizer. One ending at the fourth edge or later completes normally,
@@ -413,8 +577,8 @@ After the end of a reset the following holds:
 * The first beat accepted after a pixel reset is sampled at the third or fourth edge after
   ``pix_rst_n`` rises. Lag beats from then on leave unchanged until a paired frame starts.
 
-After power-up the pending taps, the transfer register and ``apbw_prdata`` are unknown until written or
-read. The instance decision is unknown until the first ``apb_clk`` edge with PSEL low or in a setup
+After power-up the pending taps and the transfer register are unknown until written or read, and
+``apbw_prdata`` is unknown until the first access to this instance. The instance decision is unknown until the first ``apb_clk`` edge with PSEL low or in a setup
 phase, with a known ``apbw_paddr[12]``.
 
 Scan
@@ -436,15 +600,44 @@ chains and still reset from the pins, so ``pix_rst_n`` and ``apb_rst_n`` must st
 ``scan_en_w`` selects the scan inputs of the flops and opens the clock gates in any mode, so it must
 be low in functional operation.
 
+With ``scan_mode_w`` low and ``scan_en_w`` high the flops also take their scan inputs, but the reset
+synchronizers are not held. Their flops shift with the chains and pass the shifted values to the
+asynchronous resets of both domains, so the chains neither hold nor shift a defined pattern. This
+combination is not a mode of the macro.
+
+The two shift clocks need no phase relation, since no chain crosses between them. Capture is not
+timed by the constraints. Its paths are the functional ones, which are timed at 8.0 ns and 20.0 ns,
+so each clock may pulse at its functional period or longer, the shift period included. Paths between
+the two clocks have no hold check, so a flop that takes data from the other clock's domain (the first
+stage of a synchronizer, a register that a handshake qualifies) captures an undefined value when the
+other clock pulses in the same capture.
+
 The macro has eight chains. Chains 0 to 5 hold ``pix_clk`` flops and chains 6 and 7 ``apb_clk`` flops,
 so no chain mixes clocks. Chain i runs from ``scan_in_w[i]`` through its flops to the lockup latch
 ``u_lockup<i>``, which is open while the chain's clock is low and drives ``scan_out_e[i]``. The latch
 passes the last flop's value after the falling edge, so the first flop of the next instance takes it
 at the following rising edge. The chains do not invert, and ``scan_out_e[i]`` repeats ``scan_in_w[i]``
 after as many rising edges as chain i has flops. In the RTL the chains are empty and ``scan_in_w[i]``
-reaches the latch directly. The flow stitches the flops in after a first placement, and the chain
-lengths of the hardened macro are given in Chip integration (section Scan).
-``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers.
+reaches the latch directly. The flow stitches the flops in after a first placement, by location, in
+bands of equal count from north to south, one chain to a band. The order of the flops on each chain is
+therefore set anew by each layout, and the chains of one clock differ by at most one flop. The
+scan-shift run on the routed netlist of ``route-003`` traced these lengths:
+
+=====  ===========  =======
+Chain  Clock        Flops
+=====  ===========  =======
+0      ``pix_clk``  1,704
+1      ``pix_clk``  1,705
+2      ``pix_clk``  1,704
+3      ``pix_clk``  1,705
+4      ``pix_clk``  1,704
+5      ``pix_clk``  1,705
+6      ``apb_clk``  664
+7      ``apb_clk``  665
+=====  ===========  =======
+
+``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers, without a
+register.
 
 After scan both resets must be pulsed. They restore the registers that have a reset, while the pending
 taps and the transfer register keep the values that scan left in them, so the taps must be written
@@ -470,63 +663,92 @@ registers, the outcome is as follows.
      - PSLVERR, nothing changes
    * - TAP read or CTRL access while armed
      - completes normally
-   * - COMMIT write within a few ``apb_clk`` cycles after ``ARMED`` clears
-     - accepted and armed at once. The request reaches the pixel domain when the previous handshake is
-       idle, so the frame boundary counts from then.
+   * - COMMIT write soon after ``ARMED`` clears at ``apb_clk`` edge X
+     - accepted if its setup phase ends after edge X, and armed at once. Its request rises at the edge
+       that completes the write, but not before the acknowledge of the previous commit has fallen,
+       which is at edge X+3 or X+4 (X+5 with a late synchronizer). The frame boundary counts from the
+       edge at which the request rises.
    * - Commit armed during a frame
      - applies to the next frame whose TUSER samples it, never to the frame streaming
    * - Commit near a lead TUSER
      - the frame is determined outside two cycles either way of the TUSER, see Taps, commit and frame
        boundary; the set loads whole or not at all
    * - ``apb_rst_n`` with a commit armed and not yet loaded
-     - the commit is withdrawn and no part of it loads. If the reset asserts within three cycles
-       before the row 0 that would load it, the set may still load whole. ``COMMIT`` reads 0 after
-       the reset in either case.
+     - the commit is withdrawn and no part of it loads if the reset asserts before ``pix_clk`` edge
+       R-4, with R the edge at which the row 0 that would load it starts. If it asserts after edge R-3
+       the set loads whole at R, and between the two edges either may occur. ``COMMIT`` reads 0 after
+       the reset in every case.
    * - ``pix_rst_n`` with a commit armed and not yet loaded
      - the active taps reset to zero, and the commit loads at the first row 0 after the reset
    * - ``pix_rst_n`` after a load that the APB domain has seen
      - the commit is complete and the active taps stay zero until the next commit
-   * - ``pix_rst_n`` within about two ``apb_clk`` cycles after a load
-     - either of the two rows above. ``COMMIT.ARMED`` tells which: while it reads 1, the commit will
-       load again at the first row 0 after the reset.
+   * - ``pix_rst_n`` asserted after a load at edge R and before the first ``apb_clk`` edge after R
+     - the APB domain never sees the acknowledge, ``ARMED`` stays 1, and the commit loads again at
+       the first row 0 after the reset
+   * - ``pix_rst_n`` asserted between the first and the second ``apb_clk`` edge after a load
+     - either of the two rows above. ``ARMED`` reaches its final value by the third ``apb_clk`` edge
+       after ``pix_rst_n`` asserts (the fourth with a late synchronizer) and then tells which: while
+       it reads 1, the commit will load again at the first row 0 after the reset.
    * - CTRL write of ``CORR_EN``
      - lag beats sampled after the ``apb_clk`` edge that completes the write follow the new value.
        Beats sampled during the write's access phase may follow either.
    * - CTRL write of ``FIT_EN``
-     - sampled when row 0 starts; a write that completes within three cycles of that may count
-       for either frame
+     - sampled when row 0 starts at edge R. A write whose setup phase ends before ``pix_clk`` edge
+       R-3 counts for that row 0, one whose setup phase ends after edge R-2 does not, and one in
+       between may count for either frame.
    * - Access to this instance during its APB reset
-     - held with PREADY low until the reset ends, then completes
+     - held with PREADY low until the domain acts again, then completes at the edge given in Resets
    * - ``apb_rst_n`` during an access to this instance
      - the access is held and executed again once the reset ends, so a write is applied to the reset
        state and a read returns the value after the reset
    * - Access to the other instance during this instance's APB reset
      - passes through unaffected
    * - Read of SCALE, STATUS or ROW_CYCLES during a pixel reset
-     - PSLVERR, see Resets
+     - PSLVERR without wait states, read data zero, see Resets
    * - ``pix_rst_n`` while such a read waits
      - PREADY and PSLVERR after the next ``apb_clk`` edge, with read data zero. If the transfer
        completes at that same edge, PSLVERR comes with the transferred data.
    * - Two reads of SCALE, STATUS or ROW_CYCLES back to back
-     - the second waits until the first handshake is idle, with up to two more wait states
+     - the second waits until the first handshake is idle, with up to two more wait states (APB), and
+       its frame-sync window moves with its request (Frame sync)
    * - Frame sync during such a read
      - the read returns the snapshot as defined in Frame sync; the new snapshot is seen by the next read
    * - Frame sync whose ``fsync_w`` is sampled at the edge at which a fit ends
      - the snapshot takes the new fitted scale but not yet its ``D_ZERO`` or ``SCALE_SAT`` bit, which
        the next frame sync shows
+   * - Frame sync near a status event
+     - ordered by the edges in Frame sync
    * - Frame sync during a pixel reset
      - lost, and ``fsync_e`` stays low
    * - Lead TUSER while rows of the previous frame are still due
      - those rows continue on the cadence until row 0 of the new frame is due. Any not started then
-       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded.
-   * - TUSER and TLAST on one beat
-     - the frame opens and faults at once (short line). For the lead stream, the lag frame that
-       follows finds no lead frame to pair with and is unpaired.
+       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded. A TUSER beat that
+       faults (misplaced, or with TLAST) abandons them at once.
+   * - Lead beat other than a TUSER in the blanking after a whole frame
+     - extra line fault (``LEAD_FAULT``). The frame's rows not yet started, among them rows 105 to 119
+       while they are still due, are abandoned and its fit is discarded. The lag frame paired with it
+       reads those rows as missing (``ROW_MISSING``).
+   * - TUSER and TLAST on one lead beat
+     - ``LEAD_FAULT``. The frame before it loses its rows not yet started and, if its fit has not
+       ended, its fit. The new frame
+       opens, is never binned and pairs with the next lag TUSER, whose frame reads every row as missing
+       (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned at the next lead TUSER.
+   * - TUSER and TLAST on one lag beat
+     - ``LAG_FAULT``. The lag frame takes the pairing of the current lead frame but no beat of it is
+       corrected, so a further lag TUSER before the next lead TUSER is unpaired (``LAG_UNPAIRED``).
+   * - Lead fault after a lag frame has paired with its frame
+     - the lag frame stays paired. Rows started before the fault are used, the others count as zero
+       and set ``ROW_MISSING``.
    * - Lag TUSER in an open lag frame before its line 479 ends
      - the open frame faults, and the new one pairs by the rule in Pairing
+   * - Lag TUSER in the lead blanking after a whole lead frame
+     - pairs with that lead frame if it has not been paired yet. Rows of that frame that are no
+       longer in the buffer when the lag beats need them count as zero and set ``ROW_MISSING``. If
+       the lead frame has been paired, the lag frame is unpaired.
    * - Lag TUSER before the TUSER of its lead frame
-     - the lead frame before it is already paired or gone, so the lag frame is unpaired and passes
-       unchanged
+     - pairs with the lead frame before it if that frame can still be paired and has not been paired
+       yet, with its rows missing as in the row above. Otherwise, as when its own lag frame has taken
+       the pairing, the lag frame is unpaired and passes unchanged.
    * - Both instances on one bus (``slc_pair``)
      - both see each request at once. Only the instance whose ``inst_id`` equals ``apbw_paddr[12]``
        acts on it and answers, and ``u_f0`` returns that answer. The east return of ``u_f1`` is never
