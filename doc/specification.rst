@@ -129,8 +129,8 @@ Row pass
 
 Column results enter a window of 31 columns per rank in column order, with zeros outside 0..159. Each
 output bin takes 16 MAC cycles per rank: 15 pre-added pairs and the centre. The ranks' row results are
-added and saturated to the stray map. A stray row takes 2,560 MAC cycles and about 100 cycles of fill
-and drain.
+added and saturated to the stray map. A stray row takes 2,560 MAC cycles, and 2,723 cycles from its
+start to its last write into the correction buffer.
 
 Scale and correction buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +153,8 @@ lines before the row is due. Rows start in order, so a late row delays the next.
 A row whose oldest input slot has been overwritten (bin row ``q+17`` has started) before it starts is
 abandoned and sets ``ROW_ABANDONED``. When a lead TUSER arrives, the rows of the old frame still due on
 the cadence carry on, and any of them not started when row 0 of the new frame is due is abandoned.
-When the lead frame faults, its remaining rows are abandoned and its fit is discarded.
+When the lead frame faults, its remaining rows are abandoned and its fit is discarded. A fault on a
+lead TUSER beat (a misplaced TUSER, or TUSER and TLAST on one beat) counts against the frame before it.
 
 Row deadline
 ~~~~~~~~~~~~
@@ -216,8 +217,10 @@ frame in progress and opens a new one. After a fault the frame stays faulty unti
 A lead frame is whole once line 479 ends with no fault.
 
 Each lead TUSER steps a 2-bit frame number. A lag TUSER pairs the lag frame with the current lead frame
-if that frame is open, has no fault and has not been paired yet; otherwise the lag frame is unpaired,
-passes unchanged, and sets ``LAG_UNPAIRED``. Lead and lag faults set ``LEAD_FAULT`` and ``LAG_FAULT``.
+if that frame has had no fault since its TUSER beat and has not been paired yet; otherwise the lag
+frame is unpaired, passes unchanged, and sets ``LAG_UNPAIRED``. A fault on the TUSER beat itself does
+not prevent pairing, so a lead frame whose TUSER beat carries TLAST pairs with the next lag TUSER,
+whose beats then find every row missing. Lead and lag faults set ``LEAD_FAULT`` and ``LAG_FAULT``.
 
 Frame boundary
 ~~~~~~~~~~~~~~
