@@ -109,27 +109,31 @@ Streams and output
      - Lag stream at exactly four idle cycles after each lag TLAST, with a committed tap set.
      - Every beat corrected and equal to the model.
    * - S-4
-     - Lag lines started 0, 1, 2 and 3 cycles after the TLAST before them.
-     - TVALID, TUSER and TLAST pass with a latency of four cycles. Data of the first beats of each such
-       line are not compared. The other lines match the model.
+     - Lag lines started after 0, 1, 2 and 3 idle cycles following the TLAST before them.
+     - TVALID, TUSER and TLAST pass with a latency of four cycles, and no status bit is set. Data of
+       beats 0 to 4, 0 to 3, 0 to 2 and 0 of such lines are not compared. The other beats match the
+       model.
    * - S-5
      - Lag beats with and without TLAST before the first lag TUSER after reset.
      - Data unchanged, no fault bit.
    * - S-6
-     - Lag offsets of 68, 70, 74 and 76 lines, with a committed tap set.
-     - ``ROW_MISSING`` is set. Each missing row counts as zero in the model. At 72 lines the bit
-       stays clear.
+     - Lag offsets of 68, 70, 74 and 76 lines, with a committed tap set and lines without gaps.
+     - ``ROW_MISSING`` is set at 68 and 76 lines, and each missing row counts as zero in the model.
+       At 70 and 74 lines, inside the window of 55,375 to 59,211 cycles, and at 72 lines the bit
+       stays clear and every beat matches the model.
    * - S-7
      - Lead and lag lines of 640, 700 and 800 cycles.
-     - ``ROW_CYCLES`` after the 700-cycle and 640-cycle runs is at least its value after the
-       800-cycle run.
+     - 800 cycles: ``ROW_CYCLES`` 2,725 and no status bit. 700 cycles: ``ROW_CYCLES`` 2,725 to 2,727
+       and ``ROW_MISSING`` set. 640 cycles: ``ROW_CYCLES`` above 2,727 and below 5,446,
+       ``ROW_ABANDONED`` and ``ROW_MISSING`` set.
 
 Framing
 -------
 
 Each test runs on the lead stream and again on the lag stream. The fault bit is ``LEAD_FAULT`` or
 ``LAG_FAULT`` and is read after the next frame sync. In the lead runs, the data of a lag frame paired
-with a lead frame that faults later are not compared.
+with a lead frame that faults later are compared with the model in which the rows not started before
+the fault count as zero.
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +148,19 @@ with a lead frame that faults later are not compared.
    * - F-2
      - Short line, TLAST on beat 100 of line 10.
      - Fault bit set. The frame stays faulty until the next TUSER, and the next frame is processed
-       normally. In the lead run, the lag frame that starts at line 72 is unpaired and sets
-       ``LAG_UNPAIRED``.
+       normally. In the lead run, ``ROW_ABANDONED`` is set, and the lag frame that starts at line 72
+       is unpaired and sets ``LAG_UNPAIRED``. In the lag run, beat 100 leaves unchanged.
    * - F-3
      - Long line, no TLAST on beat 639 of line 10, TLAST on beat 700.
-     - Fault bit set. Beats 640 to 700 are out of frame.
+     - Fault bit set. Beats 640 to 700 are out of frame. In the lag run, beat 639 leaves unchanged.
    * - F-4
      - Extra line, one beat without TUSER after line 479.
-     - Fault bit set.
+     - Fault bit set. In the lead run, ``ROW_ABANDONED`` is set, SCALE keeps the previous fitted scale,
+       and the paired lag frame sets ``ROW_MISSING``.
    * - F-5
      - TUSER on beat 0 of line 200.
-     - Fault bit set. A new frame opens at that beat as pixel (0, 0).
+     - Fault bit set. A new frame opens at that beat as pixel (0, 0). In the lead run,
+       ``ROW_ABANDONED`` is set and the faulted frame's fit is discarded.
    * - F-6
      - TUSER on the first beat after line 479 ends, after 0 and after 40 blank lines.
      - No fault.
@@ -162,16 +168,20 @@ with a lead frame that faults later are not compared.
      - Beats with TLAST at random positions before the first TUSER, then TUSER on beat 300 of a line.
      - No fault. The frame opens at the TUSER beat.
    * - F-8
-     - TUSER and TLAST on one beat.
-     - The frame opens and faults at once. For the lead stream, the next lag frame is unpaired, leaves
-       unchanged and sets ``LAG_UNPAIRED``.
+     - TUSER and TLAST on one beat, on the first beat of a frame that follows a whole frame. In the
+       lag run, a further lag TUSER on beat 0 of the next line.
+     - Fault bit set. Lead run: the frame before loses its rows not yet started and its fit
+       (``ROW_ABANDONED``, SCALE keeps its value). The next lag frame pairs, leaves unchanged and sets
+       ``ROW_MISSING`` but not ``LAG_UNPAIRED``. Lag run: the further lag TUSER opens an unpaired frame
+       that leaves unchanged and sets ``LAG_UNPAIRED``.
    * - F-9
      - Lead short line in line 300 of a frame with a committed tap set, then two whole frames.
      - ``LEAD_FAULT`` and ``ROW_ABANDONED`` set. SCALE keeps the previous fitted scale. The whole
        frames that follow fit normally.
    * - F-10
      - Lag short line in line 200 of a paired frame with a committed tap set.
-     - Beats before the fault are corrected, and the rest of the frame leaves unchanged.
+     - Beats before the fault are corrected. The TLAST beat and the rest of the frame leave
+       unchanged.
    * - F-11
      - One fault of each kind, then ten whole frames.
      - The fault bit stays set until ``pix_rst_n``.
@@ -203,7 +213,7 @@ Pairing and correction
      - Second lag TUSER at line 100 of a paired lag frame.
      - ``LAG_FAULT`` set. The new lag frame is unpaired, sets ``LAG_UNPAIRED`` and leaves unchanged.
    * - C-6
-     - Lag TUSER 10 lines before the lead TUSER of its frame.
+     - Lag TUSER 10 lines before the lead TUSER of its frame, the lead frame before it already paired.
      - Unpaired, ``LAG_UNPAIRED`` set, data unchanged.
    * - C-7
      - ``CORR_EN`` written to 0 during a paired frame and to 1 two lines later.
@@ -240,15 +250,16 @@ Fit
        set.
    * - FI-5
      - ``FIT_EN`` write swept one ``pix_clk`` cycle at a time across the end of lead line 63.
-     - A single switch point between the two frames, with at most the three-cycle window of
-       either outcome around it.
+     - Writes whose setup phase ends before ``pix_clk`` edge R-3 count for that frame and those
+       ending after edge R-2 for the next, with R the edge that starts row 0, seven edges after the
+       TLAST of line 63.
    * - FI-6
      - Frames of 640-cycle lines without blank lines, so that rows are still due at the next lead
        TUSER.
      - ``ROW_ABANDONED`` set. The previous frame's fit is discarded and SCALE keeps its value.
    * - FI-7
-     - Frame with ``SCALE_SAT`` followed by a frame sync swept one edge at a time over lines 0 to 23
-       of the next frame, with a read after each.
+     - Frame with ``SCALE_SAT`` followed by a frame sync swept one edge at a time across the fit's
+       end, which falls in line 23 of the next frame, with a read after each.
      - Each read gives the old scale without the bit, the new scale without the bit (at one position
        only), or the new scale with the bit, in that order. The next frame sync always shows the bit.
 
@@ -267,7 +278,7 @@ Readback and frame sync
      - 3 or 4 wait states each.
    * - R-2
      - Back-to-back reads of the three registers in every order.
-     - The second read waits up to two more wait states than R-1.
+     - The second read waits up to two more wait states than R-1, at most 6.
    * - R-3
      - Read of SCALE with ``pix_clk`` stopped for 1,000 ``apb_clk`` cycles.
      - PREADY stays low, and the read completes after ``pix_clk`` restarts.
@@ -387,7 +398,7 @@ Resets
      - Edges 1 and 2 dropped, edge 3 either, from edge 4 accepted.
    * - RS-3
      - Read of SCALE, STATUS and ROW_CYCLES during ``pix_rst_n``.
-     - PSLVERR.
+     - PSLVERR, no wait state, read data zero.
    * - RS-4
      - Reads whose setup phase ends at ``apb_clk`` edge 1 to 5 after ``pix_rst_n`` rises.
      - Edges 1 and 2 PSLVERR, edge 3 either, from edge 4 normal.
@@ -401,8 +412,9 @@ Resets
        the active taps, the active scale and the fitted scale run on.
    * - RS-7
      - Accesses to this instance started during ``apb_rst_n``.
-     - PREADY low until the second or third ``apb_clk`` edge after the reset rises, then the access
-       completes normally.
+     - PREADY low, then the access completes normally: at the fourth ``apb_clk`` edge after the reset
+       rises for CTRL, COMMIT, INFO and TAP, at the seventh or eighth for SCALE, STATUS and
+       ROW_CYCLES.
    * - RS-8
      - Accesses to the other instance during ``apb_rst_n``.
      - Pass through unaffected.
@@ -424,8 +436,8 @@ Resets
    * - RS-13
      - ``apb_rst_n`` asserted with an armed commit, swept one ``pix_clk`` cycle at a time across the
        end of lead line 63.
-     - Early resets load nothing and late ones load the whole set, with at most three cycles of
-       either outcome between them. COMMIT reads 0 in every case.
+     - Resets asserted before edge R-4 load nothing and those asserted after edge R-3 load the whole
+       set, R being the edge that starts row 0. COMMIT reads 0 in every case.
    * - RS-14
      - ``pix_rst_n`` with a commit armed and not loaded.
      - Active taps zero after the reset. The set loads at the first row 0 after it.
@@ -434,8 +446,10 @@ Resets
      - Active taps stay zero until the next commit.
    * - RS-16
      - ``pix_rst_n`` at 0 to 4 ``apb_clk`` cycles after a load.
-     - While ARMED reads 1 after the reset, the set loads again at the first row 0. Once it reads 0,
-       the active taps stay zero.
+     - Asserted before the first ``apb_clk`` edge after the load: ARMED stays 1 and the set loads
+       again at the first row 0. Asserted after the second: ARMED reads 0 and the active taps stay
+       zero. Between them either, with ARMED settled from the third ``apb_clk`` edge after the reset
+       asserts.
    * - RS-17
      - Power-up in four-state simulation without writing TAP, then both resets and one idle cycle with
        ``apbw_paddr[12]`` known.
@@ -459,7 +473,7 @@ Scan
    * - SC-2
      - Gate level, shift mode at 40 ns, a walking one and a random pattern on each chain.
      - ``scan_out_e[i]`` repeats ``scan_in_w[i]`` without inversion after as many rising edges as
-       chain i has flops (Chip integration, section Scan).
+       chain i has flops (Interface, section Scan).
    * - SC-3
      - Capture mode with both resets high, CTRL write and read.
      - Completes, the APB domain being held out of reset.
