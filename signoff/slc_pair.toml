@@ -2,6 +2,10 @@ include = "signoff/slc_pair.limits.toml"
 design = "designs/slc_pair.json"
 patience = 4
 
+# the block's build folder; -D block=FOLDER times the pair on another layout of the block
+[vars]
+block = "build/slc"
+
 [files]
 synth = "build/synth/slc_pair.v"
 def = "build/slc_pair/final.def"
@@ -10,9 +14,9 @@ gds = "build/slc_pair/final.gds"
 # each instance is the hardened macro, timed by its own views
 [[macro]]
 name = "slc"
-lef = "build/slc/slc.lef"
-gds = "build/slc/final.gds"
-lib = { slow = "build/slc/slc_slow.lib", typical = "build/slc/slc_typ.lib", fast = "build/slc/slc_fast.lib" }
+lef = "$block/slc.lef"
+gds = "$block/final.gds"
+lib = { slow = "$block/slc_slow.lib", typical = "$block/slc_typ.lib", fast = "$block/slc_fast.lib" }
 
 # the decks' release set: the kit's extra rules run on one core each, took 92 minutes of a whole run
 # of the macro at 206bb35, where they passed, and over 90 minutes on the pair's die without an end
