@@ -35,6 +35,10 @@ route-005 pair     2026-12-23  eadeb5b  routed        -0.257  -0.257    +0.055  
 signoff-001        2026-12-23  206bb35  sign-off      +0.606  0.00      +0.038     n/a       0           1.492
 signoff-002        2026-12-23  eadeb5b  sign-off      +0.459  0.00      +0.061     n/a       0           1.496
 signoff-003 pair   2026-12-23  26cb69b  sign-off      -0.233  -0.233    +0.050     n/a       0           0.012
+pair-001 before    2026-12-23  345b92d  routed        +0.879  0.00      +0.050     38        0           n/a
+pair-001           2026-12-23  f4d27ca  routed        +0.999  0.00      +0.101     0         0           n/a
+pair-001           2026-12-23  f4d27ca  sign-off      +0.995  0.00      +0.100     n/a       not run     n/a
+pair-002           2026-12-23  f99227f  global route  +1.00   0.00      +0.11      39        not routed  n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -52,3 +56,8 @@ overflow. ``route-001`` ran the tree stage as 20d5a44 holds it, at a buffer dist
 of ``route-003`` is on the route stage's own extraction, with its router markers in the DRC column.
 The sign-off rows are the sign-off command's own extraction at its three corners, with the decks'
 markers in the DRC column; the pair's area is its own cells.
+
+``pair-001 before`` is the pair flow and constraints of 345b92d on the macro layout of 06:37, which
+the other ``pair`` rows use too. Its route had no gate on overflow and went on to detailed routing.
+``pair-002`` is the route stage of f99227f with the reserves of 0.3 that it replaced, stopped by the
+gate after global routing.
