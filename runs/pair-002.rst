@@ -13,10 +13,8 @@ layout of 06:37 with the old reserves:
 
 ::
 
-    [INFO GRT-9010] 39 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
     global route: 39 congested gcell edges, 39 after repair
-    Error: route.tcl, 139 detailed routing skipped: the global route overflows, see
-    build/slc_pair/reports/5_groute_congestion*.rpt
+    detailed routing skipped: the global route overflows, see build/slc_pair/reports/5_groute_congestion*.rpt
 
 Cause
 -----
