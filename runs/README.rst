@@ -39,6 +39,8 @@ pair-001 before    2026-12-23  345b92d  routed        +0.879  0.00      +0.050  
 pair-001           2026-12-23  f4d27ca  routed        +0.999  0.00      +0.101     0         0           n/a
 pair-001           2026-12-23  f4d27ca  sign-off      +0.995  0.00      +0.100     n/a       not run     n/a
 pair-002           2026-12-23  f99227f  global route  +1.00   0.00      +0.11      39        not routed  n/a
+views-001          2026-12-23  7d69c11  views         n/a     n/a       n/a        n/a       n/a         n/a
+views-002          2026-12-23  b295853  views         n/a     n/a       n/a        n/a       n/a         n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -61,3 +63,7 @@ markers in the DRC column; the pair's area is its own cells.
 the other ``pair`` rows use too. Its route had no gate on overflow and went on to detailed routing.
 ``pair-002`` is the route stage of f99227f with the reserves of 0.3 that it replaced, stopped by the
 gate after global routing.
+
+The ``views`` rows compare the macro's timing models with its routed layout and build the hand-off;
+their results are differences of slack, which stand in their records. ``views-002`` is on the layout
+of 7d43319.
