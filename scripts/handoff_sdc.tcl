@@ -33,6 +33,16 @@ if {$side eq "source"} {
   read_sdc constraints/${design}_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -compatible $written
+
+  # driving cells without the library that the writer names, the slow one, so that the file also
+  # reads where only the typical or fast libraries are loaded
+  set in [open $written]
+  set text [read $in]
+  close $in
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  set out [open $written w]
+  puts -nonewline $out $text
+  close $out
 } else {
   set in [open $written]
   set text [read $in]
