@@ -29,9 +29,12 @@ given in Hand-off views.
 Hand-off
 --------
 
-``make handoff`` ran in 3 min 7 s and wrote the files of Hand-off views. It was run with
-``-o build/slc/final.odb -o build/slc/final.gds``, because the layout runs own that folder, so the
-flow's stages were taken as built and not run from a clean checkout here.
+``make handoff`` ran in 3 min 7 s on the built layout and wrote the files of Hand-off views. It was
+given ``-o build/slc/final.odb -o build/slc/final.gds`` there, because the layout runs own that folder.
+In a clean clone of ae27e3c the same target synthesized the netlist, ran the whole flow, and wrote the
+hand-off in 10 min 46 s on four cores. Its models, parasitics, netlist, abstract, constraints and pin
+table have the same SHA-256 sums as those of the built layout. Its GDS has another sum, which was not
+looked into (a GDS stream carries the time it was written).
 
 Each written constraint file timed the block exactly as the mode's own constraints, at the three
 corners together::
@@ -70,6 +73,5 @@ DEF with ``fsync_e`` moved 20 um inward    ``pin fsync_e lies 20.00 um from the 
 Not run
 -------
 
-The hand-off was not built from a clean checkout, as said above. The GDS is the flow's own and was not
-checked here. The views of a later layout must be rebuilt (``make views views-check``, or ``make
+The GDS is the flow's own and was not checked here. The views of a later layout must be rebuilt (``make views views-check``, or ``make
 handoff``).
