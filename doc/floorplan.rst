@@ -4,9 +4,7 @@ Floorplan
 The macro ``slc`` is an L-shaped block whose south-west corner is left free for the depth-and-confidence
 stage of the same frequency, which takes the output stream at the notch. The floorplan script
 (``flow/floorplan.tcl``) derives every size below from the synthesized netlist and the memories' LEF,
-and the settings of each stage stand in ``flow/settings.tcl``. The figures here are those of the
-synthesized netlist at ``RANK`` 2 (82,837 cells, 1,225,752 um2 of standard cells) and of its layout in
-run ``route-003``.
+and the settings of each stage stand in ``flow/settings.tcl``.
 
 .. image:: layout/slc_placed.png
 
@@ -18,7 +16,7 @@ purple.
 
 .. image:: layout/slc_routed.png
 
-The routed block of ``route-003`` shows the signal wiring in the colours of the layers, the
+The routed block of ``route-006`` shows the signal wiring in the colours of the layers, the
 TopMetal1 straps upright and the Metal5 straps over the memories.
 
 Die and core
@@ -27,26 +25,38 @@ Die and core
 =========================  ===================================================================
 Quantity                   Value
 =========================  ===================================================================
-Bounding box               2,493.60 x 1,580.04 um (1.58:1)
-Notch (south-west)         747.84 x 551.88 um (30% x 35% of the bounding box)
-Die area                   3.53 mm2 (3,527,270 um2; bounding box 3,939,988 um2)
+Bounding box               2,226.24 x 1,712.34 um (1.30:1), 3,812,080 um2
+Notch (south-west)         667.68 x 597.24 um (30.0% x 34.9% of the bounding box)
+Die area                   3.41 mm2 (3,413,315 um2)
 Edge margin                10.08 um in x and 11.34 um in y, on the site and row grid
 Core                       the die inset by the margin, an L with the notch's corner at
-                           (757.92, 563.22) um
+                           (677.76, 608.58) um
 Site and rows              CoreSite, 0.48 x 3.78 um; rows alternate R0 and MX from y = 11.34 um
 Tracks                     Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die's
                            origin; TopMetal1 at 2.28 um, offset 1.46 um
 Halos                      10.08 um beside each memory and 15.12 um above and below it
-Starting utilization       62.9% (standard cells over the rows, which exclude halos and gaps)
+Starting utilization       62.7% (standard cells over the rows, which exclude halos and channels)
 =========================  ===================================================================
 
 The die is a polygon of six corners, which OpenROAD takes as die and core areas, so the notch needs
-no blockage and has no rows. Its height is found by bisection so that the synthesized cell area fills
-63% of the rows left after the halos, the line-buffer gaps and the empty flanks of the bin memories
-are cut out. Its width is the larger of 1.3 times that height and the width of the line-buffer row
-(three 784.48 um memories, four gaps of at least 30 um and the margins, 2,493.6 um). At ``RANK`` 2
-the line-buffer row sets the width, so the outline is 1.58:1 rather than the planned 1.3:1; at 1.3:1
-the same netlist would fill only about 44% of the rows.
+no blockage and has no rows. The floorplan script finds its height by bisection so that the
+synthesized cell area (1,229,682 um2 at ``RANK`` 2) fills 63% of the rows left after the halos and
+channels are cut out, with the width at 1.3 times the height and the notch at 30% of the width and
+35% of the height. The figures here are those of the netlist of 1aca7a7 and run ``route-006``.
+
+The arrangement follows the data. The lead stream enters at the north edge and is binned under it
+into BIN_I and BIN_Q, whose finished rows go to the line buffer. Each of the five column lanes reads
+its own line-buffer memory and hands its products west to the row engine, which takes the active
+taps from the sequencer beside it and writes the scaled stray rows into the four correction buffers.
+The correction reads them with the lag stream, which also enters at the north edge, and leaves at
+the notch's corner. The line buffer's five memories are 784.48 um wide each, too many for one row at
+this width, so they stand in a column along the east edge in facing pairs: LB0 with its pins down
+over LB1 with its pins up, LB2 over LB3, and LB4 over the south band. Each band between a pair holds
+two lanes and opens west onto the row engine in the centre. Back-to-back memories share their halos.
+
+Run ``floorplan-001`` compares this topology with two rows of two above the notch, which split the
+lanes from the row engine with a row of memories and crowded the notch's corner to 164% of its
+tracks, and with the old single row, which cannot reach 1.3:1 at this cell area.
 
 The margins hold no cells. Along the west, east and notch edges their outer 1.44 um hold no metal
 but pins: a routing obstruction on Metal1 to TopMetal1 there is open only where a pin crosses it.
@@ -59,34 +69,38 @@ short.
 Regions
 -------
 
-=======================  =====================  ======================  ============================================
-Region                   x (um)                 y (um)                  Contents
-=======================  =====================  ======================  ============================================
-North band               10..2,484              1,517..1,565            stream input registers, binning, APB slave,
-                                                                        feedthrough repeaters, frame-sync register
-Bin memories             820..1,674             1,383..1,502            BIN_I, BIN_Q, MX, pins up to binning
-Flanks of the bins       10..820, 1,674..2,484  1,367..1,517            empty
-Line-buffer row          40..2,453              1,176..1,367            LB0, LB1, LB2, R0, pins down
-Gaps of the row          see Channels           1,160..1,382            routing only
-West column              10..884                563..947                CB0..CB3 in two facing pairs
-Corner band              10..884                563..601                output registers at the notch corner
-Correction band          10..884                750..813                correction-buffer capture and interpolation
-Correction channel       427..467               601..962                routing only, between the two columns
-Centre and lanes         40..2,484              217..1,160              lanes, row engine, taps, fit, scale,
-                                                                        sequencer, placed by the placer
-South row                894..2,483             11..203                 LB3, LB4, MX, pins up
-=======================  =====================  ======================  ============================================
+======================  ======================  ======================  ============================================
+Region                  x (um)                  y (um)                  Contents
+======================  ======================  ======================  ============================================
+North band              10..2,216               1,641..1,701            stream input registers, binning, APB slave,
+                                                                        line-buffer writer, feedthrough repeaters
+Bin memories            478..1,331              1,520..1,639            BIN_I, BIN_Q, MX, pins up to binning
+Bin channel             1,341..1,371            1,504..1,641            routing only, between the bins and LB0
+Line-buffer column      1,381..2,166            125..1,624              LB0 to LB4, see Memories
+Lane bands              1,381..2,166, opening   1,193..1,433,           lanes 0 and 1, lanes 2 and 3, lane 4
+                        west                    539..779, 11..125
+East strip              2,176..2,216            11..1,421               routing only
+East pocket             2,176..2,216            1,421..1,641            east ports' buffers, frame-sync register
+West column             30..904                 646..1,007              CB0..CB3 in two facing pairs
+West channel            10..30                  646..1,007              routing only
+Corner band             10..904                 609..646                output registers at the notch corner
+Correction band         10..944                 780..873                correction-buffer capture and interpolation
+Correction channel      447..487                646..1,007              routing only, between the two columns
+Centre                  10..1,371, and          11..1,641               row engine, sequencer with the active taps,
+                        678..1,371 below 609                            register bank, fit, scale, correction
+======================  ======================  ======================  ============================================
 
-The channel between the two correction-buffer columns is 40 um wide and holds no cells. With only
-the memories' halos between the columns it was a track short, and the cells that the placer put into
-a wider channel overflowed its mouths at global route (``route-003``).
-
-Only the memories, the halos, the gaps, the channel and the flanks are fixed. The units find their places in the
-remaining rows through their connections and the pins. The first placements showed why the flanks of
-the bin memories stay empty: logic placed there talks to the lanes or the row engine across the
-line-buffer row, and the detour through the gaps cost up to 5 ns after global routing. During global
-placement the north band also carries a guide of 40% density, so that it keeps room for its own
-units.
+Only the memories, the halos and the channels are fixed. The units find their places in the
+remaining rows through their connections and the pins. During global placement the north band also
+carries a guide of 40% density, so that it keeps room for its own units. The strip between the
+column and the east edge keeps rows only beside the side pins: with rows along its whole height the
+placer filled it with logic that then routed north and south past the memories (``floorplan-001``,
+``column``). The correction buffers stand 20 um off the west margin, since the wires from the
+correction band to the corner and the north otherwise passed west of them through the margin alone
+and filled its 11 tracks (``column 2``). The channel between the two correction-buffer columns is 40 um
+wide and holds no cells: with only the memories' halos between the columns it was a track short, and
+the cells that the placer put into a wider channel overflowed its mouths at global route
+(``route-003``).
 
 Memories
 --------
@@ -99,40 +113,23 @@ data arrives 6.7 ns after the clock at the slow corner.
 =========  ==========================  ===========  ====================  ============================
 Instance   Macro                       Orientation  Origin (um)           Pins face
 =========  ==========================  ===========  ====================  ============================
-LB0        512x64                      R0           39.84, 1,175.58       down, to the lanes
-LB1        512x64                      R0           854.40, 1,175.58      down, to the lanes
-LB2        512x64                      R0           1,668.96, 1,175.58    down, to the lanes
-LB3        512x64                      MX           893.76, 11.34         up, to the lanes
-LB4        512x64                      MX           1,698.72, 11.34       up, to the lanes
-BIN_I      256x32                      MX           819.84, 1,383.48      up, to binning
-BIN_Q      256x32                      MX           1,257.12, 1,383.48    up, to binning
-CB0        256x32                      MX           10.08, 612.36         up, to the correction band
-CB1        256x32                      R0           10.08, 824.04         down, to the correction band
-CB2        256x32                      MX           446.88, 612.36        up, to the correction band
-CB3        256x32                      R0           446.88, 824.04        down, to the correction band
+LB0        512x64                      R0           1,381.44, 1,432.62    down, to lanes 0 and 1
+LB1        512x64                      MX           1,381.44, 1,001.70    up, to lanes 0 and 1
+LB2        512x64                      R0           1,381.44, 778.68      down, to lanes 2 and 3
+LB3        512x64                      MX           1,381.44, 347.76      up, to lanes 2 and 3
+LB4        512x64                      R0           1,381.44, 124.74      down, to lane 4
+BIN_I      256x32                      MX           477.60, 1,519.56      up, to binning
+BIN_Q      256x32                      MX           914.40, 1,519.56      up, to binning
+CB0        256x32                      MX           30.24, 661.50         up, to the correction band
+CB1        256x32                      R0           30.24, 873.18         down, to the correction band
+CB2        256x32                      MX           487.20, 661.50        up, to the correction band
+CB3        256x32                      R0           487.20, 873.18        down, to the correction band
 =========  ==========================  ===========  ====================  ============================
 
-The memories block Metal1 to Metal4. Vertical signals therefore cross the line-buffer row on Metal2
-and Metal4 in its four gaps, or on TopMetal1 over the memories, and horizontal ones cross the die on
-Metal5, where the APB feedthroughs run in the north band.
-
-Channels
---------
-
-The four gaps of the line-buffer row are equal, at least 30 um wide, and free of cells. Each holds 62
-tracks on Metal2 and 62 on Metal4. The global route counts the nets that cross the middle of the row in
-each gap.
-
-=======  ====================  ====  ========================
-Gap      x (um)                Nets  Metal2 and Metal4 tracks
-=======  ====================  ====  ========================
-West     10.08..39.84          4     124
-LB0/LB1  824.32..854.40        28    124
-LB1/LB2  1,638.88..1,668.96    5     124
-East     2,453.44..2,483.52    7     124
-=======  ====================  ====  ========================
-
-A further 168 nets cross over the memories on TopMetal1.
+The memories block Metal1 to Metal4. Signals cross the line-buffer column east to west on Metal3 and
+Metal5 over the memories, where the APB feedthroughs also run in the north band, and north to south in
+the east strip and on TopMetal1. No row of the column holds two memories side by side, so the global
+route's channel report counts none; the ``rows`` topology's counts stand in ``floorplan-001``.
 
 Pins
 ----
@@ -140,14 +137,14 @@ Pins
 =============================================  ==========  =========  ========================================
 Ports                                          Edge        Layer      Place
 =============================================  ==========  =========  ========================================
-apb_clk, apb_rst_n, inst_id                    north       Metal4     from x = 30 um, 3.84 um apart
-lag_*                                          north       Metal4     from x = 499 um, 3.84 um apart
+apb_clk, apb_rst_n, inst_id                    north       Metal4     x = 30.24..37.92 um, 3.84 um apart
+lag_*                                          north       Metal4     x = 445.44..576.00 um, 3.84 um apart
 pix_rst_n, pix_clk                             north       Metal4     at the middle of the edge
-lead_*                                         north       Metal4     from x = 1,267 um, above the bin memories
-out_tdata[17:0]                                notch top   Metal4     x = 742..694 um, 2.88 um apart
-out_tdata[31:18], out_tvalid, out_tuser,       notch side  Metal3/5   y = 543..503 um, 2.52 um apart
+lead_*                                         north       Metal4     x = 1,133.28..1,263.84 um
+out_tdata[17:0]                                notch top   Metal4     x = 673..613 um, 2.88 um apart
+out_tdata[31:18], out_tvalid, out_tuser,       notch side  Metal3/5   y = 592..552 um, 2.52 um apart
 out_tlast
-apbw_*, fsync_w, scan_en_w, scan_mode_w,       west        Metal3/5   y = 1,550..1,395 um, 1.68 um apart
+apbw_*, fsync_w, scan_en_w, scan_mode_w,       west        Metal3/5   y = 1,685.88..1,531.32 um, 1.68 um apart
 scan_in_w[7:0]
 apbe_*, fsync_e, scan_en_e, scan_mode_e,       east        Metal3/5   level with each west partner
 scan_out_e[7:0]
@@ -192,6 +189,8 @@ Check
 -----
 
 ``scripts/check_floorplan.py`` holds the placed DEF to this floorplan (``make check_floorplan``): the
-outline, the starting and placed utilization, the memories' orientation, grids, halos and margins,
+outline as an L, its aspect ratio at 1.3 within 0.05, the notch's shares of the bounding box at 30% and
+35% within 3 points, the starting utilization at 63% within one point and the placed utilization under
+80%, the memories' orientation, grids, halos and margins,
 cells out of halos, margins and the notch, the pin edges and levels, the supplies and the memories'
 straps, the layer limit, the eight chains by clock and the enable tree.
