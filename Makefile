@@ -163,7 +163,7 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := route-check gds check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
 endif
 ifneq ($(wildcard flow/pair.mk),)
-CI_PAIR := views pair-synth pair-route pair-route-check pair-gds flat-timing
+CI_PAIR := views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
 endif
 
 # from RTL freeze on
@@ -173,8 +173,15 @@ ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT
 
 signoff: signoff-slc signoff-slc_pair
 
+# whole sign-off runs, from a clean checkout too: each level is built first, and the test top's run
+# follows the macro's, whose report its levels check reads; make signoff SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff-slc: $(NETLIST) $(FLOW_DIR)/final.gds
+signoff-slc_pair: signoff-slc $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
+
 signoff-slc signoff-slc_pair: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 versions:
 	@$(tool_versions)
