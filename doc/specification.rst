@@ -153,8 +153,9 @@ lines before the row is due. Rows start in order, so a late row delays the next.
 A row whose oldest input slot has been overwritten (bin row ``q+17`` has started) before it starts is
 abandoned and sets ``ROW_ABANDONED``. When a lead TUSER arrives, the rows of the old frame still due on
 the cadence carry on, and any of them not started when row 0 of the new frame is due is abandoned.
-When the lead frame faults, its remaining rows are abandoned and its fit is discarded. A fault on a
-lead TUSER beat (a misplaced TUSER, or TUSER and TLAST on one beat) counts against the frame before it.
+When the lead frame faults, its remaining rows are abandoned and its fit is discarded, unless the fit
+window has closed (see Fit). A fault on a lead TUSER beat (a misplaced TUSER, or TUSER and TLAST on one
+beat) counts against the frame before it.
 
 Row deadline
 ~~~~~~~~~~~~
@@ -186,7 +187,12 @@ component, with 13 fraction bits:
 * Otherwise the component is ``sign(N) * floor(|N| * 2^13 / D)``, from a sequential restoring divider
   (truncation toward zero).
 
-A frame with an abandoned row or a lead fault keeps the previous fitted scale.
+A frame with an abandoned row, or with a lead fault inside its fit window, keeps the previous fitted
+scale. The fit window closes in the cycle in which the last stray bin of row 119 leaves the row engine.
+A lead fault after that cycle, while the last border bin is read back, added and divided (49 cycles in
+this design), no longer discards the fit: the fitted scale is stored as usual and only ``LEAD_FAULT`` is
+set. Since row 119 falls due on the cadence, such a fault can only come from a beat in a blanking line
+about 63 lines after line 479, before the next lead TUSER.
 
 Correction
 ~~~~~~~~~~

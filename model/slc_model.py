@@ -202,6 +202,17 @@ def fit_scale(numerator_i, numerator_q, denominator, previous):
     return (scale_i, scale_q), False, saturated_i or saturated_q
 
 
+# A lead fault discards the frame's fit only inside the fit window, which closes as the last stray bin of
+# row 119 leaves the row engine. A fault while the finished sums are divided leaves the fit standing.
+FAULT_PLACES = ("window", "divider")
+
+
+def frame_fit(numerator_i, numerator_q, denominator, previous, fault=None):
+    if fault == "window":
+        return previous, False, False
+    return fit_scale(numerator_i, numerator_q, denominator, previous)
+
+
 # correction
 
 def upsample_weights(count, bins):
@@ -252,7 +263,7 @@ def correct(lag_i, lag_q, scaled_i, scaled_q):
 
 def read_case(path):
     case = {"seed": 0, "shift": 0, "dc_i": 0, "dc_q": 0, "border": "same", "border_i": 0,
-            "border_q": 0, "border_gain": 0, "frames": 1, "taps": None, "taps_from": None}
+            "border_q": 0, "border_gain": 0, "frames": 1, "taps": None, "taps_from": None, "lead_fault": None}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split("#", 1)[0].split()
@@ -268,6 +279,10 @@ def read_case(path):
             elif key == "taps":
                 case[key] = words[1]
             elif key == "taps_from":
+                case[key] = (int(words[1]), words[2])
+            elif key == "lead_fault":
+                if len(words) != 3 or words[2] not in FAULT_PLACES:
+                    raise ValueError(f"{path}:{number}: expected lead_fault FRAME window|divider")
                 case[key] = (int(words[1]), words[2])
             else:
                 if len(words) != 2:
@@ -366,11 +381,15 @@ def run_case(path, rank, output):
         write_stray_hex(os.path.join(output, f"{name}.f{frame}.hex"), display_path(path), rank, scaled_i, scaled_q)
 
         numerator_i, numerator_q, denominator = fit_sums(stray_i, stray_q, bin_i, bin_q)
-        fitted, d_zero, scale_sat = fit_scale(numerator_i, numerator_q, denominator, fitted)
+        fault = None
+        if case["lead_fault"] is not None and case["lead_fault"][0] == frame:
+            fault = case["lead_fault"][1]
+        fitted, d_zero, scale_sat = frame_fit(numerator_i, numerator_q, denominator, fitted, fault)
         fit_lines.append(f"{frame} {pack(*fitted):08x} {pack(*active):08x} {int(d_zero)} {int(scale_sat)}")
 
         mask = border_mask(ROWS, COLUMNS)
-        print(f"  frame {frame}: N = ({numerator_i}, {numerator_q}), D = {denominator}")
+        print(f"  frame {frame}: N = ({numerator_i}, {numerator_q}), D = {denominator}"
+              + (f", lead fault in the {fault}" if fault else ""))
         print(f"    fitted {pack(*fitted):08x} = {fitted[0] / 8192:+.4f} {fitted[1] / 8192:+.4f}j, "
               f"active {pack(*active):08x} = {active[0] / 8192:+.4f} {active[1] / 8192:+.4f}j, "
               f"d_zero {int(d_zero)}, scale_sat {int(scale_sat)}")
@@ -581,6 +600,11 @@ def selftest():
     check("divider flags either saturated component",
           fit_scale(8, 0, 2, (0, 0)) == ((32767, 0), False, True)
           and fit_scale(0, -8, 2, (0, 0)) == ((0, -32768), False, True))
+    check("lead fault in the fit window keeps the scale, one in the divider does not",
+          frame_fit(8, 0, 2, (12, -34), "window") == ((12, -34), False, False)
+          and frame_fit(0, 0, 0, (12, -34), "window") == ((12, -34), False, False)
+          and frame_fit(3, -5, 4, (12, -34), "divider") == fit_scale(3, -5, 4, (12, -34))
+          and frame_fit(8, 0, 2, (12, -34), "divider") == ((32767, 0), False, True))
 
     # fit sums
     stray_i = np.array([[generator.randint(-32768, 32767) for _ in range(COLUMNS)] for _ in range(ROWS)])
