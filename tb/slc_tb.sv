@@ -20,6 +20,11 @@ module slc_tb;
   localparam int MAX_MAPS = 24;
   localparam int MAX_FRAMES = 32;
   localparam int ROW_BUDGET = 3200;
+  // a lead beat this many cycles after the last beat of line 479 reaches the sequencer 24 cycles after the last
+  // stray bin of row 119 has left the row engine and 25 before the divider stores the scale; measured on the RTL,
+  // row 119 starts 48,008 cycles after that last beat and its last bin leaves 2,715 cycles later
+  localparam int LATE_FRAME_LINES = 552;
+  localparam int LATE_FAULT_DELAY = 50745;
   localparam real APB_PERIOD = 20.0;
   localparam real APB_PHASE = 7.3;
 
@@ -243,6 +248,8 @@ module slc_tb;
   int case_gain [MAX_CASES];
   int case_frames [MAX_CASES];
   int case_from [MAX_CASES];
+  int case_fault_frame [MAX_CASES];
+  string case_fault_place [MAX_CASES];
   logic [31:0] case_taps [MAX_CASES][TAP_WORDS];
   logic [31:0] case_taps_later [MAX_CASES][TAP_WORDS];
   logic [31:0] fit_fitted [MAX_CASES][MAX_FRAMES];
@@ -336,6 +343,8 @@ module slc_tb;
     case_gain[c] = 0;
     case_frames[c] = 0;
     case_from[c] = -1;
+    case_fault_frame[c] = -1;
+    case_fault_place[c] = "";
     taps_file = "";
     later_file = "";
     path = {cases_dir, "/", name, ".case"};
@@ -373,6 +382,10 @@ module slc_tb;
         "taps_from": begin
           case_from[c] = to_int(first);
           later_file = second;
+        end
+        "lead_fault": begin
+          case_fault_frame[c] = to_int(first);
+          case_fault_place[c] = second;
         end
         default: fail($sformatf("%s: unknown key %s", path, key));
       endcase
@@ -1378,18 +1391,24 @@ module slc_tb;
   endtask
 
   // framing faults, each followed by paired frames, and a lag frame that stops while its lead frame is whole;
-  // a slot with a lead fault ends early with the next frame's TUSER, since nothing after its faults is checked
+  // a slot with a lead fault ends early with the next frame's TUSER, since nothing after its faults is checked.
+  // The whole lead frame then has a long blanking, and a stray beat in it faults the frame while its fit divides
   task automatic test_faults();
     int c;
+    int late;
     string name;
     longint at [8];
-    int length [7] = '{FRAME_LINES, 150, 180, 110, 240, FRAME_LINES, FRAME_LINES};
+    int length [7] = '{FRAME_LINES, 150, 180, 110, 240, LATE_FRAME_LINES, FRAME_LINES};
     int f1;
+    line_t stray_beat;
     logic [31:0] data;
     logic [31:0] faults;
     logic [31:0] rows;
     if (!$value$plusargs("case=%s", name)) name = "stray";
     c = load_case(name);
+    late = load_case("late_fault");
+    if (case_fault_frame[late] != 1 || case_fault_place[late] != "divider")
+      fail("case late_fault must fault frame 1 while its fit divides");
     bring_up(1'b0);
     program_taps(c, 1'b0);
     commit();
@@ -1407,10 +1426,15 @@ module slc_tb;
     lag_slot(at[3], c, 1, EXP_PASS, 0, 0, 0, FAULT_NONE, 0, 0, LINES, length[3] - LAG_LINES - 1);
     lead_slot(at[4], c, 1, 0, FAULT_MOVED, 230, 0, LINE_CYCLES, length[4] - 1);
     lag_slot(at[4], c, 1, EXP_CORR, f1, 0, 0, FAULT_LONG, 150, 30, LINES, length[4] - LAG_LINES - 1);
-    lead_slot(at[5], c, 1, 60);
-    lag_slot(at[5], c, 1, EXP_CORR, f1, 0, 60, FAULT_STOP, 99);
-    lead_slot(at[6], c, 2, 0);
-    lag_slot(at[6], c, 2, EXP_CORR, get_map(c, 2), 0, 0);
+    lead_slot(at[5], late, 1, 60);
+    lead_q[lead_q.size() - 1].gaps = 0;
+    stray_beat = make_line(line_edge(at[5], LINES - 1) + BEATS - 1 + LATE_FAULT_DELAY, late, 1, LINES, EXP_IDLE, 0, 0, 0);
+    stray_beat.beats = 1;
+    stray_beat.last_at = 0;
+    push_lead(stray_beat);
+    lag_slot(at[5], late, 1, EXP_CORR, get_map(late, 1), 0, 60, FAULT_STOP, 99);
+    lead_slot(at[6], late, 2, 0);
+    lag_slot(at[6], late, 2, EXP_CORR, get_map(late, 2), 0, 0);
 
     faults = 32'h0;
     faults[LEAD_FAULT] = 1'b1;
@@ -1426,9 +1450,10 @@ module slc_tb;
     wait_edge(line_edge(at[5], 32));
     check_fit("after the other faults and a lost lead frame", fit_fitted[c][0], fit_status(c, 0) | faults, rows);
     wait_edge(line_edge(at[6], 32));
-    check_fit("whole lead frame whose lag frame stopped", fit_fitted[c][1], fit_status(c, 1) | faults, rows);
+    check_fit("whole lead frame whose lag frame stopped, faulted while its fit divided", fit_fitted[late][1],
+              fit_status(late, 1) | faults, rows);
     wait_edge(line_edge(at[7], 32));
-    check_fit("frame after it", fit_fitted[c][2], fit_status(c, 2) | faults, rows);
+    check_fit("frame after it", fit_fitted[late][2], fit_status(late, 2) | faults, rows);
     wait_edge(line_edge(at[7], 34));
     if (!streams_idle()) fail("streams still running at the end");
     read_row_cycles(data);
