@@ -160,7 +160,7 @@ pair-route-check: pair-timing
 
 # the layout stages join once the flow is in the repository; the test top follows the macro's views
 ifneq ($(wildcard flow/flow.mk),)
-CI_LAYOUT := route-check gds check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
+CI_LAYOUT := route-check gds notch-check check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
 endif
 ifneq ($(wildcard flow/pair.mk),)
 CI_PAIR := views views-check pair-synth pair-route pair-route-check pair-gds flat-timing

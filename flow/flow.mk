@@ -11,7 +11,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 SDC_FILES = $(filter-out $(dir $(SDC))slc_pair%,$(wildcard $(dir $(SDC))*.sdc))
 
-.PHONY: floorplan scan pdn place groute cts route gds picture picture-routed check_floorplan
+.PHONY: floorplan scan pdn place groute cts route gds picture picture-routed check_floorplan notch-check
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -70,3 +70,7 @@ picture-routed: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture_shrink.py
 
 check_floorplan: $(BUILD_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/1_floorplan.def $(BUILD_DIR)/4_place.def
+
+# no drawn shape of the macro inside its notch, which belongs to the neighbour
+notch-check: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_notch.py $(BUILD_DIR)/final.gds --def $(BUILD_DIR)/final.def
