@@ -126,3 +126,151 @@ test or run that covers it. The bench runs are listed in the verification plan.
      - The binning write has priority. In that cycle the lanes, their address counter and a fit read
        stall.
      - Bench: back-to-back frames checked bit for bit.
+
+Floorplan review
+----------------
+
+The floorplan of ``route-006`` was read against the requirements by a reviewer who had only the
+requirements and the floorplan document. Its findings, F1 to F22, are below. Findings F6 and F7 stay
+open and are listed in the chip integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The placed units do not follow the data flow that the floorplan describes: the fit and the
+       sequencer fill band 0/1, lanes lie south of the centre and the row engine north-west, 1.7 mm
+       from the lanes.
+     - moderate
+     - The floorplan document describes the placement as it is. No guides: lane fences cost 17.9 ns at
+       place-004, and this placement meets timing.
+     - route-006: setup +0.61 ns after routing, no congested gcell edge; lane wire lengths in
+       floorplan-001; sign-off slack.
+   * - F2
+     - The lane bands hold 0.41 mm2 of rows against 0.47 mm2 of lane cells; their heights are not
+       derived.
+     - minor
+     - The document states that the bands face the pins and are not sized for the lanes, which spill
+       west.
+     - floorplan-001 lane report (mean 67 to 120 um, longest 1,238 um); sign-off slack.
+   * - F3
+     - The corner band is not where the output registers stand.
+     - minor
+     - The document no longer assigns it; the output registers are placed by the placer.
+     - Sign-off slack of the output ports (2.8 ns budget) at every corner.
+   * - F4
+     - The notch-top pin range reads 673..613 um, which is 60 um for 18 pins at 2.88 um and reaches
+       past the notch corner.
+     - minor
+     - Corrected to 662.4..613.4 um.
+     - The floorplan check's pin edges and levels.
+   * - F5
+     - The routed picture shows a shape inside the notch.
+     - serious until disproved
+     - None needed: it is the picture's pin marker. The GDS has no shape in the notch.
+     - make notch-check on the GDS of route-006: 0 shapes; it fails on a box drawn into the notch.
+   * - F6
+     - The notch pins stand 0.48 um back from the edge, so the neighbour in the notch must reach into
+       the macro to meet them.
+     - moderate
+     - Open: the router counts a pin that touches the outline as a short. Chip integration notes state
+       the inset.
+     - Not covered: no test top places a block in the notch.
+   * - F7
+     - The LEF abstract is a rectangle, so chip tools take the notch as occupied.
+     - moderate
+     - Open: the abstract carries no OVERLAP geometry for the L. The test top does not use the notch.
+     - Not covered; listed in the integration notes.
+   * - F8
+     - The outline is sized for RANK 2, not the planned 4.
+     - minor
+     - RANK 2 was set at the first synthesis to bring the placed cells nearest 100,000, as the
+       requirements ask; the outline is derived from the netlist, so another rank re-derives it.
+     - synth-001 (RANK 2, 3 and 4); the floorplan script's bisection.
+   * - F9
+     - The utilization basis is unclear: scan comes after the floorplan.
+     - minor
+     - The document gives 62.7% of synthesized cells before scan over 1,961,434 um2 of rows, and 74.1%
+       placed.
+     - make check_floorplan.
+   * - F10
+     - The regions table contradicts itself: the correction band overlaps the channels, the bins leave
+       47 um of the north band, back-to-back memories do not share halos exactly.
+     - minor
+     - Table corrected; the bins' remaining rows stated.
+     - The floorplan check (halos, cells out of channels).
+   * - F11
+     - East-west wires cannot use Metal3 over the memories, and Metal5 there carries the memories'
+       straps.
+     - minor
+     - Corrected: Metal5 between the straps, a fifth of its tracks taken.
+     - route-006 global route: no overflow over the column.
+   * - F12
+     - Channel demand against capacity is not derived for the bin, west and correction channels and the
+       east strip.
+     - moderate
+     - The global route's congestion report is the measure; the channel report counts rows of memories,
+       which this topology does not have.
+     - route-006: one congested gcell before repair, none after; floorplan-001 column 2 (west margin)
+       and column (east strip).
+   * - F13
+     - The document has no clock section.
+     - moderate
+     - Clock section added with the insertion and skew per corner.
+     - make clock-report (route-006): pix_clk latest 1.582 ns and skew 0.274 ns at slow.
+   * - F14
+     - The frame-sync and feedthrough budgets are not shown against the layout.
+     - moderate
+     - The frame-sync register is fixed at the east pin; the feedthroughs are bounded by set_max_delay
+       of 2.0 ns.
+     - Sign-off slack of the macro; flat timing and sign-off of the pair.
+   * - F15
+     - The power grid is not derived from a current estimate, and a TopMetal1 strap may fall on the
+       east core edge.
+     - moderate
+     - The IR share is judged by sign-off's IR check; strap ends are judged by the decks.
+     - Sign-off ir and drc of the macro and the pair.
+   * - F16
+     - The TopMetal1 track offset of 1.46 um may be a transposition.
+     - minor
+     - None needed: it is the platform's own track definition.
+     - The kit platform's track file; sign-off drc.
+   * - F17
+     - The margins are not derived.
+     - minor
+     - The document derives them: one row high, 21 tracks wide, 1.44 um clean band.
+     - Sign-off drc of the pair at the shared edge.
+   * - F18
+     - The abutted pair is not described.
+     - minor
+     - Described in the chip integration notes.
+     - Sign-off drc and lvs of slc_pair.
+   * - F19
+     - Scan routing and chain lengths are not described.
+     - minor
+     - Chain lengths are in the interface description; stitching by location is in the floorplan
+       document.
+     - make scan-shift (eight chains, 1,704 or 1,705 and 664 or 665 flops).
+   * - F20
+     - The pictures name no run, and the two greens are hard to tell apart.
+     - minor
+     - The pictures are of route-006; the colours are listed under the picture.
+     - doc/layout pictures committed with their generator.
+   * - F21
+     - The floorplan check does not cover metal in the notch, unit regions, pins on their own edge
+       segment or the clock entry.
+     - minor
+     - Metal in the notch is now checked by make notch-check. Unit regions are not fixed, so there is
+       nothing to check; pins are held to their edges by the floorplan check.
+     - make notch-check; make check_floorplan.
+   * - F22
+     - The lag path's pipeline over 1.2 mm is not shown.
+     - minor
+     - The latency is measured by the bench.
+     - FIGURE latency_cycles 4 in the workload run (limit 7).

@@ -35,7 +35,8 @@ Site and rows              CoreSite, 0.48 x 3.78 um; rows alternate R0 and MX fr
 Tracks                     Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the die's
                            origin; TopMetal1 at 2.28 um, offset 1.46 um
 Halos                      10.08 um beside each memory and 15.12 um above and below it
-Starting utilization       62.7% (standard cells over the rows, which exclude halos and channels)
+Starting utilization       62.7% (synthesized cells before scan, over 1,961,434 um2 of rows, which
+                           exclude halos and channels); 74.1% placed, after scan, the tree and repair
 =========================  ===================================================================
 
 The die is a polygon of six corners, which OpenROAD takes as die and core areas, so the notch needs
@@ -51,15 +52,25 @@ taps from the sequencer beside it and writes the scaled stray rows into the four
 The correction reads them with the lag stream, which also enters at the north edge, and leaves at
 the notch's corner. The line buffer's five memories are 784.48 um wide each, too many for one row at
 this width, so they stand in a column along the east edge in facing pairs: LB0 with its pins down
-over LB1 with its pins up, LB2 over LB3, and LB4 over the south band. Each band between a pair holds
-two lanes and opens west onto the row engine in the centre. Back-to-back memories share their halos.
+over LB1 with its pins up, LB2 over LB3, and LB4 over the south band. The bands between the pairs face
+the memories' pins and open west onto the centre. They hold 0.41 mm2 of rows, against 0.47 mm2 of
+lane cells, so they are not sized for the lanes, and the placer decides where each unit goes.
+
+In ``route-006`` the placer put lanes 2 to 4 in their bands and in the centre south of the west
+column, lanes 0 and 1 south of band 0/1, and the fit, whose read port also takes line-buffer data,
+with the sequencer in band 0/1. The row engine sits in the north-west above the correction buffers,
+about 1.7 mm from the lanes' centre, so the lanes' registered products cross the centre. That layout
+met timing with +0.61 ns of setup after routing and congested no gcell edge; placement guides for the
+lanes were not tried again, since lane fences cost 17.9 ns at ``place-004``.
 
 Run ``floorplan-001`` compares this topology with two rows of two above the notch, which split the
 lanes from the row engine with a row of memories and crowded the notch's corner to 164% of its
 tracks, and with the old single row, which cannot reach 1.3:1 at this cell area.
 
-The margins hold no cells. Along the west, east and notch edges their outer 1.44 um hold no metal
-but pins: a routing obstruction on Metal1 to TopMetal1 there is open only where a pin crosses it.
+The margins hold no cells. They are one site row high (11.34 um) and 21 tracks wide (10.08 um), room
+for a pin's 1 um reach into the core and for the supply grid's ends. Along the west, east and notch
+edges their outer 1.44 um, three tracks, hold no metal but pins, so that abutted neighbours keep
+2.88 um between their wires: a routing obstruction on Metal1 to TopMetal1 there is open only where a pin crosses it.
 Wires and the supply grid may use the rest of the margin, since a band over the whole margin left the
 global router two tracks in each pin's gcell for four or five pins' nets. Every pin reaches 1 um
 into the core, where routing meets it. The output pins stand 0.48 um back from the notch's edges,
@@ -74,7 +85,8 @@ Region                  x (um)                  y (um)                  Contents
 ======================  ======================  ======================  ============================================
 North band              10..2,216               1,641..1,701            stream input registers, binning, APB slave,
                                                                         line-buffer writer, feedthrough repeaters
-Bin memories            478..1,331              1,520..1,639            BIN_I, BIN_Q, MX, pins up to binning
+Bin memories            478..1,331              1,520..1,639            BIN_I, BIN_Q, MX, pins up to binning;
+                                                                        47 um of rows above their halo
 Bin channel             1,341..1,371            1,504..1,641            routing only, between the bins and LB0
 Line-buffer column      1,381..2,166            125..1,624              LB0 to LB4, see Memories
 Lane bands              1,381..2,166, opening   1,193..1,433,           lanes 0 and 1, lanes 2 and 3, lane 4
@@ -83,8 +95,8 @@ East strip              2,176..2,216            11..1,421               routing 
 East pocket             2,176..2,216            1,421..1,641            east ports' buffers, frame-sync register
 West column             30..904                 646..1,007              CB0..CB3 in two facing pairs
 West channel            10..30                  646..1,007              routing only
-Corner band             10..904                 609..646                output registers at the notch corner
-Correction band         10..944                 780..873                correction-buffer capture and interpolation
+Corner band             10..904                 609..646                rows below the correction buffers
+Correction band         30..904                 780..873                correction-buffer capture and interpolation
 Correction channel      447..487                646..1,007              routing only, between the two columns
 Centre                  10..1,371, and          11..1,641               row engine, sequencer with the active taps,
                         678..1,371 below 609                            register bank, fit, scale, correction
@@ -126,10 +138,12 @@ CB2        256x32                      MX           487.20, 661.50        up, to
 CB3        256x32                      R0           487.20, 873.18        down, to the correction band
 =========  ==========================  ===========  ====================  ============================
 
-The memories block Metal1 to Metal4. Signals cross the line-buffer column east to west on Metal3 and
-Metal5 over the memories, where the APB feedthroughs also run in the north band, and north to south in
-the east strip and on TopMetal1. No row of the column holds two memories side by side, so the global
-route's channel report counts none; the ``rows`` topology's counts stand in ``floorplan-001``.
+The memories block Metal1 to Metal4. Signals cross the line-buffer column east to west on Metal5 over
+the memories and on Metal3 and Metal5 in the north band, where the APB feedthroughs run, and north to
+south in the east strip and on TopMetal1. No row of the column holds two memories side by side, so the global
+route's channel report counts none; the ``rows`` topology's counts stand in ``floorplan-001``. Over the memories, east-west wires use Metal5
+between the memories' 2.0 um supply straps (one of each net every 20.16 um, a fifth of the tracks),
+and north-south wires use TopMetal1 between the block's straps.
 
 Pins
 ----
@@ -141,7 +155,7 @@ apb_clk, apb_rst_n, inst_id                    north       Metal4     x = 30.24.
 lag_*                                          north       Metal4     x = 445.44..576.00 um, 3.84 um apart
 pix_rst_n, pix_clk                             north       Metal4     at the middle of the edge
 lead_*                                         north       Metal4     x = 1,133.28..1,263.84 um
-out_tdata[17:0]                                notch top   Metal4     x = 673..613 um, 2.88 um apart
+out_tdata[17:0]                                notch top   Metal4     x = 662.4..613.4 um, 2.88 um apart
 out_tdata[31:18], out_tvalid, out_tuser,       notch side  Metal3/5   y = 592..552 um, 2.52 um apart
 out_tlast
 apbw_*, fsync_w, scan_en_w, scan_mode_w,       west        Metal3/5   y = 1,685.88..1,531.32 um, 1.68 um apart
@@ -155,6 +169,26 @@ density on each layer. Each west port and its east partner sit at the same heigh
 the order request,
 return, frame sync, scan enable, scan mode and the eight chains, so that abutted instances meet pin to
 pin.
+
+Clocks
+------
+
+Both clocks enter at the north edge: ``pix_clk`` at the middle, ``apb_clk`` at the west end near the
+APB pins. The tree builder clusters at most eight sinks a buffer, the cell library's fanout limit, and
+taps the line-buffer memories' clock pins ahead of the lane registers (0.4 ns), since their read data
+arrives 6.7 ns after the clock at the slow corner. ``make clock-report`` measures the registers'
+clock arrival on sign-off's extraction (``route-006``):
+
+=========  ========  ============================  ==========  ==========
+Clock      Corner    Arrival, earliest to latest   Mean (ns)   Skew (ns)
+=========  ========  ============================  ==========  ==========
+pix_clk    slow      1.308 to 1.582 ns             1.357       0.274
+pix_clk    typical   0.824 to 1.001 ns             0.860       0.177
+pix_clk    fast      0.554 to 0.670 ns             0.582       0.116
+apb_clk    slow      0.803 to 0.833 ns             0.816       0.031
+=========  ========  ============================  ==========  ==========
+
+The limits are 3.0 ns of insertion and 0.6 ns of skew at every corner.
 
 Power grid
 ----------
