@@ -14,9 +14,9 @@ README.
 Placement and abutment
 ----------------------
 
-The macro is an L: a bounding box of @FIGURE:die_width_um@ x @FIGURE:die_height_um@ um
-(@FIGURE:die_aspect@:1) with the south-west corner cut out by a notch of @FIGURE:notch_width_um@ x
-@FIGURE:notch_height_um@ um, @FIGURE:die_area_mm2@ mm2 in all (@FIGURE:run_route@). Both instances are
+The macro is an L: a bounding box of 2,226.24 x 1,712.34 um
+(1.30:1) with the south-west corner cut out by a notch of 667.68 x
+597.24 um, 3.41 mm2 in all (run ``route-006``). Both instances are
 placed in R0. The west instance's east edge is the east instance's west edge, and their north and
 south edges are level.
 
@@ -35,11 +35,11 @@ South           none
 ==============  ===========================================================================================
 
 Each west pin and its east partner sit at the same height on the same layer, so that abutted instances
-meet pin to pin. The side pins lie above the notch, between y = @FIGURE:side_pins_y_low_um@ and
-@FIGURE:side_pins_y_high_um@ um, from north to south in the order request, return, frame sync, scan
+meet pin to pin. The side pins lie above the notch, between y = 1,531.32 and
+1,685.88 um, from north to south in the order request, return, frame sync, scan
 enable, scan mode and the eight chains. The output pins stand on the notch's inner edges near its corner
-(x = @FIGURE:out_top_x_low_um@ to @FIGURE:out_top_x_high_um@ um on the top edge,
-y = @FIGURE:out_side_y_low_um@ to @FIGURE:out_side_y_high_um@ um on the side edge), set back 0.48 um
+(x = 613.44 to 662.40 um on the top edge,
+y = 551.88 to 592.20 um on the side edge), set back 0.48 um
 from the edge. The position, layer and width of each pin are in the pin table of the hand-off.
 
 A margin of about 10 um along the west, east and notch edges holds no cells, and its outer 1.44 um
@@ -55,7 +55,7 @@ Supply
 
 The macro has one supply, ``VDD``, with ground ``VSS``, and the memories' array supply is tied to
 ``VDD`` inside. Its supply pins are the TopMetal1 straps of its grid, which run north to south over the
-whole core, 2.2 um wide at a pitch of 75.6 um, with the first at x = @FIGURE:tm1_first_strap_x_um@ um.
+whole core, 2.2 um wide at a pitch of 75.6 um, with the first at x = 23.68 um.
 The chip's TopMetal2 straps run across them and connect by vias wherever they cross. The test top shows
 this with TopMetal2 straps of 5.0 um at a pitch of 60.48 um over both instances.
 
@@ -106,36 +106,36 @@ within 3.0 ns and the skew within 0.6 ns at every corner.
      - Skew (limit 0.6 ns)
    * - ``pix_clk``
      - slow
-     - @FIGURE:pix_mean_slow_ns@ ns
-     - @FIGURE:pix_latest_slow_ns@ ns
-     - @FIGURE:pix_skew_slow_ns@ ns
+     - 1.357 ns
+     - 1.582 ns
+     - 0.274 ns
    * - ``pix_clk``
      - typical
-     - @FIGURE:pix_mean_typ_ns@ ns
-     - @FIGURE:pix_latest_typ_ns@ ns
-     - @FIGURE:pix_skew_typ_ns@ ns
+     - 0.860 ns
+     - 1.001 ns
+     - 0.177 ns
    * - ``pix_clk``
      - fast
-     - @FIGURE:pix_mean_fast_ns@ ns
-     - @FIGURE:pix_latest_fast_ns@ ns
-     - @FIGURE:pix_skew_fast_ns@ ns
+     - 0.582 ns
+     - 0.670 ns
+     - 0.116 ns
    * - ``apb_clk``
      - slow
-     - @FIGURE:apb_mean_slow_ns@ ns
-     - @FIGURE:apb_latest_slow_ns@ ns
-     - @FIGURE:apb_skew_slow_ns@ ns
+     - 0.816 ns
+     - 0.833 ns
+     - 0.031 ns
    * - ``apb_clk``
      - typical
-     - @FIGURE:apb_mean_typ_ns@ ns
-     - @FIGURE:apb_latest_typ_ns@ ns
-     - @FIGURE:apb_skew_typ_ns@ ns
+     - 0.525 ns
+     - 0.536 ns
+     - 0.025 ns
    * - ``apb_clk``
      - fast
-     - @FIGURE:apb_mean_fast_ns@ ns
-     - @FIGURE:apb_latest_fast_ns@ ns
-     - @FIGURE:apb_skew_fast_ns@ ns
+     - 0.364 ns
+     - 0.375 ns
+     - 0.025 ns
 
-The figures come from the clock report on @FIGURE:run_clock_report@. The chip balances its clock tree
+The figures come from the clock report on the layout of ``route-006`` with sign-off's extraction. The chip balances its clock tree
 to the mean clock arrival at the macro's registers, that is the arrival at the macro's clock pin plus
 the mean arrival in the table for the corner, and not to the clock pin itself. Every port budget below
 counts from that same point, so the macro's insertion is common to both ends of a port path. Two
@@ -255,7 +255,7 @@ one cycle after the west one, and ``fsync_e`` of the east instance follows two c
 ``fsync_w``. The hop between the instances is one ``pix_clk`` path from the west instance's frame-sync
 register to the east one's, with 4.0 ns outside each of them. The plan puts the frame-sync register
 near the east pin, so that the long wire across the die is on the input side, and in
-@FIGURE:run_route@ it stands @FIGURE:fsync_reg_to_east_pin_um@ um from that pin. The hop has
+run ``route-006`` it stands @FIGURE:fsync_reg_to_east_pin_um@ um from that pin. The hop has
 @FIGURE:fsync_hop_slack_slow_ns@ ns of slack at the slow corner, and ``fsync_e`` at the east edge of
 the pair @FIGURE:pair_fsync_e_slack_slow_ns@ ns (@FIGURE:run_flat_timing@). ``fsync_e`` of the east
 instance can be left open.
@@ -264,8 +264,8 @@ Scan
 ----
 
 Each instance has eight chains of mux-D scan flops. Chains 0 to 5 hold ``pix_clk`` flops
-(@FIGURE:scan_length_pix@ flops each) and chains 6 and 7 hold ``apb_clk`` flops
-(@FIGURE:scan_length_apb@ flops each), @FIGURE:scan_flops_total@ flops in all (@FIGURE:run_scan@). Chain i
+(1,704 or 1,705 flops each) and chains 6 and 7 hold ``apb_clk`` flops
+(664 or 665 flops each), 11,556 flops in all (``make scan-shift`` on ``route-006``). Chain i
 runs from ``scan_in_w[i]`` to the lockup latch ``u_lockup<i>``, which is open while the chain's clock is
 low and drives ``scan_out_e[i]``. The latch gives the hop into the east neighbour half a shift cycle
 of hold margin against the skew between the two instances' trees.
@@ -311,3 +311,7 @@ Estimates and open items
   shift-mode timing.
 * The specification reads the 3,200-cycle bound on each stray row from bin row q+15. Read literally,
   rows 105 to 119 miss it (specification, Row deadline).
+* The output pins stand 0.48 um back from the notch's edges, so the block in the notch must reach that
+  far into the macro's outline to meet them. No test top places a block in the notch.
+* The LEF abstract is the bounding box, with no overlap geometry for the notch: a chip that places a
+  block in the notch must cut the abstract to the L itself.
