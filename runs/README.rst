@@ -44,9 +44,9 @@ views-002          2026-12-23  b295853  views         n/a     n/a       n/a     
 reset-001          2026-12-23  903c172  RTL           n/a     n/a       n/a        n/a       n/a         n/a
 floorplan-001 row  2026-12-23  7d43319  placement     n/a     n/a       n/a        n/a       n/a         n/a
 floorplan-001 col  2026-12-23  7d43319  global route  -0.37   -3.82     not timed  98        not routed  n/a
-floorplan-001 rows 2026-12-23  7d43319  global route  -0.09   -0.39     not timed  643       not routed  n/a
+floorplan-001 rw   2026-12-23  7d43319  global route  -0.09   -0.39     not timed  643       not routed  n/a
 floorplan-001 rr   2026-12-23  7d43319  global route  -1.00   -8.79     not timed  2411      not routed  n/a
-floorplan-001 col2 2026-12-23  7d43319  global route  +0.31   0.00      +0.10      20        not routed  n/a
+floorplan-001 c2   2026-12-23  7d43319  global route  +0.31   0.00      +0.10      20        not routed  n/a
 route-006          2026-12-23  7d43319  global route  +0.64   0.00      +0.10      0         not routed  n/a
 route-006          2026-12-23  7d43319  routed        +0.61   0.00      +0.07      0         0           1.454
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
@@ -78,7 +78,7 @@ of 7d43319.
 
 ``reset-001`` is the four-state reset check read strictly, on the RTL only; its verdicts stand in its
 record. The ``floorplan-001`` rows compare the outline's topologies: ``row`` is the old single row,
-which the floorplan check fails on its aspect ratio; ``col``, ``rows`` and ``rr`` (rows raised) are at
+which the floorplan check fails on its aspect ratio; ``col``, ``rw`` (rows) and ``rr`` (rows raised) are at
 ideal clocks after the global route's repair, with the congestion report's markers (``rr``: the
-router's overflow) in the overflow column; ``col2`` is after the tree and the route stage's repair,
+router's overflow) in the overflow column; ``c2`` (column 2) is after the tree and the route stage's repair,
 with the congested gcell edges that stopped it. ``route-006`` is the floorplan chosen there.
