@@ -360,8 +360,13 @@ module slc_pair_tb;
   longint release_edge = 0;
   bit reset_before = 1'b0;
 
+  // a pause holds both streams of an instance from edge pause_at for pause_cycles edges; the rest of that frame
+  // comes later by as much, and the next frame keeps its time
+  longint pause_at [2] = '{-1, -1};
+  int pause_cycles [2] = '{0, 0};
+
   // position of a stream in the schedule: frame, line and beat, or -1 when idle
-  function automatic int position(longint e, int offset_lines, output int frame, output int y);
+  function automatic int position(int i, longint e, int offset_lines, output int frame, output int y);
     longint t;
     int line;
     int beat;
@@ -369,6 +374,10 @@ module slc_pair_tb;
     y = -1;
     if (base < 0 || e < base + longint'(offset_lines) * LINE_CYCLES) return -1;
     t = e - base - longint'(offset_lines) * LINE_CYCLES;
+    if (pause_at[i] >= 0 && e >= pause_at[i]) begin
+      if (e < pause_at[i] + pause_cycles[i]) return -1;
+      if (t / FRAME_CYCLES == (pause_at[i] - base - longint'(offset_lines) * LINE_CYCLES) / FRAME_CYCLES) t -= pause_cycles[i];
+    end
     frame = int'(t / FRAME_CYCLES);
     line = int'((t % FRAME_CYCLES) / LINE_CYCLES);
     beat = int'(t % LINE_CYCLES);
@@ -413,7 +422,7 @@ module slc_pair_tb;
       k = int'(e % RING);
       ring_mode[i][k] = 0;
       if (pix_rst_n === 1'b1 && e >= release_edge + 4 && lag_tvalid[i] === 1'b1) begin
-        x = position(e, LAG_LINES, frame, y);
+        x = position(i, e, LAG_LINES, frame, y);
         ring_mode[i][k] = 1;
         ring_user[i][k] = lag_tuser[i];
         ring_last[i][k] = lag_tlast[i];
@@ -423,12 +432,12 @@ module slc_pair_tb;
       end
 
       // beats for the next edge
-      x = position(e + 1, 0, frame, y);
+      x = position(i, e + 1, 0, frame, y);
       lead_tvalid[i] <= x >= 0;
       lead_tdata[i] <= x >= 0 ? pixel(i, frame, y, x) : 32'h0;
       lead_tuser[i] <= x == 0 && y == 0;
       lead_tlast[i] <= x == BEATS - 1;
-      x = position(e + 1, LAG_LINES, frame, y);
+      x = position(i, e + 1, LAG_LINES, frame, y);
       lag_tvalid[i] <= x >= 0;
       lag_tdata[i] <= x >= 0 ? pixel(i, frame, y, x) : 32'h0;
       lag_tuser[i] <= x == 0 && y == 0;
@@ -456,6 +465,7 @@ module slc_pair_tb;
   int response_waits;
   event apb_request;
   event apb_done;
+  logic [31:0] read_noise = 32'h0DD5_EED5;
 
   initial begin
     int waits;
@@ -470,7 +480,8 @@ module slc_pair_tb;
       apbw_penable = 1'b0;
       apbw_pwrite = request_write;
       apbw_paddr = request_address;
-      apbw_pwdata = request_write ? request_data : 32'hxxxx_xxxx;
+      read_noise = mix(read_noise);
+      apbw_pwdata = request_write ? request_data : read_noise;
       @(posedge apb_clk);
       #1;
       apbw_penable = 1'b1;
@@ -525,6 +536,32 @@ module slc_pair_tb;
     apb_transfer(1'b0, {i[0], offset}, '0, rdata, error);
     if (error || rdata !== want)
       fail($sformatf("instance %0d, %s: register %h reads %h error %b, expected %h", i, what, offset, rdata, error, want));
+  endtask
+
+  // the same read four times, one more idle apb cycle before each, so the transfers meet the pixel clock in
+  // different phases
+  task automatic reg_expect_phases(int i, logic [11:0] offset, logic [31:0] want, string what);
+    for (int k = 0; k < 4; k++) begin
+      repeat (k) @(posedge apb_clk);
+      reg_expect(i, offset, want, $sformatf("%s, read %0d", what, k));
+    end
+  endtask
+
+  // every tap of both instances, each its own value, the same offset of the other instance written between
+  task automatic tap_walk();
+    logic [31:0] value [2][];
+    logic [11:0] offset;
+    for (int i = 0; i < 2; i++) value[i] = new[rank * 32];
+    for (int k = 0; k < rank * 32; k++) begin
+      offset = 12'(32'h400 + 4 * k);
+      for (int i = 0; i < 2; i++) begin
+        value[i][k] = mix(32'(k) ^ (i == 0 ? 32'h7A90_0000 : 32'h7A91_0000)) & 32'h03FF_03FF;
+        reg_write(i, offset, value[i][k]);
+      end
+    end
+    for (int i = 0; i < 2; i++)
+      for (int k = 0; k < rank * 32; k++)
+        reg_expect(i, 12'(32'h400 + 4 * k), value[i][k], "tap after both instances' taps were written");
   endtask
 
   // beyond the east instance nothing answers: its return carries noise that must never come west
@@ -604,13 +641,19 @@ module slc_pair_tb;
     program_taps(1);
     frames = FRAMES;
     base = pix_edges + 2000;
+
+    // both streams of each instance stop for 1,022 cycles inside a line of frame 1, which is corrected with the
+    // scale of frame 0, so the lag intake sees a gap longer than a line; the frame must still leave right in full
+    pause_at[0] = base + FRAME_CYCLES + 200 * LINE_CYCLES + 123;
+    pause_at[1] = base + FRAME_CYCLES + 100 * LINE_CYCLES + 300;
+    pause_cycles = '{1022, 1022};
     watchdog_edge = base + longint'(FRAMES) * FRAME_CYCLES + 40 * LINE_CYCLES;
     for (int f = 0; f < FRAMES; f++) begin
       wait_edge(base + longint'(f + 1) * FRAME_CYCLES + 32 * LINE_CYCLES);
       fsync_pulse();
       for (int i = 0; i < 2; i++) begin
         reg_expect(i, REG_SCALE, fitted[i][f], $sformatf("SCALE after frame %0d", f));
-        reg_expect(i, REG_STATUS, 32'd0, $sformatf("STATUS after frame %0d", f));
+        reg_expect_phases(i, REG_STATUS, 32'd0, $sformatf("STATUS after frame %0d", f));
       end
     end
     wait_edge(base + longint'(FRAMES) * FRAME_CYCLES + 34 * LINE_CYCLES);
@@ -637,6 +680,7 @@ module slc_pair_tb;
     bring_up();
 
     // each instance keeps its own registers
+    tap_walk();
     reg_write(0, REG_CTRL, 32'd1);
     reg_write(1, REG_CTRL, 32'd2);
     reg_expect(0, REG_CTRL, 32'd1, "CTRL");
@@ -703,7 +747,7 @@ module slc_pair_tb;
     repeat (4) @(posedge pix_clk);
     for (int i = 0; i < 2; i++) begin
       reg_expect(i, REG_SCALE, 32'd0, "SCALE at the last frame sync");
-      reg_expect(i, REG_STATUS, 32'h40, "STATUS at the last frame sync, the lag frame unpaired after the reset");
+      reg_expect_phases(i, REG_STATUS, 32'h40, "STATUS at the last frame sync, the lag frame unpaired after the reset");
     end
     for (int k = 0; k < 8; k++) begin
       data = mix(32'(k) ^ 32'h5CA7_0000);
