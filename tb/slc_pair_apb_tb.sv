@@ -534,18 +534,24 @@ module slc_pair_apb_tb;
       finish_run();
     end
 
-  // idle cycles with PSEL low and a random request, in which the west return must stay that of the
-  // instance chosen at the last setup phase, with PREADY and PSLVERR low
-  task automatic idle_return_check(logic [31:0] held, int cycles);
+  // idle cycles with PSEL low and a random request: each instance takes the idle address as its
+  // decision at every edge, so the west return shows, one edge later, the read data register of the
+  // instance that the address selects, with PREADY and PSLVERR low and never the east noise
+  task automatic idle_return_check(logic [31:0] held_f0, logic [31:0] held_f1, bit last_inst, int cycles);
+    bit chosen;
+    logic [31:0] held;
+    chosen = last_inst;
     for (int n = 0; n < cycles; n++) begin
-      apbw_paddr = {n[0], 12'(random32())};
+      apbw_paddr = 13'(random32());
       apbw_pwrite = random32() % 2 == 0;
       apbw_pwdata = random32();
+      held = chosen ? held_f1 : held_f0;
       @(negedge apb_clk);
       #1;
       check(apbw_pready === 1'b0 && apbw_pslverr === 1'b0 && apbw_prdata === held,
-            $sformatf("idle cycle %0d after an access: PREADY %b PSLVERR %b PRDATA %h, expected 0 0 %h", n, apbw_pready,
-                      apbw_pslverr, apbw_prdata, held));
+            $sformatf("idle cycle %0d after an access, address of u_f%0d sampled last: PREADY %b PSLVERR %b PRDATA %h, expected 0 0 %h",
+                      n, chosen, apbw_pready, apbw_pslverr, apbw_prdata, held));
+      chosen = apbw_paddr[12];
       @(posedge apb_clk);
       #1;
     end
@@ -713,11 +719,12 @@ module slc_pair_apb_tb;
     expect_read(1'b0, REG_COMMIT, 32'h0, "COMMIT after writes without bit 0", 1'b1);
     note($sformatf("%0d taps written and read back at each instance", rank * 32));
 
-    // with PSEL low the decision of the last setup phase holds, whatever PADDR shows
+    // with PSEL low the return follows the idle address one edge later
+    expect_read(1'b0, REG_COMMIT, 32'h0, "u_f0 COMMIT before idle cycles", 1'b1);
     expect_read(1'b1, REG_CTRL, 32'h3, "u_f1 CTRL before idle cycles", 1'b1);
-    idle_return_check(32'h3, 12);
+    idle_return_check(32'h0, 32'h3, 1'b1, 24);
     expect_read(1'b0, REG_CTRL, ctrl_f0, "u_f0 CTRL before idle cycles", 1'b1);
-    idle_return_check(ctrl_f0, 12);
+    idle_return_check(ctrl_f0, 32'h3, 1'b0, 24);
 
     // every access showed its request on the east port once
     apb_idle(2);
