@@ -425,6 +425,28 @@ module stray_engine_tb;
     end
   end
 
+  // lane clock gate: open in every cycle in which the sequencer drives a lane step, and closed while the lanes
+  // wait for the row engine or for the next row
+  int gate_errors = 0;
+  int gate_closed = 0;
+
+  always @(posedge clk) begin
+    logic lane_step;
+    if (rst_n) begin
+      lane_step = dut.lane_load_first | dut.lane_load_pair | dut.lane_load_tap | dut.lane_mul_high | dut.lane_mul_odd |
+                  dut.lane_acc_en | dut.lane_round;
+      if (dut.u_lane_gate.enable !== lane_step) begin
+        gate_errors++;
+        if (gate_errors <= 3) begin
+          fail($sformatf("lane clock enable %b with lane step %b", dut.u_lane_gate.enable, lane_step));
+        end
+      end
+      if (!lane_step) begin
+        gate_closed++;
+      end
+    end
+  end
+
   // row engine output against the golden
   always @(posedge clk) begin
     if (stray_valid) begin
@@ -701,8 +723,12 @@ module stray_engine_tb;
     if (64'(row_cycles_max) != ((expected_max > 65535) ? 65535 : expected_max)) begin
       fail($sformatf("row_cycles_max %0d, expected %0d", row_cycles_max, expected_max));
     end
+    if (gate_closed == 0) begin
+      fail("the lanes never waited, so the clock gate was never checked closed");
+    end
     $display("row_cycles_max %0d, abandoned pulses %0d, fit aborts %0d, fit reads %0d, rows unchecked %0d",
              row_cycles_max, abandoned_pulses, fit_abort_pulses, fit_reads, unchecked_rows);
+    $display("lane clock gate: closed in %0d of %0d cycles, %0d errors", gate_closed, cycle, gate_errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin
