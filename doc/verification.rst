@@ -108,11 +108,80 @@ feedthroughs. The two runs take about 7.4 seconds together.
 
 ``slc_pair_apb_tb`` in ``tb/slc_pair_apb_tb.sv`` adds three runs. ``apb`` writes every tap of both
 instances with its own value among CTRL and COMMIT writes, unmapped and misaligned offsets and the
-same tap of the other instance, reads all of them back, and holds the west return low while PSEL is
-low between transfers. ``resets`` covers the first access after each reset at each instance, and
-``chain`` pulses a frame sync while a STATUS read of ``u_f1`` waits, which must return the value
-transferred before it. The sign-off command's mutant check of the pair caught 28 of 30 mutants with
-these runs (``runs/signoff-003.rst``).
+same tap of the other instance, and reads all of them back. In idle cycles with a random address it
+expects, one ``apb_clk`` edge after each address, PREADY and PSLVERR low and ``apbw_prdata`` equal
+to the read data register of the instance that the address selects, never the east return of
+``u_f1``. ``resets`` covers the first access after each reset at each instance, and ``chain`` pulses a
+frame sync while a STATUS read of ``u_f1`` waits, which must return the value transferred before it.
+The sign-off command's mutant check of the pair caught 28 of 30 mutants with these runs
+(``runs/signoff-003.rst``). ``make bench-pair-apb`` runs the three in the four-state simulator.
+
+Interface timing bench
+----------------------
+
+``slc_iface_tb`` in ``tb/slc_iface_tb.sv`` checks ``slc`` against the APB, reset and commit timing that
+the interface description states in clock edges (sections APB, Resets, Frame sync and Taps, commit and
+frame boundary). ``make bench-iface`` runs it in the four-state simulator from the file list
+``tb/slc_iface.f``. It is not part of the sign-off command's bench check.
+
+The bench counts the rising edges of both clocks and records, for each access, the ``apb_clk`` edge
+that ends its setup phase and the edge that completes it. Edges e1, e2 and so on are those after a
+reset input rises, and e0 is the last one before. Every ``apb_clk`` edge is kept at least 0.25 ns
+from every ``pix_clk`` edge, so no synchronizer resolves late, and where the description allows one
+edge more for a late synchronizer the bench expects the edge without it. The phase between the clocks
+is moved by lengthening single low phases of ``apb_clk`` between accesses. A read whose handshake is
+idle must complete at the edge that the handshake gives: the request rises at the edge that ends the
+setup phase, the transfer register loads at the third ``pix_clk`` edge after it, and the read
+completes at the third ``apb_clk`` edge after the first one that follows that load.
+
+=================  ====================================================================================
+Run                Stimulus and expected result
+=================  ====================================================================================
+``apb_reset``      CTRL reads, CTRL writes and SCALE reads whose setup phase ends at the second edge of
+                   a four-cycle ``apb_rst_n`` and at e1 to e4, with the reset released at four phases
+                   of ``apb_clk``. CTRL completes at e4, or at e5 when its setup phase ends at e4,
+                   reads 0x3 and takes a held write after the reset. SCALE completes at e7 or e8, or
+                   at e8 or e9 from e4, at the edge of the handshake for a request at e3 (e4), with
+                   data zero.
+``pix_reset``      SCALE, STATUS and ROW_CYCLES reads whose setup phase ends at the last ``apb_clk``
+                   edge inside a four-cycle ``pix_rst_n`` and at e1 to e4, at five release phases with
+                   ``apb_clk`` at 20 ns, and at e1 to e4 at four phases with ``apb_clk`` at 40 ns, where
+                   no ``apb_clk`` edge falls inside the reset. Up to e2 the read ends with PSLVERR, no
+                   wait state and data zero, and from e3 it returns data at the edge of the handshake.
+``fsync``          a one-cycle ``fsync_w`` sampled at ``pix_clk`` edge e1 to e5 after a four-cycle
+                   ``pix_rst_n``, at four release phases. It is lost at e1 and e2, and from e3
+                   ``fsync_e`` is high in exactly the cycle after the sampling edge. ``fsync_e`` is
+                   low throughout the reset.
+``wait_states``    48 phases at each ``apb_clk`` period of 20, 40 and 11 ns, each with a SCALE, STATUS
+                   or ROW_CYCLES read after idle cycles, one directly after it and one after one idle
+                   cycle. The first completes at the edge of the handshake. At 20 ns the wait states
+                   must be 3 or 4, 3 to 6 and 3 to 5, and at every period at most
+                   2 + ceil(3 Tpix / Tapb) after idle cycles and 2 + 2 ceil(3 Tpix / Tapb) otherwise.
+``read_data``      ``apbw_prdata`` through reads and writes of every register class, refused COMMIT and
+                   TAP writes while armed, unmapped, misaligned and read-only offsets, an access to the
+                   other instance, both resets and readbacks of a STATUS with ``LAG_UNPAIRED`` set. At
+                   the end of each access it shows the value read, or before the write the value a read
+                   would have given. In idle cycles it holds that value one edge after an own address
+                   and repeats the east return after another, and it is zero in every wait state of a
+                   readback. Run with ``inst_id`` 0 and 1.
+``commit``         nine lead frames cut after line 63, each after a pixel reset and with a commit armed,
+                   row 0 starting at R, seven ``pix_clk`` edges after the edge that samples the TLAST
+                   beat of line 63. With X the third ``apb_clk`` edge after R, COMMIT reads 1 from setup
+                   phases ending at X-6 to X and 0 from X+1 on. A COMMIT write whose setup phase ends
+                   at X ends with PSLVERR and leaves ARMED clear, one at X+1 is accepted, reads 1 at
+                   once and loads at the next row 0.
+=================  ====================================================================================
+
+Each check was seen to fail. ``make bench-iface-wrong`` repeats the runs with ``+wrong=NAME``, which
+shifts one expectation of the bench by an edge or a value, and each of its 24 runs must end with
+``BENCH FAIL``. Six copies of the RTL with one fault each (reset synchronizers of three stages, data
+synchronizers of three stages, the pixel reset state released after one stage, the read data register
+loaded on every edge, COMMIT writes accepted while armed, and the instance decision loaded only in
+setup phases) each fail at least one run. The seven runs take 5 to 6 s together, and pass in the
+sign-off command's simulator as well (``runs/bench-iface-001.rst``).
+
+The bench leaves out the outcomes that need a late synchronizer, a readback that waits through both
+resets, reads while ``pix_clk`` is stopped and the frame-sync window of a readback.
 
 Coverage
 --------
