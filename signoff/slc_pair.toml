@@ -37,6 +37,32 @@ sdc = ["constraints/slc_pair_func.sdc"]
 name = "shift"
 sdc = ["constraints/slc_pair_shift.sdc"]
 
+# virtual clocks of the pair's port budgets, which stand at the mean clock arrival at the blocks'
+# registers in each mode, with the limits of the clocks that they stand for
+[[timing.clock]]
+name = ["pix_clk_io"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["apb_clk_io"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["pix_clk_io"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["apb_clk_io"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
 # shift-mode port budgets, as in functional mode
 [[timing.port]]
 name = ["f0_lead_*", "f0_lag_*", "f1_lead_*", "f1_lag_*", "fsync_w"]

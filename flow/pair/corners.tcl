@@ -1,5 +1,5 @@
-# the constraints carry the blocks' insertion of one corner, so each corner is a mode of its own
-# with its own reading of them, timed by a scene of that corner's libraries
+# the constraints place the port budgets' virtual clocks at one corner's clock arrival, so each corner
+# is a mode of its own with its own reading of them, timed by a scene of that corner's libraries
 proc define_corner_scenes {} {
   foreach corner {slow fast} {
     set_mode $corner

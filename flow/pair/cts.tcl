@@ -62,10 +62,11 @@ foreach cell $clock_cells {
   }
 }
 
-# timing on the built tree at both corners
+# timing on the built tree at both corners, with the wires estimated before the constraints are read,
+# since the port budgets' virtual clocks take the arrival at the blocks' clock pins then
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_corner_constraints $sdc_file
-estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $report_paths -format end > $reports/4_cts_unrepaired_setup.rpt
 report_checks -path_delay min -group_path_count $report_paths -format end > $reports/4_cts_unrepaired_hold.rpt
 

@@ -6,10 +6,14 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $build_dir/4_cts.odb
 define_corner_scenes
-set ::clock_tree_built 1
-read_corner_constraints $sdc_file
 source $rc_script
 set_routing_layers -signal $signal_layers
+
+# the port budgets' virtual clocks take the arrival at the blocks' clock pins as the constraints are
+# read, so the wires are estimated first, and the constraints are read again on the global route
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_corner_constraints $sdc_file
 set_dont_use $dont_use_cells
 set reports $build_dir/reports
 file mkdir $reports
@@ -119,6 +123,7 @@ if {$first_overflow > 0} {
   file rename -force $congestion $reports/5_groute_congestion_first.rpt
 }
 estimate_parasitics -global_routing
+read_corner_constraints $sdc_file
 global_route -start_incremental
 repair_design
 repair_timing -setup
