@@ -127,11 +127,12 @@ foreach file $inputs time $input_times {
 set failures {}
 set paths [open $flat_dir/flat_${mode}_${corner}_paths.rpt w]
 
-# the insertion that the pair's constraints add behind the blocks' clock pins where the blocks are
-# their views, against the registers' mean arrival here less the arrival at the first cells inside
-# the pins; a difference moves every port budget of the pair flow and of sign-off by as much. the
-# constraints take the flows' extraction, which the views are written from, and sign-off's own
-# extraction of the block gives up to 0.042 ns more at the fast corner, hence the tolerance
+# the insertion that the pair's constraints add to the arrival at the blocks' clock pins for the
+# virtual clocks of the port budgets, where the blocks are their views, against the registers' mean
+# arrival here less the arrival at the first cells inside the pins; a difference moves every port
+# budget of the pair flow and of sign-off by as much. the constraints take the flows' extraction,
+# which the views are written from, and sign-off's own extraction of the block gives up to 0.042 ns
+# more at the fast corner, hence the tolerance
 source $constraints_dir/slc_pair_insertion.sdc
 set insertion_tolerance [env_or FLAT_INSERTION_TOLERANCE 0.05]
 proc midpoint {pin clock} {
