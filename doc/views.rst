@@ -50,6 +50,16 @@ functional constraints counted from the clock ports' edges, so every arc carries
 delay, as a top that instantiates the cell sees it. The driving cells are left out, since they would
 put the clock port's driver into every arc.
 
+The model writer also gives each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path``
+arc, the earliest and the latest clock arrival at the block's registers behind the pin. In the slow
+model of the layout of 7d43319 they are 0.62 and 1.46 ns on ``pix_clk`` and 0.72 and 0.75 ns on
+``apb_clk`` at the smallest slew (run ``pair-003``). The timer takes them out of the other arcs only
+while the clock is ideal, and adds them to a latency report that asks for the internal latency. With
+propagated clocks the arrival at the clock pin and every check stand as the other arcs give them, so
+these arcs move no path, and a top cannot count its port budgets from the block's registers through
+them. Such a top adds the block's insertion to the arrival at the clock pin in its own constraints,
+as the test top does with a virtual clock for each clock.
+
 One model serves both modes. It is written without the scan case analysis, so it holds the arcs of
 ``scan_en_w`` and ``scan_mode_w`` and their feedthrough to ``scan_en_e`` and ``scan_mode_e``. A top holds
 these ports by case analysis in each mode, as the block's own constraints do. The model has no function
