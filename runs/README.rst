@@ -39,6 +39,8 @@ pair-001 before    2026-12-23  345b92d  routed        +0.879  0.00      +0.050  
 pair-001           2026-12-23  f4d27ca  routed        +0.999  0.00      +0.101     0         0           n/a
 pair-001           2026-12-23  f4d27ca  sign-off      +0.995  0.00      +0.100     n/a       not run     n/a
 pair-002           2026-12-23  f99227f  global route  +1.00   0.00      +0.11      39        not routed  n/a
+pair-003           2026-12-23  3e4b66d  routed        +0.999  0.00      +0.092     0         0           n/a
+pair-003           2026-12-23  3e4b66d  sign-off      +0.995  0.00      +0.093     n/a       not run     n/a
 views-001          2026-12-23  7d69c11  views         n/a     n/a       n/a        n/a       n/a         n/a
 views-002          2026-12-23  b295853  views         n/a     n/a       n/a        n/a       n/a         n/a
 reset-001          2026-12-23  903c172  RTL           n/a     n/a       n/a        n/a       n/a         n/a
@@ -72,6 +74,8 @@ markers in the DRC column; the pair's area is its own cells.
 the other ``pair`` rows use too. Its route had no gate on overflow and went on to detailed routing.
 ``pair-002`` is the route stage of f99227f with the reserves of 0.3 that it replaced, stopped by the
 gate after global routing.
+``pair-003`` is the pair flow and constraints of 3e4b66d, whose port budgets count from virtual
+clocks, and its sign-off row comes from the timing checks alone.
 
 The ``views`` rows compare the macro's timing models with its routed layout and build the hand-off;
 their results are differences of slack, which stand in their records. ``views-002`` is on the layout
