@@ -163,7 +163,7 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := route-check gds notch-check check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
 endif
 ifneq ($(wildcard flow/pair.mk),)
-CI_PAIR := views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
+CI_PAIR := bench-iface bench-pair-apb views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
 endif
 
 # from RTL freeze on
