@@ -174,14 +174,19 @@ ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT
 signoff: signoff-slc signoff-slc_pair
 
 # whole sign-off runs, from a clean checkout too: each level is built first, and the test top's run
-# follows the macro's, whose report its levels check reads; make signoff SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# follows the macro's, whose report its levels check reads (a macro report already there is used);
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff-slc: $(NETLIST) $(FLOW_DIR)/final.gds
-signoff-slc_pair: signoff-slc $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
+MACRO_REPORT := $(SIGNOFF_DIR)/slc/report.json
 
-signoff-slc signoff-slc_pair: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+signoff-slc: $(NETLIST) $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run signoff/slc.toml $(SIGNOFF_FLAGS)
+
+$(MACRO_REPORT):
+	$(MAKE) signoff-slc
+
+signoff-slc_pair: $(MACRO_REPORT) $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
+	$(SIGNOFF) run signoff/slc_pair.toml $(SIGNOFF_FLAGS)
 
 versions:
 	@$(tool_versions)
