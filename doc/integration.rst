@@ -71,8 +71,8 @@ The static IR drop is limited to 3% per rail and shared out between the levels, 
      - Run
    * - Inside ``slc``, from its pins
      - 2.0%
-     - @FIGURE:ir_slc_pct@
-     - @FIGURE:run_ir_slc@
+     - 0.10% (1.25 mV)
+     - ``signoff-004``
    * - Chip grid above the macro's pins
      - 1.0%
      - @FIGURE:ir_pair_pct@, on the test top's grid
@@ -239,12 +239,12 @@ returned, but must be tied to fixed levels.
 ================================  ====================  ==========================  ==========================
 Feedthrough, per instance         Limit                 Slow                        Fast
 ================================  ====================  ==========================  ==========================
-Request, west to east             2.0 ns                @FIGURE:ft_req_slow_ns@     @FIGURE:ft_req_fast_ns@
-Return, east to west              2.0 ns                @FIGURE:ft_ret_slow_ns@     @FIGURE:ft_ret_fast_ns@
+Request, west to east             2.0 ns                0.61 to 0.94 ns     0.51 to 0.53 ns
+Return, east to west              2.0 ns                0.83 to 1.04 ns     0.27 to 0.49 ns
 ================================  ====================  ==========================  ==========================
 
-The delays are those of flat timing of the test top on @FIGURE:run_flat_timing@. The request through
-both instances of the test top has @FIGURE:apb_chain_slack_slow_ns@ ns of slack at the slow corner.
+The delays are those of flat timing of the test top on the layouts of ``route-006`` and ``pair-003`` (``make flat-timing``). The request through
+both instances of the test top has +1.43 ns of slack at the slow corner.
 
 Frame sync
 ----------
@@ -255,9 +255,9 @@ one cycle after the west one, and ``fsync_e`` of the east instance follows two c
 ``fsync_w``. The hop between the instances is one ``pix_clk`` path from the west instance's frame-sync
 register to the east one's, with 4.0 ns outside each of them. The plan puts the frame-sync register
 near the east pin, so that the long wire across the die is on the input side, and in
-run ``route-006`` it stands @FIGURE:fsync_reg_to_east_pin_um@ um from that pin. The hop has
-@FIGURE:fsync_hop_slack_slow_ns@ ns of slack at the slow corner, and ``fsync_e`` at the east edge of
-the pair @FIGURE:pair_fsync_e_slack_slow_ns@ ns (@FIGURE:run_flat_timing@). ``fsync_e`` of the east
+run ``route-006`` it stands about 15 um from that pin. The hop has
++4.44 ns of slack at the slow corner, and ``fsync_e`` at the east edge of
+the pair +2.51 ns (the layouts of ``route-006`` and ``pair-003`` (``make flat-timing``)). ``fsync_e`` of the east
 instance can be left open.
 
 Scan
@@ -279,7 +279,8 @@ Both clocks shift at 25 MHz (40 ns). The two clocks need no phase relation, sinc
 between them. ``scan_mode_w`` holds the resets released, ``scan_en_w`` selects the scan inputs and
 opens the clock gates, and ``pix_rst_n`` and ``apb_rst_n`` must stay high during scan. After scan both
 resets are pulsed, and the taps are written again. Shift-mode timing of the test top gives the hop
-@FIGURE:scan_hop_hold_slack_ns@ ns of hold slack at the fast corner (@FIGURE:run_flat_timing@).
++20.26 ns of hold slack at the fast corner, in flat timing of the layouts of ``route-006`` and
+``pair-003``.
 
 Resets
 ------
