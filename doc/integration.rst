@@ -236,14 +236,15 @@ response returns through the west one's return multiplexer. The east instance's 
 outputs can be left open, and its ``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` are never
 returned, but must be tied to fixed levels.
 
-================================  ====================  ==========================  ==========================
-Feedthrough, per instance         Limit                 Slow                        Fast
-================================  ====================  ==========================  ==========================
+================================  ====================  ==================  ==================
+Feedthrough, per instance         Limit                 Slow                Fast
+================================  ====================  ==================  ==================
 Request, west to east             2.0 ns                0.61 to 0.94 ns     0.51 to 0.53 ns
 Return, east to west              2.0 ns                0.83 to 1.04 ns     0.27 to 0.49 ns
-================================  ====================  ==========================  ==========================
+================================  ====================  ==================  ==================
 
-The delays are those of flat timing of the test top on the layouts of ``route-006`` and ``pair-003`` (``make flat-timing``). The request through
+The delays are those of flat timing of the test top (``make flat-timing``) on the layouts of
+``route-006`` and ``pair-003``. The request through
 both instances of the test top has +1.43 ns of slack at the slow corner.
 
 Frame sync
@@ -257,7 +258,7 @@ register to the east one's, with 4.0 ns outside each of them. The plan puts the 
 near the east pin, so that the long wire across the die is on the input side, and in
 run ``route-006`` it stands about 15 um from that pin. The hop has
 +4.44 ns of slack at the slow corner, and ``fsync_e`` at the east edge of
-the pair +2.51 ns (the layouts of ``route-006`` and ``pair-003`` (``make flat-timing``)). ``fsync_e`` of the east
+the pair +2.51 ns, in the same flat timing. ``fsync_e`` of the east
 instance can be left open.
 
 Scan
