@@ -592,6 +592,27 @@ module slc_pair_tb;
     repeat (6) @(posedge pix_clk);
   endtask
 
+  // a SCALE read with a frame sync sampled while it waits returns the snapshot of its request, not the new one
+  task automatic fsync_during_read(int i, logic [31:0] want);
+    logic [31:0] data;
+    logic error;
+    fork
+      apb_transfer(1'b0, {i[0], REG_SCALE}, '0, data, error);
+      begin
+        repeat (2) @(posedge apb_clk);
+        repeat (3) @(posedge pix_clk);
+        #1;
+        fsync_w = 1'b1;
+        @(posedge pix_clk);
+        #1;
+        fsync_w = 1'b0;
+      end
+    join
+    repeat (6) @(posedge pix_clk);
+    if (error || data !== want)
+      fail($sformatf("instance %0d: SCALE read across a frame sync gives %h error %b, expected %h", i, data, error, want));
+  endtask
+
   task automatic bring_up();
     logic [31:0] data;
     logic error;
@@ -650,7 +671,7 @@ module slc_pair_tb;
     watchdog_edge = base + longint'(FRAMES) * FRAME_CYCLES + 40 * LINE_CYCLES;
     for (int f = 0; f < FRAMES; f++) begin
       wait_edge(base + longint'(f + 1) * FRAME_CYCLES + 32 * LINE_CYCLES);
-      fsync_pulse();
+      fsync_during_read(f, f == 0 ? 32'd0 : fitted[1][0]);
       for (int i = 0; i < 2; i++) begin
         reg_expect(i, REG_SCALE, fitted[i][f], $sformatf("SCALE after frame %0d", f));
         reg_expect_phases(i, REG_STATUS, 32'd0, $sformatf("STATUS after frame %0d", f));
