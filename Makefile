@@ -150,8 +150,8 @@ signoff-early: $(NETLIST)
 
 # the routed macro: router markers and negative slack fail unless the pending list names them
 route-check: $(FLOW_DIR)/final.odb
-	$(PYTHON) scripts/check_route.py --level $(TOP) --drc $(FLOW_DIR)/reports/7_route_drc.rpt \
-	  --slack $(FLOW_DIR)/reports/7_route.rpt --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --level $(TOP) --drc $(FLOW_DIR)/reports/8_eco_drc.rpt \
+	  --slack $(FLOW_DIR)/reports/8_eco.rpt --pending signoff/pending
 
 # the routed test top: router markers and negative slack of either mode at the slow and fast corners
 pair-route-check: pair-timing

@@ -11,7 +11,7 @@ FLOW_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 RUN_STAGE = mkdir -p $(BUILD_DIR) && $(FLOW_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 SDC_FILES = $(filter-out $(dir $(SDC))slc_pair%,$(wildcard $(dir $(SDC))*.sdc))
 
-.PHONY: floorplan scan pdn place groute cts route gds picture picture-routed check_floorplan notch-check
+.PHONY: floorplan scan pdn place groute cts route eco gds picture picture-routed check_floorplan notch-check
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -19,7 +19,8 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 groute: $(BUILD_DIR)/5_groute.odb
 cts: $(BUILD_DIR)/6_cts.odb
-route: $(BUILD_DIR)/final.odb
+route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_floorplan.odb: $(call hashed,flow/floorplan.tcl flow/settings.tcl) $(NETLIST)
@@ -40,8 +41,13 @@ $(BUILD_DIR)/5_groute.odb: $(call hashed,flow/groute.tcl flow/settings.tcl) $(BU
 $(BUILD_DIR)/6_cts.odb: $(call hashed,flow/cts.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/5_groute.odb
 	$(RUN_STAGE) flow/cts.tcl > $(BUILD_DIR)/6_cts.log 2>&1
 
-$(BUILD_DIR)/final.odb: $(call hashed,flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_route.odb: $(call hashed,flow/route.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/6_cts.odb
 	$(RUN_STAGE) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
+
+# repair of what the routed layout still misses, on the routed database; with nothing to mend the
+# routed layout is the final one
+$(BUILD_DIR)/final.odb: $(call hashed,flow/eco.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/7_route.odb
+	$(RUN_STAGE) flow/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1
 
 # the layout stream, merged with the cells' and memories' drawn layouts in KLayout's Python
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -88,14 +88,14 @@ puts "router violations: [regexp -all {violation type} [read $violations]]"
 close $violations
 check_placement
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
+write_db $build_dir/7_route.odb
+write_def $build_dir/7_route.def
+write_verilog -remove_cells $fill_cells $build_dir/7_route.v
 
 # timing on extracted wires, after the database is written since extraction drops the router's patches
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/7_route.spef
+read_spef $build_dir/7_route.spef
 report_corner_slacks $reports/7_route.rpt
 report_clock_trees $reports/7_route_clocks.rpt
 report_worst_slack -max >> $reports/7_route.rpt
