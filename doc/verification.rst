@@ -63,7 +63,8 @@ Run                What it covers                                               
                    CTRL.CORR_EN low
 ``faults``         lead short and long lines, a misplaced lead TUSER, a lost lead frame, lag             2, A
                    short and long lines and a misplaced lag TUSER, each followed by paired frames;
-                   a lag frame that stops after line 99 while its lead frame is whole, followed
+                   a lag frame that stops after line 99 while its lead frame is whole, and a
+                   stray lead beat in that frame's long blanking while its fit divides, followed
                    by a frame checked in full with the scale fitted on all 556 bins
 ``commit``         probe frames that show stray rows 0 and 1: CTRL.FIT_EN and CTRL.CORR_EN,              1, 6, 8, B
                    commits from 5 cycles before to 5 cycles after the lead TUSER, APB resets
@@ -89,6 +90,14 @@ pixel reset at line 66 asserts, so the request is still armed when the reset dro
 The clocks are asynchronous and the handshake is four-phase, so a pause of one clock changes no
 outcome that the specification gives.
 
+The lead frame of ``faults`` whose lag frame stops is 552 lines long, so that row 119, which falls due
+on the cadence about 60 lines after line 479, and the fit's divider end before the next TUSER. A single
+lead beat 50,745 cycles after the last beat of line 479 reaches the sequencer 24 cycles after the last
+stray bin of row 119 has left the row engine and 25 cycles before the scale is stored (measured on the
+RTL). The fit window has closed, so the scale of that frame must apply to the next one, as the case
+``late_fault`` gives it. A copy of the RTL whose fit window stays open past row 119 fails the run
+(SCALE reads ``ef62f93e`` against ``eee0f8b3``).
+
 A probe frame is lines 0 to 75 of a lead frame and lines 0 to 3 of its lag frame. The next probe's
 TUSER cuts it short, so it never completes a fit and every probe runs with the scale fitted on the
 whole frame before them. Its lag lines use stray rows 0 and 1 only, under taps A (the case's taps) or B
@@ -104,7 +113,28 @@ of both outputs, reads both fitted scales after one frame sync and prints the sa
 ``chain`` run reaches each instance through the west port, with noise on the east return of ``u_f1``
 that must never come back, and covers separate registers, the first access after each reset at each
 instance, the frame sync through both registers (``fsync_e`` two cycles after ``fsync_w``) and the scan
-feedthroughs. The two runs take about 7.4 seconds together.
+feedthroughs. Reads drive random write data.
+
+Four checks were added for the mutants that the main bench alone let through (``runs/bench-002.rst``),
+each seen to fail on a copy of the RTL that does what its mutant does:
+
+* ``chain`` first writes every tap of both instances, each with its own value and the same offset of
+  the other instance written in between, and reads all of them back. A tap that also loads on another
+  instance's write fails it.
+* Every STATUS read is repeated four times with zero to three idle ``apb_clk`` cycles before it, so
+  that the transfers meet the pixel clock in different phases. A snapshot bit that toggles while it
+  holds fails it.
+* In frame 1 of ``workload``, which is corrected with the scale of frame 0, both streams of each
+  instance stop for 1,022 cycles inside a line (lead lines 200 and 100), and the frame must still
+  leave right in full. A lag intake that ends the line's prefetch on its idle limit while a beat
+  arrives fails it.
+* The frame sync after frame 0 is sampled while a SCALE read of ``u_f0`` waits, and the one after
+  frame 1 while a read of ``u_f1`` waits, three ``pix_clk`` edges after the request has left the setup
+  phase. Each read must return the snapshot of its request (zero, then the scale fitted on frame 0),
+  and the reads after it the new one. A transfer register that reloads while the request stays high
+  fails it.
+
+The two runs take about 9 seconds together.
 
 ``slc_pair_apb_tb`` in ``tb/slc_pair_apb_tb.sv`` adds three runs. ``apb`` writes every tap of both
 instances with its own value among CTRL and COMMIT writes, unmapped and misaligned offsets and the
@@ -233,6 +263,19 @@ control flop's reset removed fails it, and so did the RTL of 34e439d, whose inst
 loaded only in setup phases: both response outputs were unknown in 213 of 487 samples (run
 ``reset-001``).
 
+Lane clock gate
+---------------
+
+The lanes' clock gate saves power and changes nothing at the ports, so no bench run can see an enable
+that stays on, and a sign-off bench may not reach inside the design. The stray-row engine bench
+``stray_engine_tb`` in ``tests/unit/`` checks it instead. In every cycle out of reset the gate's enable
+must equal the OR of the lane steps that the sequencer drives (a word or a tap loaded, a multiply, an
+accumulation or the rounding), so that the lanes are clocked exactly while they work and gated while they
+wait for the row engine or for the next row. The run fails if the gate is never seen closed.
+``tests/unit/run_stray_engine.sh stray_engine_tb`` runs it in about 6 s at ``RANK`` 2, where the gate is
+closed in 1,796,735 of 2,530,489 cycles. A copy of the sequencer with the enable held on fails in every
+one of those cycles. The unit bench runs neither in CI nor in the sign-off command.
+
 Equivalence
 -----------
 
@@ -263,6 +306,8 @@ Case              Used by
                   (``inverse.taps``, written by ``tests/cases/make_inverse.py``), so that each
                   tap bit of every rank is seen both ways, and a strong negative interior that
                   drives the Q rank sum below -32,768
+``late_fault``    ``faults``: the ``stray`` scene, whose frame 1 has a lead fault while its fit
+                  divides (``lead_fault 1 divider``), so that the fit stands
 ================  ===========================================================================
 
 ``make cases`` regenerates the expected files for the RTL's ``RANK``. ``+case=NAME`` replaces the case of
@@ -273,25 +318,72 @@ the ``workload``, ``faults``, ``commit`` and ``late`` runs, ``+frames=N`` the fr
 Known weaknesses
 ----------------
 
-The sign-off mutant check of commit 1ae723e caught 28 of 30 mutants over all modules and 16 of 20 in
-control logic (``runs/bench-001.rst``). A CI run of the same commit, with the same bench, caught 27 of
-30. Its one survivor outside this list, the readback's transfer load condition inverted, is now caught
-by the registers run, which pulses ``fsync_w`` while a STATUS read waits and expects the values copied
-at the request. These survivors have no test:
+The sign-off mutant check of commit 7f368c0 caught 29 of 30 mutants over all modules and 16 of 20 in
+control logic with ``slc_tb``, and 28 of 30 and 16 of 20 with the pair's main bench alone, which is
+what a release counts (``runs/bench-002.rst``). The survivors below have no test. Those marked
+equivalent change no output under traffic that the specification allows. Their arguments were
+checked by simulation, not proved formally: a copy of the RTL with each one passes every run of both
+benches. The others need a test that the specification cannot yet give.
 
 ===========================================  ===========================================================
 Survivor                                     Reason
 ===========================================  ===========================================================
 ``run_due_time[9]`` inverted (sequencer)     read only when a row ends, at a time of fixed parity after
                                              its start, so ROW_CYCLES never changes
-end of the fit window at row 119             matters only for a lead fault in the divider's 40 cycles
-(sequencer, ``fit_on``)                      after row 119, which the specification leaves open
 fit read address condition held true         changes the address only while no fit read is requested
-lane clock enable held on                    a power saving with no functional effect
-``in_line`` held in the line start           not yet analysed
-(correction)
-slot bit in the lane read enable             not yet analysed
+(fit)
+lane clock enable held on (sequencer)        a power saving with no effect at the ports; the unit bench
+                                             checks it (Lane clock gate)
+``in_line`` held in the line start           shows only when a good lag line starts while the
+(correction)                                 prefetch waits for line 0 of the next frame, which takes
+                                             a TVALID gap of more than 1,022 cycles inside a lag frame;
+                                             the specification gives no outcome for such a gap
+slot bit in the lane read enable             equivalent: the second row of a pair is read again while
+(sequencer)                                  the pair gap runs, but the slot advances and its token
+                                             issues only at the read after the gap, so the lanes load
+                                             the same word
+pixel stage of the readback request          after a pixel reset asserts, the request stays high until
+synchronizer never reset (pair, ``u_f0``)    the first ``pix_clk`` edge and loads the cleared snapshot
+                                             into the transfer register. The APB side has seen the
+                                             reset at once, so the waiting read ends with PSLVERR, and
+                                             only the data of that error response changes, which the
+                                             specification leaves open; the next read makes a new
+                                             transfer
+``stray_valid`` never reset (pair,           equivalent: it keeps its value only from the reset's
+row engine of ``u_f1``)                      assertion to the first ``pix_clk`` edge, and then takes
+                                             ``valid_4``, which the reset clears. The scale and the
+                                             fit are held in the same reset, and the registers without
+                                             reset that it loads then (operands, fit address and data)
+                                             are reloaded by the next stray bin before any use
+fit read of one macro selecting all five     equivalent: the other four macros read the fit's address,
+(pair, line buffer of ``u_f1``)              but the fit takes only its own macro, and the lanes use a
+                                             capture register only two cycles after their own read,
+                                             which a fit read's cycle never is
+row start slot loaded while no row starts    equivalent: the slot differs from the started row's only
+(pair, sequencer of ``u_f0``)                when the schedule pointer moves without a start in the
+                                             cycle before one. An abandoned row needs a backlog of 16
+                                             bin rows, and lines of 640 or more cycles build at most
+                                             about six in a frame. At the switch to row 0 of a new frame
+                                             with old rows not yet due, row 0 clears the tag of the old
+                                             row four below the pointer instead of slot 0, and the lag
+                                             frame, 72 lines behind, needs neither row again
+cadence cleared at bin row 119 while the     equivalent: the schedule stays on the old frame only from
+old frame is scheduled (pair, sequencer      a lead TUSER until bin row 15 of the new frame, or until
+of ``u_f1``)                                 that frame faults, after which its bin rows are ignored,
+                                             so bin row 119 of a live frame never meets it
+first row of lane 4 loaded on every lane     equivalent: lane 4's word changes between the two reads
+clock (pair, ``u_f0``)                       of a pair only on a fit read of LB4. Those follow the row
+                                             engine's columns 8 and 9 of a group, at least 128 cycles
+                                             after the lanes start the next group, which they finish in
+                                             about 64 cycles plus one per binning write. In both
+                                             ``workload`` frames 364 fit reads of LB4 met no pair
 ===========================================  ===========================================================
+
+A lag TVALID gap of more than 1,022 cycles inside a frame is not covered by the specification. The
+design then turns its prefetch to line 0 of the next frame, and the beats after the gap leave
+uncorrected: with the ``workload`` pauses lengthened to 1,023 cycles, the first beats after the pause
+come out equal to their lag input. The lines after it were not examined. The pair's ``workload`` run
+pauses for 1,022 cycles, the longest gap that still passes.
 
 The bench runs from a start of zeros in the sign-off command's simulator. Runs from random starts
 (``--x-initial unique``) and in four states pass, but are not part of the sign-off bench check.
