@@ -52,6 +52,7 @@ floorplan-001 c2   2026-12-23  7d43319  global route  +0.31   0.00      +0.10   
 route-006          2026-12-23  7d43319  global route  +0.64   0.00      +0.10      0         not routed  n/a
 route-006          2026-12-23  7d43319  routed        +0.61   0.00      +0.07      0         0           1.454
 bench-iface-001    2026-12-23  ff35da3  RTL           n/a     n/a       n/a        n/a       n/a         n/a
+bench-002          2026-12-23  7f368c0  RTL           n/a     n/a       n/a        n/a       n/a         n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
