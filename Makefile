@@ -166,8 +166,13 @@ ifneq ($(wildcard flow/pair.mk),)
 CI_PAIR := bench-iface bench-pair-apb views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
 endif
 
+# the stray-row engine's unit bench, with the lanes' clock-gate enable checked in every cycle
+.PHONY: unit-engine
+unit-engine:
+	RANK=$(RANK) BUILD_DIR=build/unit taskset -c 12-14 sh tests/unit/run_stray_engine.sh stray_engine_tb
+
 # from RTL freeze on
-CI_COVERAGE := coverage
+CI_COVERAGE := coverage unit-engine
 
 ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_PAIR) signoff-early
 
