@@ -72,11 +72,11 @@ The static IR drop is limited to 3% per rail and shared out between the levels, 
    * - Inside ``slc``, from its pins
      - 2.0%
      - 0.10% (1.25 mV)
-     - ``signoff-004``
+     - ``signoff-005``
    * - Chip grid above the macro's pins
      - 1.0%
-     - @FIGURE:ir_pair_pct@, on the test top's grid
-     - @FIGURE:run_ir_pair@
+     - 0.075% (0.90 mV), on the test top's grid
+     - ``signoff-005``
 
 The chip must hold the drop of its grid to the macro's TopMetal1 pins within 1.0%. The test top's
 grid is not the chip's, so its figure shows only that the share can be met.
