@@ -56,6 +56,7 @@ bench-002          2026-12-23  7f368c0  RTL           n/a     n/a       n/a     
 signoff-004        2026-12-23  01d90f1  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-005        2026-12-23  d8d65b9  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-005 pair   2026-12-23  0b62eca  sign-off      +0.995  0.00      +0.093     n/a       0           0.007
+release-001        2026-12-23  0b62eca  release       +0.593  0.00      +0.063     n/a       0           1.500
 eco-001            2026-12-23  e0cbca4  ECO           +0.61   0.00      +0.14      n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
