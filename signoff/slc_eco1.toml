@@ -13,9 +13,10 @@ extra_rules = false
 # release 1.0's final layout, which the ECO changes on its pins' metal alone
 [frozen]
 start = "build/slc/final.def"
-keep = ["netlist", "logic", "placement", "base_layers", "clock_tree", "ports", "pin_order", "outline"]
+keep = ["netlist", "logic", "placement", "base_layers", "clock_tree", "ports", "pin_order", "outline", "pins"]
 layers = ["Metal3", "Metal4", "Metal5"]
-reason = "the output pins on the notch's edges are drawn out to those edges on their own layers: Metal4 on the upper edge, Metal3 and Metal5 on the side edge"
+except = ["out_*"]
+reason = "the output pins on the notch's edges are drawn out to those edges on their own layers, Metal4 on the upper edge and Metal3 and Metal5 on the side edge, so their shapes change and every other pin's stays"
 
 # the ECO's own targets: no cell added, moved, resized or removed, and only the output nets touched
 [[goal]]
