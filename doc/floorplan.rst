@@ -73,9 +73,11 @@ edges their outer 1.44 um, three tracks, hold no metal but pins, so that abutted
 2.88 um between their wires: a routing obstruction on Metal1 to TopMetal1 there is open only where a pin crosses it.
 Wires and the supply grid may use the rest of the margin, since a band over the whole margin left the
 global router two tracks in each pin's gcell for four or five pins' nets. Every pin reaches 1 um
-into the core, where routing meets it. The output pins stand 0.48 um back from the notch's edges,
+into the core, where routing meets it. The output pins end on the notch's edges, so that a
+neighbour abutted in the notch meets them. The floorplan places them 0.48 um back from those edges,
 since the router takes the outside of the L for an obstruction and counts a pin that touches it as a
-short.
+short, and the ECO of release 1.1 (``eco/eco1.tcl``) draws each of them out to its edge on the routed
+database, on its own layer, without routing any wire again (``eco1-001``).
 
 Regions
 -------
