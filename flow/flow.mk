@@ -45,9 +45,12 @@ $(BUILD_DIR)/7_route.odb: $(call hashed,flow/route.tcl flow/clocks.tcl flow/sett
 	$(RUN_STAGE) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 
 # repair of what the routed layout still misses, on the routed database; with nothing to mend the
-# routed layout is the final one
+# routed layout is the final one. The stage's copies keep the route stage's times in whole seconds,
+# which left them older than the route stage's database and the stage run again at every call, so
+# the final files are dated when the stage ends
 $(BUILD_DIR)/final.odb: $(call hashed,flow/eco.tcl flow/clocks.tcl flow/settings.tcl $(SDC_FILES)) $(BUILD_DIR)/7_route.odb
 	$(RUN_STAGE) flow/eco.tcl > $(BUILD_DIR)/8_eco.log 2>&1
+	touch $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.odb
 
 # the layout stream, merged with the cells' and memories' drawn layouts in KLayout's Python
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
