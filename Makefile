@@ -135,9 +135,10 @@ equivalence-layout: $(FLOW_DIR)/final.odb $(NETLIST)
 
 # sign-off checks that need only the sources, with mutants where the bench passes
 SOURCE_CHECKS_slc := lock,design,bench,mutants
+SOURCE_CHECKS_slc_eco1 := lock,design,bench
 SOURCE_CHECKS_slc_pair := lock,design,bench
 
-signoff-design: signoff-design-slc signoff-design-slc_pair
+signoff-design: signoff-design-slc signoff-design-slc_eco1 signoff-design-slc_pair
 
 signoff-design-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
@@ -161,6 +162,7 @@ pair-route-check: pair-timing
 # the layout stages join once the flow is in the repository; the test top follows the macro's views
 ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := route-check gds notch-check check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
+CI_ECO := eco1 eco1-route-check eco1-notch-check
 endif
 ifneq ($(wildcard flow/pair.mk),)
 CI_PAIR := bench-iface bench-pair-apb views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
@@ -174,24 +176,49 @@ unit-engine:
 # from RTL freeze on
 CI_COVERAGE := coverage unit-engine
 
-ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_PAIR) signoff-early
+ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_PAIR) signoff-early
 
-signoff: signoff-slc signoff-slc_pair
-
-# whole sign-off runs, from a clean checkout too: each level is built first, and the test top's run
-# follows the macro's, whose report its levels check reads (a macro report already there is used);
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the release bars
+# whole sign-off runs from a clean checkout: release 1.0's macro, its ECO and the test top on the
+# ECO's views, each level built first and each run followed by the project's own checks on the layout
+# that it signed. Every run and check is made before the verdict; one that fails, or a verdict other
+# than SIGNOFF PASS, fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release
+# applies the release bars
 SIGNOFF_FLAGS ?=
-MACRO_REPORT := $(SIGNOFF_DIR)/slc/report.json
+SIGNOFF_LEVELS := slc slc_eco1 slc_pair
+CLOCK_BOUNDS := CLOCK_INSERTION_LIMIT=3.0 CLOCK_SKEW_LIMIT=0.6
 
-signoff-slc: $(NETLIST) $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run signoff/slc.toml $(SIGNOFF_FLAGS)
+OWN_CHECKS_slc := scan-shift reset-xcheck clock-report check_floorplan notch-check route-check
+OWN_CHECKS_slc_eco1 := scan-shift reset-xcheck clock-report check_floorplan eco1-notch-check eco1-route-check views-check
+OWN_CHECKS_slc_pair := flat-timing pair-route-check
+OWN_SETTINGS_slc := $(CLOCK_BOUNDS)
+OWN_SETTINGS_slc_eco1 := $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/scan/eco1 CLOCK_DIR=build/clocks/eco1 \
+                         CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_eco1
+OWN_SETTINGS_slc_pair :=
 
-$(MACRO_REPORT):
-	$(MAKE) signoff-slc
+LEVEL_INPUTS_slc := $(NETLIST) $(FLOW_DIR)/final.gds
+LEVEL_INPUTS_slc_eco1 := $(NETLIST) $(ECO_GDS)
+LEVEL_INPUTS_slc_pair := $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
 
-signoff-slc_pair: $(MACRO_REPORT) $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
-	$(SIGNOFF) run signoff/slc_pair.toml $(SIGNOFF_FLAGS)
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
+
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-$$level || status=1; \
+	done; \
+	echo "signoff: $$(for level in $(SIGNOFF_LEVELS); do echo "$$level $$(tail -n 1 $(SIGNOFF_DIR)/$$level.verdict 2>/dev/null)"; done | paste -sd ';')"; \
+	exit $$status
+
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
+	$(MAKE) $(LEVEL_INPUTS_$*)
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_DIR)/$*.log || status=1; \
+	grep '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -n 1 > $(SIGNOFF_DIR)/$*.verdict || true; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$*.verdict || status=1; \
+	$(MAKE) -k $(OWN_CHECKS_$*) $(OWN_SETTINGS_$*) 2>&1 | tee $(SIGNOFF_DIR)/$*.own.log || status=1; \
+	echo "own checks $*: $$(test $$status = 0 && echo passed || echo 'failed, or the verdict is not SIGNOFF PASS')"; \
+	exit $$status
 
 versions:
 	@$(tool_versions)

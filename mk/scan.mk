@@ -8,15 +8,17 @@ SCAN_RUN := taskset -c $(SCAN_CPUS)
 SCAN_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(SRAM_MODELS)
 
-# the flow's routed netlist where it has written one, else one written here from the latest layout
-LAYOUT_NETLIST_OUT := $(SCAN_DIR)/layout/$(TOP).v
-LAYOUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/4_place.odb
+# the flow's routed netlist where it has written one, else one written here from the latest layout;
+# LAYOUT=eco1 takes the ECO's
+LAYOUT ?= final
+LAYOUT_NETLIST_OUT = $(SCAN_DIR)/layout/$(TOP).v
+LAYOUTS = $(FLOW_DIR)/$(LAYOUT).odb $(FLOW_DIR)/4_place.odb
 
 define layout_netlist
 mkdir -p $(SCAN_DIR)/layout
-@if [ -f $(FLOW_DIR)/final.v ]; then \
-  cp $(FLOW_DIR)/final.v $(LAYOUT_NETLIST_OUT); \
-  echo "layout netlist: $(FLOW_DIR)/final.v"; \
+@if [ -f $(FLOW_DIR)/$(LAYOUT).v ]; then \
+  cp $(FLOW_DIR)/$(LAYOUT).v $(LAYOUT_NETLIST_OUT); \
+  echo "layout netlist: $(FLOW_DIR)/$(LAYOUT).v"; \
 else \
   layout=; \
   for candidate in $(LAYOUTS); do \
@@ -42,7 +44,7 @@ scan-shift:
 # the RTL, the synthesized netlist and, once there is a layout, its netlist
 RESET_RTL ?= $(RTL_LIST)
 
-RESET_LAYOUT := $(if $(wildcard $(FLOW_DIR)/final.v $(LAYOUTS)),layout=$(LAYOUT_NETLIST_OUT))
+RESET_LAYOUT = $(if $(wildcard $(FLOW_DIR)/$(LAYOUT).v $(LAYOUTS)),layout=$(LAYOUT_NETLIST_OUT))
 
 reset-xcheck:
 	rm -rf $(SCAN_DIR)/reset

@@ -8,6 +8,8 @@ CLOCK_CORNERS := slow typ fast
 RUN_TIMER = taskset -c $(TIMING_CPUS) $(TIMER) -no_init -exit -threads $(TIMING_THREADS)
 CLOCK_LIMITS = $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) \
                $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT))
+# the layout, final or eco1, and the sign-off run whose extraction is read where it is newer
+CLOCK_SOURCE = $(if $(CLOCK_LAYOUT),CLOCK_LAYOUT=$(CLOCK_LAYOUT)) $(if $(CLOCK_SIGNOFF_NAME),CLOCK_SIGNOFF_NAME=$(CLOCK_SIGNOFF_NAME))
 
 .PHONY: clock-report
 
@@ -18,7 +20,7 @@ clock-report:
 	failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  start=$$(date +%s); \
-	  BUILD_DIR=$(BUILD_DIR) CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_DIR) $(CLOCK_LIMITS) \
+	  BUILD_DIR=$(BUILD_DIR) CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_DIR) $(CLOCK_LIMITS) $(CLOCK_SOURCE) \
 	    $(RUN_TIMER) scripts/clock_report.tcl > $(CLOCK_DIR)/clocks_$$corner.log 2>&1 || failed=1; \
 	  if [ -f $(CLOCK_DIR)/clocks_$$corner.rpt ]; then \
 	    echo "$$corner: $$(sed -n 's/^result *//p' $(CLOCK_DIR)/clocks_$$corner.rpt), $$(( $$(date +%s) - start )) s"; \

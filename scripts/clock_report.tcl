@@ -19,14 +19,15 @@ set skew_limit [env_or CLOCK_SKEW_LIMIT 0.6]
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-set signoff_dir [env_or CLOCK_SIGNOFF_DIR build/signoff]
-set netlist $signoff_dir/$design/layout/final.v
-set parasitics [lindex [lsort [glob -nocomplain $signoff_dir/$design/parasitics/${corner}_*.spef]] 0]
+set signoff_dir [env_or CLOCK_SIGNOFF_DIR build/signoff]/[env_or CLOCK_SIGNOFF_NAME $design]
+set layout_name [env_or CLOCK_LAYOUT final]
+set netlist $signoff_dir/layout/final.v
+set parasitics [lindex [lsort [glob -nocomplain $signoff_dir/parasitics/${corner}_*.spef]] 0]
 set source "sign-off's extraction"
 if {$parasitics eq "" || ![file exists $netlist] ||
-    ([file exists $build_dir/final.v] && [file mtime $build_dir/final.v] > [file mtime $netlist])} {
-  set netlist $build_dir/final.v
-  set parasitics $build_dir/final.spef
+    ([file exists $build_dir/$layout_name.v] && [file mtime $build_dir/$layout_name.v] > [file mtime $netlist])} {
+  set netlist $build_dir/$layout_name.v
+  set parasitics $build_dir/$layout_name.spef
   set source "the flow's extraction"
 }
 if {[file exists $netlist]} {
@@ -43,7 +44,7 @@ if {[file exists $netlist]} {
   set layout "$netlist with $parasitics, $source"
 } else {
   if {![file exists $build_dir/6_cts.odb]} {
-    error "neither $build_dir/final.v nor $build_dir/6_cts.odb exists"
+    error "neither $build_dir/$layout_name.v nor $build_dir/6_cts.odb exists"
   }
   set netlist $build_dir/6_cts.odb
   set parasitics ""
