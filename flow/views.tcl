@@ -108,6 +108,32 @@ proc cut_box {box hole} {
   return $pieces
 }
 
+# pin and obstruction shapes of a LEF that reach into the notch, the overlap layer aside; a shape
+# that is not a RECT is reported too, since it is not measured
+proc notch_shapes {file notch} {
+  lassign $notch nx0 ny0 nx1 ny1
+  set found {}
+  set layer ""
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      continue
+    }
+    if {$layer eq "OVERLAP"} {
+      continue
+    }
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
+        lappend found "$layer $x0 $y0 $x1 $y1"
+      }
+    } elseif {[regexp {^\s*(POLYGON|PATH|RECT|VIA)\M} $line]} {
+      lappend found "$layer unread: [string trim $line]"
+    }
+  }
+  close $in
+  return $found
+}
+
 # abstract, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef $view_dir/$design.raw.lef
@@ -204,7 +230,19 @@ if {$corner eq "slow"} {
     } else {
       puts $out $line
     }
+
+    # the footprint as an L on the overlap layer, while SIZE stays the bounding box
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      puts $out "    LAYER OVERLAP ;"
+      puts $out "      POLYGON [join [lmap point $outline {format {%.3f %.3f} {*}[lmap value $point {expr {$value / double($dbu)}}]}] { }] ;"
+    }
   }
   close $in
   close $out
+
+  set intrusions [notch_shapes $build_dir/$design.lef $notch]
+  if {[llength $intrusions] > 0} {
+    error "abstract: [llength $intrusions] shapes inside the notch, first [lrange $intrusions 0 4]"
+  }
+  puts "abstract: footprint [llength $outline] corners on OVERLAP, no pin or obstruction inside the notch"
 }
