@@ -13,14 +13,16 @@ BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 .PHONY: views pair-synth
 
 # views of the block, one router session for each corner with only that corner's libraries and
-# parasitics; the routed database by default, or VIEW_DB=...6_cts.odb VIEW_PARASITICS=placement.
+# parasitics; the database of the metal-only ECO by default, or VIEW_DB=...6_cts.odb
+# VIEW_PARASITICS=placement.
 # the database is no prerequisite, so that these targets never start the block's own flow; a
 # database newer than any view marks the views out of date instead
 VIEW_DIR := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_CPUS ?= 8-11
 VIEW_THREADS ?= 4
-VIEW_DB ?= $(BLOCK_DIR)/final.odb
+VIEW_DB ?= $(BLOCK_DIR)/eco1.odb
+VIEW_SPEF ?= $(BLOCK_DIR)/eco1.spef
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEW_DIR)/slc_%.spef)
 VIEW_ENV = BUILD_DIR=$(BLOCK_DIR) VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
 VIEW_RUN = taskset -c $(VIEW_CPUS) $(PNR) -no_init -exit -threads $(VIEW_THREADS)
@@ -36,10 +38,10 @@ VIEW_CAPACITANCE_typ := 1
 VIEW_CAPACITANCE_fast := 0.88
 
 $(VIEW_DIR)/slc_%.spef: $(VIEW_STALE)
-	test -f $(BLOCK_DIR)/final.spef || { echo "views: $(BLOCK_DIR)/final.spef is not built"; exit 1; }
+	test -f $(VIEW_SPEF) || { echo "views: $(VIEW_SPEF) is not built"; exit 1; }
 	mkdir -p $(VIEW_DIR)
-	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $(BLOCK_DIR)/final.spef > $@.part
-	head -n 40 $@.part | grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' || { echo "views: no capacitance unit in $(BLOCK_DIR)/final.spef"; exit 1; }
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $(VIEW_SPEF) > $@.part
+	head -n 40 $@.part | grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' || { echo "views: no capacitance unit in $(VIEW_SPEF)"; exit 1; }
 	mv $@.part $@
 
 # the model, then its checks that carry a bound without clock latency raised by that latency
@@ -93,7 +95,7 @@ PAIR_RUN = mkdir -p $(PAIR_DIR) && $(PAIR_ENV) /usr/bin/time -f '%e s' -o $(PAIR
 PAIR_SDC_FILES = $(wildcard constraints/slc_pair_*.sdc) constraints/slc_clocks.sdc
 PAIR_BLOCK_VIEWS = $(BLOCK_LEF) $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_fast.lib
 
-.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-timing pair-gds
+.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-timing pair-gds pair-notch-picture
 
 pair-floorplan: $(PAIR_DIR)/1_floorplan.odb
 pair-pdn: $(PAIR_DIR)/2_pdn.odb
@@ -101,19 +103,19 @@ pair-place: $(PAIR_DIR)/3_place.odb
 pair-cts: $(PAIR_DIR)/4_cts.odb
 pair-route: $(PAIR_DIR)/final.odb
 
-$(PAIR_DIR)/1_floorplan.odb: flow/pair/floorplan.tcl flow/pair/settings.tcl $(PAIR_NETLIST) $(PAIR_BLOCK_VIEWS)
+$(PAIR_DIR)/1_floorplan.odb: flow/pair/floorplan.tcl flow/pair/notch.tcl flow/pair/settings.tcl $(PAIR_NETLIST) $(PAIR_BLOCK_VIEWS)
 	$(call PAIR_RUN,1_floorplan,floorplan)
 
 $(PAIR_DIR)/2_pdn.odb: flow/pair/pdn.tcl flow/pair/settings.tcl $(PAIR_DIR)/1_floorplan.odb
 	$(call PAIR_RUN,2_pdn,pdn)
 
-$(PAIR_DIR)/3_place.odb: flow/pair/place.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/2_pdn.odb
+$(PAIR_DIR)/3_place.odb: flow/pair/place.tcl flow/pair/notch.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/2_pdn.odb
 	$(call PAIR_RUN,3_place,place)
 
-$(PAIR_DIR)/4_cts.odb: flow/pair/cts.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/3_place.odb
+$(PAIR_DIR)/4_cts.odb: flow/pair/cts.tcl flow/pair/notch.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/3_place.odb
 	$(call PAIR_RUN,4_cts,cts)
 
-$(PAIR_DIR)/final.odb: flow/pair/route.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/4_cts.odb
+$(PAIR_DIR)/final.odb: flow/pair/route.tcl flow/pair/notch.tcl flow/pair/settings.tcl $(PAIR_SDC_FILES) $(PAIR_DIR)/4_cts.odb
 	$(call PAIR_RUN,5_route,route)
 	grep -E '^(antenna diodes|antenna violations|router violations)' $(PAIR_DIR)/5_route.log
 
@@ -131,12 +133,14 @@ pair-timing: $(PAIR_DIR)/final.odb flow/pair/timing.tcl
 # LEF and layout paths from the DEF's folder, so every path is given whole
 pair-gds: $(PAIR_DIR)/final.gds
 
+BLOCK_GDS ?= $(BLOCK_DIR)/eco1.gds
+
 $(PAIR_DIR)/final.gds: flow/gds.py $(PAIR_DIR)/final.odb
-	test -f $(BLOCK_DIR)/final.gds || { echo "pair-gds: $(BLOCK_DIR)/final.gds is not built"; exit 1; }
+	test -f $(BLOCK_GDS) || { echo "pair-gds: $(BLOCK_GDS) is not built"; exit 1; }
 	$(PYTHON_EXE) flow/gds.py --def $(PAIR_DIR)/final.def --top $(PAIR) --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(abspath $(BLOCK_LEF)) --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	  --gds $(abspath $(BLOCK_DIR)/final.gds) --out $@ > $(PAIR_DIR)/8_gds.log 2>&1
+	  --gds $(abspath $(BLOCK_GDS)) --out $@ > $(PAIR_DIR)/8_gds.log 2>&1
 
 # picture of the routed top, drawn as the macro's is
 PAIR_PICTURE ?= doc/layout/slc_pair_routed.png
@@ -145,3 +149,11 @@ pair-picture: $(PAIR_DIR)/final.odb flow/picture.tcl flow/picture_shrink.py
 	  PICTURE_EXTRA_LEFS=$(BLOCK_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(PAIR_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture_shrink.py $(PAIR_DIR)/slc_pair_routed_full.png $(PAIR_PICTURE) 1 routed
+
+# the inner corner of the west block's notch, with the top's cells that its out_* pins drive
+PAIR_NOTCH_PICTURE ?= doc/layout/slc_pair_notch.png
+pair-notch-picture: $(PAIR_DIR)/final.odb flow/pair/notch_picture.tcl flow/pair/notch.tcl
+	BUILD_DIR=$(PAIR_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(PAIR_DIR)/final.def PICTURE_PNG=$(PAIR_NOTCH_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(PAIR_CPUS) openroad -no_init -gui -exit flow/pair/notch_picture.tcl \
+	  > $(PAIR_DIR)/notch_picture.log 2>&1
+	tail -n 1 $(PAIR_DIR)/notch_picture.log

@@ -38,20 +38,22 @@ RC_CAPACITANCE := slow 1.12 typ 1 fast 0.88
 # blocks' clock pins; the file is committed, and this target writes it again from the routed block
 PAIR_INSERTION := constraints/slc_pair_insertion.sdc
 INSERTION_DIR := build/slc_pair/insertion
+INSERTION_DB := $(BLOCK_DIR)/eco1.odb
+INSERTION_SPEF := $(BLOCK_DIR)/eco1.spef
 
 .PHONY: pair-insertion
 pair-insertion:
-	test -f $(BLOCK_DIR)/final.odb || { echo "pair-insertion: $(BLOCK_DIR)/final.odb is not built"; exit 1; }
+	test -f $(INSERTION_DB) || { echo "pair-insertion: $(INSERTION_DB) is not built"; exit 1; }
 	rm -rf $(INSERTION_DIR)
 	mkdir -p $(INSERTION_DIR)
 	set -- $(RC_CAPACITANCE); \
 	while [ $$# -gt 1 ]; do \
 	  corner=$$1; capacitance=$$2; shift 2; \
-	  sed "1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $$capacitance PF/" $(BLOCK_DIR)/final.spef > $(INSERTION_DIR)/slc_$$corner.spef; \
+	  sed "1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $$capacitance PF/" $(INSERTION_SPEF) > $(INSERTION_DIR)/slc_$$corner.spef; \
 	  head -n 40 $(INSERTION_DIR)/slc_$$corner.spef | grep -q "^\*C_UNIT $$capacitance PF$$" \
-	    || { echo "pair-insertion: no capacitance unit in $(BLOCK_DIR)/final.spef"; exit 1; }; \
-	  BUILD_DIR=$(BLOCK_DIR) INSERTION_CORNER=$$corner INSERTION_DIR=$(INSERTION_DIR) \
-	    INSERTION_PARASITICS=$(INSERTION_DIR)/slc_$$corner.spef INSERTION_SOURCE=$(BLOCK_DIR)/final.spef \
+	    || { echo "pair-insertion: no capacitance unit in $(INSERTION_SPEF)"; exit 1; }; \
+	  BUILD_DIR=$(BLOCK_DIR) INSERTION_CORNER=$$corner INSERTION_DIR=$(INSERTION_DIR) INSERTION_LAYOUT=$(INSERTION_DB) \
+	    INSERTION_PARASITICS=$(INSERTION_DIR)/slc_$$corner.spef INSERTION_SOURCE=$(INSERTION_SPEF) \
 	    $(RUN_TIMER) flow/pair/insertion.tcl > $(INSERTION_DIR)/$$corner.log 2>&1 \
 	    || { tail -n 3 $(INSERTION_DIR)/$$corner.log; exit 1; }; \
 	  grep '^insertion' $(INSERTION_DIR)/$$corner.log; \

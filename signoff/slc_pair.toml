@@ -15,7 +15,7 @@ gds = "build/slc_pair/final.gds"
 [[macro]]
 name = "slc"
 lef = "$block/slc.lef"
-gds = "$block/final.gds"
+gds = "$block/eco1.gds"
 lib = { slow = "$block/slc_slow.lib", typical = "$block/slc_typ.lib", fast = "$block/slc_fast.lib" }
 
 # the decks' release set: the kit's extra rules run on one core each, took 92 minutes of a whole run

@@ -12,8 +12,8 @@ if {![dict exists $corner_libs $corner]} {
 }
 
 # the routed block that the views are written from, with its parasitics or a scaled copy of them
-set layout $build_dir/final.odb
-set source [env_or INSERTION_SOURCE $build_dir/final.spef]
+set layout [env_or INSERTION_LAYOUT $build_dir/eco1.odb]
+set source [env_or INSERTION_SOURCE $build_dir/eco1.spef]
 set parasitics [env_or INSERTION_PARASITICS $source]
 foreach file [list $layout $source $parasitics] {
   if {![file exists $file]} {
