@@ -46,8 +46,8 @@ proc signoff_parasitics {folder corner} {
   lindex [lsort [glob -nocomplain $folder/parasitics/${corner}_*.spef]] 0
 }
 lassign [pick_layout macro [list \
-  $signoff_dir/slc/layout/final.v [signoff_parasitics $signoff_dir/slc $corner] "sign-off extraction" \
-  $build_dir/final.v $build_dir/final.spef "routed, the flow's extraction" \
+  $signoff_dir/slc_eco1/layout/final.v [signoff_parasitics $signoff_dir/slc_eco1 $corner] "sign-off extraction of the ECO" \
+  $build_dir/eco1.v $build_dir/eco1.spef "routed, the ECO's layout, the flow's extraction" \
   $flat_dir/slc_cts.v $flat_dir/slc_cts.spef "stand-in: the tree stage's database, wires estimated from the placement"]] \
   macro_netlist macro_parasitics macro_label
 lassign [pick_layout pair [list \
@@ -235,6 +235,28 @@ foreach chain {0 1 2 3 4 5 6 7} {
   lappend hops "scan chain $chain" shift [list -through [get_pins "u_f0/scan_out_e\[$chain\]"]]
 }
 
+# the output stream of each instance into the top's cells in its notch, which its out_* pins drive,
+# antenna diodes aside
+set notch_cells 0
+foreach instance {u_f0 u_f1} prefix {f0 f1} {
+  set loads {}
+  foreach net [get_nets -of_objects [get_pins $instance/out_*]] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {![string match $instance/* [get_full_name $pin]] &&
+          ![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend loads $pin
+      }
+    }
+  }
+  if {![llength $loads]} {
+    lappend failures "$instance: no cell on its out_* pins"
+    continue
+  }
+  incr notch_cells [llength [get_cells -of_objects $loads]]
+  lappend hops "stream out of $instance, notch cells" func [list -through [get_pins $instance/out_*] -through $loads \
+    -to [get_ports ${prefix}_out_*]]
+}
+
 set rows {}
 foreach {hop needed arguments} $hops {
   foreach delay {max min} check {setup hold} {
@@ -272,6 +294,7 @@ puts $out "drivers without parasitics: $unannotated"
 # without the top's parasitics, a net across an instance's edge has the far side's capacitance on its
 # driver but not its resistance
 puts $out "drivers on nets only partly annotated: $partial"
+puts $out "cells on the blocks' out_* pins: $notch_cells"
 puts $out ""
 puts $out "blocks' clock insertion behind their clock pins, ns, within $insertion_tolerance"
 puts $out [format "%-8s %9s %11s %10s" clock measured constraints difference]

@@ -1,5 +1,6 @@
 source flow/pair/settings.tcl
 source flow/pair/corners.tcl
+source flow/pair/notch.tcl
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -74,7 +75,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
+check_pair_placement $reports/4_cts_check.json
 estimate_parasitics -placement
 
 # clock arrival at each block's clock pin, at each corner

@@ -1,4 +1,5 @@
 source flow/pair/settings.tcl
+source flow/pair/notch.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -38,12 +39,25 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 place_inst -name $west_instance -location [list $side_band $south_band] -orientation R0 -status FIRM
 place_inst -name $east_instance -location [list [expr {$side_band + $block_w}] $south_band] -orientation R0 -status FIRM
 
-# rows in the bands only, clear of the blocks by a halo
+# rows in the bands and in each notch, clear of the blocks by a halo; the keep-outs follow the
+# footprint that the abstract gives on the overlap layer, or the bounding box where it gives none
 set keepouts {}
 foreach name [list $west_instance $east_instance] {
-  set box [[$block findInst $name] getBBox]
-  lappend keepouts [list [expr {[$box xMin] / double($dbu) - $halo_x}] [expr {[$box yMin] / double($dbu) - $halo_y}] \
-    [expr {[$box xMax] / double($dbu) + $halo_x}] [expr {[$box yMax] / double($dbu) + $halo_y}]]
+  set inst [$block findInst $name]
+  if {[$inst getOrient] ne "R0"} {
+    error "$name: keep-outs are taken from the footprint in R0 only"
+  }
+  set footprint [block_footprint $inst]
+  if {![llength $footprint]} {
+    set box [$inst getBBox]
+    set footprint [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  foreach box $footprint {
+    lassign $box x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 / double($dbu) - $halo_x}] [expr {$y0 / double($dbu) - $halo_y}] \
+      [expr {$x1 / double($dbu) + $halo_x}] [expr {$y1 / double($dbu) + $halo_y}]]
+  }
+  puts "floorplan: $name keeps out [llength $footprint] boxes of its footprint"
 }
 foreach row [$block getRows] {
   odb::dbRow_destroy $row

@@ -12,15 +12,18 @@ set_dont_use $dont_use_cells
 set reports $build_dir/reports
 file mkdir $reports
 
-# a buffer on each port that switches, clocks aside, which get their own buffers with the tree
+# a buffer on each port that switches, clocks aside, which get their own buffers with the tree; the
+# output buffers, which the notch pins drive, stand in the notches
 buffer_ports -inputs -outputs
+source flow/pair/notch.tcl
+place_notch_cells [ord::get_db_block]
 
 # placement by wire length: each port buffer lands between its port and its block pin
 global_placement -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+check_pair_placement $reports/3_place_check.json
 
 report_design_area > $reports/3_place.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_place.rpt

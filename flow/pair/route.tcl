@@ -1,5 +1,6 @@
 source flow/pair/settings.tcl
 source flow/pair/corners.tcl
+source flow/pair/notch.tcl
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -28,10 +29,14 @@ set diode_width [expr {[$diode_master getWidth] / double($dbu)}]
 # block output drives gets one beside it; the links between the abutted blocks get no more top wire
 # than a short piece over their pins
 proc add_diode {net x y} {
-  global block antenna_cell
+  global block antenna_cell dbu
   set name antenna_[llength [$block getInsts]]
   place_inst -name $name -cell $antenna_cell -location [list $x $y]
   set inst [$block findInst $name]
+  set owner [notch_at $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  if {$owner ne ""} {
+    fix_in_notch $block $owner $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
   # the clock nets are kept from repair, which also refuses a new pin on them
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -86,7 +91,7 @@ foreach inst [$block getInsts] {
 puts "antenna diodes at the blocks' pins: $diodes"
 global_connect
 detailed_placement
-check_placement
+check_pair_placement $reports/5_route_check.json
 
 # the router lists each gcell edge over its adjusted capacity in the congestion report, which it
 # writes only where there is one, and it goes on over edges that still have free tracks; it also
@@ -149,7 +154,7 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 filler_placement $fill_cells
 global_connect
-check_placement
+check_pair_placement $reports/5_route_check.json
 detailed_route -output_drc $reports/6_route_drc.rpt -droute_time_limit $route_time_limit
 # the router pads its own antenna repairs with decap cells, which break the kit's Metal1 spacing
 # rule, so they give way to fill cells
@@ -165,7 +170,7 @@ puts "antenna violations: $antenna_violations"
 set violations [open $reports/6_route_drc.rpt]
 puts "router violations: [regexp -all {violation type} [read $violations]]"
 close $violations
-check_placement
+check_pair_placement $reports/5_route_check.json
 
 # links between the abutted blocks: their pins meet at the shared edge, and the router leaves them
 # without wire, so each gets a short straight wire across the edge on the pins' layer, which gives the

@@ -53,6 +53,8 @@ set top_strap_layer TopMetal2
 set top_strap_width 5.0
 set top_strap_pitch 60.48
 set top_strap_offset 20.0
+set strap_overhang 0.5
+set rail_stack {via1_2_2200_440_1_5_410_410 via2_3_2200_440_1_5_410_410 via3_4_2200_440_1_5_410_410 via4_5_2200_440_1_5_410_410 via5_6_2200_440_1_2_840_840}
 
 # placement
 set signal_layers Metal2-Metal5
