@@ -39,16 +39,27 @@ meet pin to pin. The side pins lie above the notch, between y = 1,531.32 and
 1,685.88 um, from north to south in the order request, return, frame sync, scan
 enable, scan mode and the eight chains. The output pins stand on the notch's inner edges near its corner
 (x = 613.44 to 662.40 um on the top edge,
-y = 551.88 to 592.20 um on the side edge), set back 0.48 um
-from the edge. The position, layer and width of each pin are in the pin table of the hand-off.
+y = 551.88 to 592.20 um on the side edge) and end on the edge, so that a block abutted in the notch
+meets them there. The position, layer and width of each pin are in the pin table of the hand-off.
 
 A margin of about 10 um along the west, east and notch edges holds no cells, and its outer 1.44 um
 holds no metal but the pins, so that abutted neighbours stay clean. The macro uses Metal1 to TopMetal1.
 Over it the chip may route only on TopMetal2.
 
-The notch belongs to the chip. It holds no cell or metal of the macro, and the LEF abstract leaves it
-open on every layer, although the abstract's size is the bounding box. The depth-and-confidence stage
-of the same frequency is placed there and connects to ``out_*`` through the notch's inner edges.
+The notch belongs to the chip. It holds no cell or metal of the macro. The LEF abstract's ``SIZE`` is
+the bounding box, and an obstruction on the ``OVERLAP`` layer gives the footprint as the L of six
+corners; no pin or obstruction of the macro lies inside the notch on any layer. The depth-and-confidence
+stage of the same frequency is placed there and connects to ``out_*`` through the notch's inner edges.
+
+OpenROAD's placers and its placement check do not read the ``OVERLAP`` footprint. Global placement
+counts the notch as taken, detailed placement moves every cell out of it, and ``check_placement``
+reports a cell on a notch row as a padding fault against the macro (DPL-0011). The test top therefore
+places the 35 cells that each instance's ``out_*`` pins drive on rows inside that instance's notch by
+script and fixes them there (``flow/pair/notch.tcl``). Its own placement check fails any cell that
+overlaps a footprint and accepts only padding faults against the macros. A notch closed on the west by
+the neighbouring instance, as that of ``u_f1`` is, gets no rails from the core grid, because its rows
+lie wholly inside the macro's bounding box: the test top gives it a supply domain with TopMetal1 straps
+joined to the TopMetal2 straps, and draws its rails after the grid (``flow/pair/pdn.tcl``).
 
 Supply
 ------
@@ -313,7 +324,6 @@ Estimates and open items
   shift-mode timing.
 * The specification reads the 3,200-cycle bound on each stray row from bin row q+15. Read literally,
   rows 105 to 119 miss it (specification, Row deadline).
-* The output pins stand 0.48 um back from the notch's edges, so the block in the notch must reach that
-  far into the macro's outline to meet them. No test top places a block in the notch.
-* The LEF abstract is the bounding box, with no overlap geometry for the notch: a chip that places a
-  block in the notch must cut the abstract to the L itself.
+* A placer or placement check that reads only the bounding box, as OpenROAD's do, keeps cells out of
+  the notch or reports them as faults. The sign-off command's placement and overlap checks are such
+  checks, and the test top's notch cells stand as open items of the command there.

@@ -1,10 +1,12 @@
 Hand-off views
 ==============
 
-The macro is handed to chip integration as a set of views written from its routed layout. ``make
-handoff`` builds them into ``build/handoff``. It depends on the flow's route and GDS targets, so a clean
-checkout runs the whole flow first, and it ships the timing models only after ``make views-check`` has
-passed on them. It does not start a sign-off run.
+The macro is handed to chip integration as a set of views written from its routed layout after the
+metal-only ECO of release 1.1 (``eco1``). ``make handoff`` builds them into ``build/handoff``. The
+layout and its sign-off run come first: the target never builds the layout, and it copies the GDS that
+the sign-off run of ``slc_eco1`` read, after comparing its SHA-256 sum with the one that the run
+recorded. It ships the timing models only after ``make views-check`` has passed on them.
+``HANDOFF_LAYOUT=final`` hands off release 1.0 instead, against the run of ``slc``.
 
 =============================  ===============================================================
 File                           Content
@@ -18,7 +20,8 @@ File                           Content
 ``slc_CORNER.spef``            parasitics of the routed macro for each corner
 ``slc_MODE.sdc``               constraints of each mode (``func``, ``shift``), written out in full
 ``slc_pins.csv``               pin order: edge, layer, offset and width of every signal pin
-``MANIFEST``                   commit, time of the layout and a SHA-256 sum of each file
+``MANIFEST``                   commit, the layout and its time, the GDS's source and the sign-off
+                               report that read it, and a SHA-256 sum of each file
 ``reports/``                   the comparison of each model and of each constraint file with the
                                routed block
 =============================  ===============================================================
@@ -183,21 +186,24 @@ Column          Meaning
 ``inset_um``    distance of the pin from the edge
 ==============  ====================================================================
 
-``notch_east`` and ``notch_north`` are the two inner edges of the notch. The output stream's pins
-stand 0.48 um back from them, and the abstract opens the obstructions out to the edge in front of
-each such pin. The script fails on a pin more than 5 um from every edge.
+``notch_east`` and ``notch_north`` are the two inner edges of the notch. The output stream's pins end
+on them, with an inset of 0. The script fails on a pin more than 5 um from every edge.
 
 Abstract
 --------
 
-The LEF is written in the slow session. The notch belongs to the chip, so it is cut out of every
-obstruction, and each pin is cut out of the obstruction on its layer with 0.42 um of room beside it,
-and out to the outline where the pin stands up to 2 um back from it.
+The LEF is written in the slow session. Its ``SIZE`` is the bounding box, 2,226.24 x 1,712.34 um, and
+an obstruction on the ``OVERLAP`` layer gives the footprint as a polygon of the outline's six corners.
+The notch belongs to the chip, so it is cut out of every obstruction, and each pin is cut out of the
+obstruction on its layer with 0.42 um of room beside it, and out to the outline where the pin stands up
+to 2 um back from it. The writer fails if any pin or obstruction of the written LEF lies inside the
+notch; on the abstract before the cuts it finds 121 such shapes.
 
 Limits
 ------
 
-* The views come from a layout that is not signed off. ``MANIFEST`` names its commit and time.
+* The models and SPEF files are written from the flow's own extraction of the layout, not from the
+  sign-off run's. ``MANIFEST`` names the layout, its time and the report that read its GDS.
 * The models carry no case analysis. A top that leaves ``scan_en_w`` or ``scan_mode_w`` free times
   the scan paths with the functional clocks, where the block has paths that only the shift mode
   meets.
