@@ -58,6 +58,13 @@ signoff-005        2026-12-23  d8d65b9  sign-off      +0.593  0.00      +0.063  
 signoff-005 pair   2026-12-23  0b62eca  sign-off      +0.995  0.00      +0.093     n/a       0           0.007
 release-001        2026-12-23  0b62eca  release       +0.593  0.00      +0.063     n/a       0           1.500
 eco-001            2026-12-23  e0cbca4  ECO           +0.61   0.00      +0.14      n/a       0           n/a
+eco1-001           2026-12-23  9029083  ECO 1         +0.61   0.00      +0.07      n/a       0           n/a
+gds-001            2026-12-23  0dee5ae  GDS           n/a     n/a       n/a        n/a       n/a         n/a
+drc-extra-001      2026-12-23  9029083  DRC           n/a     n/a       n/a        n/a       0           n/a
+pair-004           2026-12-23  01a5123  routed        +0.232  0.00      +0.116     0         0           n/a
+signoff-006        2026-12-23  923dcf8  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+signoff-006 eco1   2026-12-23  d97dcd8  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+signoff-006 pair   2026-12-23  d97dcd8  sign-off      +0.228  0.00      +0.116     n/a       0           0.005
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -93,3 +100,9 @@ which the floorplan check fails on its aspect ratio; ``col``, ``rw`` (rows) and 
 ideal clocks after the global route's repair, with the congestion report's markers (``rr``: the
 router's overflow) in the overflow column; ``c2`` (column 2) is after the tree and the route stage's repair,
 with the congested gcell edges that stopped it. ``route-006`` is the floorplan chosen there.
+
+``eco1-001`` is the metal-only ECO of release 1.1 on release 1.0's routed database, with the flow's
+extraction; ``gds-001`` finds why the hand-off GDS had another sum, and ``drc-extra-001`` runs the kit's
+extra rules on the ECO's GDS. ``pair-004`` is the test top with its own cells in both notches, and
+``signoff-006`` is ``make signoff`` from clean checkouts for release 1.1, where the pair's verdict is
+``SIGNOFF OPEN`` on two faults of the command.
