@@ -106,9 +106,19 @@ own, when the views came from another database than the level's, and when the co
 (``build/handoff/slc.gds differs from build/slc/eco1.gds``). On the ECO's layout with
 ``HANDOFF_REPORT=`` it passed, with both constraint files timing 580 checks without a difference.
 
-Not run
--------
+After sign-off
+--------------
 
-``make handoff`` was not run in the build folder itself, and not on views written from the ECO's
-database, and no sign-off report of the ECO's GDS was compared. The ECO's GDS is written by the same
-writer, so it carries the same time stamps, and any later stream of ``eco1.def`` will have another sum.
+``make handoff`` then ran in the clean clone of ``signoff-006`` at d97dcd8, whose tracked files differed
+only in the rows that ``--record`` had added to ``runs/signoff.csv``. It took 2 min 23 s, and copied the
+ECO's GDS that the sign-off run of ``slc_eco1`` had read::
+
+    gds build/slc/eco1.gds 934f6dc9b6096ccd..., read by build/signoff/slc_eco1/report.json
+    934f6dc9b6096ccd89897a074b780d20573b0cb92bd68e704df4bd9e8cf5f03c  slc.gds
+    handoff: build/handoff/slc_shift.sdc, 580 checks compared, 0 differ
+
+Open
+----
+
+The ECO's GDS is written by the same writer, so it carries time stamps too, and any later stream of
+``eco1.def`` has another sum; the hand-off then stops until the level is signed off again.
