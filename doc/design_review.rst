@@ -131,8 +131,8 @@ Floorplan review
 ----------------
 
 The floorplan of ``route-006`` was read against the requirements by a reviewer who had only the
-requirements and the floorplan document. Its findings, F1 to F22, are below. Findings F6 and F7 stay
-open and are listed in the chip integration notes.
+requirements and the floorplan document. Its findings, F1 to F22, are below. Findings F6 and F7 were
+closed by the metal-only ECO of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -179,14 +179,17 @@ open and are listed in the chip integration notes.
      - The notch pins stand 0.48 um back from the edge, so the neighbour in the notch must reach into
        the macro to meet them.
      - moderate
-     - Open: the router counts a pin that touches the outline as a short. Chip integration notes state
-       the inset.
-     - Not covered: no test top places a block in the notch.
+     - The router counts a pin that touches the outline as a short, so the ECO of release 1.1 draws
+       each pin out to its edge on the routed database.
+     - eco1-001: the notch check finds 35 of 35 pins on the edges, drawn in the GDS, and fails on
+       release 1.0's layout; pair-004: the test top's notch cells meet them.
    * - F7
      - The LEF abstract is a rectangle, so chip tools take the notch as occupied.
      - moderate
-     - Open: the abstract carries no OVERLAP geometry for the L. The test top does not use the notch.
-     - Not covered; listed in the integration notes.
+     - The abstract gives the L on the OVERLAP layer, with nothing of the macro in the notch. OpenROAD's
+       placer and placement check do not read it, which the integration notes state.
+     - pair-004: the test top's cells placed, routed and supplied in both notches, LVS and DRC clean;
+       the abstract writer fails on a shape in the notch.
    * - F8
      - The outline is sized for RANK 2, not the planned 4.
      - minor
