@@ -65,6 +65,7 @@ pair-004           2026-12-23  01a5123  routed        +0.232  0.00      +0.116  
 signoff-006        2026-12-23  923dcf8  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-006 eco1   2026-12-23  d97dcd8  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-006 pair   2026-12-23  d97dcd8  sign-off      +0.228  0.00      +0.116     n/a       0           0.005
+release-002        2026-12-23  d97dcd8  release       +0.593  0.00      +0.063     n/a       0           1.500
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
