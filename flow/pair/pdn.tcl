@@ -100,6 +100,7 @@ dict for {name rows} $closed_notches {
   set reach_low [expr {[lindex $ys 0] - $half - round($strap_overhang * [$block getDefUnits])}]
   set reach_high [expr {[lindex $ys end] + $half + round($strap_overhang * [$block getDefUnits])}]
   set region_box [lindex [[$block findRegion $name] getBoundaries] 0]
+  set straps [dict create VDD {} VSS {}]
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
@@ -107,30 +108,25 @@ dict for {name rows} $closed_notches {
             [$sbox xMin] >= [$region_box xMin] && [$sbox xMax] <= [$region_box xMax] &&
             [$sbox yMin] < [$region_box yMax] && [$sbox yMax] > [$region_box yMin]} {
           odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $reach_low [$sbox xMax] $reach_high STRIPE
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          if {$x ni [dict get $straps $net_name]} {
+            dict lappend straps $net_name $x
+          }
         }
       }
     }
   }
   set joined 0
-  set stacks {}
   dict for {y rail} $rails {
     lassign $rail net_name x0 x1
-    set net [$block findNet $net_name]
-    set wire [lindex [$net getSWires] 0]
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
     odb::dbSBox_create $wire [[ord::get_db_tech] findLayer Metal1] $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] FOLLOWPIN
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1" || [$sbox getDY] <= [$sbox getDX]} {
-          continue
+    foreach x [dict get $straps $net_name] {
+      if {$x > $x0 && $x < $x1} {
+        foreach via $stack {
+          odb::dbSBox_create $wire $via $x $y STRIPE
         }
-        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-        if {$x > $x0 && $x < $x1 && [$sbox yMin] <= $y && [$sbox yMax] >= $y && ![dict exists $stacks $x,$y]} {
-          dict set stacks $x,$y 1
-          foreach via $stack {
-            odb::dbSBox_create $wire $via $x $y STRIPE
-          }
-          incr joined
-        }
+        incr joined
       }
     }
   }
