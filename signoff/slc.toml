@@ -1,4 +1,5 @@
 include = ["signoff/slc.limits.toml", "signoff/slc_macro.toml"]
+design = "designs/slc.json"
 
 [files]
 synth = "build/synth/slc.v"

@@ -1,4 +1,5 @@
 include = ["signoff/slc_eco1.limits.toml", "signoff/slc_macro.toml"]
+design = "designs/slc.json"
 
 # the macro after its first metal-only ECO, on release 1.0's routed database; the netlist is the
 # same, so the logic checks read the synthesized netlist of release 1.0

@@ -1,4 +1,3 @@
-design = "designs/slc.json"
 patience = 4
 
 [[macro]]

@@ -1,0 +1,19 @@
+# the low-power revision: its own RTL list, synthesis, layout and pin stage, each in folders of its
+# own, made by release 1.0's rules with the revision's folders and the layout settings of flow/lp;
+# make lp-TARGET runs TARGET for the revision (lp-synth, lp-eco1, lp-eco1-gds, lp-equivalence, ...)
+LP_DIR := build/slc_lp
+LP_SYNTH_DIR := build/synth_lp
+LP_RTL_LIST := rtl/slc_lp.f
+LP_VARS := RTL_LIST=$(LP_RTL_LIST) SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(LP_DIR) BUILD_DIR=$(LP_DIR) FLOW_VARIANT=lp \
+           EQ_DIR=build/eq_lp EQ_LAYOUT_DIR=build/eq_layout_lp DESIGN_JSON=designs/slc_lp.json \
+           PICTURE=doc/layout/slc_lp_placed.png ROUTED_PICTURE=doc/layout/slc_lp_routed.png
+
+lp-%:
+	$(MAKE) $* $(LP_VARS)
+
+# the revision's design file is release 1.0's with the revision's RTL list: the same bench, cases
+# and plusargs
+.PHONY: lp-design-check
+lp-design-check:
+	diff <(jq -S 'del(.files)' designs/slc.json) <(jq -S 'del(.files)' designs/slc_lp.json)
+	diff <(jq -r '.files[]' designs/slc_lp.json) $(LP_RTL_LIST)
