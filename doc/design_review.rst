@@ -277,3 +277,233 @@ closed by the metal-only ECO of release 1.1.
      - minor
      - The latency is measured by the bench.
      - FIGURE latency_cycles 4 in the workload run (limit 7).
+
+Low-power revision review
+-------------------------
+
+The plan of the low-power revision (Low-power revision, all sections) was read against the
+requirements before its RTL was written, with concrete cases worked through cycle by cycle at each new
+gate, across both resets, in scan, through the clock tree and at the line-buffer capture. Findings LP1
+to LP11 are to be taken into the plan, most serious first. LP12 to LP16 are cases that were worked
+through and found safe. Cycles and edges are those of Interface, and a line-buffer read issued in
+cycle t is available from its capture flop in cycle t+2 (specification, Line buffer). Power figures
+are from ``power-001``, clock figures from ``route-006``, and cell and macro delays from the kit's
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP1
+     - A write of 0x00150015 to TAP 0x404 (rank 0, column kernel, tap 1) opens ``u_pending_gate`` at
+       the apb_clk edge that ends its setup phase. The text of Clock gates removes the pending
+       bank's feedback multiplexers, so all 64 tap registers take PWDATA at that edge. A read of
+       0x400 then returns 0x00150015, and the next commit loads a kernel of equal taps. The table of
+       the same section keeps each register's own select, so the plan contradicts itself.
+     - serious
+     - Each tap register keeps its own write select behind the one bank gate, whose enable is the OR
+       of the 64 selects, so the gate saves clock power only. Text and table of the plan say the
+       same.
+     - Unit bench of the pending bank with two writes to different taps in a row, then every tap
+       read back. The locked bench's tap writes and reads.
+   * - LP2
+     - The line-buffer read leaves about 0.5 ns at the slow corner (8.0 - 0.25 - 1.05 x 6.7 ns, less
+       setup), and release 1.1 meets it with the macros' clock pins tapped ahead of the capture
+       flops. ``u_capture_gate[m]`` puts the 64 capture flops of LBm on a new branch with a tree of
+       its own, and the plan bounds only the block skew of 0.6 ns, which is larger than that margin.
+       The kit's latch-based gate cell takes about 0.3 ns from clock to gated clock at the slow
+       corner, and so does one buffer level. A capture branch that the tree builder makes 0.5 ns
+       earlier than in release 1.1 leaves the read no margin. One made later takes the same time
+       from the setup of the capture-to-lane paths, whose lanes are behind their own gate. Hold into
+       the capture flops is safe either way, because the macro's earliest read data come 2.3 ns
+       after its clock at the fast corner. The gain is at most about 1.9 mW (1.66 mW less the one
+       cycle in five that still loads, plus the tree share of 320 registers).
+     - serious
+     - The capture gate is dropped, and the capture flops stay clocked in every cycle as in release
+       1.1. The window, active-tap and pending gates remain.
+     - Setup slack at the slow corner of the LB0 to LB4 capture paths and of the capture-to-lane
+       paths, compared with ``route-006``. The clock report's arrival at the capture flops and at
+       the macros' clock pins.
+   * - LP3
+     - The claim that every register loads in exactly the cycles of release 1.1 rests on a unit
+       bench against "the release's load condition", whose source is not named, and on equivalence
+       of the revision's netlists to its own RTL, which cannot see a wrong enable. An enable decoded
+       anew from the table fails where the locked bench may not look. A tap write whose setup phase
+       ends during apb_rst_n is held and executed after the reset (Interface, Where requests meet),
+       in a cycle with PENABLE high. An enable decoded as a setup-phase write misses it, and the tap
+       keeps its old value where release 1.1 writes it.
+     - moderate
+     - Each enable is the OR of the load selects that release 1.1 already computes, not a new
+       decode. The unit benches take release 1.1's RTL as their reference and compare the enables,
+       the gated registers and every output in every cycle, with the held write after an APB reset
+       among their cases.
+     - Equivalence proof of the revision's RTL against release 1.1's, seen to fail with one enable
+       term removed. The unit benches, including the held write after an APB reset.
+   * - LP4
+     - Back-to-back lane reads load the capture flops at consecutive edges, as before. A fit read of
+       LB3 in cycle t and a lane read in t+1 load LB3's flops at the edges that end t+1 and t+2, and
+       the fit and the lanes take them in t+2 and t+3, as before. A pixel reset between a read and
+       its use clears the user, and the next use follows a new read. A binning write in t+1 between
+       lane reads in t and t+2 leaves the flops holding the read of t during t+3, where release 1.1
+       holds the macro's output after the write. In the kit's model a write with A_REN high drives
+       the written word onto A_DOUT, so "the output changes only on a read" depends on the wrapper,
+       which the plan does not state. The values used are the same only if nothing takes a capture
+       flop except in cycle t+2 of its read. The plan words this as "the cycle after their read",
+       one cycle short, and nothing checks it, because the unit-bench check against the release's
+       load condition cannot apply to flops that release 1.1 loads in every cycle.
+     - moderate
+     - None, since the capture gate is dropped (LP2).
+     - Line-buffer unit bench with the four cases above, its assertion seen to fail with a user
+       moved by one cycle. The locked bench.
+   * - LP5
+     - With every tap register's select kept (LP1), an enable of ``u_pending_gate`` stuck at 1
+       clocks the bank in every apb_clk cycle and changes no value, and an enable of
+       ``u_capture_gate[m]`` stuck at 1 is release 1.1 again. No port shows either, so these mutants
+       survive the locked bench, and the mutant check then asks for a better test.
+     - moderate
+     - A check in a new bench file compares each gate's clock pulses with its load condition in
+       every cycle, and it runs in the bench that the mutant check uses.
+     - The mutant check of the revision. The new check seen to fail with an enable stuck at 1.
+   * - LP6
+     - The limit is stated as 10% below release 1.0's 76.7 mW, but every figure of the plan is
+       release 1.1's ``power-001`` (76.69 mW), and no run is named for release 1.0. The plan does
+       not say how the revision is measured. With release 1.1's activity, or with clock nets taken
+       at the clock frequency, the gated nets count as toggling in every cycle and the saving does
+       not show.
+     - moderate
+     - The baseline is ``power-001`` of release 1.1, whose cells and nets are release 1.0's, and the
+       limit 69.0 mW. The revision is measured by the same power check at the typical corner, over
+       the same workload run and clocks, on its own routed netlist with the activity of its own run,
+       gated clock nets included, and tabled by unit and by kind beside ``power-001``.
+     - The revision's power run and its run record.
+   * - LP7
+     - Verification lists the locked bench, the unit benches, the scan shift and netlist
+       equivalence. The layout is redone, so port timing, the Liberty models (within 160 ps at every
+       port), the abutment top and the flat timing of the pair are new. The commit crossing also
+       changes form. The active taps take the pending bank straight at their D pins, and the load is
+       qualified by a gate enable instead of a multiplexer select. "The same abstract" covers the
+       LEF view, not the timing views.
+     - moderate
+     - The revision goes through the whole flow and a whole sign-off run at the same limits, with
+       the project's own checks, the pair, flat timing and the three timing views checked against
+       the layout. The active taps keep their load select behind the gate, so the crossing keeps its
+       qualified form.
+     - A whole sign-off run of the revision and of the pair, and the models compared at every port.
+   * - LP8
+     - Floorplan tries a placement guide in the first layout run of the revision, although the
+       plan's own figures bound its gain below about 1 mW and lane fences cost 17.9 ns at
+       ``place-004`` (finding F1). Pulling the row engine towards the lanes moves it away from the
+       scale unit and the correction buffers at the notch corner, which it feeds on single-cycle
+       paths, and crowds the lane bands, whose multipliers are sized for one cycle at the slow
+       corner. The same run brings the gates, so no run without the guide exists to measure a loss
+       of slack against, and the revision's power figure mixes both changes.
+     - moderate
+     - The guide is tried in a layout run of its own, against the same netlist without it, and
+       judged on slack at both corners, the row engine's paths to the scale unit and the fit, the
+       lanes' paths and the power of the row engine's nets. The revision keeps it only if it wins on
+       these.
+     - Run records of both layout runs with WNS, TNS and hold at both corners.
+   * - LP9
+     - Sizing down until setup and hold reach zero in the repair stage leaves no margin for sign-
+       off, which times extracted parasitics with 5% OCV. The rule leaves out slew, capacitance,
+       fanout and the shift mode, and it would reach the clock tree, the gates, the line-buffer read
+       paths and the port registers, whose Liberty models must stay within 160 ps. The gain is
+       small, because leakage is 0.02 mW and the logic outside registers and tree takes 10.1 mW in
+       all.
+     - moderate
+     - Power recovery is tried once, leaving the clock network, the gates, the memories' paths and
+       the port registers alone, keeping release 1.1's setup margin between the repair stage and
+       sign-off and holding both modes and the electrical limits. It stays only if a power run shows
+       a gain.
+     - Sign-off slack in both modes at both corners, and the electrical checks of the revision.
+   * - LP10
+     - An enable must reach its gate before the gate's own clock edge, which comes earlier than the
+       registers' by the gate and the tree below it, about 1 ns for the 2,232 window registers at
+       the slow corner. The sources are all in the gate's own clock: the row engine's issue count
+       and the lanes' column handshake about 1.6 mm away (window), the sequencer's row 0 start and
+       the sampled commit (active taps), the APB request with 11 ns of its 20 ns spent outside and
+       the armed flop (pending bank), and a registered read flag (capture). Release 1.1 sent the
+       same selects through a fanout tree of similar depth to 2,232 multiplexers, so the budget is
+       about the same, but the plan names only hold at the gates.
+     - minor
+     - Each layout run of the revision reports the setup slack at the gates' enable pins at the slow
+       corner.
+     - Setup slack at the gates' enable pins at the slow corner in each layout run.
+   * - LP11
+     - pix_rst_n during a window shift leaves the window unknown, and the next row refills it with
+       15 zero-fill and 16 column shifts before its first output. pix_rst_n at the edge R of a tap
+       load clears the active taps through their asynchronous reset, whatever the gate does.
+       apb_rst_n during a tap write leaves the bank as release 1.1 does, since only the addressed
+       register has its select open. A reset asserted while the clock is high meets a closed latch,
+       and while it is low the gated clock is low, so no runt pulse arises. The gate's latch is
+       unknown after power-up until the first low phase with its enable low, which a reset of the
+       minimum 4 cycles covers. All of this holds only if no register of the four groups is cleared
+       through its data path in a reset cycle, which the enables do not include and the plan does
+       not state.
+     - minor
+     - The plan states that the active taps keep their asynchronous reset and that the window, the
+       pending bank and the capture flops have none, so no gated register needs a clock during
+       reset.
+     - Unit benches with each reset asserted in every cycle around a load. The four-state reset
+       check and the locked bench's reset cases.
+   * - LP12
+     - Shift with scan_en high opens every gate, so the gated registers shift like the others.
+       Capture (scan_mode high, scan_en low) uses the functional enables, whose sources are scan
+       flops or inputs and can be set. Gates opened by scan_mode alone would leave the enable logic
+       untested in capture and give the gated registers a capture unlike their function. Chains keep
+       one clock each, and a hop between a gated and an ungated flop of one clock is a shift-mode
+       hold path, as with the lanes' gate. At-speed capture is not required.
+     - none
+     - None. scan_en alone is the right test enable. If the capture gate's read flags are new flops,
+       the chain lengths in Interface are restated from the revision's scan shift run.
+     - Scan shift run through every chain of the revision's routed netlist. Shift-mode hold at
+       sign-off.
+   * - LP13
+     - A commit completed more than two cycles before a lead TUSER is sampled there, and
+       ``u_taps_gate`` opens only in the cycle that ends at R, the seventh edge after the TLAST of
+       lead line 63. One completed more than two cycles after it is sampled at the next TUSER, and
+       this frame's R passes with the gate closed. A tap write while armed ends with PSLVERR and is
+       not accepted, so the pending gate stays closed. Two tap writes in a row end their setup
+       phases two apb_clk edges apart and open the gate at each. A write to CTRL, to 0x402 or to a
+       rank at or above RANK is not a tap write, and even a wider enable would change nothing while
+       every tap register keeps its select (LP1). A pixel reset after a load that the APB domain has
+       not seen loads the commit again at the next row 0, through the same enable.
+     - none
+     - None. Each case is release 1.1's load condition.
+     - Unit benches of ``u_taps_gate`` and ``u_pending_gate`` with these cases. The locked bench's
+       commit cases.
+   * - LP14
+     - Rows start in order and never overlap, so at a lead TUSER the window gate serves the old
+       frame's last rows and then row 0 of the new frame. Its enable is high in the 15 zero-fill
+       cycles, at each accepted column of the fill and at each 16th issue cycle, which also shifts
+       in the zeros past column 159. An abandoned row never starts and never opens it. The new taps
+       load at R, and row 0 uses them from the next cycle, as in release 1.1.
+     - none
+     - None.
+     - Equivalence with release 1.1 (LP3). The locked bench with back-to-back frames and commits.
+   * - LP15
+     - Without its feedback multiplexer each window register takes the previous column directly. At
+       the fast corner a scan flop's clock-to-Q of about 0.13 ns and its hold time of about -0.1 ns
+       leave about 0.2 ns after 50 ps of uncertainty, which covers the leaf skew under one gate.
+       Paths from gated to ungated registers (active taps into the lanes, the pending bank into the
+       APB read data register) and back (lane results into the window) are ordinary. The read data
+       register takes a tap's old value at the edge that writes it (Interface, Read data), through
+       the 64-to-1 read multiplexer.
+     - none
+     - None. Hold repair covers what remains.
+     - Hold slack at both corners in both modes.
+   * - LP16
+     - ``route-006`` gives pix_clk a latest arrival of 1.582 ns and a skew of 0.274 ns at the slow
+       corner. The seven new pix_clk gates (the window, the active taps and one for each line-buffer
+       macro) add one stage of about 0.3 ns and at most one buffer level, so insertion stays near
+       2.2 ns against 3.0 ns, and skew stays bounded by the tree builder's own limit. The skew limit
+       does not protect the line-buffer read (LP2).
+     - none
+     - None. The clock report counts every sink behind the new gates and fails when one is not
+       reached.
+     - The clock report at every corner of each layout run.

@@ -131,12 +131,11 @@ Changes
 Clock gates
 ~~~~~~~~~~~
 
-Each group gets a clock gate through the ``slc_clock_gate`` wrapper, as the column lanes have. The
-gate's enable is exactly the condition under which release 1.1 loads the group, so each register holds
-in exactly the same cycles and no register changes value in a different cycle. The feedback
-multiplexers of the window, the active taps and the pending bank go, since the gated clock now holds
-the registers. The test enable of every gate is ``scan_en``, as for the lanes' gate, so that scan shift
-clocks every register, and capture cycles use the functional enables.
+Three groups get a clock gate each through the ``slc_clock_gate`` wrapper, as the column lanes have.
+Each gate's enable is the OR of the load selects that release 1.1 already computes for its group, so
+every register loads in exactly the cycles in which it loaded before. The test enable of every gate is
+``scan_en``, as for the lanes' gate, so that scan shift clocks every register and capture cycles use
+the functional enables.
 
 .. list-table::
    :header-rows: 1
@@ -158,52 +157,70 @@ clocks every register, and capture cycles use the functional enables.
    * - ``u_pending_gate``
      - pending tap bank
      - apb_clk
-     - an accepted APB write to any tap register; the register's own select stays in front of it
-   * - ``u_capture_gate[m]``
-     - line-buffer capture register m
-     - pix_clk
-     - a read of macro m in the previous cycle
+     - the OR of the 64 registers' write selects, each an accepted APB write to that tap
 
-The capture registers now hold between reads, where they followed the macro's output in every cycle.
-The macro's output changes only on a read, and the lanes and the fit take the capture register only in
-the cycle after their read, so every value that is used is the same. The active scale (32 registers,
-0.15 mW) keeps its enable.
+The window's registers load in every cycle of their gated clock, so its feedback multiplexers go. The
+pending bank keeps each register's own write select behind the bank's gate, because a write must
+still reach only the addressed tap. The active taps keep their load select too, so that the pending
+taps still reach them only through the crossing that the synchronized commit qualifies. The active
+taps keep their asynchronous reset, and the window and the pending bank have none, so no gated
+register needs a clock during reset.
 
 Groups left clocked
 ~~~~~~~~~~~~~~~~~~~
 
-The fit (2.72 mW) runs its divider once a frame and sums border bins, and its registers hold otherwise,
-but it has many enables for few registers, so a gate saves at most about 2 mW. The row engine's pair
-and tap registers load in 15 cycles out of 16 of a running row. The lanes' products and accumulators
-are behind the lanes' gate already. These stay as they are.
+The line-buffer capture registers (1.66 mW) stay clocked in every cycle. They end the line-buffer
+read, which leaves about 0.5 ns at the slow corner and is met by clocking the memories ahead of them,
+and a gated branch would move their clock by about a gate stage. The three gates above are enough for
+the limit. The fit (2.72 mW) runs its divider once a frame and sums border bins, but it has many
+enables for few registers, so a gate saves at most about 2 mW. The row engine's pair and tap registers
+load in 15 cycles out of 16 of a running row. The lanes' products and accumulators are behind the
+lanes' gate already. The active scale (32 registers, 0.15 mW) keeps its enable.
 
 Clock tree
 ~~~~~~~~~~
 
-Each gate is placed by the placer beside the registers it drives and its output gets a tree of its
+Each gate is placed by the placer beside the registers it drives, and its output gets a tree of its
 own. Insertion at pix_clk must stay within 3.0 ns and skew within 0.6 ns at every corner, measured by
-the project's clock report. Hold across each gate (from the registers that make the enable, and from the
-gated registers to the next stage) is repaired like any other path.
+the project's clock report. Each layout run reports the setup slack at the gates' enable pins, since a
+gate's clock edge comes earlier than its registers' by the gate and the tree below it. Hold across
+each gate is repaired like any other path.
 
 Floorplan
 ~~~~~~~~~
 
 The figures above rule out a gain of more than about 1 mW from moving the row engine. A placement
-guide that pulls the row engine towards the lanes is still tried in the first layout run of the
-revision, with the wire length and switching power of the nets into and out of the row engine
-measured against ``power-001``; it stays only if it shortens them without a loss of slack. The
-memories, notch, pins, pin order, keep-outs and routing layers stay as in release 1.1.
+guide that pulls the row engine towards the lanes is therefore tried in a layout run of its own,
+against the same netlist without it, on the wire length and switching power of the nets into and out
+of the row engine, the paths from the row engine to the scale unit and the fit, and the lanes' paths.
+It stays only if it shortens those nets without a loss of slack. The memories, notch, pins, pin order,
+keep-outs and routing layers stay as in release 1.1.
 
 Power recovery
 ~~~~~~~~~~~~~~
 
-After routing, cells on paths with slack left are sized down where every corner's setup and hold stay
-at or above zero, in the repair stage on the routed database.
+Sizing down cells on paths with slack left after routing is tried in the repair stage on the routed
+database. It leaves the clock network, the gates, the memories' read and write paths and the port
+registers alone, keeps the setup margin that release 1.1 kept between its repair stage and sign-off,
+and holds hold, slew, capacitance and fanout in both modes. It stays only if a power run shows a gain.
+
+Measurement
+-----------
+
+The baseline is release 1.1's ``power-001`` (76.69 mW), whose cells and nets are those of release
+1.0, and the limit is 69.0 mW. The revision is measured by the same power check at the typical corner,
+over the same workload run and clocks, on its own routed netlist with the activity of its own run,
+gated clock nets included, and tabled by unit and by kind beside ``power-001``.
 
 Verification
 ------------
 
 The locked bench runs unchanged on the revision and checks every output bit. Each new gate's enable is
-checked in every cycle by a unit bench of its own, against the release's load condition, and that bench
-is run once with a wrong enable to see it fail. Scan shift is run through every chain of the revision's
-layout, and equivalence of its netlists to its own RTL is proven.
+checked in every cycle by a unit bench of its own, which runs the revision and release 1.1's RTL side
+by side on the same stimulus and compares the enable with release 1.1's load condition, the gated
+registers with release 1.1's and every output, including a tap write held through an APB reset. That
+bench is run with a wrong enable to see it fail. The revision goes through the whole flow and a whole
+sign-off run at the macro's limits, with the project's own checks (scan shift through every chain, the
+four-state reset check, the clock report, the floorplan, notch and route checks, the timing views
+against the layout), and through its own test top with flat timing. Its netlists are proven equivalent
+to its RTL.
