@@ -11,16 +11,16 @@
     "rtl/slc_binning.sv",
     "rtl/slc_line_buffer.sv",
     "rtl/slc_column_lane.sv",
-    "rtl/slc_row_engine.sv",
-    "rtl/slc_sequencer.sv",
-    "rtl/slc_stray_engine.sv",
+    "rtl/lp/slc_row_engine.sv",
+    "rtl/lp/slc_sequencer.sv",
+    "rtl/lp/slc_stray_engine.sv",
     "rtl/slc_fit.sv",
     "rtl/slc_scale.sv",
     "rtl/slc_correction.sv",
     "rtl/slc_readback.sv",
     "rtl/slc_apb.sv",
-    "rtl/slc_regs.sv",
-    "rtl/slc.sv"
+    "rtl/lp/slc_regs.sv",
+    "rtl/lp/slc.sv"
   ],
   "inc": [],
   "clocks": [
