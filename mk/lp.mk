@@ -17,3 +17,17 @@ lp-%:
 lp-design-check:
 	diff <(jq -S 'del(.files)' designs/slc.json) <(jq -S 'del(.files)' designs/slc_lp.json)
 	diff <(jq -r '.files[]' designs/slc_lp.json) $(LP_RTL_LIST)
+
+# the revision's synthesized netlist against release 1.1's RTL, whose registers load in the same
+# cycles; the gated clocks stand against the release's enables
+EQ_LP_RELEASE_DIR := build/eq_lp_release
+
+.PHONY: lp-equivalence-release
+lp-equivalence-release:
+	$(MAKE) lp-synth
+	rm -rf $(EQ_LP_RELEASE_DIR)
+	mkdir -p $(EQ_LP_RELEASE_DIR)/in
+	cp $(LP_SYNTH_DIR)/$(TOP).v $(EQ_LP_RELEASE_DIR)/in/$(TOP).v
+	$(call equiv_reference,$(TOP),rtl/slc.f,$(EQ_LP_RELEASE_DIR)/in/ref.v)
+	$(call equiv_job_netlists,$(TOP),$(EQ_LP_RELEASE_DIR)/$(TOP).job)
+	$(call equivalence,$(EQ_LP_RELEASE_DIR),$(EQ_LP_RELEASE_DIR)/$(TOP).job)
