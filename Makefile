@@ -156,8 +156,8 @@ route-check: $(FLOW_DIR)/final.odb
 
 # the routed test top: router markers and negative slack of either mode at the slow and fast corners
 pair-route-check: pair-timing
-	$(PYTHON) scripts/check_route.py --level slc_pair --drc build/slc_pair/reports/6_route_drc.rpt \
-	  $$(for log in build/slc_pair/7_timing_*.log; do echo --timing $$log; done) --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --level $(PAIR_LEVEL) --drc $(PAIR_DIR)/reports/6_route_drc.rpt \
+	  $$(for log in $(PAIR_DIR)/7_timing_*.log; do echo --timing $$log; done) --pending signoff/pending
 
 # the layout stages join once the flow is in the repository; the test top follows the macro's views
 ifneq ($(wildcard flow/flow.mk),)

@@ -37,7 +37,10 @@ if {$built && [get_property [get_cells u_f0] is_hierarchical]} {
         }
       }
     }
-    source [file join $here slc_pair_insertion.sdc]
+    if {![info exists block_insertion_file]} {
+      set block_insertion_file slc_pair_insertion.sdc
+    }
+    source [file join $here $block_insertion_file]
     if {![dict exists $block_insertion $corner]} {
       error "slc_pair_io.sdc: no block insertion for corner '$corner'; name one of [dict keys $block_insertion] in pair_corner"
     }

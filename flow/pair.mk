@@ -1,12 +1,24 @@
 # the hardened block's views and the test top that abuts two instances of it
+# PAIR_VARIANT=lp builds the same top on the block's low-power revision, in folders of its own
+PAIR_VARIANT ?=
+PAIR_VARIANTS := lp
+ifneq ($(filter-out $(PAIR_VARIANTS),$(PAIR_VARIANT)),)
+$(error PAIR_VARIANT=$(PAIR_VARIANT): give none, or one of $(PAIR_VARIANTS))
+endif
+VARIANT_SUFFIX := $(if $(PAIR_VARIANT),_$(PAIR_VARIANT))
+
 PAIR := slc_pair
-PAIR_DIR := build/slc_pair
+PAIR_LEVEL := $(PAIR)$(VARIANT_SUFFIX)
+PAIR_DIR := build/$(PAIR_LEVEL)
 PAIR_THREADS ?= 4
 PAIR_CPUS ?= 4-7
-PAIR_NETLIST := build/synth/$(PAIR).v
-PAIR_SDC := constraints/slc_pair_func.sdc
+PAIR_SYNTH_DIR := build/synth$(VARIANT_SUFFIX)
+PAIR_NETLIST := $(PAIR_SYNTH_DIR)/$(PAIR).v
+PAIR_SDC := constraints/$(PAIR_LEVEL)_func.sdc
+PAIR_INSERTION := constraints/$(PAIR_LEVEL)_insertion.sdc
 
-BLOCK_DIR := build/slc
+# the block's layout; BLOCK_DIR=FOLDER builds the top on a copy of it elsewhere
+BLOCK_DIR := build/slc$(VARIANT_SUFFIX)
 BLOCK_VIEWS := $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_typ.lib $(BLOCK_DIR)/slc_fast.lib
 BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
@@ -17,7 +29,7 @@ BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 # VIEW_PARASITICS=placement.
 # the database is no prerequisite, so that these targets never start the block's own flow; a
 # database newer than any view marks the views out of date instead
-VIEW_DIR := build/views
+VIEW_DIR := build/views$(VARIANT_SUFFIX)
 VIEW_CORNERS := slow typ fast
 VIEW_CPUS ?= 8-11
 VIEW_THREADS ?= 4
@@ -81,21 +93,28 @@ views-check: $(BLOCK_VIEWS) $(VIEW_SPEFS) flow/views_check.tcl
 pair-synth: $(PAIR_NETLIST)
 
 $(PAIR_NETLIST): SYNTH_THREADS = $(PAIR_THREADS)
-$(PAIR_NETLIST): rtl/slc_pair.sv $(PAIR_SDC) constraints/slc_pair_io.sdc constraints/slc_pair_exceptions.sdc \
-  constraints/slc_clocks.sdc tools/synth.tcl $(BLOCK_DIR)/slc_slow.lib $(BLOCK_LEF)
-	mkdir -p build/synth/$(PAIR)
-	echo rtl/slc_pair.sv > build/synth/$(PAIR)/files.f
-	taskset -c $(PAIR_CPUS) $(call synthesize,$(PAIR),build/synth/$(PAIR)/files.f,$(PAIR_SDC),build/synth/$(PAIR),$(BLOCK_DIR)/slc_slow.lib,$(BLOCK_LEF))
-	cp build/synth/$(PAIR)/$(PAIR).v $@
+$(PAIR_NETLIST): rtl/slc_pair.sv $(PAIR_SDC) constraints/slc_pair_func.sdc constraints/slc_pair_io.sdc \
+  constraints/slc_pair_exceptions.sdc constraints/slc_clocks.sdc tools/synth.tcl $(BLOCK_DIR)/slc_slow.lib $(BLOCK_LEF)
+	mkdir -p $(PAIR_SYNTH_DIR)/$(PAIR)
+	echo rtl/slc_pair.sv > $(PAIR_SYNTH_DIR)/$(PAIR)/files.f
+	taskset -c $(PAIR_CPUS) $(call synthesize,$(PAIR),$(PAIR_SYNTH_DIR)/$(PAIR)/files.f,$(PAIR_SDC),$(PAIR_SYNTH_DIR)/$(PAIR),$(BLOCK_DIR)/slc_slow.lib,$(BLOCK_LEF))
+	cp $(PAIR_SYNTH_DIR)/$(PAIR)/$(PAIR).v $@
 
 # layout of the top, stage by stage; each stage's wall time goes beside its log
 PAIR_ENV = BUILD_DIR=$(PAIR_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) BLOCK_DIR=$(BLOCK_DIR)
 PAIR_RUN = mkdir -p $(PAIR_DIR) && $(PAIR_ENV) /usr/bin/time -f '%e s' -o $(PAIR_DIR)/$(1).time \
            taskset -c $(PAIR_CPUS) $(PNR) -no_init -exit -threads $(PAIR_THREADS) flow/pair/$(2).tcl > $(PAIR_DIR)/$(1).log 2>&1
-PAIR_SDC_FILES = $(wildcard constraints/slc_pair_*.sdc) constraints/slc_clocks.sdc
+PAIR_MODES := func shift
+PAIR_SDC_FILES = $(sort $(PAIR_MODES:%=constraints/$(PAIR_LEVEL)_%.sdc) $(PAIR_MODES:%=constraints/slc_pair_%.sdc) \
+  constraints/slc_pair_io.sdc constraints/slc_pair_exceptions.sdc $(PAIR_INSERTION) constraints/slc_clocks.sdc)
 PAIR_BLOCK_VIEWS = $(BLOCK_LEF) $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_fast.lib
 
 .PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-timing pair-gds pair-notch-picture
+
+# the block's insertion behind its clock pins, which the port budgets add, is written from the routed
+# block by make pair-insertion and committed, so a variant stops here until it has its own
+$(PAIR_INSERTION):
+	@echo "$@ is not written: make pair-insertion$(if $(PAIR_VARIANT), PAIR_VARIANT=$(PAIR_VARIANT)) writes it from $(BLOCK_DIR)/eco1.odb"; exit 1
 
 pair-floorplan: $(PAIR_DIR)/1_floorplan.odb
 pair-pdn: $(PAIR_DIR)/2_pdn.odb
@@ -122,8 +141,8 @@ $(PAIR_DIR)/final.odb: flow/pair/route.tcl flow/pair/notch.tcl flow/pair/setting
 # slack of each mode at the slow and the fast corner, one corner in each session
 pair-timing: $(PAIR_DIR)/final.odb flow/pair/timing.tcl
 	for corner in slow fast; do \
-	  for mode in func shift; do \
-	    $(PAIR_ENV) PAIR_CORNER=$$corner PAIR_SDC=constraints/slc_pair_$$mode.sdc taskset -c $(PAIR_CPUS) \
+	  for mode in $(PAIR_MODES); do \
+	    $(PAIR_ENV) PAIR_CORNER=$$corner PAIR_SDC=constraints/$(PAIR_LEVEL)_$$mode.sdc taskset -c $(PAIR_CPUS) \
 	      $(PNR) -no_init -exit -threads $(PAIR_THREADS) flow/pair/timing.tcl > $(PAIR_DIR)/7_timing_$${mode}_$$corner.log 2>&1; \
 	    grep '^timing' $(PAIR_DIR)/7_timing_$${mode}_$$corner.log; \
 	  done; \
@@ -143,17 +162,25 @@ $(PAIR_DIR)/final.gds: flow/gds.py $(PAIR_DIR)/final.odb
 	  --gds $(abspath $(BLOCK_GDS)) --out $@ > $(PAIR_DIR)/8_gds.log 2>&1
 
 # picture of the routed top, drawn as the macro's is
-PAIR_PICTURE ?= doc/layout/slc_pair_routed.png
+PAIR_PICTURE ?= doc/layout/$(PAIR_LEVEL)_routed.png
 pair-picture: $(PAIR_DIR)/final.odb flow/picture.tcl flow/picture_shrink.py
-	PICTURE_DEF=$(PAIR_DIR)/final.def PICTURE_PNG=$(PAIR_DIR)/slc_pair_routed_full.png PICTURE_ROUTED=1 \
+	PICTURE_DEF=$(PAIR_DIR)/final.def PICTURE_PNG=$(PAIR_DIR)/$(PAIR_LEVEL)_routed_full.png PICTURE_ROUTED=1 \
 	  PICTURE_EXTRA_LEFS=$(BLOCK_LEF) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(PAIR_DIR)/picture.log 2>&1
-	$(PYTHON_EXE) flow/picture_shrink.py $(PAIR_DIR)/slc_pair_routed_full.png $(PAIR_PICTURE) 1 routed
+	$(PYTHON_EXE) flow/picture_shrink.py $(PAIR_DIR)/$(PAIR_LEVEL)_routed_full.png $(PAIR_PICTURE) 1 routed
 
 # the inner corner of the west block's notch, with the top's cells that its out_* pins drive
-PAIR_NOTCH_PICTURE ?= doc/layout/slc_pair_notch.png
+PAIR_NOTCH_PICTURE ?= doc/layout/$(PAIR_LEVEL)_notch.png
 pair-notch-picture: $(PAIR_DIR)/final.odb flow/pair/notch_picture.tcl flow/pair/notch.tcl
 	BUILD_DIR=$(PAIR_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(PAIR_DIR)/final.def PICTURE_PNG=$(PAIR_NOTCH_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(PAIR_CPUS) openroad -no_init -gui -exit flow/pair/notch_picture.tcl \
 	  > $(PAIR_DIR)/notch_picture.log 2>&1
 	tail -n 1 $(PAIR_DIR)/notch_picture.log
+
+# the test top's design file on the low-power revision is release 1.1's, with the revision's RTL list
+# and its own constraints
+.PHONY: pair-design-check
+pair-design-check:
+	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json)
+	diff <(jq -r '.files[]' designs/slc_pair_lp.json) <(cat rtl/slc_lp.f; echo rtl/slc_pair.sv)
+	diff <(jq -r '.flow.sdc[]' designs/slc_pair_lp.json) <(echo constraints/slc_pair_lp_func.sdc)

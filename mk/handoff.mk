@@ -1,10 +1,10 @@
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff$(VARIANT_SUFFIX)
 HANDOFF_MODES := func shift
 
 # the level handed off and the sign-off configuration that judged it; HANDOFF_LAYOUT=final gives
-# release 1.0
+# release 1.0, and PAIR_VARIANT=lp the low-power revision after its pin stage
 HANDOFF_LAYOUT ?= eco1
-HANDOFF_CONFIG_eco1 := signoff/slc_eco1.toml
+HANDOFF_CONFIG_eco1 := $(if $(PAIR_VARIANT),signoff/slc_$(PAIR_VARIANT).toml,signoff/slc_eco1.toml)
 HANDOFF_CONFIG_final := signoff/slc.toml
 HANDOFF_CONFIG ?= $(HANDOFF_CONFIG_$(HANDOFF_LAYOUT))
 HANDOFF_REPORT ?= $(SIGNOFF_DIR)/$(basename $(notdir $(HANDOFF_CONFIG)))/report.json
@@ -25,7 +25,7 @@ endif
 # its sign-off run come first
 handoff: views-check $(BLOCK_VIEWS) $(BLOCK_LEF) $(VIEW_SPEFS) scripts/handoff_sdc.tcl scripts/pin_table.py
 	test -f $(HANDOFF_CONFIG) || { echo "handoff: no sign-off configuration for layout $(HANDOFF_LAYOUT)"; exit 1; }
-	read -r gds def < <($(PYTHON) -c 'import sys, tomllib; files = tomllib.load(open(sys.argv[1], "rb"))["files"]; print(files["gds"], files["def"])' $(HANDOFF_CONFIG)); \
+	read -r gds def < <($(PYTHON) -c 'import string, sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); print(*(string.Template(config["files"][key]).substitute(config.get("vars", {})) for key in ("gds", "def")))' $(HANDOFF_CONFIG)); \
 	test "$$gds $$def" = "$(HANDOFF_BASE).gds $(HANDOFF_BASE).def" || \
 	  { echo "handoff: $(HANDOFF_CONFIG) signs off $$gds and $$def, not $(HANDOFF_BASE).gds and .def"; exit 1; }
 	for file in $(HANDOFF_BASE).gds $(HANDOFF_BASE).def $(HANDOFF_BASE).odb $(HANDOFF_BASE).v; do \

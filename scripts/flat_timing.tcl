@@ -6,14 +6,16 @@ set corner [env_or FLAT_CORNER slow]
 set flat_dir [env_or FLAT_REPORT_DIR build/flat]
 file mkdir $flat_dir
 set signoff_dir [env_or FLAT_SIGNOFF_DIR build/signoff]
-set pair_dir [env_or FLAT_PAIR_DIR build/slc_pair]
+set pair_name [env_or FLAT_PAIR slc_pair]
+set pair_dir [env_or FLAT_PAIR_DIR build/$pair_name]
+set block_signoff [env_or FLAT_BLOCK_SIGNOFF slc_eco1]
 set corner_libs [dict create slow $slow_libs fast $fast_libs]
 set corner_conditions {slow "1.08 V, 125 C" fast "1.32 V, -40 C"}
 if {![dict exists $corner_libs $corner]} {
   error "no corner $corner: name slow or fast"
 }
 set constraints_dir [env_or FLAT_CONSTRAINTS constraints]
-set pair_sdc $constraints_dir/slc_pair_$mode.sdc
+set pair_sdc $constraints_dir/${pair_name}_$mode.sdc
 if {![file exists $pair_sdc]} {
   error "no mode $mode: $pair_sdc is missing"
 }
@@ -46,12 +48,12 @@ proc signoff_parasitics {folder corner} {
   lindex [lsort [glob -nocomplain $folder/parasitics/${corner}_*.spef]] 0
 }
 lassign [pick_layout macro [list \
-  $signoff_dir/slc_eco1/layout/final.v [signoff_parasitics $signoff_dir/slc_eco1 $corner] "sign-off extraction of the ECO" \
+  $signoff_dir/$block_signoff/layout/final.v [signoff_parasitics $signoff_dir/$block_signoff $corner] "sign-off extraction of $block_signoff" \
   $build_dir/eco1.v $build_dir/eco1.spef "routed, the ECO's layout, the flow's extraction" \
   $flat_dir/slc_cts.v $flat_dir/slc_cts.spef "stand-in: the tree stage's database, wires estimated from the placement"]] \
   macro_netlist macro_parasitics macro_label
 lassign [pick_layout pair [list \
-  $signoff_dir/slc_pair/layout/final.v [signoff_parasitics $signoff_dir/slc_pair $corner] "sign-off extraction" \
+  $signoff_dir/$pair_name/layout/final.v [signoff_parasitics $signoff_dir/$pair_name $corner] "sign-off extraction" \
   $pair_dir/final.v $pair_dir/final.spef "routed, the flow's extraction" \
   $flat_dir/slc_pair_standin.v "" "stand-in: the RTL's structure linked to the macro's netlist, abutted links without wires"]] \
   pair_netlist pair_parasitics pair_label
@@ -133,7 +135,7 @@ set paths [open $flat_dir/flat_${mode}_${corner}_paths.rpt w]
 # budget of the pair flow and of sign-off by as much. the constraints take the flows' extraction,
 # which the views are written from, and sign-off's own extraction of the block gives up to 0.042 ns
 # more at the fast corner, hence the tolerance
-source $constraints_dir/slc_pair_insertion.sdc
+source $constraints_dir/${pair_name}_insertion.sdc
 set insertion_tolerance [env_or FLAT_INSERTION_TOLERANCE 0.05]
 proc midpoint {pin clock} {
   with_output_to_variable text [list report_arrival -digits 6 $pin]
