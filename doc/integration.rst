@@ -159,7 +159,10 @@ Port budgets
 The budgets derive from the specification's and stand in the macro's constraints and its sign-off
 configuration, and those of shift mode are the project's own. Each is the delay outside the macro,
 counted from the mean clock arrival at its registers, with a minimum of 0 ns. Inputs are driven by
-``sg13g2_buf_4`` (the clocks by ``sg13g2_buf_8``) and outputs load 20 fF.
+``sg13g2_buf_4`` (the clocks by ``sg13g2_buf_8``) and outputs load 20 fF. A weaker driver takes its
+extra delay from the macro's share of a budget, because some pins carry a long wire inside the macro.
+``scan_in_w[3]``, ``scan_in_w[4]`` and ``scan_in_w[7]`` have 0.18 to 0.20 pF at the slow corner, where
+an ``sg13g2_buf_1`` in the test top took 0.98 ns and an ``sg13g2_buf_4`` 0.37 ns (``pair-005``).
 
 .. list-table::
    :header-rows: 1

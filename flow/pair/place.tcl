@@ -14,7 +14,8 @@ file mkdir $reports
 
 # a buffer on each port that switches, clocks aside, which get their own buffers with the tree; the
 # output buffers, which the notch pins drive, stand in the notches
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell $input_buffer_cell
+buffer_ports -outputs
 source flow/pair/notch.tcl
 place_notch_cells [ord::get_db_block]
 

@@ -59,6 +59,11 @@ set rail_stack {via1_2_2200_440_1_5_410_410 via2_3_2200_440_1_5_410_410 via3_4_2
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.5
+# input port buffers start as strong as the driver that the blocks' port budgets assume, because the
+# pair's budget at a port is the block's at its pin, and a pin can carry a long wire inside the block
+# (0.194 pF behind scan_in_w[3]). From the smallest buffer the repair left that path 0.98 ns behind its
+# port, since it sizes up only paths under its own margin
+set input_buffer_cell sg13g2_buf_4
 set antenna_cell sg13g2_antennanp
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 
