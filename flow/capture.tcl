@@ -65,8 +65,8 @@ puts "capture: $captured flops fixed at the memory pins"
 
 # the frame-sync register drives fsync_e into the east neighbour on a 4.0 ns budget, so it stands at
 # the east pin, fixed, and the long wire from fsync_w is on the input side; synthesis put the port
-# behind the buffers that also carry the pulse to the readback snapshot, which the place stage takes
-# out of the port's path
+# behind the buffers, or the pair of inverters, that also carry the pulse to the readback snapshot,
+# which the place stage takes out of the port's path
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -78,11 +78,13 @@ proc net_driver {net} {
 
 set fsync_port [$block findBTerm fsync_e]
 set driver [net_driver [$fsync_port getNet]]
-while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+set inverted 0
+while {$driver ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+  set inverted [expr {$inverted ^ ($kind eq "inv")}]
   set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
 }
-if {$driver eq "" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
-  error "fsync_e is not driven by a register through buffers"
+if {$driver eq "" || $inverted || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+  error "fsync_e is not driven by a register through buffers or pairs of inverters"
 }
 set fsync_register [$driver getInst]
 set pin_box [[lindex [$fsync_port getBPins] 0] getBBox]

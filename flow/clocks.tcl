@@ -56,3 +56,18 @@ proc report_corner_slacks {file} {
   }
   close $out
 }
+
+# setup slack at the enable of every clock gate at one corner, since a gate takes its clock earlier
+# than the registers behind it do
+proc report_gate_enables {file corner} {
+  set out [open $file w]
+  puts $out [format "%-52s %9s" enable setup]
+  foreach master $::clock_gate_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "lib_pin_name == GATE"] {
+      with_output_to_variable report [list report_checks -to $pin -path_delay max -scenes $corner -format slack_only]
+      set values [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $report]
+      puts $out [format "%-52s %9s" [get_full_name $pin] [expr {[llength $values] ? [lindex $values 0] : "none"}]]
+    }
+  }
+  close $out
+}

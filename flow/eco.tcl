@@ -36,7 +36,7 @@ if {!$repair} {
   foreach suffix {odb def v spef} {
     file copy -force $build_dir/7_route.$suffix $build_dir/final.$suffix
   }
-  foreach report {7_route.rpt 7_route_drc.rpt 7_route_antennas.rpt} {
+  foreach report {7_route.rpt 7_route_drc.rpt 7_route_antennas.rpt 7_route_gates.rpt} {
     file copy -force $reports/$report $reports/[string map {7_route 8_eco} $report]
   }
   puts "eco: nothing to repair"
@@ -111,6 +111,7 @@ report_tns -max >> $reports/8_eco.rpt
 report_worst_slack -min >> $reports/8_eco.rpt
 report_tns -min >> $reports/8_eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/8_eco.rpt
+report_gate_enables $reports/8_eco_gates.rpt slow
 lassign [eco_violations $hold_target] setup hold electrical left
 puts [format "eco: repaired layout, setup %.3f ns, hold %.3f ns, %d electrical violations" $setup $hold $electrical]
 if {$left} {

@@ -302,15 +302,19 @@ proc die_for_height {H} {
   return [list $W $H $WN $HN $places $keepouts $channels [free_area $W $H $WN $HN $keepouts]]
 }
 
-set target_area [expr {$cell_area / $utilization}]
-set low 500.0
-set high 6000.0
-for {set round 0} {$round < 40} {incr round} {
-  set middle [expr {($low + $high) / 2.0}]
-  if {[lindex [die_for_height $middle] end] < $target_area} {
-    set low $middle
-  } else {
-    set high $middle
+# height by bisection for the utilization, unless the settings keep an earlier outline's
+set high $die_height
+if {$die_height eq ""} {
+  set target_area [expr {$cell_area / $utilization}]
+  set low 500.0
+  set high 6000.0
+  for {set round 0} {$round < 40} {incr round} {
+    set middle [expr {($low + $high) / 2.0}]
+    if {[lindex [die_for_height $middle] end] < $target_area} {
+      set low $middle
+    } else {
+      set high $middle
+    }
   }
 }
 lassign [die_for_height $high] die_w die_h notch_w notch_h places keepouts channels free

@@ -105,3 +105,4 @@ report_tns -min >> $reports/7_route.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/7_route.rpt
 report_checks -path_delay max -group_path_count $report_paths -format end > $reports/7_route_setup.rpt
 report_checks -path_delay min -group_path_count $report_paths -format end > $reports/7_route_hold.rpt
+report_gate_enables $reports/7_route_gates.rpt slow

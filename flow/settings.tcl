@@ -33,6 +33,8 @@ set site CoreSite
 # floorplan
 set floorplan_topology [env_or FLOORPLAN_TOPOLOGY column]
 set utilization 0.63
+# die height in um; empty: found for the utilization
+set die_height {}
 set aspect_ratio 1.3
 set notch_width_share 0.30
 set notch_height_share 0.35
@@ -144,3 +146,9 @@ set antenna_margin 30
 set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# a variant of the flow (FLOW_VARIANT=lp) overrides what it needs
+set flow_variant [env_or FLOW_VARIANT {}]
+if {$flow_variant ne ""} {
+  source flow/$flow_variant/settings.tcl
+}

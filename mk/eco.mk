@@ -10,7 +10,7 @@ ECO_MAP := $(PLATFORM_DIR)/sg13g2.map
 eco1: $(ECO_DB)
 eco1-gds: $(ECO_GDS)
 
-$(ECO_DB): $(call hashed,eco/eco1.tcl flow/settings.tcl flow/clocks.tcl $(SDC_FILES)) $(FLOW_DIR)/final.odb
+$(ECO_DB): $(call hashed,eco/eco1.tcl $(STAGE_SETTINGS) flow/clocks.tcl $(SDC_FILES)) $(FLOW_DIR)/final.odb
 	$(RUN_STAGE) eco/eco1.tcl > $(FLOW_DIR)/9_$(ECO).log 2>&1
 	grep '^eco:' $(FLOW_DIR)/9_$(ECO).log
 

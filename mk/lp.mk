@@ -4,9 +4,14 @@
 LP_DIR := build/slc_lp
 LP_SYNTH_DIR := build/synth_lp
 LP_RTL_LIST := rtl/slc_lp.f
+
+# release 1.1's outline with the revision's smaller netlist: 1,184,217 um2 of synthesized cells over
+# the rows that release 1.0's 1,229,682 um2 filled to 63%
+LP_UTILIZATION := 0.60
 LP_VARS := RTL_LIST=$(LP_RTL_LIST) SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(LP_DIR) BUILD_DIR=$(LP_DIR) FLOW_VARIANT=lp \
            EQ_DIR=build/eq_lp EQ_LAYOUT_DIR=build/eq_layout_lp DESIGN_JSON=designs/slc_lp.json \
-           PICTURE=doc/layout/slc_lp_placed.png ROUTED_PICTURE=doc/layout/slc_lp_routed.png
+           PICTURE=doc/layout/slc_lp_placed.png ROUTED_PICTURE=doc/layout/slc_lp_routed.png \
+           FLOORPLAN_UTILIZATION=$(LP_UTILIZATION)
 
 lp-%:
 	$(MAKE) $* $(LP_VARS)

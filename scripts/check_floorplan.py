@@ -167,9 +167,12 @@ def main():
     parser = argparse.ArgumentParser(description='Holds a placed layout of slc to its floorplan and scan targets.')
     parser.add_argument('placed', help='DEF of the placed design')
     parser.add_argument('--floorplan', help='DEF of the floorplan, for the starting utilization')
+    parser.add_argument('--utilization', help='planned starting utilization, where an outline was kept from an earlier layout')
     arguments = parser.parse_args()
 
     values = settings()
+    if arguments.utilization:
+        values['utilization'] = arguments.utilization
     masters, sites = read_lef([values['tech_lef'], values['cell_lef']] + values['macro_lefs'].split())
     row_height = round(sites['CoreSite'][1] * 1000)
     layout = read_def(arguments.placed)
