@@ -137,8 +137,11 @@ equivalence-layout: $(FLOW_DIR)/final.odb $(NETLIST)
 SOURCE_CHECKS_slc := lock,design,bench,mutants
 SOURCE_CHECKS_slc_eco1 := lock,design,bench
 SOURCE_CHECKS_slc_pair := lock,design,bench
+SOURCE_CHECKS_slc_lp := lock,design,bench
+SOURCE_CHECKS_slc_pair_lp := lock,design,bench
 
-signoff-design: signoff-design-slc signoff-design-slc_eco1 signoff-design-slc_pair
+signoff-design: signoff-design-slc signoff-design-slc_eco1 signoff-design-slc_pair signoff-design-slc_lp \
+  signoff-design-slc_pair_lp
 
 signoff-design-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
@@ -178,13 +181,13 @@ CI_COVERAGE := coverage unit-engine
 
 ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_PAIR) signoff-early
 
-# whole sign-off runs from a clean checkout: release 1.0's macro, its ECO and the test top on the
-# ECO's views, each level built first and each run followed by the project's own checks on the layout
-# that it signed. Every run and check is made before the verdict; one that fails, or a verdict other
+# whole sign-off runs from a clean checkout: release 1.0's macro, its ECO, the test top on the ECO's
+# views, the low-power revision and its test top, each level built first and each run followed by the
+# project's own checks on the layout that it signed. Every run and check is made before the verdict; one that fails, or a verdict other
 # than SIGNOFF PASS, fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release
 # applies the release bars
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := slc slc_eco1 slc_pair
+SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp
 CLOCK_BOUNDS := CLOCK_INSERTION_LIMIT=3.0 CLOCK_SKEW_LIMIT=0.6
 
 OWN_CHECKS_slc := scan-shift reset-xcheck clock-report check_floorplan notch-check route-check
@@ -194,10 +197,17 @@ OWN_SETTINGS_slc := $(CLOCK_BOUNDS)
 OWN_SETTINGS_slc_eco1 := $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/scan/eco1 CLOCK_DIR=build/clocks/eco1 \
                          CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_eco1
 OWN_SETTINGS_slc_pair :=
+OWN_CHECKS_slc_lp := scan-shift reset-xcheck clock-report check_floorplan eco1-notch-check eco1-route-check views-check
+OWN_SETTINGS_slc_lp := $(LP_VARS) $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/scan/lp CLOCK_DIR=build/clocks/lp \
+                       CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_lp PAIR_VARIANT=lp
+OWN_CHECKS_slc_pair_lp := flat-timing pair-route-check
+OWN_SETTINGS_slc_pair_lp := PAIR_VARIANT=lp
 
 LEVEL_INPUTS_slc := $(NETLIST) $(FLOW_DIR)/final.gds
 LEVEL_INPUTS_slc_eco1 := $(NETLIST) $(ECO_GDS)
 LEVEL_INPUTS_slc_pair := $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
+LEVEL_INPUTS_slc_lp := lp-synth lp-eco1-gds eco1
+LEVEL_INPUTS_slc_pair_lp := pair-gds views PAIR_VARIANT=lp
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 
