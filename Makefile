@@ -162,14 +162,30 @@ pair-route-check: pair-timing
 	$(PYTHON) scripts/check_route.py --level $(PAIR_LEVEL) --drc $(PAIR_DIR)/reports/6_route_drc.rpt \
 	  $$(for log in $(PAIR_DIR)/7_timing_*.log; do echo --timing $$log; done) --pending signoff/pending
 
-# the layout stages join once the flow is in the repository; the test top follows the macro's views
+# CI: release 1.0's flow to its routed database and release 1.1's ECO on it, which the revision's
+# frozen pins and the test tops start from; the low-power revision at full size through detailed
+# routing with its sign-off level's own checks, its equivalence proofs and gate benches; its test top
+# through detailed routing with flat timing. Release 1.0's layout checks (GDS, notch, floorplan,
+# routed netlist's equivalence, clock report, scan shift, four-state reset) and the default test top
+# are left to make signoff, which rebuilds and checks every level; their layouts are frozen
 ifneq ($(wildcard flow/flow.mk),)
-CI_LAYOUT := route-check gds notch-check check_floorplan equivalence-layout clock-report scan-shift reset-xcheck
+CI_LAYOUT := route-check
 CI_ECO := eco1 eco1-route-check eco1-notch-check
+CI_LP := lp-design-check unit-lp-gates unit-lp-gates-fail lp-equivalence ci-lp-layout lp-equivalence-layout \
+  lp-abstract-check
 endif
 ifneq ($(wildcard flow/pair.mk),)
-CI_PAIR := bench-iface bench-pair-apb views views-check pair-synth pair-route pair-route-check pair-gds flat-timing
+CI_PAIR := bench-iface bench-pair-apb pair-design-check ci-pair-lp
 endif
+
+.PHONY: ci-lp-layout ci-pair-lp
+ci-lp-layout:
+	$(MAKE) lp-eco1-gds
+	$(MAKE) -k $(OWN_CHECKS_slc_lp) $(OWN_SETTINGS_slc_lp)
+
+ci-pair-lp:
+	$(MAKE) lp-eco1
+	$(MAKE) -k pair-gds $(OWN_CHECKS_slc_pair_lp) $(OWN_SETTINGS_slc_pair_lp)
 
 # the stray-row engine's unit bench, with the lanes' clock-gate enable checked in every cycle
 .PHONY: unit-engine
@@ -179,7 +195,8 @@ unit-engine:
 # from RTL freeze on
 CI_COVERAGE := coverage unit-engine
 
-ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_PAIR) signoff-early
+ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_LP) $(CI_PAIR) \
+  signoff-early
 
 # whole sign-off runs from a clean checkout: release 1.0's macro, its ECO, the test top on the ECO's
 # views, the low-power revision and its test top, each level built first and each run followed by the
@@ -199,7 +216,7 @@ OWN_SETTINGS_slc_eco1 := $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/scan/eco1 CL
 OWN_SETTINGS_slc_pair :=
 OWN_CHECKS_slc_lp := scan-shift reset-xcheck clock-report check_floorplan eco1-notch-check eco1-route-check views-check
 OWN_SETTINGS_slc_lp := $(LP_VARS) $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/scan/lp CLOCK_DIR=build/clocks/lp \
-                       CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_lp PAIR_VARIANT=lp
+                       CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_lp ECO_LEVEL=slc_lp PAIR_VARIANT=lp
 OWN_CHECKS_slc_pair_lp := flat-timing pair-route-check
 OWN_SETTINGS_slc_pair_lp := PAIR_VARIANT=lp
 

@@ -20,9 +20,10 @@ $(ECO_GDS): $(call hashed,flow/gds.py) $(ECO_DB)
 	  --out $@ > $(FLOW_DIR)/9_$(ECO)_gds.log 2>&1
 
 # the ECO routes nothing, so the router's markers are those of the database it starts from; its
-# slack is that of its own extraction
+# slack is that of its own extraction. ECO_LEVEL names the level whose pending rows apply
+ECO_LEVEL ?= slc_$(ECO)
 eco1-route-check: $(ECO_DB)
-	$(PYTHON) scripts/check_route.py --level slc_$(ECO) --drc $(FLOW_DIR)/reports/8_eco_drc.rpt \
+	$(PYTHON) scripts/check_route.py --level $(ECO_LEVEL) --drc $(FLOW_DIR)/reports/8_eco_drc.rpt \
 	  --slack $(FLOW_DIR)/reports/9_$(ECO).rpt --pending signoff/pending
 
 # no shape of the macro inside the notch, and every output pin ending on the notch edge it faces

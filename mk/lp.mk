@@ -36,3 +36,17 @@ lp-equivalence-release:
 	$(call equiv_reference,$(TOP),rtl/slc.f,$(EQ_LP_RELEASE_DIR)/in/ref.v)
 	$(call equiv_job_netlists,$(TOP),$(EQ_LP_RELEASE_DIR)/$(TOP).job)
 	$(call equivalence,$(EQ_LP_RELEASE_DIR),$(EQ_LP_RELEASE_DIR)/$(TOP).job)
+
+# where the placer put each unit of release 1.1 and of the revision, and each clock gate against its
+# registers
+.PHONY: unit-places
+unit-places:
+	$(PYTHON) scripts/unit_places.py $(FLOW_DIR)/eco1.def $(LP_DIR)/eco1.def
+
+# the revision's LEF abstract against release 1.1's: the same SIZE, pins and OVERLAP footprint, so
+# that it drops into the chip's floorplan in release 1.1's place
+.PHONY: lp-abstract-check
+lp-abstract-check:
+	$(MAKE) views
+	$(MAKE) views PAIR_VARIANT=lp
+	$(PYTHON) scripts/abstract_compare.py $(FLOW_DIR)/slc.lef $(LP_DIR)/slc.lef
