@@ -230,3 +230,76 @@ outline as an L, its aspect ratio at 1.3 within 0.05, the notch's shares of the 
 80%, the memories' orientation, grids, halos and margins,
 cells out of halos, margins and the notch, the pin edges and levels, the supplies and the memories'
 straps, the layer limit, the eight chains by clock and the enable tree.
+
+Low-power revision
+------------------
+
+The low-power revision ``slc_lp`` (Low-power revision) is a drop-in for release 1.1, so its floorplan
+keeps everything above that the chip's floorplan sees or that the memories' timing needs: the
+outline and notch, the margins and their obstructions, the memories in the same places and
+orientations with the same halos, channels and fixed capture flops, the pins on the same edges,
+layers and places in the same order, the output pins drawn out to the notch's edges, the supply grid
+and the routing layers. The sign-off command's ``[frozen]`` check holds the ports, the pin order, the
+outline and the pins to release 1.1's ECO layout (``signoff/slc_lp.toml``).
+
+Two of the flow's settings differ, in ``flow/lp/settings.tcl``, which every stage of the revision reads
+after ``flow/settings.tcl``:
+
+* The die keeps release 1.1's height of 1,712.34 um in place of the height search, since the smaller
+  netlist (1,184,217 um2 of synthesized cells against 1,229,682) would otherwise give a smaller die.
+  The rows therefore start 60.4% full, and the floorplan check takes that figure
+  (``FLOORPLAN_UTILIZATION``).
+* Metal3's global-route adjustment is 0.25 in place of 0.35, since at 0.35 one gcell edge at LB4's
+  south-west corner stayed a track over capacity with free tracks left on the layer
+  (``lp-route-001``).
+
+.. image:: layout/slc_lp_placed.png
+
+The placed revision, in the colours of the first picture. The placer decides where each unit goes, as
+in release 1.0, and puts the units where it put them there, but for the correction and the scale,
+which trade places. ``make unit-places`` gives the mean place of each unit's named cells, in um, on
+the two layouts that ``signoff-007`` rebuilt (release 1.1's ECO layout and the revision's,
+``eco1.def`` 840bf457 and c151a3e2):
+
+====================  ==================  ==================
+Unit                  Release 1.1         Revision
+====================  ==================  ==================
+row engine            424, 1,270          341, 1,331
+sequencer             1,221, 1,202        1,214, 1,179
+APB and registers     1,087, 1,204        1,083, 1,187
+fit                   1,967, 1,307        1,944, 1,321
+correction            189, 1,064          438, 763
+column lanes          1,192, 405          1,208, 417
+scale                 1,224, 871          755, 1,339
+line buffer           1,781, 806          1,784, 807
+binning               1,243, 1,550        1,253, 1,542
+====================  ==================  ==================
+
+The row engine stays in the north-west, 1.26 mm in a straight line from the lanes' mean place
+(1.16 mm in release 1.1). The power check rules out a gain of more than about 1 mW from moving it,
+since every net into and out of the row engine carries 1.2 mW (``power-001``). A placement guide that pulled the row engine towards the lanes
+lengthened the nets it was meant to shorten and lost 0.5 ns of setup, so the revision has none
+(``lp-place-001``).
+
+The clock gates stand among their registers: the tree stage places each gate at the middle of the
+registers that it clocks, and each gate's output gets a tree of its own.
+
+==================  ==============  ===============  ====================================
+Gate                Place (um)      Registers' mean  Registers, median and largest distance
+==================  ==============  ===============  ====================================
+``u_window_gate``   432, 1,055      399, 1,162       2,232, 321 and 930 um
+``u_taps_gate``     1,083, 1,168    1,073, 1,163     1,280, 302 and 598 um
+``u_pending_gate``  1,078, 1,176    1,068, 1,168     1,280, 285 and 549 um
+``u_lane_gate``     1,288, 639      1,208, 417       3,380, 620 and 2,174 um
+==================  ==============  ===============  ====================================
+
+The project's clock report on the flow's extraction (``lp-route-001``) gives pix_clk arrivals of
+1.538 to 1.692 ns at the slow corner (skew 0.154 ns), 0.973 to 1.070 ns typical and 0.646 to
+0.706 ns fast, and apb_clk 1.370 to 1.416 ns slow, against limits of 3.0 ns of insertion and 0.6 ns
+of skew. Insertion is about 0.2 ns longer than in release 1.1, since the gated registers hang a gate
+and its tree deeper and the rest of the tree is balanced to them, and skew is smaller.
+
+.. image:: layout/slc_lp_routed.png
+
+The routed revision (``lp-route-001``): 88,982 instances without fill against 94,611, 4.96 m of wire
+against 4.93 m, no router marker and no antenna fault.
