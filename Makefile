@@ -192,8 +192,14 @@ ci-pair-lp:
 unit-engine:
 	RANK=$(RANK) BUILD_DIR=build/unit taskset -c 12-14 sh tests/unit/run_stray_engine.sh stray_engine_tb
 
+# the stream units' benches (intake, binning, scale, fit, correction) against the model's cases; the
+# fit's bench counts the saturation events, which the sign-off bench does not
+.PHONY: unit-streams
+unit-streams:
+	taskset -c 12-14 bash tests/unit/run.sh all
+
 # from RTL freeze on
-CI_COVERAGE := coverage unit-engine
+CI_COVERAGE := coverage unit-engine unit-streams
 
 ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_LP) $(CI_PAIR) \
   signoff-early

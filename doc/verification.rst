@@ -379,6 +379,17 @@ clock (pair, ``u_f0``)                       of a pair only on a fit read of LB4
                                              ``workload`` frames 364 fit reads of LB4 met no pair
 ===========================================  ===========================================================
 
+The low-power revision's sign-off runs (``signoff-007``) drew the same mutants over the macro and
+the same five survivors as release 1.0's: 29 of 30 and 16 of 20 caught. Over its test top the draw
+differs, since the revision's RTL list differs, and the pair's main bench caught 27 of 30 and 16 of
+20. Its survivors are those of the table above but one: ``div_state[0]`` inverted where the fit clears
+its saturation flag at the start of a division (``u_f1``). The flag is then never cleared, so every
+fit after a saturated one reports ``scale_sat`` again. Neither the pair's bench nor the macro's sees
+it, although the macro's ``fit`` run has saturating cases: with the mutant written into the RTL by
+hand, the macro's bench passed all seven runs. The fit's unit bench
+(``tests/unit/tb_slc_fit.sv``) counts every ``scale_sat`` pulse against the model, and failed on it
+with 7 pulses against 3; ``make unit-streams`` runs it and the other stream units' benches in CI.
+
 A lag TVALID gap of more than 1,022 cycles inside a frame is not covered by the specification. The
 design then turns its prefetch to line 0 of the next frame, and the beats after the gap leave
 uncorrected: with the ``workload`` pauses lengthened to 1,023 cycles, the first beats after the pause
