@@ -92,6 +92,58 @@ The static IR drop is limited to 3% per rail and shared out between the levels, 
 The chip must hold the drop of its grid to the macro's TopMetal1 pins within 1.0%. The test top's
 grid is not the chip's, so its figure shows only that the share can be met.
 
+Low-power revision
+------------------
+
+The low-power revision ``slc_lp`` (Low-power revision) drops into release 1.1's place. It is pin and
+abstract compatible with release 1.1: the same ports in the same order, the same outline and notch,
+and the same pin shapes on the same layers, with the output pins drawn out to the notch's edges in
+the same way. Its LEF abstract has release 1.1's ``SIZE``, the same 298 pins with the same direction,
+use and port shapes (the supply straps included), and the same footprint on the ``OVERLAP`` layer
+(``make lp-abstract-check``, ``signoff-007``). The antenna figures of its pins, and its obstructions
+on the routing layers, which describe the wiring inside the block, differ from release 1.1's. The
+chip's floorplan, the block in the notch and the straps over the macro therefore stay as they are;
+only the views change. Its timing views differ from its routed layout by at most 0.006 ns at every
+port, check and corner (views-check, ``signoff-007``), and its port budgets are release 1.1's.
+
+Power and IR drop for each instance, on the bench's workload at 125 MHz (typical corner), with
+static drop from the macro's TopMetal1 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1
+     - Low-power revision
+     - Run
+   * - Workload power, one instance
+     - 76.7 mW
+     - 47.19 mW (limit 69.0)
+     - ``signoff-006``, ``signoff-007``
+   * - Clock tree, one instance
+     - 21.81 mW
+     - 10.77 mW
+     - ``power-001``, ``signoff-007``
+   * - IR drop inside the macro, VDD
+     - 0.10% (1.25 mV)
+     - 0.091% (1.09 mV)
+     - ``signoff-006``, ``signoff-007``
+   * - Two instances in the test top
+     - 153.9 mW
+     - 94.95 mW, 94.38 of it in the two macros
+     - ``signoff-006``, ``signoff-007``
+   * - IR drop of the test top's grid
+     - 0.075%
+     - 0.046% (0.55 mV)
+     - ``signoff-006``, ``signoff-007``
+
+The chip's grid share of 1.0% is unchanged and is met more easily, since each instance draws 39%
+less current. The revision's clock insertion at pix_clk is about 0.2 ns longer than release 1.1's
+(1.73 ns at most at the slow corner on sign-off's extraction, against 1.58; ``signoff-007``), which the views carry in their clock-to-output
+and setup arcs; a chip that balances its own clock against the macro's views takes the figures of
+the views it places.
+
 Clocks
 ------
 
