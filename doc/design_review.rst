@@ -507,3 +507,68 @@ Liberty.
      - None. The clock report counts every sink behind the new gates and fails when one is not
        reached.
      - The clock report at every corner of each layout run.
+
+Closure of the low-power review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+How each finding ended, with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - No.
+     - Outcome
+   * - LP1
+     - Each tap register keeps its write select behind the bank's gate (073eac5). The registers'
+       unit bench (``make unit-lp-gates``) writes taps back to back (2,393 of 7,537 writes), loads all
+       64 registers and compares them with release 1.1's in every cycle; the locked bench passes
+       (``signoff-007``).
+   * - LP2
+     - The capture gate was dropped. The line-buffer reads keep +0.71 ns at the slow corner against
+       +0.61 ns in release 1.1 (``lp-route-001``).
+   * - LP3
+     - The enables are release 1.1's load selects. The revision's netlist is proved equal to release
+       1.1's RTL (``lp-rtl-001``); with one enable cut short the proof ends without an answer after
+       21 minutes, not with a counterexample, and the target fails. The unit benches compare every
+       enable with release 1.1's load condition in every cycle, with 377 tap writes held through an
+       APB reset, and fail on each enable held wrong (``make unit-lp-gates-fail``).
+   * - LP4
+     - Not applicable, since the capture gate was dropped.
+   * - LP5
+     - Open in part. The enable checks stand in the unit benches, which CI runs, and not in the bench
+       that the mutant check uses, since the lock fixes that bench. The revision's mutant draw put no
+       mutant on a gate's enable (``signoff-007``), so a stuck enable would survive the mutant check;
+       the unit benches fail on it.
+   * - LP6
+     - Measured as planned: 47.19 mW against 76.69 mW on the same workload, clocks and corner
+       (``lp-power-001``, ``signoff-007``).
+   * - LP7
+     - A whole sign-off run of the revision passed, the test top's is open only on the command's two
+       bounding-box checks, the views are within 0.006 ns of the layout at every port, and flat timing
+       passes (``signoff-007``, ``pair-lp-001``).
+   * - LP8
+     - The guide lost 0.5 ns and lengthened the nets it was meant to shorten, and was dropped
+       (``lp-place-001``).
+   * - LP9
+     - Recovery saved 0.056 mW for nearly all the setup margin, and was dropped (``lp-power-001``).
+   * - LP10
+     - Setup at the enables, slow corner: window +4.2, active taps +1.87, pending bank +2.45 ns
+       (``lp-route-001``).
+   * - LP11
+     - The unit benches assert resets around the loads (16 in the engine's bench, 2 of them in a
+       window shift and 1 in a tap load; 147 in the registers' bench, 41 in a tap write), and the
+       four-state reset check passes on RTL, netlist and layout (``signoff-007``).
+   * - LP12
+     - Scan shift through all eight chains of the routed revision, 0 mismatches; shift-mode hold
+       +0.050 ns at the fast corner (``signoff-007``).
+   * - LP13
+     - The engine's bench samples commits at 14 TUSERs and loads the taps 10 times, and the locked
+       bench's commit run passes (``signoff-007``).
+   * - LP14
+     - The equivalence proof against release 1.1 (``lp-rtl-001``) and the locked bench.
+   * - LP15
+     - Hold +0.196, +0.105 and +0.050 ns at the slow, typical and fast corners in both modes
+       (``signoff-007``).
+   * - LP16
+     - Latest pix_clk arrival 1.731 ns and skew 0.155 ns at the slow corner (``signoff-007``).

@@ -224,3 +224,46 @@ sign-off run at the macro's limits, with the project's own checks (scan shift th
 four-state reset check, the clock report, the floorplan, notch and route checks, the timing views
 against the layout), and through its own test top with flat timing. Its netlists are proven equivalent
 to its RTL.
+
+Results
+-------
+
+The three gates gave the revision 47.19 mW on the workload against release 1.1's 76.69 mW, 38% less
+and 21.8 mW under the limit (``lp-power-001``, and the same figure in the whole sign-off run of
+``signoff-007``). The clock tree fell from 21.81 to 10.77 mW, the row engine from 17.34 to 8.27 mW,
+the sequencer from 8.53 to 1.75 mW and the APB and registers from 3.44 to 0.69 mW; the gated groups
+from 9.79 to 1.10 mW (window), 6.78 to 0.00 (active taps) and 2.77 to 0.00 (pending taps). Every
+other unit is within 0.1 mW of release 1.1. The README (Release 1.2) tables the power by unit and by
+kind before and after.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.1          Revision
+==========================================  ===================  ===================
+workload power                              76.69 mW             47.19 mW
+synthesized cells                           82,879               77,690
+placed cells                                94,600               88,970
+setup, slow / typ / fast (ns)               +0.593 / +1.014 /    +0.386 / +0.852 /
+                                            +1.124               +1.040
+hold, slow / typ / fast (ns)                +0.231 / +0.133 /    +0.196 / +0.105 /
+                                            +0.063               +0.050
+pix_clk latest arrival and skew, slow       1.582, 0.274 ns      1.731, 0.155 ns
+IR drop in the macro                        0.10%                0.091%
+==========================================  ===================  ===================
+
+Release 1.1's figures are those of ``signoff-006`` and ``route-006``, the revision's those of
+``signoff-007``. Setup falls by 0.2 ns at the slow corner. The worst path is a multiplier of lane 4, from
+``operand_i[1]`` to ``g_rank[0].product_q[20]``, in a placement that differs from release 1.1's
+throughout; the gates' own enables have 1.87 ns or more (``lp-route-001``).
+
+The placement guide lengthened the nets it was meant to shorten and lost 0.5 ns of setup
+(``lp-place-001``), and power recovery saved 0.056 mW for nearly all the setup margin
+(``lp-power-001``); neither is in the revision. The memories are enabled only on an access, as the
+power report shows, and were not changed.
+
+Each gate's enable is compared with release 1.1's load condition in every cycle by the unit benches
+(``make unit-lp-gates``), which fail on each enable held wrong (``make unit-lp-gates-fail``); both run
+in CI. The revision's synthesized netlist is proved equal to release 1.1's RTL (``lp-rtl-001``). The
+sign-off run of the revision passed whole, with scan shift, the four-state reset check, the clock
+report, the floorplan, notch and route checks and the views against the layout, and its test top is
+open only on the command's two bounding-box checks (``signoff-007``, ``pair-lp-001``). The design
+review's findings and how each ended are in the design review (Low-power revision review).
