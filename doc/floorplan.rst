@@ -293,11 +293,23 @@ Gate                Place (um)      Registers' mean  Registers, median and large
 ``u_lane_gate``     1,288, 639      1,208, 417       3,380, 620 and 2,174 um
 ==================  ==============  ===============  ====================================
 
-The project's clock report on the flow's extraction (``lp-route-001``) gives pix_clk arrivals of
-1.538 to 1.692 ns at the slow corner (skew 0.154 ns), 0.973 to 1.070 ns typical and 0.646 to
-0.706 ns fast, and apb_clk 1.370 to 1.416 ns slow, against limits of 3.0 ns of insertion and 0.6 ns
-of skew. Insertion is about 0.2 ns longer than in release 1.1, since the gated registers hang a gate
-and its tree deeper and the rest of the tree is balanced to them, and skew is smaller.
+``make clock-report`` on sign-off's extraction of the revision (``signoff-007``) gives:
+
+=========  ========  ============================  ==========  ==========  =======================
+Clock      Corner    Arrival, earliest to latest   Mean (ns)   Skew (ns)   Release 1.1 (route-006),
+                                                                           latest and skew
+=========  ========  ============================  ==========  ==========  =======================
+pix_clk    slow      1.576 to 1.731 ns             1.658       0.155       1.582, 0.274
+pix_clk    typical   0.984 to 1.071 ns             1.034       0.087       1.001, 0.177
+pix_clk    fast      0.642 to 0.724 ns             0.682       0.082       0.670, 0.116
+apb_clk    slow      1.405 to 1.448 ns             1.427       0.043       0.833, 0.031
+=========  ========  ============================  ==========  ==========  =======================
+
+The limits are 3.0 ns of insertion and 0.6 ns of skew at every corner. Insertion grows by up to
+0.15 ns at pix_clk, since the gated registers hang a gate and its tree deeper and the rest of the
+tree is balanced to them, and skew falls, since fewer sinks hang on the ungated tree. apb_clk's
+registers, 1,280 of its 1,329, now sit below the pending bank's gate, which puts 0.6 ns more on its
+tree; the sign-off run's slack and crossing checks passed with it.
 
 .. image:: layout/slc_lp_routed.png
 
