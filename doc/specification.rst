@@ -317,6 +317,11 @@ All synchronizers, reset synchronizers, clock gates, lockup latches and SRAMs si
 ``slc_sync``, ``slc_reset_sync``, ``slc_clock_gate``, ``slc_lockup_latch``, ``slc_sram_256x32`` and
 ``slc_sram_512x64``.
 
+The low-power revision ``slc_lp`` clocks three more register groups through gates of their own: the
+row engine's window and the active taps on pix_clk, and the pending tap bank on apb_clk. Each gate is
+open in exactly the cycles in which its group loads, so every value at the ports and in the registers
+is that of this specification in every cycle (Low-power revision, Clock gates).
+
 Frame sync
 ~~~~~~~~~~
 

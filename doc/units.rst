@@ -175,3 +175,16 @@ the return multiplexer, and talks to ``slc_regs`` over a simple register bus (``
 ``slc_regs`` holds CTRL, COMMIT, the pending taps and the APB side of the commit and readback
 handshakes, with inputs ``commit_ack`` and ``readback_ack`` (synchronized), ``readback_data`` and
 ``pix_in_reset`` (the pixel reset state, synchronized into apb_clk with asynchronous set).
+
+Low-power revision
+------------------
+
+The revision ``slc_lp`` changes three units, whose copies stand in ``rtl/lp``, and the two levels
+above them, which pass a new input through. ``slc_row_engine``, ``slc_sequencer`` and ``slc_regs``
+each take ``test_enable`` (``scan_en``), the test enable of their new clock gate. ``slc_row_engine``
+clocks its window through ``u_window_gate``, enabled by the window's shift, and the window's registers
+load in every cycle of that clock; ``slc_sequencer`` clocks the active taps through ``u_taps_gate``,
+enabled by the tap load, and ``slc_regs`` the pending tap bank through ``u_pending_gate``, enabled by
+the OR of the 64 registers' write selects, both keeping their registers' selects. Every other port
+and its timing is as listed above. The reference model is unchanged, since no value at a port or in a
+register changes.
