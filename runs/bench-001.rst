@@ -7,13 +7,13 @@ below. Both passed the bench check with all seven runs of ``slc_tb`` (workload, 
 faults, commit, late) bit for bit against the reference model, with the workload's figures
 ``frame_cycles`` 416,000, ``latency_cycles`` 4 and ``row_cycles`` 2,725.
 
-=====================  ==================  ==================
-Figure                 bb8e919             1ae723e
-=====================  ==================  ==================
-All modules            23 of 30 (fail)     28 of 30 (pass)
-Control logic          16 of 20 (pass)     16 of 20 (pass)
+=====================  ===================  ==================
+Figure                 bb8e919              1ae723e
+=====================  ===================  ==================
+All modules            23 of 30 (fail)      28 of 30 (pass)
+Control logic          16 of 20 (pass)      16 of 20 (pass)
 Bench runs together    68 s with the build  51 s
-=====================  ==================  ==================
+=====================  ===================  ==================
 
 The first run's survivors asked for these tests, all from the specification:
 

@@ -16,15 +16,15 @@ layout misses at 80 endpoints at the fast corner. The stage inserted 440 hold bu
 buffers, resized one cell, legalized only the new and changed cells around the locked rest, removed
 the wires of the 950 nets that they touch and routed those again, in 48 s:
 
-======================  =====================  =====================
+======================  ======================  =====================
 Figure                  routed (``route-006``)  after the ECO
-======================  =====================  =====================
-Setup, slow / fast      +0.61 / +1.10 ns       +0.61 / +1.10 ns
-Hold, slow / fast       +0.16 / +0.07 ns       +0.30 / +0.14 ns
-Router markers          0                      0
-Antenna violations      0                      0
-Electrical violations   0                      0
-======================  =====================  =====================
+======================  ======================  =====================
+Setup, slow / fast      +0.61 / +1.10 ns        +0.61 / +1.10 ns
+Hold, slow / fast       +0.16 / +0.07 ns        +0.30 / +0.14 ns
+Router markers          0                       0
+Antenna violations      0                       0
+Electrical violations   0                       0
+======================  ======================  =====================
 
 The second run's layout was not signed off; it only shows that the stage repairs and routes clean.
 The stage fails when a miss remains after its repair.

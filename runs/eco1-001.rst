@@ -48,16 +48,16 @@ on exactly these 35 pins::
 Results
 -------
 
-==================================  =====================  =====================
-Item                                Release 1.0            ECO 1
-==================================  =====================  =====================
-Output pins ending on a notch edge  0 of 35                35 of 35
-Shapes inside the notch             0                      0
-Setup, slow / fast (flow)           +0.61 / +1.10 ns       +0.61 / +1.10 ns
-Hold, slow / fast (flow)            +0.16 / +0.07 ns       +0.16 / +0.07 ns
+==================================  ======================  =====================
+Item                                Release 1.0             ECO 1
+==================================  ======================  =====================
+Output pins ending on a notch edge  0 of 35                 35 of 35
+Shapes inside the notch             0                       0
+Setup, slow / fast (flow)           +0.61 / +1.10 ns        +0.61 / +1.10 ns
+Hold, slow / fast (flow)            +0.16 / +0.07 ns        +0.16 / +0.07 ns
 Sign-off DRC, main rules            pass (``signoff-005``)  pass, 1,759 s
 Sign-off LVS                        pass (``signoff-005``)  pass, 1,987 s
-==================================  =====================  =====================
+==================================  ======================  =====================
 
 The notch check on the GDS (``make eco1-notch-check``) gave::
 

@@ -58,16 +58,16 @@ intake                     625     1.39      0.14       1.53
 ports, scan, fill, top     68,539  0.11      0.28       0.40
 =========================  ======  ========  =========  ========
 
-==================================================  ======  ========  =====
-Kind                                                Cells   Total mW  Share
-==================================================  ======  ========  =====
-registers held through a feedback multiplexer       10,079  34.14     44.5%
-clock tree                                          2,028   21.81     28.4%
-registers loaded in every cycle                     1,799   8.99      11.7%
-other logic, nets under 500 um                      146,645 9.51      12.4%
-SRAMs                                               11      1.66      2.2%
-other logic, nets of 500 um or more                 728     0.57      0.7%
-==================================================  ======  ========  =====
+==================================================  =======  ========  =====
+Kind                                                Cells    Total mW  Share
+==================================================  =======  ========  =====
+registers held through a feedback multiplexer       10,079   34.14     44.5%
+clock tree                                          2,028    21.81     28.4%
+registers loaded in every cycle                     1,799    8.99      11.7%
+other logic, nets under 500 um                      146,645  9.51      12.4%
+SRAMs                                               11       1.66      2.2%
+other logic, nets of 500 um or more                 728      0.57      0.7%
+==================================================  =======  ========  =====
 
 Register groups by their RTL name, largest first:
 
