@@ -1,5 +1,5 @@
 Clock trees at a buffer distance of 200 um, stopped at global route
-==================================================================
+===================================================================
 
 This run on 2026-12-22 is the first of the clock-tree and route stages (``make -f flow/flow.mk route``)
 on the synthesized netlist of 22:12 that has the two-stage complex multiply of ``u_scale`` (82,700
