@@ -66,6 +66,23 @@ signoff-006        2026-12-23  923dcf8  sign-off      +0.593  0.00      +0.063  
 signoff-006 eco1   2026-12-23  d97dcd8  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-006 pair   2026-12-23  d97dcd8  sign-off      +0.228  0.00      +0.116     n/a       0           0.005
 release-002        2026-12-23  d97dcd8  release       +0.593  0.00      +0.063     n/a       0           1.500
+power-001          2026-12-23  8816427  power         n/a     n/a       n/a        n/a       n/a         n/a
+lp-rtl-001         2026-12-23  073eac5  RTL           n/a     n/a       n/a        n/a       n/a         n/a
+lp-place-001       2026-12-23  58389a4  placement     -0.79   -2.89     not timed  n/a       n/a         n/a
+lp-place-001       2026-12-23  58389a4  global route  -1.32   -6.22     not timed  > 0       not routed  n/a
+lp-route-001       2026-12-23  0588442  clock tree    +0.31   0.00      +0.10      n/a       n/a         n/a
+lp-route-001       2026-12-23  0588442  routed        +0.45   0.00      +0.06      0         0           n/a
+lp-power-001       2026-12-23  0588442  power         n/a     n/a       n/a        n/a       n/a         n/a
+pair-005           2026-12-23  ce1f851  routed        +0.998  0.00      +0.119     0         0           n/a
+pair-005           2026-12-23  ce1f851  sign-off      +0.992  0.00      +0.117     n/a       not run     n/a
+pair-lp-001        2026-12-24  23f3602  routed        +0.891  0.00      +0.128     0         0           n/a
+drc-extra-002      2026-12-24  23f3602  DRC           n/a     n/a       n/a        n/a       0           n/a
+signoff-007 lp     2026-12-24  23f3602  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
+signoff-007 p_lp   2026-12-24  23f3602  sign-off      +0.888  0.00      +0.128     n/a       0           0.006
+release-003        2026-12-24  23f3602  release       +0.386  0.00      +0.050     n/a       0           1.452
+signoff-007 eco1   2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+signoff-007 pair   2026-12-24  23f3602  sign-off      +0.992  0.00      +0.117     n/a       0           0.006
+signoff-007 slc    2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -107,3 +124,13 @@ extraction; ``gds-001`` finds why the hand-off GDS had another sum, and ``drc-ex
 extra rules on the ECO's GDS. ``pair-004`` is the test top with its own cells in both notches, and
 ``signoff-006`` is ``make signoff`` from clean checkouts for release 1.1, where the pair's verdict is
 ``SIGNOFF OPEN`` on two faults of the command.
+
+``power-001`` and ``lp-power-001`` are workload power runs of the sign-off command; their figures stand
+in their records. ``lp-rtl-001`` is the revision's bench, synthesis and equivalence. ``lp-place-001`` ran
+the row engine's placement guide on release 1.0's netlist with the flow of the working copy before
+0588442, so its rows give the commit of its record; its global route overflowed on 6% of the die.
+``lp-route-001`` is the revision's layout, its tree row after the tree stage's repair and its routed
+row on the flow's extraction. ``pair-005`` is the test top with its input buffers sized for the
+blocks' budgets, its sign-off row from the slack check alone. ``pair-lp-001``, ``drc-extra-002`` and
+``signoff-007`` ran in one clean clone of 23f3602, ``signoff-007`` for every level (``p_lp`` is
+``slc_pair_lp``), and ``release-003`` is the release run of ``slc_lp`` there.

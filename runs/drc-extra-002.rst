@@ -1,5 +1,5 @@
 The kit's extra DRC rules on the low-power revision's GDS
-========================================================
+=========================================================
 
 The revision's sign-off runs leave out the kit's extra rules (``[decks] extra_rules = false``), as
 release 1.1's do. They ran once on 2026-12-24 on the revision's GDS (``build/slc_lp/eco1.gds``,

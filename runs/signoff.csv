@@ -33,19 +33,52 @@ slc_eco1,setup_slack_ns,0.592541
 slc_eco1,synth_cells,82879
 slc_eco1,timed_endpoints,49874
 slc_eco1,wire_length_um,4.90746e+06
+slc_lp,bench_frame_cycles,416000
+slc_lp,bench_latency_cycles,4
+slc_lp,bench_row_cycles,2725
+slc_lp,cell_area_um2,1.452e+06
+slc_lp,core_area_um2,3.72753e+06
+slc_lp,die_area_um2,3.81208e+06
+slc_lp,die_aspect,1.30012
+slc_lp,excepted_endpoints,5296
+slc_lp,exceptions,12
+slc_lp,hold_slack_ns,0.04957
+slc_lp,max_delays_ns,28
+slc_lp,period_ns,8
+slc_lp,power_mw,47.1876
+slc_lp,setup_slack_ns,0.3855
+slc_lp,synth_cells,77690
+slc_lp,timed_endpoints,49880
+slc_lp,wire_length_um,4.93711e+06
 slc_pair,bench_frame_cycles,416000
 slc_pair,bench_latency_cycles,4
 slc_pair,bench_row_cycles,2725
-slc_pair,cell_area_um2,5305.31
+slc_pair,cell_area_um2,5682.7
 slc_pair,core_area_um2,8.17349e+06
 slc_pair,die_area_um2,8.17349e+06
 slc_pair,excepted_endpoints,40
 slc_pair,exceptions,13
-slc_pair,hold_slack_ns,0.115853
+slc_pair,hold_slack_ns,0.117253
 slc_pair,max_delays_ns,28
 slc_pair,period_ns,8
-slc_pair,power_mw,153.869
-slc_pair,setup_slack_ns,0.228079
+slc_pair,power_mw,153.88
+slc_pair,setup_slack_ns,0.991798
 slc_pair,synth_cells,2
 slc_pair,timed_endpoints,790
-slc_pair,wire_length_um,71570.4
+slc_pair,wire_length_um,71837.6
+slc_pair_lp,bench_frame_cycles,416000
+slc_pair_lp,bench_latency_cycles,4
+slc_pair_lp,bench_row_cycles,2725
+slc_pair_lp,cell_area_um2,5526.66
+slc_pair_lp,core_area_um2,8.17349e+06
+slc_pair_lp,die_area_um2,8.17349e+06
+slc_pair_lp,excepted_endpoints,40
+slc_pair_lp,exceptions,13
+slc_pair_lp,hold_slack_ns,0.128355
+slc_pair_lp,max_delays_ns,28
+slc_pair_lp,period_ns,8
+slc_pair_lp,power_mw,94.9451
+slc_pair_lp,setup_slack_ns,0.88848
+slc_pair_lp,synth_cells,2
+slc_pair_lp,timed_endpoints,790
+slc_pair_lp,wire_length_um,71930.8
