@@ -80,6 +80,7 @@ drc-extra-002      2026-12-24  23f3602  DRC           n/a     n/a       n/a     
 signoff-007 lp     2026-12-24  23f3602  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
 signoff-007 p_lp   2026-12-24  23f3602  sign-off      +0.888  0.00      +0.128     n/a       0           0.006
 release-003        2026-12-24  23f3602  release       +0.386  0.00      +0.050     n/a       0           1.452
+signoff-007 p1     2026-12-24  23f3602  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
 signoff-007 eco1   2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-007 pair   2026-12-24  23f3602  sign-off      +0.992  0.00      +0.117     n/a       0           0.006
 signoff-007 slc    2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
@@ -133,4 +134,5 @@ the row engine's placement guide on release 1.0's netlist with the flow of the w
 row on the flow's extraction. ``pair-005`` is the test top with its input buffers sized for the
 blocks' budgets, its sign-off row from the slack check alone. ``pair-lp-001``, ``drc-extra-002`` and
 ``signoff-007`` ran in one clean clone of 23f3602, ``signoff-007`` for every level (``p_lp`` is
-``slc_pair_lp``), and ``release-003`` is the release run of ``slc_lp`` there.
+``slc_pair_lp``; ``p1`` is a first ``slc_pair`` run, stopped in its DRC check because it ran before
+``slc_eco1``), and ``release-003`` is the release run of ``slc_lp`` there.

@@ -16,8 +16,8 @@ revision's GDS (``9d86f424``) differs in sum from that of ``lp-route-001`` (``a3
 writer's time stamps alone (``gds-001``). On this machine release 1.0's flow took two minutes to its
 ECO GDS on eight threads, as did the revision's on eight others beside it.
 
-A first run of ``slc_pair`` straight after the release run was stopped after 67 minutes, in its DRC
-check. With ``slc_eco1`` not yet run in the clone, the command had no passed run of the block to
+A first run of ``slc_pair`` straight after the release run was stopped after 74 minutes, 67 of them
+in its DRC check. With ``slc_eco1`` not yet run in the clone, the command had no passed run of the block to
 take it as a black box, so it checked the whole test top flat, and with 814 cells of the top's own
 it ran the kit's extra rules too, which ``[decks] extra_rules = false`` leaves out only over 10,000
 cells. The levels must run in the order that ``make signoff`` gives them, each block before the
