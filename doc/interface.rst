@@ -175,6 +175,97 @@ sets ``ROW_MISSING``. TVALID gaps move the beats inside the window: a gap in a l
 beats after it, and a gap in a lead line delays the rows that its TLAST completes. The window applies
 to every line, so the lag stream must keep the line and frame period of the lead stream.
 
+Gaps in the lag stream
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gap is a run of consecutive cycles with ``lag_tvalid`` low. The rule below is that of release 1.3.
+
+Inside an open lag frame, a gap of up to 65,534 cycles only delays the beats after it. This holds in
+every line, between two lines and before a TLAST. Each beat after the gap is corrected with the rows
+that are in the correction buffer when its columns are read. The correction reads the columns of a
+line ahead of its beats: columns 0 and 1 as soon as the TLAST beat of the line before has passed, again
+while a row they need is missing, and column c (2 to 159) at beat 4c-7 of the line. A row is in the
+buffer from the edge after its last write until the edge at which row q+4 starts. A column read
+outside that span counts as zero for the row, and each beat that uses the column sets
+``ROW_MISSING``. A read within 8 cycles of either edge may see the row or not.
+
+A lag line that starts within the window of Stray rows therefore finds every row it needs, and so do
+the beats after a gap as long as they come no later than the beats of a line that starts 1,611 cycles
+late. The window bounds a gap too, because the line after it must start within the window again. With
+800-cycle lines and 520-line frames a gap can last at most 3,992 cycles inside lines 0 to 478, 3,996
+between two lines, and 35,992 inside line 479, whose next line is line 0 of the next frame.
+
+A gap of 65,535 cycles or more inside an open lag frame is taken as the end of the frame's stream. At
+its 65,535th cycle the correction turns to line 0 of the next frame. If the frame then goes on, the
+rest of the line that the gap interrupted, or the whole next line if the gap fell between two lines,
+leaves with its data unchanged, and each of its beats sets ``ROW_MISSING`` while the frame is paired
+and ``CTRL.CORR_EN`` is set. The lines after that are corrected again. A lag frame that is cut short
+and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected from beat 0 when that TUSER
+comes at least 65,545 cycles after the last beat. Otherwise beats 0 to 9 of that line read columns 0
+and 1 as zero and set ``ROW_MISSING``.
+
+Releases 1.0 to 1.2 apply the same rule with 1,023 cycles in place of 65,535 and 1,033 in place of
+65,545, so a gap of 1,023 cycles or more costs the rest of its line, or the next line, even inside
+the window.
+
+The cases below assume a paired frame with ``CTRL.CORR_EN`` set, a lead stream at nominal timing and a
+lag line that started on time before the gap. Mid-line is beat 320, and "before a TLAST" is the gap
+before beat 639.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Gap
+     - Where
+     - Release 1.3
+     - Releases 1.0 to 1.2
+   * - 1,022
+     - anywhere
+     - every beat corrected
+     - every beat corrected
+   * - 1,023
+     - line 0 after its TUSER beat, mid-line, line 479
+     - every beat corrected
+     - the beats after the gap up to the TLAST leave unchanged with ``ROW_MISSING``
+   * - 1,023
+     - before a TLAST
+     - every beat corrected
+     - the TLAST beat alone leaves unchanged with ``ROW_MISSING``
+   * - 1,023
+     - between two lines
+     - every beat corrected
+     - the whole next line leaves unchanged with ``ROW_MISSING``
+   * - 1,611
+     - any of the above
+     - every beat corrected, the lines after the gap starting up to 1,611 cycles late
+     - as for 1,023
+   * - 5,000, beyond the window
+     - between lines 4j+5 and 4j+6
+     - line 4j+6 starts 4,840 cycles late. Its columns 0 and 1 were read before the gap, while row
+       j+1 was still in the buffer, so beats 0 to 5 are corrected. Row j+1 is overwritten 4,646
+       cycles after the nominal start of the line, and columns 2 to 159 take it as zero. From beat 6
+       on each beat uses such a column and sets ``ROW_MISSING``, and from beat 10 on the beats are
+       corrected with row j+2 alone. The lines after it read row j+1 as zero too until the stream
+       is back within the window
+     - the whole of line 4j+6 leaves unchanged with ``ROW_MISSING``
+   * - 40,000, beyond the window
+     - line 479, mid-line
+     - line 479 reads row 119 alone, which is overwritten when row 3 of the next frame starts,
+       35,846 cycles after the nominal start of the line. Beats 320 to 325 use columns read before
+       the gap and are corrected. From beat 326 on each beat uses a column read after the gap, which
+       counts as zero, and sets ``ROW_MISSING``, and from beat 330 on the data leave unchanged
+     - the rest of line 479 leaves unchanged with ``ROW_MISSING``
+   * - 65,535
+     - line 0, mid-line, before a TLAST, line 479
+     - the rest of the line leaves unchanged with ``ROW_MISSING``, also where its rows would still
+       be in the buffer
+     - as for 1,023
+   * - 65,535
+     - between two lines
+     - the whole next line leaves unchanged with ``ROW_MISSING``
+     - as for 1,023
+
 Other line periods, with both streams at line period P, 520-line frames and the lag stream 72 lines
 later, have these effects:
 
@@ -225,10 +316,60 @@ frame starts, also before its row 0 (a short line in line 10, for example) and i
 a whole frame, while its rows 105 to 119 are still due. A lag fault ends the correction of its frame.
 The faulting beat and the rest of that frame leave unchanged.
 
-A fault on a lead TUSER beat, a misplaced TUSER or a TUSER with TLAST on the same beat, counts against
-the frame before it: that frame's rows not yet started are abandoned and its fit is discarded, even
-when it was whole. A lead frame whose TUSER beat carries TLAST is closed at once. None of its beats is
-binned, none of its rows is computed, and its 120 rows are abandoned at the next lead TUSER.
+A lead TUSER beat can fault in two ways, and in release 1.3 each fault counts against the frame it
+belongs to. A misplaced TUSER is a fault of the open frame, which is not whole: that frame's rows not
+yet started are abandoned and its fit is discarded. A TUSER with TLAST on the same beat is a short
+line of the frame that the beat opens. That frame is closed at once: none of its beats is binned,
+none of its rows is computed, it has no fit, and its 120 rows are abandoned at the next lead TUSER.
+The frame before it keeps what it had. If it was whole, its rows 105 to 119 go on falling due on the
+cadence and are computed, its fit ends and the fitted scale takes the result, and the lag frame
+paired with it is corrected to its end. A misplaced TUSER that also carries TLAST does both. Each of
+these faults sets ``LEAD_FAULT``.
+
+Releases 1.0 to 1.2 count both faults against the frame before the TUSER beat, so a TUSER with TLAST
+after a whole frame also abandons that frame's rows not yet started and discards its fit.
+
+The cases below take lead frame n as whole and a lead TUSER with TLAST (frame x) in the blanking after
+it, which the lead stream follows with frame n+1. Frame n's rows 105 to 119 are still due and lag
+frame n, paired with it, is still running when frame x opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Seen
+     - Release 1.3
+     - Releases 1.0 to 1.2
+   * - Rows 105 to 119 of frame n
+     - computed on the cadence, the last 48,000 cycles after bin row 119
+     - those not yet started when frame x opens are abandoned (``ROW_ABANDONED``)
+   * - Lag frame n
+     - corrected to its end
+     - lines that need an abandoned row read it as zero (``ROW_MISSING``), and lines that need only
+       such rows leave unchanged
+   * - Fit of frame n
+     - ends as usual, and SCALE reads the scale fitted on frame n at the first frame sync after it
+     - discarded, and SCALE keeps the scale fitted on frame n-1
+   * - Active scale of frame n+1
+     - the scale fitted on frame n, if ``CTRL.FIT_EN`` is set at its row 0
+     - the scale fitted on frame n-1
+   * - Frame x
+     - ``LEAD_FAULT``. Never binned, pairs with the next lag TUSER, whose frame reads every row as
+       missing (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned at the TUSER of frame
+       n+1
+     - the same
+   * - A commit armed before frame x's TUSER
+     - sampled by frame x, which has no row 0, so it stays armed and loads at row 0 of frame n+1
+     - the same
+   * - The same TUSER beat after a faulty frame n
+     - frame n has no rows left to abandon and no fit, so nothing changes for it. Frame x is as above
+     - the same
+
+A lag TUSER beat that carries TLAST is a fault of the lag frame that it opens in every release: that
+frame takes the pairing of the current lead frame and none of its beats is corrected (Pairing). Release
+1.3 leaves this as it was. A lag fault ends the correction of its own frame and costs the frame before
+it nothing, because that frame has been corrected up to its last beat, and the pairing keeps the lag
+frames in step with the lead frames that they replay.
 
 Pairing
 ~~~~~~~
@@ -722,17 +863,18 @@ registers, the outcome is as follows.
      - lost, and ``fsync_e`` stays low
    * - Lead TUSER while rows of the previous frame are still due
      - those rows continue on the cadence until row 0 of the new frame is due. Any not started then
-       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded. A TUSER beat that
-       faults (misplaced, or with TLAST) abandons them at once.
+       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded. A misplaced TUSER
+       abandons them at once. A TUSER with TLAST abandons them at once in releases 1.0 to 1.2, and in
+       release 1.3 leaves them to be computed, since the frame it opens never has a row 0 due
    * - Lead beat other than a TUSER in the blanking after a whole frame
      - extra line fault (``LEAD_FAULT``). The frame's rows not yet started, among them rows 105 to 119
        while they are still due, are abandoned and its fit is discarded. The lag frame paired with it
        reads those rows as missing (``ROW_MISSING``).
    * - TUSER and TLAST on one lead beat
-     - ``LEAD_FAULT``. The frame before it loses its rows not yet started and, if its fit has not
-       ended, its fit. The new frame
-       opens, is never binned and pairs with the next lag TUSER, whose frame reads every row as missing
-       (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned at the next lead TUSER.
+     - ``LEAD_FAULT``. The new frame opens, is never binned and pairs with the next lag TUSER, whose
+       frame reads every row as missing (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned
+       at the next lead TUSER. In release 1.3 the frame before it keeps its rows and its fit (Framing).
+       In releases 1.0 to 1.2 it loses its rows not yet started and, if its fit has not ended, its fit
    * - TUSER and TLAST on one lag beat
      - ``LAG_FAULT``. The lag frame takes the pairing of the current lead frame but no beat of it is
        corrected, so a further lag TUSER before the next lead TUSER is unpaired (``LAG_UNPAIRED``).
