@@ -1,0 +1,127 @@
+# release 1.3's bench and model: patched copies of the locked bench and of the model, the ECO's cases,
+# and the bench's new runs on an RTL list or a netlist
+.PHONY: eco2-tb eco2-model eco2-cases eco2-cases-check bench-eco2-new bench-eco2-netlist eco2-bench-seen-to-fail
+
+ECO2_TB := build/eco2/tb/slc_tb.sv
+ECO2_MODEL := build/eco2/model/slc_model.py
+ECO2_BENCH_DIR := build/eco2_bench
+ECO2_BENCH_RTL ?= build/eco2/rtl/slc_eco2.f
+ECO2_BENCH_NETLIST ?= $(ECO2_LAYOUT_DIR)/eco2.v
+ECO2_BENCH_CPUS ?= 12-14
+ECO2_BENCH_SEED ?= 1
+ECO2_BENCH_TIMEOUT ?= 300
+ECO2_NETLIST_TIMEOUT ?= 3600
+ECO2_RUNS := gaps tuser_last
+ECO2_PERIOD := $(shell jq -r '.clocks[0].period_ns' designs/slc_lp.json 2>/dev/null)
+
+# patched copies
+eco2-tb: $(ECO2_TB)
+
+$(ECO2_TB): tb/slc_tb.sv eco/eco2_tb.patch
+	rm -rf build/eco2/tb
+	mkdir -p build/eco2/tb
+	cp tb/slc_tb.sv $@
+	patch -s -p1 -d build/eco2 < eco/eco2_tb.patch
+
+eco2-model: $(ECO2_MODEL)
+
+$(ECO2_MODEL): model/slc_model.py eco/eco2_model.patch
+	rm -rf build/eco2/model
+	mkdir -p build/eco2/model
+	cp model/slc_model.py $@
+	patch -s -p1 -d build/eco2 < eco/eco2_model.patch
+	$(PYTHON) $@ --selftest > build/eco2/model/selftest.log
+
+# expected files of the ECO's cases
+eco2-cases: $(ECO2_MODEL)
+	$(PYTHON) $(ECO2_MODEL) --rank $(RANK) --out tests/eco2/expected tests/eco2/*.case
+
+eco2-cases-check: $(ECO2_MODEL)
+	rm -rf $(ECO2_BENCH_DIR)/cases
+	mkdir -p $(ECO2_BENCH_DIR)/cases
+	$(PYTHON) $(ECO2_MODEL) --rank $(RANK) --out $(ECO2_BENCH_DIR)/cases/expected tests/eco2/*.case \
+	  > $(ECO2_BENCH_DIR)/cases/model.log
+	diff -r tests/eco2/expected $(ECO2_BENCH_DIR)/cases/expected
+
+# eco2_runs LOG_DIR, SIMULATE, EXPECTED: every new run must end with EXPECTED (PASS or FAIL). A pass is
+# judged as the sign-off bench's runs are, from the last line; a fail must name its check, and a crash,
+# a time-out or a missing verdict fails either way. A run whose case is in tests/eco2 takes its cases there
+define eco2_runs
+mkdir -p $(1)
+@failed=0; \
+for run in $(ECO2_RUNS); do \
+  plusargs="+test=$$run +period_ns=$(ECO2_PERIOD)"; \
+  if [ -f tests/eco2/$$run.case ]; then plusargs="$$plusargs +cases=tests/eco2"; fi; \
+  log=$(1)/$$run.log; \
+  start=$$(date +%s.%N); \
+  status=0; $(2) $$plusargs > $$log 2>&1 || status=$$?; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+  reason=$$(grep -m1 '^BENCH FAIL' $$log || true); \
+  if [ $(3) = PASS ]; then \
+    good=$$(test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|%Error' $$log && echo 1 || true); \
+  else \
+    good=$$(test -n "$$reason" -a $$status -ne 124 && echo 1 || true); \
+  fi; \
+  if [ -n "$$good" ]; then \
+    printf 'pass  %-12s %s, %.1f s\n' "$$run" "$${reason:-$$last}" $$seconds | cut -c1-200; \
+  else \
+    failed=$$((failed + 1)); \
+    printf 'FAIL  %-12s expected BENCH $(3), last line "%s", exit %d, %.1f s, see %s\n' "$$run" "$$last" $$status \
+      $$seconds $$log | cut -c1-240; \
+  fi; \
+done; \
+test $$failed -eq 0
+endef
+
+# the bench in the sign-off simulator on an RTL list
+ECO2_RTL_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_BENCH_TIMEOUT) $(1)/obj/bench
+
+define eco2_build_rtl
+rm -rf $(1)
+mkdir -p $(1)
+test -f $(2)
+taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j 3 +define+FUNCTIONAL --Mdir $(1)/obj \
+  -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(ECO2_TB) \
+  > $(1)/build.log 2>&1
+endef
+
+bench-eco2-new: $(ECO2_TB) $(if $(filter build/eco2/rtl/slc_eco2.f,$(ECO2_BENCH_RTL)),eco2-rtl)
+	$(call eco2_build_rtl,$(ECO2_BENCH_DIR)/rtl,$(ECO2_BENCH_RTL))
+	$(call eco2_runs,$(ECO2_BENCH_DIR)/rtl/runs,$(call ECO2_RTL_RUN,$(ECO2_BENCH_DIR)/rtl),PASS)
+
+# the bench on a netlist with the kit's cell models, in the four-state simulator as the scan and reset
+# checks run; ECO2_BENCH_NETLIST names the netlist
+ECO2_NETLIST_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_NETLIST_TIMEOUT) \
+                   $(call simulate_netlist,$(1)/files.f,slc_tb,$(ECO2_BENCH_SEED))
+
+define eco2_netlist_list
+rm -rf $(1)
+mkdir -p $(1)
+test -f $(2)
+printf '%s\n' $(SCAN_MODELS) $(2) tb/slc_scene_pkg.sv $(ECO2_TB) > $(1)/files.f
+endef
+
+bench-eco2-netlist: $(ECO2_TB)
+	$(call eco2_netlist_list,$(ECO2_BENCH_DIR)/netlist,$(ECO2_BENCH_NETLIST))
+	$(call eco2_runs,$(ECO2_BENCH_DIR)/netlist/runs,$(call ECO2_NETLIST_RUN,$(ECO2_BENCH_DIR)/netlist),PASS)
+
+# every new run must fail on release 1.2's RTL and on its layout netlist, each naming the failed check
+ECO2_RELEASE_RTL = $(LP_RTL_LIST)
+ECO2_RELEASE_NETLIST = $(LP_DIR)/eco1.v
+
+eco2-bench-seen-to-fail: $(ECO2_TB)
+	$(call eco2_build_rtl,$(ECO2_BENCH_DIR)/fail_rtl,$(ECO2_RELEASE_RTL))
+	$(call eco2_netlist_list,$(ECO2_BENCH_DIR)/fail_netlist,$(ECO2_RELEASE_NETLIST))
+	status=0; \
+	echo "release 1.2, RTL $(ECO2_RELEASE_RTL)"; \
+	$(MAKE) --no-print-directory eco2-judge ECO2_JUDGE_DIR=$(ECO2_BENCH_DIR)/fail_rtl/runs \
+	  ECO2_JUDGE_RUN="$(call ECO2_RTL_RUN,$(ECO2_BENCH_DIR)/fail_rtl)" ECO2_JUDGE_EXPECTED=FAIL || status=1; \
+	echo "release 1.2, netlist $(ECO2_RELEASE_NETLIST)"; \
+	$(MAKE) --no-print-directory eco2-judge ECO2_JUDGE_DIR=$(ECO2_BENCH_DIR)/fail_netlist/runs \
+	  ECO2_JUDGE_RUN="$(call ECO2_NETLIST_RUN,$(ECO2_BENCH_DIR)/fail_netlist)" ECO2_JUDGE_EXPECTED=FAIL || status=1; \
+	exit $$status
+
+.PHONY: eco2-judge
+eco2-judge:
+	$(call eco2_runs,$(ECO2_JUDGE_DIR),$(ECO2_JUDGE_RUN),$(ECO2_JUDGE_EXPECTED))
