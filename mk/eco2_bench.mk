@@ -58,6 +58,7 @@ for run in $(ECO2_RUNS); do \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
   last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
   reason=$$(grep -m1 '^BENCH FAIL' $$log || true); \
+  first=$$(grep -m1 '^MISMATCH\|^DEFECT' $$log || true); \
   if [ $(3) = PASS ]; then \
     good=$$(test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|%Error' $$log && echo 1 || true); \
   else \
@@ -65,6 +66,7 @@ for run in $(ECO2_RUNS); do \
   fi; \
   if [ -n "$$good" ]; then \
     printf 'pass  %-12s %s, %.1f s\n' "$$run" "$${reason:-$$last}" $$seconds | cut -c1-200; \
+    if [ -n "$$reason" -a -n "$$first" ]; then printf '      %s\n' "$$first" | cut -c1-200; fi; \
   else \
     failed=$$((failed + 1)); \
     printf 'FAIL  %-12s expected BENCH $(3), last line "%s", exit %d, %.1f s, see %s\n' "$$run" "$$last" $$status \
