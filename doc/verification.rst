@@ -104,6 +104,88 @@ whole frame before them. Its lag lines use stray rows 0 and 1 only, under taps A
 (all zero); a mixed kernel matches neither. A commit more than two pixel cycles before the TUSER must
 apply to that frame, and one more than two cycles after it to the next frame.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the locked bench and adds two runs in a patched copy of it. ``eco/eco2_tb.patch`` is
+applied by ``make eco2-tb`` to ``build/eco2/tb/slc_tb.sv``, and the seven runs above are unchanged in
+it. The runs follow the interface description (Gaps in the lag stream, Framing, Pairing, Output stream,
+Fit and readback). Each run first streams a whole lead frame on 700-cycle lines, which starts every
+row when it falls due and gives the fitted scale that makes the later stray maps nonzero.
+
+==============  =============================  ===========================================================
+Run             Plusargs                       What it drives and checks
+==============  =============================  ===========================================================
+``gaps``        ``+test=gaps``                 Lag frame 1 has gaps of 1,022, 1,023 and 1,611 cycles after
+                                               the TUSER beat, before beat 320, before a TLAST and between
+                                               two lines, and three of them in line 479, every later line
+                                               starting on time or four idle cycles after the TLAST before
+                                               it. Every beat must be corrected, and STATUS must show no
+                                               ``ROW_MISSING`` after them. A gap of 65,535 cycles in line
+                                               479 follows, with the lead stream stopped for as long so
+                                               that row 119 stays in the buffer. Lag frame 2 has gaps of
+                                               65,535 cycles after beat 320 of line 0, before beat 320,
+                                               before a TLAST and between two lines, and one of 65,534
+                                               cycles, each with the lead stream stopped alike. After a gap
+                                               of 65,535 cycles the rest of the line (or the next line)
+                                               must leave unchanged with ``ROW_MISSING`` and the next line
+                                               must be corrected, and after 65,534 cycles every beat is
+                                               corrected. A gap of 5,000 cycles between lines 101 and 102
+                                               must leave beats 0 to 5 of line 102 corrected, row 25 as
+                                               zero from column 2 on and in lines 103 to 105, and a gap of
+                                               40,000 cycles before beat 320 of line 479 must correct beats
+                                               320 to 325, take column 82 as zero from beat 326 and leave
+                                               the data unchanged from beat 330, while lead frame 3
+                                               overwrites row 119
+``tuser_last``  ``+test=tuser_last``           Lead frame 1 is whole, a commit is armed during it, and a
+                ``+cases=tests/eco2``          lead TUSER with TLAST (frame x) follows in line 481 while its
+                                               rows 105 to 119 are due and lag frame 1 runs. Lag frame 1
+                                               must be corrected to its end, SCALE must read the scale
+                                               fitted on frame 1 with only ``LEAD_FAULT`` set, the next lag
+                                               frame pairs with frame x and leaves unchanged, the commit
+                                               must stay armed and load at row 0 of frame 2, and lag lines
+                                               0 to 99 of frame 2 must be corrected with the new taps and
+                                               the scale of frame 1. Frame 2 ends in a short line and is
+                                               followed by the same beat, and frame 3 ends in a misplaced
+                                               TUSER with TLAST in line 172, after which lag frame 3 must
+                                               take rows 28 and up as zero. SCALE must keep the scale of
+                                               frame 1, and no lag frame may be unpaired
+==============  =============================  ===========================================================
+
+Lines 106 to 124 of lag frame 2, which start between 4,216 and 1,408 cycles late after the gap of 5,000
+cycles and read rows on both sides of their overwrite, are checked for TVALID, TUSER and TLAST only.
+Each lag frame that a bench frame cuts short is followed by the next lag TUSER at least 65,545 cycles
+after its last beat, so that its line 0 is corrected from beat 0. The case ``tuser_last`` in
+``tests/eco2`` has lead faults in frames 1 (the TUSER with TLAST, whose fit stands), 2 and 3. Its
+expected files come from the model patched with ``eco/eco2_model.patch`` (``make eco2-cases``, checked
+by ``make eco2-cases-check``), and ``gaps`` takes ``stray`` from ``tests/cases``.
+
+``make bench-eco2-new`` builds the patched bench in the sign-off simulator on ``ECO2_BENCH_RTL``
+(default ``build/eco2/rtl/slc_eco2.f``) and runs both runs, and ``make bench-eco2-netlist`` runs them
+in the four-state simulator on ``ECO2_BENCH_NETLIST`` with the kit's cell models. ``make
+eco2-bench-seen-to-fail`` passes only when both runs end with ``BENCH FAIL`` on release 1.2's RTL and
+on its layout netlist. The two runs simulate about 22 ms of pixel time together (13 ms in ``gaps``) and
+take about 13 s in the sign-off simulator.
+
+=======================  ==========================================================================
+Design                   Result
+=======================  ==========================================================================
+release 1.2, RTL         ``gaps`` fails at pixel cycle 399,757, beat 1 of lag line 0 after the gap of
+                         1,611 cycles left unchanged; ``tuser_last`` fails at 732,545, lag line 418,
+                         which reads the abandoned row 105 as zero
+release 1.2, netlist     the same failures at the same cycles
+release 1.3, RTL         both pass. Six locked runs pass, with the patched bench and with the locked
+                         one, and ``commit`` fails
+release 1.3, netlist     not run, since the ECO's layout netlist was not yet built
+=======================  ==========================================================================
+
+The locked ``commit`` run fails on release 1.3's RTL. Its probe frames cut the lag frame short after
+line 3 and start the next lag TUSER 57,760 cycles after the last beat, less than the 65,545 cycles
+after which the interface description (Gaps in the lag stream) lets line 0 be corrected from beat 0.
+Beats 0 to 9 of that line therefore read columns 0 and 1 as zero, and the probe with both enables set
+matches neither tap set from beat 6 of lag line 0 on (pixel cycle 597,751). The RTL does what the
+description states, and the locked run expects the behaviour of release 1.2.
+
 Array test top
 --------------
 
