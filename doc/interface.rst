@@ -180,14 +180,14 @@ Gaps in the lag stream
 
 A gap is a run of consecutive cycles with ``lag_tvalid`` low. The rule below is that of release 1.3.
 
-Inside an open lag frame, a gap of up to 65,534 cycles only delays the beats after it. This holds in
+Inside an open lag frame, a gap that the window allows only delays the beats after it. This holds in
 every line, between two lines and before a TLAST. Each beat after the gap is corrected with the rows
 that are in the correction buffer when its columns are read. The correction reads the columns of a
 line ahead of its beats: columns 0 and 1 as soon as the TLAST beat of the line before has passed, again
 while a row they need is missing, and column c (2 to 159) at beat 4c-7 of the line. A row is in the
 buffer from the edge after its last write until the edge at which row q+4 starts. A column read
 outside that span counts as zero for the row, and each beat that uses the column sets
-``ROW_MISSING``. A read within 8 cycles of either edge may see the row or not.
+``ROW_MISSING``. A read within 2 cycles of either edge may see the row or not.
 
 A lag line that starts within the window of Stray rows therefore finds every row it needs, and so do
 the beats after a gap as long as they come no later than the beats of a line that starts 1,611 cycles
@@ -195,18 +195,25 @@ late. The window bounds a gap too, because the line after it must start within t
 800-cycle lines and 520-line frames a gap can last at most 3,992 cycles inside lines 0 to 478, 3,996
 between two lines, and 35,992 inside line 479, whose next line is line 0 of the next frame.
 
-A gap of 65,535 cycles or more inside an open lag frame is taken as the end of the frame's stream. At
-its 65,535th cycle the correction turns to line 0 of the next frame. If the frame then goes on, the
-rest of the line that the gap interrupted, or the whole next line if the gap fell between two lines,
-leaves with its data unchanged, and each of its beats sets ``ROW_MISSING`` while the frame is paired
-and ``CTRL.CORR_EN`` is set. The lines after that are corrected again. A lag frame that is cut short
-and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected from beat 0 when that TUSER
-comes at least 65,545 cycles after the last beat. Otherwise beats 0 to 9 of that line read columns 0
-and 1 as zero and set ``ROW_MISSING``.
+A longer gap is taken as the end of the frame's stream. The limit is 8,192 idle cycles, or 65,535 from
+the first beat of line 479 to its TLAST, so that gaps within the window keep a margin also at longer
+line and frame periods. At the limit the correction turns to line 0 of the next frame. If the frame
+then goes on, the rest of the line that the gap interrupted, or the whole next line if the gap fell
+between two lines, leaves with its data unchanged, and each of its beats sets ``ROW_MISSING`` while
+the frame is paired and ``CTRL.CORR_EN`` is set. The lines after that are corrected again. No limit
+acts while the correction already waits for line 0: after line 479, after a lag fault, or after an
+unpaired line.
 
-Releases 1.0 to 1.2 apply the same rule with 1,023 cycles in place of 65,535 and 1,033 in place of
-65,545, so a gap of 1,023 cycles or more costs the rest of its line, or the next line, even inside
-the window.
+A lag frame that is cut short and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected
+from beat 0 when that TUSER comes at least 8,202 cycles after the last beat, or 65,545 cycles when the
+frame was cut inside its line 479. Otherwise beats 0 to 9 of that line read columns 0 and 1 as zero
+and set ``ROW_MISSING``. At nominal frame timing a frame cut in lines 0 to 478 is recovered, and one
+cut inside line 479 is not.
+
+Releases 1.0 to 1.2 apply a limit of 1,023 idle cycles in every line, with recovery from 1,033, so a
+gap of 1,023 cycles or more costs the rest of its line, or the next line, even inside the window. They
+also apply it after line 479, where it starts the prefetch of line 0 again, and a lag TUSER within 10
+cycles after that reads beats 0 to 9 of its line 0 as zero.
 
 The cases below assume a paired frame with ``CTRL.CORR_EN`` set, a lead stream at nominal timing and a
 lag line that started on time before the gap. Mid-line is beat 320, and "before a TLAST" is the gap
@@ -256,14 +263,26 @@ before beat 639.
        the gap and are corrected. From beat 326 on each beat uses a column read after the gap, which
        counts as zero, and sets ``ROW_MISSING``, and from beat 330 on the data leave unchanged
      - the rest of line 479 leaves unchanged with ``ROW_MISSING``
-   * - 65,535
-     - line 0, mid-line, before a TLAST, line 479
+   * - 8,191
+     - line 0, mid-line, before a TLAST, between two lines
+     - every beat corrected where its rows are still in the buffer
+     - as for 1,023
+   * - 8,192
+     - line 0, mid-line, before a TLAST
      - the rest of the line leaves unchanged with ``ROW_MISSING``, also where its rows would still
        be in the buffer
      - as for 1,023
-   * - 65,535
+   * - 8,192
      - between two lines
      - the whole next line leaves unchanged with ``ROW_MISSING``
+     - as for 1,023
+   * - 65,534
+     - line 479, mid-line
+     - every beat corrected where its rows are still in the buffer
+     - as for 1,023
+   * - 65,535
+     - line 479, mid-line
+     - the rest of the line leaves unchanged with ``ROW_MISSING``
      - as for 1,023
 
 Other line periods, with both streams at line period P, 520-line frames and the lag stream 72 lines
@@ -329,9 +348,16 @@ these faults sets ``LEAD_FAULT``.
 Releases 1.0 to 1.2 count both faults against the frame before the TUSER beat, so a TUSER with TLAST
 after a whole frame also abandons that frame's rows not yet started and discards its fit.
 
+Rows of a frame still due go on falling due on the cadence, and are computed, until row 0 of a later
+frame is due, however many lead TUSERs come in between. A frame closed at its TUSER beat never has a
+row 0 due. The fit of a frame is discarded only when the frame faults or one of its rows is
+abandoned.
+
 The cases below take lead frame n as whole and a lead TUSER with TLAST (frame x) in the blanking after
-it, which the lead stream follows with frame n+1. Frame n's rows 105 to 119 are still due and lag
-frame n, paired with it, is still running when frame x opens.
+it, which the lead stream follows with frame n+1 at nominal timing, 416,000 cycles after frame n. The
+lag stream replays every lead beat 72 lines later, frame x as a lag TUSER with TLAST. Frame n's rows
+105 to 119 are still due and lag frame n, paired with it, is still running when frame x opens, and
+rows 115 to 119 are still due when frame n+1 opens.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +367,8 @@ frame n, paired with it, is still running when frame x opens.
      - Release 1.3
      - Releases 1.0 to 1.2
    * - Rows 105 to 119 of frame n
-     - computed on the cadence, the last 48,000 cycles after bin row 119
+     - computed on the cadence, the last 48,000 cycles after bin row 119, through the TUSERs of frames
+       x and n+1
      - those not yet started when frame x opens are abandoned (``ROW_ABANDONED``)
    * - Lag frame n
      - corrected to its end
@@ -354,22 +381,21 @@ frame n, paired with it, is still running when frame x opens.
      - the scale fitted on frame n, if ``CTRL.FIT_EN`` is set at its row 0
      - the scale fitted on frame n-1
    * - Frame x
-     - ``LEAD_FAULT``. Never binned, pairs with the next lag TUSER, whose frame reads every row as
-       missing (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned at the TUSER of frame
-       n+1
+     - ``LEAD_FAULT``. Never binned, no fit, its 120 rows abandoned at the TUSER of frame n+1
+       (``ROW_ABANDONED``)
      - the same
+   * - Lag replay of frame x
+     - ``LAG_FAULT``, no pairing (Pairing)
+     - ``LAG_FAULT``. It takes the pairing of the current lead frame, which is frame n+1
+   * - Lag frame n+1
+     - pairs with frame n+1 and is corrected
+     - unpaired (``LAG_UNPAIRED``), so all its beats leave unchanged
    * - A commit armed before frame x's TUSER
      - sampled by frame x, which has no row 0, so it stays armed and loads at row 0 of frame n+1
      - the same
    * - The same TUSER beat after a faulty frame n
      - frame n has no rows left to abandon and no fit, so nothing changes for it. Frame x is as above
-     - the same
-
-A lag TUSER beat that carries TLAST is a fault of the lag frame that it opens in every release: that
-frame takes the pairing of the current lead frame and none of its beats is corrected (Pairing). Release
-1.3 leaves this as it was. A lag fault ends the correction of its own frame and costs the frame before
-it nothing, because that frame has been corrected up to its last beat, and the pairing keeps the lag
-frames in step with the lead frames that they replay.
+     - the same, and lag frame n+1 unpaired as above
 
 Pairing
 ~~~~~~~
@@ -381,10 +407,16 @@ yet. The lag TUSER must be sampled at least one edge after the lead TUSER of tha
 lag frame is unpaired, passes unchanged and sets ``LAG_UNPAIRED``.
 
 A fault on the TUSER beat itself does not prevent pairing. A lead frame whose TUSER beat carries TLAST
-pairs with the next lag TUSER, and since none of its rows is computed, the lag frame reads every row
-as missing: its data leave unchanged and, while ``CTRL.CORR_EN`` is set, it sets ``ROW_MISSING``. A lag
-frame whose TUSER beat carries TLAST takes the pairing of the current lead frame although none of its
-beats is corrected, so a further lag TUSER before the next lead TUSER is unpaired.
+pairs with a lag TUSER that comes before the next lead TUSER, and since none of its rows is computed,
+the lag frame reads every row as missing: its data leave unchanged and, while ``CTRL.CORR_EN`` is set,
+it sets ``ROW_MISSING``.
+
+A lag frame whose TUSER beat carries TLAST is closed at once and none of its beats is corrected. In
+release 1.3 it takes no pairing and raises no ``LAG_UNPAIRED``, so the next lag TUSER still finds the
+current lead frame. This keeps the lag replay of a lead frame closed at its TUSER beat from taking the
+pairing of the lead frame after it, which comes within 72 lines. Releases 1.0 to 1.2 let such a lag
+frame take the pairing of the current lead frame, so that a further lag TUSER before the next lead
+TUSER is unpaired.
 
 A lead fault after the pairing leaves the lag frame paired. Its beats are corrected with the rows that
 had started before the fault, and rows not started count as zero and set ``ROW_MISSING``. Lag lines
@@ -861,9 +893,9 @@ registers, the outcome is as follows.
      - ordered by the edges in Frame sync
    * - Frame sync during a pixel reset
      - lost, and ``fsync_e`` stays low
-   * - Lead TUSER while rows of the previous frame are still due
-     - those rows continue on the cadence until row 0 of the new frame is due. Any not started then
-       are abandoned (``ROW_ABANDONED``), and the previous frame's fit is discarded. A misplaced TUSER
+   * - Lead TUSER while rows of an earlier frame are still due
+     - those rows continue on the cadence until row 0 of a later frame is due. Any not started then
+       are abandoned (``ROW_ABANDONED``), and that frame's fit is discarded. A misplaced TUSER
        abandons them at once. A TUSER with TLAST abandons them at once in releases 1.0 to 1.2, and in
        release 1.3 leaves them to be computed, since the frame it opens never has a row 0 due
    * - Lead beat other than a TUSER in the blanking after a whole frame
@@ -876,8 +908,9 @@ registers, the outcome is as follows.
        at the next lead TUSER. In release 1.3 the frame before it keeps its rows and its fit (Framing).
        In releases 1.0 to 1.2 it loses its rows not yet started and, if its fit has not ended, its fit
    * - TUSER and TLAST on one lag beat
-     - ``LAG_FAULT``. The lag frame takes the pairing of the current lead frame but no beat of it is
-       corrected, so a further lag TUSER before the next lead TUSER is unpaired (``LAG_UNPAIRED``).
+     - ``LAG_FAULT``, and no beat of the lag frame is corrected. In release 1.3 it takes no pairing.
+       In releases 1.0 to 1.2 it takes the pairing of the current lead frame, so a further lag TUSER
+       before the next lead TUSER is unpaired (``LAG_UNPAIRED``)
    * - Lead fault after a lag frame has paired with its frame
      - the lag frame stays paired. Rows started before the fault are used, the others count as zero
        and set ``ROW_MISSING``.

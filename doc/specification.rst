@@ -152,10 +152,12 @@ lines before the row is due. Rows start in order, so a late row delays the next.
 
 A row whose oldest input slot has been overwritten (bin row ``q+17`` has started) before it starts is
 abandoned and sets ``ROW_ABANDONED``. When a lead TUSER arrives, the rows of the old frame still due on
-the cadence carry on, and any of them not started when row 0 of the new frame is due is abandoned.
+the cadence carry on, and any of them not started when row 0 of a later frame is due is abandoned.
 When the lead frame faults, its remaining rows are abandoned and its fit is discarded, unless the fit
-window has closed (see Fit). A fault on a lead TUSER beat (a misplaced TUSER, or TUSER and TLAST on one
-beat) counts against the frame before it.
+window has closed (see Fit). In release 1.3 a misplaced TUSER counts against the frame in progress and
+a TUSER with TLAST on one beat against the frame that it opens, which never has a row 0 due, so the
+frame before it keeps its rows and its fit. Releases 1.0 to 1.2 count both against the frame before
+the TUSER beat.
 
 Row deadline
 ~~~~~~~~~~~~
@@ -225,8 +227,9 @@ A lead frame is whole once line 479 ends with no fault.
 Each lead TUSER steps a 2-bit frame number. A lag TUSER pairs the lag frame with the current lead frame
 if that frame has had no fault since its TUSER beat and has not been paired yet; otherwise the lag
 frame is unpaired, passes unchanged, and sets ``LAG_UNPAIRED``. A fault on the TUSER beat itself does
-not prevent pairing, so a lead frame whose TUSER beat carries TLAST pairs with the next lag TUSER,
-whose beats then find every row missing. Lead and lag faults set ``LEAD_FAULT`` and ``LAG_FAULT``.
+not prevent pairing, so a lead frame whose TUSER beat carries TLAST pairs with a lag TUSER before the
+next lead TUSER, whose beats then find every row missing. In release 1.3 a lag frame whose TUSER beat
+carries TLAST takes no pairing. Lead and lag faults set ``LEAD_FAULT`` and ``LAG_FAULT``.
 
 Frame boundary
 ~~~~~~~~~~~~~~
