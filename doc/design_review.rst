@@ -572,3 +572,121 @@ How each finding ended, with the run that shows it.
        (``signoff-007``).
    * - LP16
      - Latest pix_clk arrival 1.731 ns and skew 0.155 ns at the slow corner (``signoff-007``).
+
+ECO 2 review
+------------
+
+The outcome of release 1.3 (Interface, Gaps in the lag stream and Framing, as first written) and its
+ECO plan (Functional ECO 2) were read against the requirements and the plan before the RTL change was
+written, by a reviewer with no part in them. Cases were worked through at nominal timing from the lead
+TUSER of frame n, with layout figures from the sign-off run of release 1.2 (``signoff-007``). E1 to E13
+are the findings, most serious first; the cases found safe are listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Frame n whole, a lead TUSER with TLAST (frame x) at lead line 500, frame n+1 at 416,000. The
+       lag stream replays x at 457,600 as a lag TUSER with TLAST, which takes the pairing of the
+       current lead frame, n+1. Lag frame n+1's TUSER at 473,600 finds n+1 paired, so all of lag
+       frame n+1 leaves uncorrected. The fault still costs a whole frame, on the lag side.
+     - high
+     - A lag TUSER with TLAST takes no pairing and raises no ``LAG_UNPAIRED`` (Pairing), one
+       qualifier in the correction's pairing.
+     - the ``tuser_last`` run at nominal timing, lag frame n+1 corrected
+   * - E2
+     - The two ungated clock leaves beside the counter have 8 sinks, the fanout limit, and the
+       rule "a leaf with fewer than eight sinks" can put a new counter bit on a leaf behind the row
+       engine's window gate, where it stops counting while the window is idle.
+     - high
+     - Each new register takes an ungated ``pix_clk`` leaf with room, from the nearest register on
+       such a leaf, and the clock report is measured again.
+     - ECO run record, clock report, equivalence
+   * - E3
+     - At frame n+1's TUSER rows 115 to 119 of frame n and its fit are still running, a second lead
+       TUSER after x. No rule said that they survive it, and the rule on abandoned rows at a lead
+       TUSER spoke of "the previous frame", which is x.
+     - medium
+     - Rows of a frame go on until row 0 of a later frame is due, however many lead TUSERs come
+       between, and a fit is discarded only with a fault or an abandoned row of its frame (Framing,
+       Where requests meet, specification). The sequencer already does so and is unchanged.
+     - the ``tuser_last`` run, lag lines 458 to 479 of frame n and SCALE after its fit
+   * - E4
+     - With one limit of 65,535 cycles, a lag frame cut after line 437 and followed by a misplaced
+       lag TUSER on time loses beats 0 to 9 of the next line 0, which release 1.2 corrected. The
+       locked bench's commit run does this with 57,760 cycles and failed on the first ECO RTL.
+     - medium
+     - The limit is 8,192 idle cycles in lines 0 to 478 and between lines and 65,535 inside line
+       479, and acts only while the correction waits for a line other than line 0. A frame cut
+       inside line 479 is still not recovered at nominal timing, which Interface states.
+     - the locked ``commit`` run, the ``gaps`` run at 8,191, 8,192, 65,534 and 65,535
+   * - E5
+     - The new counter bits join chain 4, which grows to 1,710 flops against 1,704, against the
+       rule that chains of one clock differ by at most one flop and the length table.
+     - medium
+     - The new registers join the chain beside them, and Interface, Scan gives release 1.3's
+       lengths from a trace of the ECO's netlist.
+     - scan shift on the ECO's layout netlist
+   * - E6
+     - Tying the new scan enables to ``scan_en_w`` would add unbuffered branches of about 1.7 mm to
+       the port net and change its pin capacitance.
+     - medium
+     - Each new scan enable takes the enable net of the register beside it.
+     - ECO run record, views against release 1.2
+   * - E7
+     - The plan did not say which reset the new registers take. Without one, the upper counter bits
+       keep their value over a pixel reset and bring back a short limit.
+     - medium
+     - Each new register takes the reset net of the register beside it, chosen among the nets of
+       the reset's function.
+     - equivalence, four-state reset check
+   * - E8
+     - Random cone inputs find the counter's change in about 1 vector in 2,000, and nets cannot be
+       matched by name between a fresh synthesis and the layout netlist.
+     - medium
+     - The difference runs 4,096 vectors whose buses take biases from 0.2% to 99.8%, matches nets
+       by function, holds ``scan_en_w`` and ``scan_mode_w`` at 0, and equivalence proves the result.
+     - ``eco2-change-check``, equivalence of the ECO's netlist
+   * - E9
+     - The power estimate left out each register's own clock pin power, about 4.9 uW.
+     - low
+     - About 0.04 mW for the seven registers.
+     - the power check of the ECO's sign-off run
+   * - E10
+     - A copy of the frame fault's whole cone is about 40 gates, not five to ten.
+     - low
+     - The difference reuses every layout net of the same function, and the goals on cells come
+       from the difference itself.
+     - ECO run record
+   * - E11
+     - The frozen exceptions left out fill, the clock leaves that gain sinks and resized cells, and
+       "final database" could mean the route before release 1.1's pin stage.
+     - low
+     - The start is ``eco1.odb`` of release 1.2, and the exceptions are listed in the ECO's
+       configuration.
+     - the frozen check of the ECO's sign-off run
+   * - E12
+     - The window's edges have 2 and 5 cycles of margin, inside the 8 cycles of uncertainty first
+       stated for a column read.
+     - low
+     - The uncertainty is 2 cycles.
+     - Interface, Gaps in the lag stream
+   * - E13
+     - The specification kept release 1.2's rule for a fault on a lead TUSER beat.
+     - low
+     - The specification and Functional ECO 2 are updated.
+     - this document
+
+Cases worked through without a fault: the gap figures of Interface against the rules of Stray rows
+(1,022, 1,023 and 1,611 cycles at every position, the gap bounds 3,992, 3,996 and 35,992, the
+overwrite times 4,646 and 35,846, beats 320 to 330); a misplaced lead TUSER with TLAST; a TUSER with
+TLAST after a faulty frame; a commit armed before frame x, which loads at row 0 of frame n+1; frame
+sync ordering and ``LEAD_FAULT``; each reset alone in a lag gap and in the count; the lockup latches;
+the setup slack of the changed paths in release 1.2's layout (at least 2.33 ns at the timeout's
+registers and 5.30 ns at the counter).

@@ -1,0 +1,512 @@
+source flow/settings.tcl
+source flow/clocks.tcl
+
+set start_db [env_or ECO_START build/slc_lp/eco1.odb]
+set change_file [env_or ECO_CHANGE eco/eco2_netlist.tcl]
+set eco eco2
+set reports $build_dir/reports
+file mkdir $reports
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $start_db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# the start: every cell with its master and place, and every signal net with its wiring
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+puts "eco: start [file tail $start_db], [dict size $before] cells"
+
+# netlist change, as the generated change list gives it
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc change_net {name} {
+  if {$name eq "CONST0" || $name eq "CONST1"} {
+    error "eco: a constant input must come from a tie cell in the change list"
+  }
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    lappend ::new_nets $name
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+set new_nets {}
+set added {}
+set removed {}
+set rewired {}
+set touched {}
+
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc eco_remove {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  lappend ::removed $name
+}
+
+proc eco_add {name master pins} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell [string map {[ \\[ ] \\]} $name]]
+  foreach {pin net_name} $pins {
+    set net [change_net $net_name]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::added $inst
+  return $inst
+}
+
+proc eco_rewire {name pin net_name} {
+  set iterm [[find_inst $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [change_net $net_name]
+  $iterm connect $net
+  touch $net
+  lappend ::rewired "$name/$pin"
+}
+
+# a new register: D from the change list, the other pins from the layout beside it
+set registers {}
+proc eco_register {name master d_net reset_nets} {
+  set inst [eco_add $name [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master] [list D $d_net]]
+  lappend ::registers [list $inst $reset_nets]
+  return $inst
+}
+
+# decaps count as fill for the removal, so they are put back in their places afterwards
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[string match *decap* [[$inst getMaster] getName]]} {
+    lappend decaps [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+source $change_file
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: change list [file tail $change_file]: [llength $added] cells added, [llength $removed] removed, [llength $rewired] pins rewired, [llength $new_nets] nets new"
+
+# each new cell at the mean place of the cells that its nets reach, before legalization
+proc mean_place {inst} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$cell getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# cells are placed from those whose neighbours are already placed outwards
+set unplaced $added
+for {set round 0} {$round < 20 && [llength $unplaced] > 0} {incr round} {
+  set left {}
+  foreach inst $unplaced {
+    set place [mean_place $inst]
+    if {$place eq {}} {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if {[llength $unplaced] > 0} {
+  error "eco: [llength $unplaced] new cells reach no placed cell"
+}
+
+# new registers: the clock leaf, scan enable and reset of the nearest register on an ungated leaf
+# of pix_clk with room for one more sink, and a place in the scan chain after that register
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set max_leaf_sinks 8
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && [dict exists $before [$inst getName]]} {
+    lappend flops $inst
+  }
+}
+foreach item $registers {
+  lassign $item inst reset_nets
+  set best ""
+  set best_distance 0
+  foreach flop $flops {
+    set clock [[$flop findITerm CLK] getNet]
+    if {![string match clknet_leaf_*_pix_clk [$clock getName]] || [leaf_sinks $clock] >= $max_leaf_sinks} {
+      continue
+    }
+    if {[[[$flop findITerm RESET_B] getNet] getName] ni $reset_nets} {
+      continue
+    }
+    set successor 0
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set successor 1
+      }
+    }
+    if {!$successor} {
+      continue
+    }
+    # a register of the same unit is preferred within four times the distance
+    set d [distance $inst $flop]
+    if {[lindex [split [$flop getName] .] 0] eq [lindex [split [$inst getName] .] 0]} {
+      set d [expr {$d / 4}]
+    }
+    if {$best eq "" || $d < $best_distance} {
+      set best $flop
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no register with a free clock leaf and the reset of [$inst getName]"
+  }
+  set clock [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  [$inst findITerm RESET_B] connect [[$best findITerm RESET_B] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set chain [[$best findITerm Q] getNet]
+  set next ""
+  foreach iterm [$chain getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set next $iterm
+    }
+  }
+  if {$next eq ""} {
+    error "eco: [$best getName] has no scan successor"
+  }
+  [$inst findITerm SCD] connect $chain
+  $next disconnect
+  $next connect [[$inst findITerm Q] getNet]
+  foreach pin {CLK RESET_B SCE SCD Q} {
+    touch [[$inst findITerm $pin] getNet]
+  }
+  $inst setLocation {*}[$best getLocation]
+  puts [format "eco: %s beside %s (%.1f um), clock %s with %d sinks, before %s in the chain" [$inst getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}] [$clock getName] [leaf_sinks $clock] \
+    [[$next getInst] getName]]
+}
+
+# repair on the changed nets: slew, load and fanout where the new cells left a miss, then setup and
+# hold on the paths that still miss. Existing cells may be resized or buffered only on those paths
+# every cell and net that the change did not touch is held, so that repair acts on the changed nets
+# and their drivers alone
+set held_insts {}
+set held_nets {}
+set drivers {}
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    lappend held_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+    lappend held_nets $net
+  }
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $held_insts] cells and [llength $held_nets] nets held for repair"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts [format "eco: placed and repaired, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# legalize the new cells with every other cell fixed
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach item $locked {
+  lassign $item inst status
+  $inst setPlacementStatus $status
+}
+set locked [lmap item $locked {lindex $item 0}]
+check_placement
+set moved 0
+foreach inst $locked {
+  lassign [dict get $before [$inst getName]] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    incr moved
+  }
+}
+puts "eco: [llength $locked] cells kept, $moved of them moved"
+
+# timing of the changed layout on its global routes
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slacks $reports/9_${eco}_groute.rpt
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: global route, setup %.3f ns, hold %.3f ns, %d nets routed again" $setup $hold [dict size $touched]]
+
+# repair only where the change left a miss, on the changed paths
+if {$setup < 0 || $hold < 0} {
+  global_route -start_incremental
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -setup
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        touch $net
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "eco: after repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# the output pins stand back from the notch edge while the router works, by what the pin stage of
+# release 1.1 drew out, since the router counts a pin on the outline as a short against the outside
+# of the L; they are drawn out again after it
+set pin_table [open [file dirname $start_db]/reports/9_eco1_pins.rpt]
+gets $pin_table
+set drawn {}
+while {[gets $pin_table line] >= 0} {
+  lassign $line name edge layer gap
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  lappend drawn [list $bpin $layer $x0 $y0 $x1 $y1]
+  set step [expr {round($gap * $dbu)}]
+  if {$edge eq "upper"} {
+    set y0 [expr {$y0 + $step}]
+  } else {
+    set x0 [expr {$x0 + $step}]
+  }
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+}
+close $pin_table
+
+# decaps back in their places, then fill, supplies and detailed routing of the changed nets
+set restored 0
+foreach item $decaps {
+  lassign $item name master x y orient
+  if {[$block findInst $name] eq "NULL"} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco: [llength $decaps] decaps, $restored of them put back"
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/9_${eco}_drc.rpt -droute_time_limit $route_time_limit
+foreach item $drawn {
+  lassign $item bpin layer x0 y0 x1 y1
+  odb::dbBox_destroy [lindex [$bpin getBoxes] 0]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+}
+puts "eco: [llength $drawn] output pins drawn out to the notch edges again"
+set antenna_violations [check_antennas -report_file $reports/9_${eco}_antennas.rpt]
+set violations [open $reports/9_${eco}_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $violations]] router violations, $antenna_violations antenna violations"
+close $violations
+
+# what changed against the start
+set report [open $reports/9_${eco}_cells.rpt w]
+set counts [dict create added 0 removed 0 moved 0 resized 0]
+set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set now $name 1
+  if {[string match sg13g2_fill_* $master]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    puts $report "added $name $master [$inst getLocation]"
+    continue
+  }
+  lassign [dict get $before $name] old_master x y orient
+  if {$old_master ne $master} {
+    dict incr counts resized
+    puts $report "resized $name $old_master $master"
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    dict incr counts moved
+    puts $report "moved $name ($x $y) to ([join [$inst getLocation]])"
+  }
+}
+dict for {name info} $before {
+  if {![dict exists $now $name] && ![string match sg13g2_fill_* [lindex $info 0]]} {
+    dict incr counts removed
+    puts $report "removed $name [lindex $info 0]"
+  }
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $report "rerouted $name"
+}
+close $report
+puts "eco: cells [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved, [dict get $counts resized] resized; [dict size $touched] nets routed again"
+
+write_db $build_dir/$eco.odb
+write_def $build_dir/$eco.def
+write_verilog -remove_cells $fill_cells $build_dir/$eco.v
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/$eco.spef
+read_spef $build_dir/$eco.spef
+report_corner_slacks $reports/9_$eco.rpt
+report_worst_slack -max >> $reports/9_$eco.rpt
+report_tns -max >> $reports/9_$eco.rpt
+report_worst_slack -min >> $reports/9_$eco.rpt
+report_tns -min >> $reports/9_$eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/9_$eco.rpt
+puts [format "eco: extracted, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
