@@ -127,3 +127,33 @@ eco2-bench-seen-to-fail: $(ECO2_TB)
 .PHONY: eco2-judge
 eco2-judge:
 	$(call eco2_runs,$(ECO2_JUDGE_DIR),$(ECO2_JUDGE_RUN),$(ECO2_JUDGE_EXPECTED))
+
+# the seven locked runs of release 1.2's design list, with the locked bench on the ECO's RTL list; the
+# list's own file entries are replaced by the patched copy, and each run is judged as the bench rule does
+ECO2_LOCKED_DIR := $(ECO2_BENCH_DIR)/locked
+ECO2_LOCKED_JSON := $(ECO2_LOCKED_DIR)/slc_eco2.json
+
+.PHONY: bench-eco2-locked
+bench-eco2-locked: eco2-rtl
+	rm -rf $(ECO2_LOCKED_DIR)
+	mkdir -p $(ECO2_LOCKED_DIR)
+	jq --rawfile files $(ECO2_RTL_LIST) '.files = ($$files | split("\n") | map(select(length > 0)))' \
+	  designs/slc_lp.json > $(ECO2_LOCKED_JSON)
+	taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j 3 +define+FUNCTIONAL \
+	  --Mdir $(ECO2_LOCKED_DIR)/obj -o bench --top-module $$(jq -r .bench.top $(ECO2_LOCKED_JSON)) \
+	  $(CELL_MODELS) $(SRAM_MODELS) $$(jq -r '.files[], .bench.files[]' $(ECO2_LOCKED_JSON)) \
+	  > $(ECO2_LOCKED_DIR)/build.log 2>&1
+	period=$$(jq -r '.clocks[0].period_ns' $(ECO2_LOCKED_JSON)); \
+	failed=0; passed=0; \
+	while read -r plusargs; do \
+	  log=$(ECO2_LOCKED_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
+	  taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_BENCH_TIMEOUT) $(ECO2_LOCKED_DIR)/obj/bench $$plusargs \
+	    +period_ns=$$period > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$plusargs"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	done < <(jq -r '.bench.plusargs[]' $(ECO2_LOCKED_JSON)); \
+	echo "locked runs on $(ECO2_RTL_LIST): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $$(jq '.bench.plusargs | length' $(ECO2_LOCKED_JSON))
