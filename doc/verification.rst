@@ -111,80 +111,116 @@ Release 1.3 keeps the locked bench and adds two runs in a patched copy of it. ``
 applied by ``make eco2-tb`` to ``build/eco2/tb/slc_tb.sv``, and the seven runs above are unchanged in
 it. The runs follow the interface description (Gaps in the lag stream, Framing, Pairing, Output stream,
 Fit and readback). Each run first streams a whole lead frame on 700-cycle lines, which starts every
-row when it falls due and gives the fitted scale that makes the later stray maps nonzero.
+row when it falls due and gives the fitted scale that makes the later stray maps nonzero. Every lag beat
+is checked against the rows that the interface leaves in the correction buffer.
 
 ==============  =============================  ===========================================================
 Run             Plusargs                       What it drives and checks
 ==============  =============================  ===========================================================
-``gaps``        ``+test=gaps``                 Lag frame 1 has gaps of 1,022, 1,023 and 1,611 cycles after
-                                               the TUSER beat, before beat 320, before a TLAST and between
-                                               two lines, and three of them in line 479, every later line
-                                               starting on time or four idle cycles after the TLAST before
-                                               it. Every beat must be corrected, and STATUS must show no
-                                               ``ROW_MISSING`` after them. A gap of 65,535 cycles in line
-                                               479 follows, with the lead stream stopped for as long so
-                                               that row 119 stays in the buffer. Lag frame 2 has gaps of
-                                               65,535 cycles after beat 320 of line 0, before beat 320,
-                                               before a TLAST and between two lines, and one of 65,534
-                                               cycles, each with the lead stream stopped alike. After a gap
-                                               of 65,535 cycles the rest of the line (or the next line)
-                                               must leave unchanged with ``ROW_MISSING`` and the next line
-                                               must be corrected, and after 65,534 cycles every beat is
-                                               corrected. A gap of 5,000 cycles between lines 101 and 102
-                                               must leave beats 0 to 5 of line 102 corrected, row 25 as
-                                               zero from column 2 on and in lines 103 to 105, and a gap of
-                                               40,000 cycles before beat 320 of line 479 must correct beats
-                                               320 to 325, take column 82 as zero from beat 326 and leave
-                                               the data unchanged from beat 330, while lead frame 3
-                                               overwrites row 119
+``gaps``        ``+test=gaps``                 Lag frame 1 has gaps of 1,022, 1,023 and 1,611 cycles before
+                                               beat 320, before a TLAST and between two lines, gaps of
+                                               8,191 cycles after the TUSER beat, before beat 320, before a
+                                               TLAST and between two lines, and gaps of 1,022, 1,023, 1,611
+                                               and 65,534 cycles in line 479. Every beat must be corrected
+                                               and STATUS must show no ``ROW_MISSING``. A gap of 65,535
+                                               cycles before beat 400 of line 479 follows, and the rest of
+                                               the line must leave unchanged with ``ROW_MISSING``. Frame A
+                                               is then cut short, with a gap of 1,611 cycles after the lag
+                                               TUSER beat, and lag frame B starts 8,202 cycles after the
+                                               last beat of lag A. Its line 0 must be corrected from beat
+                                               0. Lag
+                                               frame 2 has gaps of 8,192 cycles after the TUSER beat, before
+                                               beat 320 and before a TLAST, after which the rest of the
+                                               line must leave unchanged, and between two lines, after
+                                               which the whole next line must. A gap of 5,000 cycles
+                                               between lines 101 and 102 must leave beats 0 to 5 of line
+                                               102 corrected, row 25 as zero from column 2 on and in lines
+                                               103 to 105, and a gap of 40,000 cycles before beat 320 of
+                                               line 479 must correct beats 320 to 325, take column 82 as
+                                               zero from beat 326 and leave the data unchanged from beat
+                                               330, while lead frame 3 overwrites row 119. Frame 4 is cut
+                                               short like frame A, and lag frame 5 starts 8,201 cycles after
+                                               the last beat of lag 4. Its beats 0 to 9 must read columns
+                                               0 and 1 as zero
 ``tuser_last``  ``+test=tuser_last``           Lead frame 1 is whole, a commit is armed during it, and a
-                ``+cases=tests/eco2``          lead TUSER with TLAST (frame x) follows in line 481 while its
-                                               rows 105 to 119 are due and lag frame 1 runs. Lag frame 1
-                                               must be corrected to its end, SCALE must read the scale
-                                               fitted on frame 1 with only ``LEAD_FAULT`` set, the next lag
-                                               frame pairs with frame x and leaves unchanged, the commit
-                                               must stay armed and load at row 0 of frame 2, and lag lines
-                                               0 to 99 of frame 2 must be corrected with the new taps and
-                                               the scale of frame 1. Frame 2 ends in a short line and is
-                                               followed by the same beat, and frame 3 ends in a misplaced
-                                               TUSER with TLAST in line 172, after which lag frame 3 must
-                                               take rows 28 and up as zero. SCALE must keep the scale of
-                                               frame 1, and no lag frame may be unpaired
+                ``+cases=tests/eco2``          lead TUSER with TLAST (frame x) follows in line 481 while
+                                               its rows 105 to 119 are due. Frame 2 starts 416,000 cycles
+                                               after frame 1, and the lag stream replays every lead beat 72
+                                               lines later, frame x as a lag TUSER with TLAST. Lag frame 1
+                                               must be corrected to its end, lines 418 to 479 included.
+                                               SCALE must read the scale fitted on frame 1 after its fit,
+                                               the commit must stay armed through the TUSER of frame x and
+                                               load at row 0 of frame 2, and the whole lag frame 2 must be
+                                               corrected with the new taps and the scale of frame 1.
+                                               Frame 3 ends in a short line in line 172 and the same beat
+                                               follows in line 174, and lag frame 4 must pair with frame 4.
+                                               Frame 4 ends in a misplaced TUSER with TLAST in line 172,
+                                               and lag frames 3 and 4 must take rows 28 and up as zero.
+                                               STATUS must never show ``LAG_UNPAIRED``
 ==============  =============================  ===========================================================
 
-Lines 106 to 124 of lag frame 2, which start between 4,216 and 1,408 cycles late after the gap of 5,000
-cycles and read rows on both sides of their overwrite, are checked for TVALID, TUSER and TLAST only.
-Each lag frame that a bench frame cuts short is followed by the next lag TUSER at least 65,545 cycles
-after its last beat, so that its line 0 is corrected from beat 0. The case ``tuser_last`` in
-``tests/eco2`` has lead faults in frames 1 (the TUSER with TLAST, whose fit stands), 2 and 3. Its
-expected files come from the model patched with ``eco/eco2_model.patch`` (``make eco2-cases``, checked
-by ``make eco2-cases-check``), and ``gaps`` takes ``stray`` from ``tests/cases``.
+Frame timing is shortened in three places to keep both runs near 11 s, besides the first frame on
+700-cycle lines. In ``gaps`` frames A, B and 4 are cut short, each a lead frame of 76 lines that the
+next lead TUSER faults after its rows 0 to 3 have started, and a lag frame that stops after line 65
+(line 60 for lag frame B, so that lag frame 2 at nominal timing finds its line 0). Lead frame 3 of
+``gaps`` has 76 lines and no lag frame, because after a gap of 40,000 cycles in line 479 no lag frame
+can start within the window of Stray rows. In ``tuser_last`` frame 4 starts in line 188 of the faulty
+frame 3. The case of the Framing table (frames 1, x and 2) runs at nominal timing. For each gap of
+8,191 cycles or more the lead stream stops in the same cycle and for as long, so that the rows stay in
+the buffer. Lines 106 to 124 of lag frame 2 in ``gaps``, which start up to 4,840 cycles late after the
+gap of 5,000 cycles and read rows on both sides of their overwrite, are checked for TVALID, TUSER and
+TLAST only. ``gaps`` clears ``CTRL.FIT_EN`` during frame 2, so that frames 4 and 5 keep the map of
+frame 2, and takes ``stray`` from ``tests/cases``. The case
+``tuser_last`` in ``tests/eco2`` has lead faults in frames 1 (the TUSER with TLAST, whose fit stands),
+3 and 4. Its expected files come from the model patched with ``eco/eco2_model.patch`` (``make
+eco2-cases``, checked by ``make eco2-cases-check``).
 
 ``make bench-eco2-new`` builds the patched bench in the sign-off simulator on ``ECO2_BENCH_RTL``
 (default ``build/eco2/rtl/slc_eco2.f``) and runs both runs, and ``make bench-eco2-netlist`` runs them
 in the four-state simulator on ``ECO2_BENCH_NETLIST`` with the kit's cell models. ``make
 eco2-bench-seen-to-fail`` passes only when both runs end with ``BENCH FAIL`` on release 1.2's RTL and
-on its layout netlist. The two runs simulate about 22 ms of pixel time together (13 ms in ``gaps``) and
-take about 13 s in the sign-off simulator.
+on its layout netlist. ``make bench-eco2-locked`` runs the seven locked runs of the low-power design
+list with the locked bench on the ECO's RTL list. In ``make bench-eco2-new`` ``gaps`` simulates
+13.4 ms of pixel time up to its failure in 5.6 s, and ``tuser_last`` 12.2 ms in 5.3 s.
 
 =======================  ==========================================================================
 Design                   Result
 =======================  ==========================================================================
-release 1.2, RTL         ``gaps`` fails at pixel cycle 399,757, beat 1 of lag line 0 after the gap of
-                         1,611 cycles left unchanged; ``tuser_last`` fails at 732,545, lag line 418,
-                         which reads the abandoned row 105 as zero
+release 1.2, RTL         ``gaps`` fails at pixel cycle 406,337, beat 1 of lag line 0 of frame 1 left
+                         unchanged after the gap of 8,191 cycles. ``tuser_last`` fails at 732,545,
+                         beat 0 of lag line 418 of frame 1, which reads the abandoned row 105 as zero
 release 1.2, netlist     the same failures at the same cycles
-release 1.3, RTL         both pass. Six locked runs pass, with the patched bench and with the locked
-                         one, and ``commit`` fails
+release 1.3, RTL         ``tuser_last`` passes. ``gaps`` passes every check up to lag frame 5 and fails
+                         at pixel cycle 1,669,666, beat 0 of its line 0 (see below). Five locked runs
+                         pass, and ``registers`` and ``resets`` fail (see below)
 release 1.3, netlist     not run, since the ECO's layout netlist was not yet built
 =======================  ==========================================================================
 
-The locked ``commit`` run fails on release 1.3's RTL. Its probe frames cut the lag frame short after
-line 3 and start the next lag TUSER 57,760 cycles after the last beat, less than the 65,545 cycles
-after which the interface description (Gaps in the lag stream) lets line 0 be corrected from beat 0.
-Beats 0 to 9 of that line therefore read columns 0 and 1 as zero, and the probe with both enables set
-matches neither tap set from beat 6 of lag line 0 on (pixel cycle 597,751). The RTL does what the
-description states, and the locked run expects the behaviour of release 1.2.
+``gaps`` fails on release 1.3's RTL where the interface description (Gaps in the lag stream) requires
+beats 0 to 9 of line 0 to read columns 0 and 1 as zero, because the lag TUSER comes 8,201 cycles after
+the last beat of the cut frame, less than 8,202. The RTL corrects these beats with both columns
+(``out b660ca4f, expected b1e0c568`` on beat 0). With ``+diagnose`` the run shows exactly beats 0 to 9
+of that line wrong, and its last STATUS check passes. A scratch copy of the bench with the distance
+made a plusarg shows that the RTL recovers from 8,199 cycles on, and that below that it does not always
+read both columns as zero either.
+
+===============================  ===========================================================
+Cycles from the last beat        Line 0 of the next lag frame on release 1.3's RTL
+===============================  ===========================================================
+6,000, 8,150, 8,192, 8,193       beats 4 and 5 corrected with part of the stray map
+8,194                            beats 4 to 8 at least corrected with part of the stray map
+7,000, 8,100, 8,190, 8,191       beats 0 to 9 read columns 0 and 1 as zero, as specified
+8,196 to 8,198                   beats 0 to 9 read columns 0 and 1 as zero, as specified
+8,199 to 8,203                   corrected from beat 0
+===============================  ===========================================================
+
+The locked ``registers`` and ``resets`` runs fail on release 1.3's RTL at their check "STATUS after
+framing faults", which reads 0x30 where they expect 0x70. They raise ``LAG_UNPAIRED`` with a single lag
+beat that carries TUSER and TLAST, which in release 1.3 takes no pairing and raises no ``LAG_UNPAIRED``
+(Pairing). The RTL does what the description states, and the locked runs expect release 1.2. In a
+scratch copy of the locked bench in which only that lag beat becomes a line of two beats (TUSER on beat
+0, TLAST on beat 1) both runs pass. The locked ``commit`` run, whose probe frames start the next lag
+TUSER 57,760 cycles after a cut lag frame, passes now that recovery takes 8,202 cycles.
 
 Array test top
 --------------
