@@ -205,15 +205,16 @@ acts while the correction already waits for line 0: after line 479, after a lag 
 unpaired line.
 
 A lag frame that is cut short and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected
-from beat 0 when that TUSER comes at least 8,202 cycles after the last beat, or 65,545 cycles when the
-frame was cut inside its line 479. Otherwise beats 0 to 9 of that line read columns 0 and 1 as zero
-and set ``ROW_MISSING``. At nominal frame timing a frame cut in lines 0 to 478 is recovered, and one
-cut inside line 479 is not.
+from beat 0 when that TUSER comes at least 8,199 cycles after the last beat, or 65,542 cycles when the
+frame was cut inside its line 479. With an earlier TUSER the data of beats 0 to 9 of that line are not
+defined, as for a line that starts with too few idle cycles (Output stream), and the later beats are
+corrected. At nominal frame timing a frame cut in lines 0 to 478 is recovered, and one cut inside line
+479 is not.
 
-Releases 1.0 to 1.2 apply a limit of 1,023 idle cycles in every line, with recovery from 1,033, so a
+Releases 1.0 to 1.2 apply a limit of 1,023 idle cycles in every line, with recovery from 1,030, so a
 gap of 1,023 cycles or more costs the rest of its line, or the next line, even inside the window. They
-also apply it after line 479, where it starts the prefetch of line 0 again, and a lag TUSER within 10
-cycles after that reads beats 0 to 9 of its line 0 as zero.
+also apply it after line 479, where it starts the prefetch of line 0 again, and a lag TUSER within 7
+cycles after that has beats 0 to 9 of its line 0 not defined.
 
 The cases below assume a paired frame with ``CTRL.CORR_EN`` set, a lead stream at nominal timing and a
 lag line that started on time before the gap. Mid-line is beat 320, and "before a TLAST" is the gap
@@ -412,8 +413,8 @@ the lag frame reads every row as missing: its data leave unchanged and, while ``
 it sets ``ROW_MISSING``.
 
 A lag frame whose TUSER beat carries TLAST is closed at once and none of its beats is corrected. In
-release 1.3 it takes no pairing and raises no ``LAG_UNPAIRED``, so the next lag TUSER still finds the
-current lead frame. This keeps the lag replay of a lead frame closed at its TUSER beat from taking the
+release 1.3 it takes no pairing, so the next lag TUSER still finds the current lead frame. Like any lag
+TUSER it sets ``LAG_UNPAIRED`` when it finds no lead frame that can be paired. This keeps the lag replay of a lead frame closed at its TUSER beat from taking the
 pairing of the lead frame after it, which comes within 72 lines. Releases 1.0 to 1.2 let such a lag
 frame take the pairing of the current lead frame, so that a further lag TUSER before the next lead
 TUSER is unpaired.
@@ -908,7 +909,8 @@ registers, the outcome is as follows.
        at the next lead TUSER. In release 1.3 the frame before it keeps its rows and its fit (Framing).
        In releases 1.0 to 1.2 it loses its rows not yet started and, if its fit has not ended, its fit
    * - TUSER and TLAST on one lag beat
-     - ``LAG_FAULT``, and no beat of the lag frame is corrected. In release 1.3 it takes no pairing.
+     - ``LAG_FAULT``, and no beat of the lag frame is corrected. In release 1.3 it takes no pairing,
+       and sets ``LAG_UNPAIRED`` only when no lead frame can be paired.
        In releases 1.0 to 1.2 it takes the pairing of the current lead frame, so a further lag TUSER
        before the next lead TUSER is unpaired (``LAG_UNPAIRED``)
    * - Lead fault after a lag frame has paired with its frame

@@ -47,7 +47,7 @@ proc change_net {name} {
   }
   set net [find_net $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [string map {[ \\[ ] \\]} $name]]
     lappend ::new_nets $name
   }
   return $net
@@ -310,6 +310,22 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 puts [format "eco: placed and repaired, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# repair may shift a kept cell by a site to make room; every kept cell goes back to its place, and
+# the legalizer finds room for the new ones around them
+set returned 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
+  }
+}
+puts "eco: $returned kept cells put back after repair"
 
 # legalize the new cells with every other cell fixed
 set locked {}

@@ -67,7 +67,7 @@
        lag_unpaired <= 1'b0;
      end else begin
 -      lag_unpaired <= frame_start & ~pair_now;
-+      lag_unpaired <= frame_start & ~beat_last & ~pair_free;
++      lag_unpaired <= frame_start & ~pair_free;
        if (lead_frame_start) begin
          lead_paired <= 1'b0;
        end else if (frame_start & pair_now) begin

@@ -59,3 +59,70 @@ build/slc_lp/eco1.odb:
 $(ECO2_DB): $(call hashed,eco/eco2.tcl $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
 	$(ECO2_RUN) eco/eco2.tcl > $(ECO2_LAYOUT_DIR)/9_eco2.log 2>&1
 	grep '^eco:' $(ECO2_LAYOUT_DIR)/9_eco2.log
+
+# the ECO's GDS, streamed as release 1.2's, and its notch and route checks
+ECO2_GDS := $(ECO2_LAYOUT_DIR)/eco2.gds
+
+eco2-gds: $(ECO2_GDS)
+
+$(ECO2_GDS): $(call hashed,flow/gds.py) $(ECO2_DB)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO2_LAYOUT_DIR)/eco2.def --top slc --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
+	  --out $@ > $(ECO2_LAYOUT_DIR)/9_eco2_gds.log 2>&1
+
+.PHONY: eco2-route-check eco2-notch-check
+
+eco2-route-check: $(ECO2_DB)
+	$(PYTHON) scripts/check_route.py --level slc_eco2 --drc $(ECO2_LAYOUT_DIR)/reports/9_eco2_drc.rpt \
+	  --slack $(ECO2_LAYOUT_DIR)/reports/9_eco2.rpt --pending signoff/pending
+
+eco2-notch-check: $(ECO2_GDS)
+	$(PYTHON_EXE) scripts/check_notch.py $(ECO2_GDS) --def $(ECO2_LAYOUT_DIR)/eco2.def --pins 'out_*' \
+	  --map $(PLATFORM_DIR)/sg13g2.map
+
+# equivalence: the patched RTL's netlist against the patched RTL, the ECO's layout netlist against
+# that netlist, with the scan outputs off both sides, and release 1.2's layout netlist against the
+# patched netlist, which must differ with a counterexample and not end without an answer
+.PHONY: eco2-equivalence eco2-equivalence-layout eco2-equivalence-release
+
+eco2-equivalence: eco2-synth
+	$(MAKE) equivalence RTL_LIST=$(ECO2_RTL_LIST) SYNTH_DIR=$(ECO2_SYNTH_DIR) EQ_DIR=build/eq_eco2
+
+ECO2_EQ_LAYOUT_DIR := build/eq_layout_eco2
+
+eco2-equivalence-layout: $(ECO2_DB) eco2-synth
+	rm -rf $(ECO2_EQ_LAYOUT_DIR)
+	mkdir -p $(ECO2_EQ_LAYOUT_DIR)/in
+	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(ECO2_LAYOUT_DIR)/eco2.v > $(ECO2_EQ_LAYOUT_DIR)/in/$(TOP).v
+	cp $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_EQ_LAYOUT_DIR)/in/synth.v
+	$(call equiv_netlist_reference,$(TOP),$(ECO2_EQ_LAYOUT_DIR)/in/synth.v,$(ECO2_EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
+	$(call equiv_job_netlists,$(TOP),$(ECO2_EQ_LAYOUT_DIR)/$(TOP).job)
+	$(call equivalence,$(ECO2_EQ_LAYOUT_DIR),$(ECO2_EQ_LAYOUT_DIR)/$(TOP).job)
+
+ECO2_EQ_RELEASE_DIR := build/eq_release_eco2
+
+eco2-equivalence-release: eco2-synth
+	rm -rf $(ECO2_EQ_RELEASE_DIR)
+	mkdir -p $(ECO2_EQ_RELEASE_DIR)/in
+	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(LP_DIR)/eco1.v > $(ECO2_EQ_RELEASE_DIR)/in/$(TOP).v
+	cp $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_EQ_RELEASE_DIR)/in/synth.v
+	$(call equiv_netlist_reference,$(TOP),$(ECO2_EQ_RELEASE_DIR)/in/synth.v,$(ECO2_EQ_RELEASE_DIR)/in/ref.v,scan_out_e)
+	$(call equiv_job_netlists,$(TOP),$(ECO2_EQ_RELEASE_DIR)/$(TOP).job)
+	status=0; ($(call equivalence,$(ECO2_EQ_RELEASE_DIR),$(ECO2_EQ_RELEASE_DIR)/$(TOP).job)) > $(ECO2_EQ_RELEASE_DIR)/run.log 2>&1 || status=$$?; \
+	tail -n 20 $(ECO2_EQ_RELEASE_DIR)/run.log; \
+	if [ $$status -ne 1 ]; then echo "release 1.2 against the ECO: exit $$status, not a difference with a counterexample"; exit 1; fi; \
+	echo "release 1.2 differs from the ECO's netlist (exit 1), as it must"
+
+# the ECO's sign-off level: release 1.2's rules with the ECO's folders. The floorplan check reads
+# release 1.2's placement, which the ECO keeps
+ECO2_VARS = RTL_LIST=$(ECO2_RTL_LIST) SYNTH_DIR=$(ECO2_SYNTH_DIR) NETLIST=$(ECO2_SYNTH_DIR)/$(TOP).v \
+            FLOW_DIR=$(ECO2_LAYOUT_DIR) BUILD_DIR=$(ECO2_LAYOUT_DIR) FLOW_VARIANT=lp DESIGN_JSON=designs/slc_eco2.json
+OWN_CHECKS_slc_eco2 := scan-shift reset-xcheck clock-report eco2-floorplan-check eco2-notch-check eco2-route-check \
+                       eco2-equivalence-layout views-check
+OWN_SETTINGS_slc_eco2 = $(ECO2_VARS) $(CLOCK_BOUNDS) LAYOUT=eco2 SCAN_DIR=build/scan/eco2 CLOCK_DIR=build/clocks/eco2 \
+                        CLOCK_LAYOUT=eco2 CLOCK_SIGNOFF_NAME=slc_eco2 PAIR_VARIANT=eco2
+LEVEL_INPUTS_slc_eco2 := eco2-rtl eco2-tb eco2-model eco2-synth eco2-gds
+
+.PHONY: eco2-floorplan-check
+eco2-floorplan-check:
+	$(MAKE) check_floorplan $(LP_VARS)

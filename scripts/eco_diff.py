@@ -495,8 +495,9 @@ def main():
     new_registers = sorted({p.split("/")[0] for p in added})
     for register in new_registers:
         master, connections = new.instances[register]
-        outputs = {pin: f"{options.prefix}{net}" for pin, net in connections.items()
-                   if cells[master]["pins"][pin][0] == "output"}
+        # a register's output keeps the patched netlist's name, which equivalence pairs it by
+        outputs = {pin: (net if net not in old.driver and net not in old.loads else f"{options.prefix}{net}")
+                   for pin, net in connections.items() if cells[master]["pins"][pin][0] == "output"}
         for pin, net in connections.items():
             if pin in outputs:
                 patch.built[net] = outputs[pin]

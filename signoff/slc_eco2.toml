@@ -1,0 +1,59 @@
+include = ["signoff/slc_eco2.limits.toml", "signoff/slc_macro.toml"]
+design = "designs/slc_eco2.json"
+
+# release 1.3: release 1.2's routed database with the functional ECO of eco/eco2.tcl. Its RTL and bench
+# are patched copies that make writes into build/eco2; the logic checks read the patched RTL's netlist
+[files]
+synth = "build/synth_eco2/slc.v"
+def = "build/slc_eco2/eco2.def"
+gds = "build/slc_eco2/eco2.gds"
+
+[decks]
+extra_rules = false
+
+# release 1.2's signed-off layout: the chip keeps its ports, pins, outline and clock tree. The new
+# registers are the clock tree's only new sinks; every kept cell stays where it was, which the goal
+# on moved cells holds, since the frozen placement item would also count the removed gates
+[frozen]
+start = "build/slc_lp/eco1.def"
+keep = ["ports", "pin_order", "outline", "pins", "clock_tree"]
+except = ["u_correction.idle_count[10]$_DFFE_PN0P_", "u_correction.idle_count[11]$_DFFE_PN0P_",
+          "u_correction.idle_count[12]$_DFFE_PN0P_", "u_correction.idle_count[13]$_DFFE_PN0P_",
+          "u_correction.idle_count[14]$_DFFE_PN0P_", "u_correction.idle_count[15]$_DFFE_PN0P_",
+          "u_lead_intake.frame_fault$_DFF_PP0_"]
+reason = "the seven registers that the change adds are new sinks of existing clock-tree leaves, which keep their buffers and places"
+
+# the ECO's own targets, set from the netlist difference before its first sign-off run (run record
+# eco2-001): the change list adds 155 cells and removes 87; repair on the changed nets may add up to
+# 30 buffers and resizes no kept cell; the change list touches 374 nets, the seven registers 35 more
+# (clock, reset, scan enable and two chain nets each), and each repair buffer up to two
+[[goal]]
+figure = "cells_added"
+max = 185
+
+[[goal]]
+figure = "cells_removed"
+max = 87
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 469
+
+# release 1.2's logic planted back into the patched copy must fail the bench
+[[fault]]
+name = "release_1_2_idle_limit"
+build = "cp rtl/slc_correction.sv build/eco2/rtl/slc_correction.sv"
+fails = "bench"
+
+[[fault]]
+name = "release_1_2_lead_fault"
+build = "cp rtl/slc_intake.sv build/eco2/rtl/slc_intake.sv && cp rtl/lp/slc.sv build/eco2/rtl/lp/slc.sv"
+fails = "bench"
