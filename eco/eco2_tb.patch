@@ -5,15 +5,15 @@
    endfunction
  
 -  function automatic logic [31:0] corrected(int m, int y, int x, logic [31:0] lag);
-+  // a row read outside its time in the buffer counts as zero: rows from zero_above on, row zero_row from
-+  // column zero_from on, and every row below column zero_below
-+  function automatic int stray_kept(int m, int r, int c, bit q, int zero_row, int zero_from, int zero_above, int zero_below);
-+    if (r >= zero_above || (r == zero_row && c >= zero_from) || c < zero_below) return 0;
++  // a row read outside its time in the buffer counts as zero: rows from zero_above on, and row zero_row
++  // from column zero_from on
++  function automatic int stray_kept(int m, int r, int c, bit q, int zero_row, int zero_from, int zero_above);
++    if (r >= zero_above || (r == zero_row && c >= zero_from)) return 0;
 +    return stray_part(m, r, c, q);
 +  endfunction
 +
 +  function automatic logic [31:0] corrected(int m, int y, int x, logic [31:0] lag, int zero_row = -1, int zero_from = 0,
-+                                            int zero_above = ROWS, int zero_below = 0);
++                                            int zero_above = ROWS);
      int r;
      int d;
      int c;
@@ -23,14 +23,14 @@
      for (int q = 0; q < 2; q++) begin
 -      sum = a0 * b0 * stray_part(m, r0, c0, q[0]) + a0 * b1 * stray_part(m, r0, c1, q[0])
 -          + a1 * b0 * stray_part(m, r1, c0, q[0]) + a1 * b1 * stray_part(m, r1, c1, q[0]);
-+      sum = a0 * b0 * stray_kept(m, r0, c0, q[0], zero_row, zero_from, zero_above, zero_below)
-+          + a0 * b1 * stray_kept(m, r0, c1, q[0], zero_row, zero_from, zero_above, zero_below)
-+          + a1 * b0 * stray_kept(m, r1, c0, q[0], zero_row, zero_from, zero_above, zero_below)
-+          + a1 * b1 * stray_kept(m, r1, c1, q[0], zero_row, zero_from, zero_above, zero_below);
++      sum = a0 * b0 * stray_kept(m, r0, c0, q[0], zero_row, zero_from, zero_above)
++          + a0 * b1 * stray_kept(m, r0, c1, q[0], zero_row, zero_from, zero_above)
++          + a1 * b0 * stray_kept(m, r1, c0, q[0], zero_row, zero_from, zero_above)
++          + a1 * b1 * stray_kept(m, r1, c1, q[0], zero_row, zero_from, zero_above);
        result[q] = sat16((q == 0 ? int'($signed(lag[15:0])) : int'($signed(lag[31:16]))) - round6(sum));
      end
      return {result[1][15:0], result[0][15:0]};
-@@ -483,6 +493,11 @@
+@@ -483,6 +493,10 @@
      int mode_after;
      int map_a;
      int map_b;
@@ -38,18 +38,16 @@
 +    int zero_row;
 +    int zero_from;
 +    int zero_above;
-+    int zero_below;
    } line_t;
  
    line_t lead_q [$];
-@@ -516,8 +531,20 @@
+@@ -516,8 +530,19 @@
    int lag_mode_after;
    int lag_map_a;
    int lag_map_b;
 +  int lag_zero_row;
 +  int lag_zero_from;
 +  int lag_zero_above;
-+  int lag_zero_below;
    logic [31:0] lag_rng = 32'h9ABC_DEF1;
  
 +  // gaps of a given length, which start at an absolute edge inside a line
@@ -63,18 +61,17 @@
    // the lag beat now on the pins, as the bench generated it
    bit side_valid = 1'b0;
    logic side_user;
-@@ -530,6 +557,10 @@
+@@ -530,6 +555,9 @@
    int side_mode;
    int side_map_a;
    int side_map_b;
 +  int side_zero_row = -1;
 +  int side_zero_from = 0;
 +  int side_zero_above = ROWS;
-+  int side_zero_below = 0;
  
    function automatic line_t make_line(longint start, int src, int frame, int y, int mode, int map_a, int map_b, int gaps);
      line_t l;
-@@ -546,19 +577,24 @@
+@@ -546,19 +574,23 @@
      l.mode_after = mode;
      l.map_a = map_a;
      l.map_b = map_b;
@@ -82,7 +79,6 @@
 +    l.zero_row = -1;
 +    l.zero_from = 0;
 +    l.zero_above = ROWS;
-+    l.zero_below = 0;
      return l;
    endfunction
  
@@ -101,7 +97,7 @@
      lag_q.push_back(l);
    endfunction
  
-@@ -588,7 +624,15 @@
+@@ -588,7 +620,15 @@
        lead_beat = 0;
      end
      valid = lead_busy;
@@ -118,14 +114,13 @@
        lead_rng = step_rng(lead_rng);
        if (lead_rng[2:0] == 3'd0) begin
          valid = 1'b0;
-@@ -624,10 +668,22 @@
+@@ -624,10 +664,21 @@
        lag_mode_after = l.mode_after;
        lag_map_a = l.map_a;
        lag_map_b = l.map_b;
 +      lag_zero_row = l.zero_row;
 +      lag_zero_from = l.zero_from;
 +      lag_zero_above = l.zero_above;
-+      lag_zero_below = l.zero_below;
        lag_beat = 0;
      end
      valid = lag_busy;
@@ -142,29 +137,27 @@
        lag_rng = step_rng(lag_rng);
        if (lag_rng[2:0] == 3'd0) begin
          valid = 1'b0;
-@@ -646,6 +702,10 @@
+@@ -646,6 +697,9 @@
        side_mode = (lag_beat < lag_mode_at) ? lag_mode : lag_mode_after;
        side_map_a = lag_map_a;
        side_map_b = lag_map_b;
 +      side_zero_row = lag_zero_row;
 +      side_zero_from = lag_zero_from;
 +      side_zero_above = lag_zero_above;
-+      side_zero_below = lag_zero_below;
        lag_tvalid <= 1'b1;
        lag_tdata <= side_data;
        lag_tuser <= side_user;
-@@ -831,7 +891,9 @@
+@@ -831,7 +885,8 @@
        ring_frame[i] = side_frame;
        ring_y[i] = side_y;
        ring_x[i] = side_x;
 -      if (mode == EXP_CORR || mode == EXP_DUAL) ring_exp_a[i] = corrected(side_map_a, side_y, side_x, side_data);
 +      if (mode == EXP_CORR || mode == EXP_DUAL)
-+        ring_exp_a[i] = corrected(side_map_a, side_y, side_x, side_data, side_zero_row, side_zero_from, side_zero_above,
-+                                  side_zero_below);
++        ring_exp_a[i] = corrected(side_map_a, side_y, side_x, side_data, side_zero_row, side_zero_from, side_zero_above);
        if (mode == EXP_DUAL) ring_exp_b[i] = corrected(side_map_b, side_y, side_x, side_data);
        if (first_lag_edge < 0 && mode != EXP_OPT) first_lag_edge = e;
      end
-@@ -2314,9 +2376,393 @@
+@@ -2314,9 +2369,397 @@
      verify_taps(c, 1'b0);
    endtask
  
@@ -176,7 +169,8 @@
 +  localparam int WARM_PERIOD = 700;
 +  localparam int IDLE_LIMIT = 8192;
 +  localparam int LAST_LINE_LIMIT = 65535;
-+  localparam int RECOVERY = 8202;
++  localparam int RECOVERY = 8199;
++  localparam int UNDEFINED_BEATS = 10;
 +  localparam int BETWEEN = BEATS;
 +  localparam int WINDOW_EARLY = 2225;
 +  localparam int WINDOW_LATE = 1611;
@@ -204,7 +198,7 @@
 +  int line_zero_row [LINES];
 +  int line_zero_from [LINES];
 +  int line_zero_above [LINES];
-+  int line_zero_below [LINES];
++  int line_undefined [LINES];
 +
 +  // 65,535 idle cycles from the first beat of line 479 to its TLAST, 8,192 in every other place
 +  function automatic int idle_limit(int line, int beat);
@@ -235,7 +229,7 @@
 +      line_zero_row[y] = -1;
 +      line_zero_from[y] = 0;
 +      line_zero_above[y] = ROWS;
-+      line_zero_below[y] = 0;
++      line_undefined[y] = 0;
 +    end
 +  endfunction
 +
@@ -264,6 +258,10 @@
 +        start = first;
 +      end
 +      l = make_line(start, c, frame, y, line_mode[y], map, 0, 0);
++      if (line_undefined[y] > 0) begin
++        l.mode = EXP_ANY;
++        l.mode_at = line_undefined[y];
++      end
 +      foreach (gap_list[k]) begin
 +        if (gap_list[k].line == y - 1 && gap_list[k].beat == BETWEEN) begin
 +          gap_list[k].idle_from = lag_last_edge + 1;
@@ -292,7 +290,6 @@
 +      l.zero_row = line_zero_row[y];
 +      l.zero_from = line_zero_from[y];
 +      l.zero_above = line_zero_above[y];
-+      l.zero_below = line_zero_below[y];
 +      push_lag(l);
 +      lag_starts[y] = start;
 +      lag_last_edge = start + BEATS - 1 + held;
@@ -353,11 +350,11 @@
 +  // TLAST and between two lines, 8,191 cycles there and after the TUSER beat, and in line 479 gaps of
 +  // 1,022 to 65,534 cycles before one of 65,535 that ends the line's correction while row 119 is still in
 +  // the buffer. Frame A is then cut short, a lead frame of 76 lines that the next lead TUSER faults and a
-+  // lag frame that stops after line 65, and lag frame B starts 8,202 cycles after its last beat. Lag frame
++  // lag frame that stops after line 65, and lag frame B starts 8,199 cycles after its last beat. Lag frame
 +  // 2 holds gaps of 8,192 cycles, one of 5,000 between lines 101 and 102 that costs row 25, and one of
 +  // 40,000 in line 479 while lead frame 3 overwrites row 119. Frame 4 is cut short like frame A, and lag
-+  // frame 5 starts 8,201 cycles after its last beat. The lead stream stops alike for each gap of 8,191
-+  // cycles or more
++  // frame 5 starts 8,198 cycles after its last beat, so beats 0 to 9 of its line 0 have no defined data.
++  // The lead stream stops alike for each gap of 8,191 cycles or more
 +  task automatic test_gaps();
 +    int c;
 +    int map;
@@ -452,7 +449,7 @@
 +    gap_lag_frame(base, c, 2, map, CUT_LAG_LINES - 1);
 +    base = line_edge(base, CUT_LEAD_LINES);
 +    clear_gaps();
-+    line_zero_below[0] = 2;
++    line_undefined[0] = UNDEFINED_BEATS;
 +    paused_lead_frame(base, c, 2, LAG_LINES - 1);
 +    gap_lag_frame(base, c, 2, map, 1, lag_last_edge + RECOVERY - 1);
 +    watchdog_edge = lag_last_edge + 40 * LINE_CYCLES;
@@ -466,14 +463,14 @@
 +    check_fit("gap of 65,535 cycles in line 479", fit_fitted[c][1], must, 32'd0);
 +    wait_edge(check_at[3]);
 +    must |= status_bits(LEAD_FAULT, LAG_FAULT, ROW_ABANDONED);
-+    check_fit("lag frame cut short, the next lag TUSER 8,202 cycles later", fit_fitted[c][1], must, 32'd0);
++    check_fit("lag frame cut short, the next lag TUSER 8,199 cycles later", fit_fitted[c][1], must, 32'd0);
 +    wait_edge(fit_off);
 +    reg_write(REG_CTRL, 32'd1);
 +    wait_edge(check_at[4]);
 +    must |= fit_status(c, 2);
 +    check_fit("lag gaps at the limit and beyond the window", fit_fitted[c][2], must, 32'd0);
 +    wait_edge(lag_last_edge + 40);
-+    check_fit("lag frame cut short, the next lag TUSER 8,201 cycles later", fit_fitted[c][2], must, 32'd0);
++    check_fit("lag frame cut short, the next lag TUSER 8,198 cycles later", fit_fitted[c][2], must, 32'd0);
 +    if (!streams_idle()) fail("streams still running at the end");
 +  endtask
 +
@@ -559,7 +556,7 @@
  
    task automatic finish_run();
      repeat (12) @(posedge pix_clk);
-@@ -2399,5 +2845,21 @@
+@@ -2399,5 +2842,21 @@
        finish_run();
      end
    end

@@ -7,7 +7,8 @@ ECO2_MODEL := build/eco2/model/slc_model.py
 ECO2_BENCH_DIR := build/eco2_bench
 ECO2_BENCH_RTL ?= build/eco2/rtl/slc_eco2.f
 ECO2_BENCH_NETLIST ?= $(ECO2_LAYOUT_DIR)/eco2.v
-ECO2_BENCH_CPUS ?= 12-14
+ECO2_BENCH_CPUS ?= 12-13
+ECO2_BENCH_JOBS ?= 2
 ECO2_BENCH_SEED ?= 1
 ECO2_BENCH_TIMEOUT ?= 300
 ECO2_NETLIST_TIMEOUT ?= 3600
@@ -83,7 +84,7 @@ define eco2_build_rtl
 rm -rf $(1)
 mkdir -p $(1)
 test -f $(2)
-taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j 3 +define+FUNCTIONAL --Mdir $(1)/obj \
+taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL --Mdir $(1)/obj \
   -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(ECO2_TB) \
   > $(1)/build.log 2>&1
 endef
@@ -94,6 +95,8 @@ bench-eco2-new: $(ECO2_TB) $(if $(filter build/eco2/rtl/slc_eco2.f,$(ECO2_BENCH_
 
 # the bench on a netlist with the kit's cell models, in the four-state simulator as the scan and reset
 # checks run; ECO2_BENCH_NETLIST names the netlist
+bench-eco2-netlist eco2-bench-seen-to-fail: SIM_THREADS := $(ECO2_BENCH_JOBS)
+
 ECO2_NETLIST_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_NETLIST_TIMEOUT) \
                    $(call simulate_netlist,$(1)/files.f,slc_tb,$(ECO2_BENCH_SEED))
 
@@ -139,7 +142,7 @@ bench-eco2-locked: eco2-rtl
 	mkdir -p $(ECO2_LOCKED_DIR)
 	jq --rawfile files $(ECO2_RTL_LIST) '.files = ($$files | split("\n") | map(select(length > 0)))' \
 	  designs/slc_lp.json > $(ECO2_LOCKED_JSON)
-	taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j 3 +define+FUNCTIONAL \
+	taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL \
 	  --Mdir $(ECO2_LOCKED_DIR)/obj -o bench --top-module $$(jq -r .bench.top $(ECO2_LOCKED_JSON)) \
 	  $(CELL_MODELS) $(SRAM_MODELS) $$(jq -r '.files[], .bench.files[]' $(ECO2_LOCKED_JSON)) \
 	  > $(ECO2_LOCKED_DIR)/build.log 2>&1
