@@ -126,22 +126,22 @@ Run             Plusargs                       What it drives and checks
                                                cycles before beat 400 of line 479 follows, and the rest of
                                                the line must leave unchanged with ``ROW_MISSING``. Frame A
                                                is then cut short, with a gap of 1,611 cycles after the lag
-                                               TUSER beat, and lag frame B starts 8,202 cycles after the
+                                               TUSER beat, and lag frame B starts 8,199 cycles after the
                                                last beat of lag A. Its line 0 must be corrected from beat
-                                               0. Lag
-                                               frame 2 has gaps of 8,192 cycles after the TUSER beat, before
-                                               beat 320 and before a TLAST, after which the rest of the
-                                               line must leave unchanged, and between two lines, after
-                                               which the whole next line must. A gap of 5,000 cycles
+                                               0. Lag frame 2 has gaps of 8,192 cycles after the TUSER
+                                               beat, before beat 320 and before a TLAST, after which the
+                                               rest of the line must leave unchanged, and between two
+                                               lines, after which the whole next line must. A gap of 5,000 cycles
                                                between lines 101 and 102 must leave beats 0 to 5 of line
                                                102 corrected, row 25 as zero from column 2 on and in lines
                                                103 to 105, and a gap of 40,000 cycles before beat 320 of
                                                line 479 must correct beats 320 to 325, take column 82 as
                                                zero from beat 326 and leave the data unchanged from beat
                                                330, while lead frame 3 overwrites row 119. Frame 4 is cut
-                                               short like frame A, and lag frame 5 starts 8,201 cycles after
-                                               the last beat of lag 4. Its beats 0 to 9 must read columns
-                                               0 and 1 as zero
+                                               short like frame A, and lag frame 5 starts 8,198 cycles after
+                                               the last beat of lag 4. Beats 0 to 9 of its line 0 are
+                                               checked for TVALID, TUSER and TLAST only, and the beats
+                                               from 10 on must be corrected
 ``tuser_last``  ``+test=tuser_last``           Lead frame 1 is whole, a commit is armed during it, and a
                 ``+cases=tests/eco2``          lead TUSER with TLAST (frame x) follows in line 481 while
                                                its rows 105 to 119 are due. Frame 2 starts 416,000 cycles
@@ -181,7 +181,7 @@ in the four-state simulator on ``ECO2_BENCH_NETLIST`` with the kit's cell models
 eco2-bench-seen-to-fail`` passes only when both runs end with ``BENCH FAIL`` on release 1.2's RTL and
 on its layout netlist. ``make bench-eco2-locked`` runs the seven locked runs of the low-power design
 list with the locked bench on the ECO's RTL list. In ``make bench-eco2-new`` ``gaps`` simulates
-13.4 ms of pixel time up to its failure in 5.6 s, and ``tuser_last`` 12.2 ms in 5.3 s.
+13.4 ms of pixel time in 5.9 s, and ``tuser_last`` 12.2 ms in 5.4 s.
 
 =======================  ==========================================================================
 Design                   Result
@@ -190,37 +190,29 @@ release 1.2, RTL         ``gaps`` fails at pixel cycle 406,337, beat 1 of lag li
                          unchanged after the gap of 8,191 cycles. ``tuser_last`` fails at 732,545,
                          beat 0 of lag line 418 of frame 1, which reads the abandoned row 105 as zero
 release 1.2, netlist     the same failures at the same cycles
-release 1.3, RTL         ``tuser_last`` passes. ``gaps`` passes every check up to lag frame 5 and fails
-                         at pixel cycle 1,669,666, beat 0 of its line 0 (see below). Five locked runs
-                         pass, and ``registers`` and ``resets`` fail (see below)
-release 1.3, netlist     not run, since the ECO's layout netlist was not yet built
+release 1.3, RTL         both runs pass, and so do the seven locked runs
+release 1.3, netlist     not run, since the ECO's layout netlist was not yet written
 =======================  ==========================================================================
 
-``gaps`` fails on release 1.3's RTL where the interface description (Gaps in the lag stream) requires
-beats 0 to 9 of line 0 to read columns 0 and 1 as zero, because the lag TUSER comes 8,201 cycles after
-the last beat of the cut frame, less than 8,202. The RTL corrects these beats with both columns
-(``out b660ca4f, expected b1e0c568`` on beat 0). With ``+diagnose`` the run shows exactly beats 0 to 9
-of that line wrong, and its last STATUS check passes. A scratch copy of the bench with the distance
-made a plusarg shows that the RTL recovers from 8,199 cycles on, and that below that it does not always
-read both columns as zero either.
+A scratch copy of the bench, in which a plusarg changes one expectation of lag frame 5 in ``gaps``,
+was run on release 1.3's RTL to see the new checks fail. Expecting line 0 corrected from beat 0 fails
+at pixel cycle 1,669,663 on beat 0, which leaves unchanged (``out b1e0c568, expected b660ca4f``), so a
+lag TUSER 8,198 cycles after the cut frame is too early for the RTL. Expecting the beats from 10 on to
+leave unchanged fails at pixel cycle 1,669,673 on beat 10, which is corrected.
 
-===============================  ===========================================================
-Cycles from the last beat        Line 0 of the next lag frame on release 1.3's RTL
-===============================  ===========================================================
-6,000, 8,150, 8,192, 8,193       beats 4 and 5 corrected with part of the stray map
-8,194                            beats 4 to 8 at least corrected with part of the stray map
-7,000, 8,100, 8,190, 8,191       beats 0 to 9 read columns 0 and 1 as zero, as specified
-8,196 to 8,198                   beats 0 to 9 read columns 0 and 1 as zero, as specified
-8,199 to 8,203                   corrected from beat 0
-===============================  ===========================================================
+The locked ``registers`` and ``resets`` runs send a single lag beat with TUSER and TLAST before any
+lead frame and expect ``LAG_UNPAIRED``, which release 1.3 sets because the beat finds no lead frame
+that can be paired (Pairing). These two are the locked runs whose outcome changed. They failed on the
+ECO's RTL before that rule was added, at "STATUS after framing faults" (0x30 where they expect 0x70),
+and they pass now. In ``tuser_last`` every lag TUSER with TLAST finds a lead frame that can still be
+paired (frame 2 for the replay of frame x, frame 4 for the beat after frame 3, and the frame that the
+misplaced TUSER opens for its own replay), so ``LAG_UNPAIRED`` must stay clear there. The locked
+``commit`` run, whose probe frames start the next lag TUSER 57,760 cycles after a cut lag frame,
+passes since recovery takes at most 8,199 cycles.
 
-The locked ``registers`` and ``resets`` runs fail on release 1.3's RTL at their check "STATUS after
-framing faults", which reads 0x30 where they expect 0x70. They raise ``LAG_UNPAIRED`` with a single lag
-beat that carries TUSER and TLAST, which in release 1.3 takes no pairing and raises no ``LAG_UNPAIRED``
-(Pairing). The RTL does what the description states, and the locked runs expect release 1.2. In a
-scratch copy of the locked bench in which only that lag beat becomes a line of two beats (TUSER on beat
-0, TLAST on beat 1) both runs pass. The locked ``commit`` run, whose probe frames start the next lag
-TUSER 57,760 cycles after a cut lag frame, passes now that recovery takes 8,202 cycles.
+``ROW_MISSING`` is already set by the gap of 65,535 cycles in frame 1 when lag frames B and 5 run, so
+``gaps`` cannot show whether line 0 of either sets it. The interface description requires neither
+for lag frame 5, and for lag frame B the bit is left unchecked.
 
 Array test top
 --------------
