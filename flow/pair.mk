@@ -1,7 +1,8 @@
 # the hardened block's views and the test top that abuts two instances of it
-# PAIR_VARIANT=lp builds the same top on the block's low-power revision, in folders of its own
+# PAIR_VARIANT=lp builds the same top on the block's low-power revision, and PAIR_VARIANT=eco2 on
+# release 1.3's ECO of it, each in folders of its own
 PAIR_VARIANT ?=
-PAIR_VARIANTS := lp
+PAIR_VARIANTS := lp eco2
 ifneq ($(filter-out $(PAIR_VARIANTS),$(PAIR_VARIANT)),)
 $(error PAIR_VARIANT=$(PAIR_VARIANT): give none, or one of $(PAIR_VARIANTS))
 endif
@@ -17,15 +18,17 @@ PAIR_NETLIST := $(PAIR_SYNTH_DIR)/$(PAIR).v
 PAIR_SDC := constraints/$(PAIR_LEVEL)_func.sdc
 PAIR_INSERTION := constraints/$(PAIR_LEVEL)_insertion.sdc
 
-# the block's layout; BLOCK_DIR=FOLDER builds the top on a copy of it elsewhere
+# the block's layout; BLOCK_DIR=FOLDER builds the top on a copy of it elsewhere. Release 1.1's ECO
+# and the revision's pin stage write eco1.*, release 1.3's ECO eco2.*
 BLOCK_DIR := build/slc$(VARIANT_SUFFIX)
+BLOCK_LAYOUT := $(if $(filter eco2,$(PAIR_VARIANT)),eco2,eco1)
 BLOCK_VIEWS := $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_typ.lib $(BLOCK_DIR)/slc_fast.lib
 BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
 .PHONY: views pair-synth
 
 # views of the block, one router session for each corner with only that corner's libraries and
-# parasitics; the database of the metal-only ECO by default, or VIEW_DB=...6_cts.odb
+# parasitics; the database of the block's last ECO by default, or VIEW_DB=...6_cts.odb
 # VIEW_PARASITICS=placement.
 # the database is no prerequisite, so that these targets never start the block's own flow; a
 # database newer than any view marks the views out of date instead
@@ -33,8 +36,8 @@ VIEW_DIR := build/views$(VARIANT_SUFFIX)
 VIEW_CORNERS := slow typ fast
 VIEW_CPUS ?= 8-11
 VIEW_THREADS ?= 4
-VIEW_DB ?= $(BLOCK_DIR)/eco1.odb
-VIEW_SPEF ?= $(BLOCK_DIR)/eco1.spef
+VIEW_DB ?= $(BLOCK_DIR)/$(BLOCK_LAYOUT).odb
+VIEW_SPEF ?= $(BLOCK_DIR)/$(BLOCK_LAYOUT).spef
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEW_DIR)/slc_%.spef)
 VIEW_ENV = BUILD_DIR=$(BLOCK_DIR) VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(if $(VIEW_PARASITICS),VIEW_PARASITICS=$(VIEW_PARASITICS))
 VIEW_RUN = taskset -c $(VIEW_CPUS) $(PNR) -no_init -exit -threads $(VIEW_THREADS)
@@ -114,7 +117,7 @@ PAIR_BLOCK_VIEWS = $(BLOCK_LEF) $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_fast.
 # the block's insertion behind its clock pins, which the port budgets add, is written from the routed
 # block by make pair-insertion and committed, so a variant stops here until it has its own
 $(PAIR_INSERTION):
-	@echo "$@ is not written: make pair-insertion$(if $(PAIR_VARIANT), PAIR_VARIANT=$(PAIR_VARIANT)) writes it from $(BLOCK_DIR)/eco1.odb"; exit 1
+	@echo "$@ is not written: make pair-insertion$(if $(PAIR_VARIANT), PAIR_VARIANT=$(PAIR_VARIANT)) writes it from $(BLOCK_DIR)/$(BLOCK_LAYOUT).odb"; exit 1
 
 pair-floorplan: $(PAIR_DIR)/1_floorplan.odb
 pair-pdn: $(PAIR_DIR)/2_pdn.odb
@@ -152,7 +155,7 @@ pair-timing: $(PAIR_DIR)/final.odb flow/pair/timing.tcl
 # LEF and layout paths from the DEF's folder, so every path is given whole
 pair-gds: $(PAIR_DIR)/final.gds
 
-BLOCK_GDS ?= $(BLOCK_DIR)/eco1.gds
+BLOCK_GDS ?= $(BLOCK_DIR)/$(BLOCK_LAYOUT).gds
 
 $(PAIR_DIR)/final.gds: flow/gds.py $(PAIR_DIR)/final.odb
 	test -f $(BLOCK_GDS) || { echo "pair-gds: $(BLOCK_GDS) is not built"; exit 1; }
@@ -184,3 +187,19 @@ pair-design-check:
 	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json)
 	diff <(jq -r '.files[]' designs/slc_pair_lp.json) <(cat rtl/slc_lp.f; echo rtl/slc_pair.sv)
 	diff <(jq -r '.flow.sdc[]' designs/slc_pair_lp.json) <(echo constraints/slc_pair_lp_func.sdc)
+
+# the test top on release 1.3's ECO takes the revision's design file, with the ECO's copy of the RTL
+# list and its own constraints
+.PHONY: pair-eco2-design-check
+pair-eco2-design-check: build/eco2/rtl/slc_eco2.f
+	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco2.json)
+	diff <(jq -r '.files[]' designs/slc_pair_eco2.json) <(cat build/eco2/rtl/slc_eco2.f; echo rtl/slc_pair.sv)
+	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco2.json) <(echo constraints/slc_pair_eco2_func.sdc)
+
+# the ECO's LEF abstract against the revision's: the same SIZE, pins and OVERLAP footprint, so that
+# release 1.3 takes release 1.2's place in the chip's floorplan
+.PHONY: eco2-abstract-check
+eco2-abstract-check:
+	$(MAKE) views PAIR_VARIANT=lp
+	$(MAKE) views PAIR_VARIANT=eco2
+	$(PYTHON) scripts/abstract_compare.py build/slc_lp/slc.lef build/slc_eco2/slc.lef

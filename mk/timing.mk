@@ -37,8 +37,8 @@ RC_CAPACITANCE := slow 1.12 typ 1 fast 0.88
 # the block's own clock insertion at each corner, which the pair's port budgets add behind the
 # blocks' clock pins; the file is committed, and this target writes it again from the routed block
 INSERTION_DIR := $(PAIR_DIR)/insertion
-INSERTION_DB := $(BLOCK_DIR)/eco1.odb
-INSERTION_SPEF := $(BLOCK_DIR)/eco1.spef
+INSERTION_DB := $(BLOCK_DIR)/$(BLOCK_LAYOUT).odb
+INSERTION_SPEF := $(BLOCK_DIR)/$(BLOCK_LAYOUT).spef
 
 .PHONY: pair-insertion
 pair-insertion:
@@ -74,7 +74,7 @@ FLAT_CORNERS := slow fast
 # the block's own sign-off run, whose extraction is read where it is the newest
 FLAT_BLOCK_SIGNOFF ?= $(if $(PAIR_VARIANT),slc_$(PAIR_VARIANT),slc_eco1)
 FLAT_ENV = BUILD_DIR=$(BLOCK_DIR) FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_PAIR=$(PAIR_LEVEL) FLAT_PAIR_DIR=$(PAIR_DIR) \
-           FLAT_BLOCK_SIGNOFF=$(FLAT_BLOCK_SIGNOFF)
+           FLAT_BLOCK_SIGNOFF=$(FLAT_BLOCK_SIGNOFF) FLAT_BLOCK_LAYOUT=$(BLOCK_LAYOUT)
 
 .PHONY: flat-timing
 

@@ -9,6 +9,7 @@ set signoff_dir [env_or FLAT_SIGNOFF_DIR build/signoff]
 set pair_name [env_or FLAT_PAIR slc_pair]
 set pair_dir [env_or FLAT_PAIR_DIR build/$pair_name]
 set block_signoff [env_or FLAT_BLOCK_SIGNOFF slc_eco1]
+set block_layout [env_or FLAT_BLOCK_LAYOUT eco1]
 set corner_libs [dict create slow $slow_libs fast $fast_libs]
 set corner_conditions {slow "1.08 V, 125 C" fast "1.32 V, -40 C"}
 if {![dict exists $corner_libs $corner]} {
@@ -49,7 +50,7 @@ proc signoff_parasitics {folder corner} {
 }
 lassign [pick_layout macro [list \
   $signoff_dir/$block_signoff/layout/final.v [signoff_parasitics $signoff_dir/$block_signoff $corner] "sign-off extraction of $block_signoff" \
-  $build_dir/eco1.v $build_dir/eco1.spef "routed, the ECO's layout, the flow's extraction" \
+  $build_dir/$block_layout.v $build_dir/$block_layout.spef "routed, the ECO's layout, the flow's extraction" \
   $flat_dir/slc_cts.v $flat_dir/slc_cts.spef "stand-in: the tree stage's database, wires estimated from the placement"]] \
   macro_netlist macro_parasitics macro_label
 lassign [pick_layout pair [list \
