@@ -4,6 +4,7 @@ design = "designs/slc_pair.json"
 # the block's build folder; -D block=FOLDER times the pair on another layout of the block
 [vars]
 block = "build/slc"
+block_layout = "eco1"
 
 [files]
 synth = "build/synth/slc_pair.v"

@@ -1,10 +1,11 @@
 patience = 4
 
-# each instance is the hardened macro of the level's block folder, timed by its own views
+# each instance is the hardened macro of the level's block folder, timed by its own views, and its
+# layout is the stream of the block's last ECO there
 [[macro]]
 name = "slc"
 lef = "$block/slc.lef"
-gds = "$block/eco1.gds"
+gds = "$block/$block_layout.gds"
 lib = { slow = "$block/slc_slow.lib", typical = "$block/slc_typ.lib", fast = "$block/slc_fast.lib" }
 
 # the decks' release set: the kit's extra rules run on one core each, took 92 minutes of a whole run

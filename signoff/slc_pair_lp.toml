@@ -4,6 +4,7 @@ design = "designs/slc_pair_lp.json"
 # the test top on the low-power revision of the block; -D block=FOLDER times it on another layout
 [vars]
 block = "build/slc_lp"
+block_layout = "eco1"
 
 [files]
 synth = "build/synth_lp/slc_pair.v"
