@@ -210,7 +210,7 @@ ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT
 # than SIGNOFF PASS, fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release
 # applies the release bars
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp
+SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp slc_pair_eco2
 CLOCK_BOUNDS := CLOCK_INSERTION_LIMIT=3.0 CLOCK_SKEW_LIMIT=0.6
 
 OWN_CHECKS_slc := scan-shift reset-xcheck clock-report check_floorplan notch-check route-check
@@ -225,12 +225,15 @@ OWN_SETTINGS_slc_lp := $(LP_VARS) $(CLOCK_BOUNDS) LAYOUT=eco1 SCAN_DIR=build/sca
                        CLOCK_LAYOUT=eco1 CLOCK_SIGNOFF_NAME=slc_lp ECO_LEVEL=slc_lp PAIR_VARIANT=lp
 OWN_CHECKS_slc_pair_lp := flat-timing pair-route-check
 OWN_SETTINGS_slc_pair_lp := PAIR_VARIANT=lp
+OWN_CHECKS_slc_pair_eco2 := flat-timing pair-route-check
+OWN_SETTINGS_slc_pair_eco2 := PAIR_VARIANT=eco2
 
 LEVEL_INPUTS_slc := $(NETLIST) $(FLOW_DIR)/final.gds
 LEVEL_INPUTS_slc_eco1 := $(NETLIST) $(ECO_GDS)
 LEVEL_INPUTS_slc_pair := $(PAIR_DIR)/final.gds $(BLOCK_VIEWS) $(BLOCK_LEF)
 LEVEL_INPUTS_slc_lp := lp-synth lp-eco1-gds eco1
 LEVEL_INPUTS_slc_pair_lp := pair-gds views PAIR_VARIANT=lp
+LEVEL_INPUTS_slc_pair_eco2 := eco2-rtl pair-gds views PAIR_VARIANT=eco2
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 
