@@ -141,7 +141,7 @@ SOURCE_CHECKS_slc_lp := lock,design,bench
 SOURCE_CHECKS_slc_pair_lp := lock,design,bench
 
 signoff-design: signoff-design-slc signoff-design-slc_eco1 signoff-design-slc_pair signoff-design-slc_lp \
-  signoff-design-slc_pair_lp
+  signoff-design-slc_pair_lp signoff-design-slc_eco2
 
 signoff-design-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
@@ -177,6 +177,7 @@ endif
 ifneq ($(wildcard flow/pair.mk),)
 CI_PAIR := bench-iface bench-pair-apb pair-design-check ci-pair-lp
 endif
+CI_ECO2 := eco2-cases-check eco2-change-check eco2-equivalence bench-eco2-new eco2-bench-seen-to-fail ci-eco2-layout
 
 .PHONY: ci-lp-layout ci-pair-lp
 ci-lp-layout:
@@ -202,7 +203,7 @@ unit-streams:
 CI_COVERAGE := coverage unit-engine unit-streams
 
 ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_LP) $(CI_PAIR) \
-  signoff-early
+  $(CI_ECO2) signoff-early
 
 # whole sign-off runs from a clean checkout: release 1.0's macro, its ECO, the test top on the ECO's
 # views, the low-power revision and its test top, each level built first and each run followed by the
@@ -210,7 +211,7 @@ ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT
 # than SIGNOFF PASS, fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release
 # applies the release bars
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp slc_pair_eco2
+SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp slc_eco2 slc_pair_eco2
 CLOCK_BOUNDS := CLOCK_INSERTION_LIMIT=3.0 CLOCK_SKEW_LIMIT=0.6
 
 OWN_CHECKS_slc := scan-shift reset-xcheck clock-report check_floorplan notch-check route-check

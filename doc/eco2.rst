@@ -2,29 +2,33 @@ Functional ECO 2
 ================
 
 Release 1.3 (``slc_eco2``) is the low-power revision with two functional weaknesses removed by an ECO
-on its routed database. A lag TVALID gap of up to 65,534 cycles inside a lag frame only delays the
-beats after it, where release 1.2 turned its prefetch to the next frame after 1,023 idle cycles. A
-TUSER with TLAST on a lead beat counts against the frame that it opens, where release 1.2 counted it
-against the frame before and so cost a whole frame its rows 105 to 119 and its fit. The outcome of both
-rules is given in Interface (Gaps in the lag stream, Framing). Nothing else seen at the ports or in
-the registers changes.
+on its routed database. A lag TVALID gap that the line window allows only delays the beats after it,
+where release 1.2 turned its prefetch to the next frame after 1,023 idle cycles. A TUSER with TLAST
+on a lead beat counts against the frame that it opens, where release 1.2 counted it against the frame
+before and so cost a whole frame its rows 105 to 119 and its fit; and the lag replay of such a beat no
+longer takes the pairing of the next lead frame. The outcome is given in Interface (Gaps in the lag
+stream, Framing, Pairing). Nothing else seen at the ports or in the registers changes, except the
+scan chain lengths (Interface, Scan) and the recovery of a lag frame cut inside its line 479.
 
 The chip keeps release 1.2's outline, pins, abstract, power and integrated timing, so the change is
-made in the routed layout that ``signoff-007`` signed for ``slc_lp``, without a new synthesis,
-placement or clock tree of the block.
+made in the layout that ``signoff-007`` signed for ``slc_lp`` (``build/slc_lp/eco1.odb``), without a
+new synthesis, placement or clock tree of the block. The plan was reviewed before the RTL change was
+written (design review, ECO 2 review), and its findings are taken in below.
 
 RTL change
 ----------
 
 The change is ``eco/eco2_rtl.patch``, which make applies to a copy of release 1.2's RTL list
-(``rtl/slc_lp.f``) in ``build/eco2/rtl``. It touches three files.
+(``rtl/slc_lp.f``) in ``build/eco2/rtl`` (``make eco2-rtl``). It touches three files.
 
 ==========================  ==========================================================================
 File                        Change
 ==========================  ==========================================================================
 ``slc_correction.sv``       ``idle_count`` widens from 10 to 16 bits. The prefetch turns to line 0 at
-                            the 65,535th idle cycle (``idle_count == 65534`` with no beat) and the
-                            count stops at 65,535, in place of 1,022 and 1,023
+                            the 8,192nd idle cycle, or the 65,535th from the first beat of line 479
+                            to its TLAST, and only while it waits for a line other than line 0. The
+                            count stops at 65,535. A lag TUSER beat that carries TLAST takes no
+                            pairing, and ``LAG_UNPAIRED`` keeps its rule
 ``slc_intake.sv``           a new output ``frame_fault``, registered like ``fault``, that is the fault
                             of the frame open before the beat: a misplaced TUSER, or a short, long or
                             extra line on a beat that is not a TUSER. ``fault`` is unchanged
@@ -33,88 +37,97 @@ File                        Change
                             ``frame_fault`` is left open
 ==========================  ==========================================================================
 
-The idle timeout recovers a lag frame that stops before its line 479 without a fault: the misplaced
+The idle limit recovers a lag frame that stops before its line 479 without a fault: the misplaced
 TUSER that follows finds column 0 of line 0 in the ring. It was shorter than the gaps that the window
-allows, which is the cause of the first weakness, so its count is lengthened rather than removed. At
-65,535 cycles it lies beyond the longest gap that the window allows (35,992 cycles, in line 479), and
-a frame cut short before line 438 is still recovered at nominal timing.
+allows, which is the cause of the first weakness, so it is lengthened rather than removed. The window
+allows gaps of up to 3,996 cycles in lines 0 to 478 and 35,992 in line 479, so the two limits keep a
+margin for longer line periods, and a frame cut in lines 0 to 478 is still recovered at nominal
+timing, as the locked bench's commit run needs (design review, E4). A frame cut inside line 479 and a
+long gap there cannot be told apart before the next TUSER, and the window's gap wins.
 
 The second weakness comes from the lead intake's single ``fault`` output, which the sequencer applies
 to its live frame before it opens the new one. A TUSER with TLAST is a short line whose frame is the new
 one, so the sequencer must not see it as a fault of the frame before. The new frame needs no fault of
 its own in the sequencer: the intake already closes it, so it is never binned, and its rows are
-abandoned at the next lead TUSER as in release 1.2. The sequencer, the correction's other logic and
-the lag side are unchanged.
+abandoned at the next lead TUSER as in release 1.2. The sequencer already carries a frame's remaining
+rows through any number of lead TUSERs until row 0 of a later frame is due (E3), and is unchanged. The
+lag stream replays such a beat 72 lines later, after the next lead TUSER, where it would take that
+frame's pairing and leave the next whole lag frame unpaired (E1), so a lag frame closed at its TUSER
+beat takes no pairing.
 
 Netlist change
 --------------
 
-The difference is found from the patched RTL itself. ``make eco2-synth`` synthesizes the patched copy
-with release 1.2's synthesis script and settings, and ``scripts/eco_diff.py`` compares its registers
-with those of the layout netlist of release 1.2 by name, and their next-state functions by random
-simulation of each register's fan-in cone, with register outputs and input ports as the cone's inputs.
-A register is new, gone or changed, and a changed register's cone is compared net by net from its
-inputs to find the first nets whose functions differ. The expected difference, from the RTL:
+The difference is found from the patched RTL itself (``make eco2-change``). ``make eco2-synth``
+synthesizes the patched copy with release 1.2's synthesis script and settings, and
+``scripts/eco_diff.py`` compares it with release 1.2's layout netlist. Registers and memory pins are
+the endpoints, matched by name, and each endpoint's next-state function is compared by simulating
+its cone on 4,096 vectors, with register and memory outputs and input ports as the cone's inputs and
+``scan_en_w`` and ``scan_mode_w`` held at 0. Each bus takes its own bias in each 64-vector word, from
+0.2% to 99.8%, so that a count at all ones or one below it occurs (design review, E8). Nets of the
+patched netlist are matched to layout nets of the same function, whatever their names.
 
-* six new registers ``u_correction.idle_count[10]`` to ``[15]`` and one new register
-  ``u_lead_intake.frame_fault``;
-* the next state of ``idle_count[0]`` to ``[9]``, whose hold condition now reads all 16 bits;
-* the idle timeout, which feeds ``in_line``, the fetch registers and the line-start state, now a
-  compare of 16 bits;
-* the sequencer's loads of ``u_lead_intake.fault`` move to ``u_lead_intake.frame_fault``;
-* the lag intake's ``frame_fault`` has no load and is swept by synthesis.
+The RTL rewires the sequencer's ``lead_fault`` from ``fault`` to ``frame_fault``, so the layout's
+loads of ``u_lead_intake.fault`` that lead only to changed endpoints take the new register's output.
+Every other changed endpoint takes the patched netlist's next-state net, built from its cells down to
+the layout nets of the same function. Cells left without a load are removed. The result is checked by
+simulating the patched layout netlist against the patched netlist at every endpoint, and proved later
+by equivalence. ``eco/eco2_netlist.tcl`` is the change list that the difference writes, and
+``make eco2-change-check`` holds it to what the patched netlist gives now.
 
-The ECO script ``eco/eco2.tcl`` opens release 1.2's final database and makes this change by query and
-name. It copies the new and changed cones from the patched netlist: the counter's next-state logic for
-all 16 bits, a new driver for the timeout net that the comparison finds in release 1.2's layout, and
-the frame fault's next-state logic, whose inputs are the lead intake's registers. It reconnects the
-loads of the old timeout net and the sequencer's loads of the lead fault, removes the gates that are
-then left without a load, and creates the seven registers as scan flops. The run record lists every
-cell and net touched.
+The difference of the final RTL (``eco2-001``): 1,461 changed endpoints, 1,419 of them in the sequencer
+behind the lead fault, fixed by moving 3 loads; the other 42 in the correction (the counter's ten old
+bits, the registers behind the idle limit and the pairing and fetch registers), and the 7 new
+registers, for which 195 cells are added and 102 removed. A net is matched only if it agrees on a
+second, independent set of 4,096 vectors and is not constant on the first, since a rare function of
+the layout can alias a constant one; a first difference without that rule matched the misplaced-TUSER
+compare to an unrelated net, which the equivalence check of the layout found.
 
 Layout steps
 ------------
 
-#. Read release 1.2's final database, rebuilt bit for bit (``eco1.def``, c151a3e2), with its
-   constraints.
-#. Remove the filler cells, add and connect the new cells, and remove the dead ones.
-#. Place each new cell at the centroid of its fan-in and fan-out and legalize it with every other cell
-   fixed.
-#. Connect each new register's clock pin to the clock-tree leaf that drives its neighbours, on a leaf
-   with fewer than eight sinks, so that no new clock buffer is needed and the tree stays as it is.
-#. Stitch each new register into the scan chain of the register beside it, between that register and
-   its successor, with ``scan_en_w`` on its enable.
-#. Destroy the wires of the changed nets, route them incrementally with global and detailed routing,
-   and keep every other wire.
-#. Repair timing on the changed paths only, with the cells that repair adds placed the same way, and
-   route those nets again.
-#. Restore filler and decaps in the freed and remaining gaps, connect the supplies, and write the ECO
-   database, DEF, netlist and SPEF.
+``eco/eco2.tcl`` (``make eco2``) makes the change on release 1.2's signed-off database by query and
+name:
 
-The free sites beside the correction's counter and the lead intake's fault register are counted in
-the run record before the cells are placed.
+#. Read ``build/slc_lp/eco1.odb``, which ``make lp-eco1`` rebuilds bit for bit (DEF c151a3e2), with its
+   constraints, and note every cell's master and place.
+#. Remove the fill and the one decap, add the change list's cells and nets, rewire its pins and remove
+   its dead cells. The seven new registers are scan flops.
+#. Place each new cell at the mean place of the cells that its nets reach. Each new register goes
+   beside the nearest register of its own unit that sits on an ungated ``pix_clk`` leaf with fewer
+   than eight sinks and has a scan successor, and takes that register's clock leaf, reset net and
+   scan enable net (E2, E6, E7). It joins the scan chain right after that register.
+#. Hold every kept cell and every untouched net, and repair slew, load, fanout and setup on the
+   changed nets alone. Cells that repair shifted go back to their places, and the legalizer places the
+   new cells with every kept cell fixed.
+#. Destroy the wires of the changed nets and route them again, globally and then in detail, with the
+   output pins drawn back from the notch edge by what release 1.1's pin stage drew out, and drawn out
+   again after the router.
+#. Put back the decap and the fill, connect the supplies, and write the ECO database, DEF, netlist and
+   SPEF (``build/slc_eco2/eco2.*``), with ``reports/9_eco2_cells.rpt`` listing every cell added,
+   removed, moved or resized and every net routed again.
 
-Expected effect
----------------
+Effect
+------
 
-The counter's six new bits add a carry of six cells and a wider compare to a path that had slack. The
-frame fault's cone is a copy of five to ten gates beside the fault register, and the sequencer's loads
-keep their places. Timing on unchanged paths is held by the frozen placement and wires. Power rises
-by the toggling of the six new bits, which change only during lag gaps, and by the clock power of
-seven registers. Release 1.2's clock tree takes 10.77 mW for about 11,550 registers, so the seven add
-an estimated 0.007 mW against 47.19 mW.
+Timing on unchanged paths is held by the frozen placement and wires. Power rises by the clock power of
+seven registers, about 4.9 uW each from release 1.2's power report (E9), so about 0.04 mW against
+47.19 mW, and by the counter's six new bits, which toggle only in lag gaps and blanking. The figures
+of the ECO's run and its sign-off are in the run records ``eco2-001`` and ``signoff-008``.
 
-The ECO's goals on cells and nets, set before its first run from this difference, are in
-``signoff/slc_eco2.toml`` with their derivation in the run record. The ``[frozen]`` table holds ports,
-pin order, outline, pins, the placement of every existing cell and the clock tree, with the new
-registers, the removed gates and the rerouted nets as its exceptions.
+The ECO's goals on cells and nets are set in ``signoff/slc_eco2.toml`` from the netlist difference,
+with their derivation there and in ``eco2-001``. The ``[frozen]`` table holds ports, pin order, outline,
+pins and the clock tree against release 1.2's layout, with the seven new registers as the tree's new
+sinks; the goal of no moved cell holds the placement of every kept cell, since the frozen placement
+item would also count the removed gates.
 
 Verification
 ------------
 
 The reference model's change is ``eco/eco2_model.patch``, applied to a copy of the model, and the
 ECO's cases in ``tests/eco2`` are generated from it. The testbench's change is ``eco/eco2_tb.patch``,
-applied to a copy of ``tb/slc_tb.sv``, which adds runs for both rules (Interface, Gaps in the lag
-stream and Framing) and changes no locked run. Each new run must fail on release 1.2's RTL and
+applied to a copy of ``tb/slc_tb.sv``, which adds the runs ``gaps`` and ``tuser_last`` for both rules
+(Interface, Gaps in the lag stream, Framing and Pairing) and changes no locked run (Verification,
+Release 1.3). Each new run must fail on release 1.2's RTL and
 netlist and pass on the ECO's. Equivalence proves the ECO's netlist equal to the patched RTL and
 shows release 1.2's netlist different from it with a counterexample.

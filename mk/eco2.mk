@@ -30,7 +30,16 @@ ECO2_CHANGE := eco/eco2_netlist.tcl
 ECO2_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO2_DIFF = $(PYTHON) scripts/eco_diff.py --old $(LP_DIR)/eco1.v --new $(ECO2_SYNTH_DIR)/$(TOP).v \
             --liberty $(ECO2_LIBERTY) --hold scan_en_w=0 --hold scan_mode_w=0 \
-            --substitute 'u_lead_intake.fault$$_DFF_PP0_/Q=u_lead_intake.frame_fault$$_DFF_PP0_/Q'
+            --substitute 'u_lead_intake.fault$$_DFF_PP0_/Q=u_lead_intake.frame_fault$$_DFF_PP0_/Q' \
+            $(addprefix --rebuild ,$(ECO2_REBUILD))
+
+# the correction's registers that read a signal the RTL change redefines (the idle limit, the pairing
+# strobe and the line-end and fetch conditions built on them) take their new next-state cones whole,
+# since a difference that needs several rare conditions at once can escape the vectors
+ECO2_REBUILD := 'u_correction.idle_count*' 'u_correction.in_line*' 'u_correction.fetch_*' \
+                'u_correction.start_state*' 'u_correction.request_*' 'u_correction.lead_paired*' \
+                'u_correction.lag_paired*' 'u_correction.lag_unpaired*' 'u_correction.a_correct*' \
+                'u_correction.row_missing*'
 
 .PHONY: eco2-change eco2-change-check eco2 eco2-gds
 
@@ -52,9 +61,6 @@ ECO2_ENV = BUILD_DIR=$(ECO2_LAYOUT_DIR) FLOW_VARIANT=lp ECO_START=$(LP_DIR)/eco1
 ECO2_RUN = mkdir -p $(ECO2_LAYOUT_DIR) && $(ECO2_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 
 eco2: $(ECO2_DB)
-
-build/slc_lp/eco1.odb:
-	$(MAKE) lp-eco1
 
 $(ECO2_DB): $(call hashed,eco/eco2.tcl $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
 	$(ECO2_RUN) eco/eco2.tcl > $(ECO2_LAYOUT_DIR)/9_eco2.log 2>&1
@@ -126,3 +132,15 @@ LEVEL_INPUTS_slc_eco2 := eco2-rtl eco2-tb eco2-model eco2-synth eco2-gds
 .PHONY: eco2-floorplan-check
 eco2-floorplan-check:
 	$(MAKE) check_floorplan $(LP_VARS)
+
+# the ECO's source checks need its patched copies
+SOURCE_CHECKS_slc_eco2 := lock,design,bench
+signoff-design-slc_eco2: eco2-rtl eco2-tb eco2-model
+
+# CI: the ECO on release 1.2's routed database at full size, with its route, notch and equivalence
+# checks and the new bench runs on its layout netlist
+.PHONY: ci-eco2-layout
+ci-eco2-layout:
+	$(MAKE) lp-eco1
+	$(MAKE) eco2-gds
+	$(MAKE) -k eco2-route-check eco2-notch-check eco2-equivalence-layout bench-eco2-netlist

@@ -2,6 +2,7 @@
 """Functional difference of two flat netlists, and the smallest patch that turns the first into the second."""
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import re
@@ -362,7 +363,7 @@ class Patch:
         self.instances[instance][1][pin] = net
         self.rewired.append({"instance": instance, "pin": pin, "from": before, "to": net, "reason": reason})
 
-    def materialize(self, net, matched, current, reason):
+    def materialize(self, net, matched, current, reason, exact=False):
         """An old net that carries the new netlist's net, built from the new netlist's cells where needed."""
         if net in ("CONST0", "CONST1"):
             if net not in self.built:
@@ -383,19 +384,19 @@ class Patch:
                 self.built[net] = self.instances[instance][1][pin]
                 return self.built[net]
             raise ValueError(f"source {key} of the new netlist is not in the patched layout")
-        if net in matched and not matched[net][1]:
+        if net in matched and not matched[net][1] and not exact:
             self.built[net] = matched[net][0]
             return self.built[net]
         instance, pin = self.new.driver[net]
         if instance == "assign":
-            self.built[net] = self.materialize(pin, matched, current, reason)
+            self.built[net] = self.materialize(pin, matched, current, reason, exact)
             return self.built[net]
         master, connections = self.new.instances[instance]
         output = f"{self.prefix}{net}"
         self.built[net] = output
         inputs = {}
         for name in self.new.function(master, pin)[0]:
-            inputs[name] = self.materialize(connections.get(name, "CONST0"), matched, current, reason)
+            inputs[name] = self.materialize(connections.get(name, "CONST0"), matched, current, reason, exact)
         inputs[pin] = output
         self.add_instance(f"{self.prefix}{instance}", master, inputs, reason)
         return output
@@ -445,6 +446,9 @@ def main():
     parser.add_argument("--substitute", action="append", default=[],
                         help="OLD=NEW: a source of the layout (cell/pin) whose loads behind the changed endpoints "
                              "take a source of the new netlist, as the RTL change rewires them")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="a pattern of endpoints (cell/pin) whose next state is rebuilt from the new netlist even "
+                             "where the vectors find no difference, for registers that read a changed RTL signal")
     parser.add_argument("--search", action="store_true", help="also search for other single-net substitutions")
     options = parser.parse_args()
 
@@ -467,7 +471,24 @@ def main():
     shared = sorted(old_points & new_points)
     old_at, old_values = endpoint_values(old, inputs, shared)
     new_at, new_values = endpoint_values(new, inputs, sorted(new_points))
-    changed = [p for p in shared if signature(old_at[p]) != signature(new_at[p])]
+    # a match holds only on a second, independent set of vectors too, and never for a net that is
+    # constant on the first, which a rare function of the layout would alias
+    base_check = Inputs(options.seed + 1000)
+
+    def inputs_check(key):
+        return held[key] if key in held else base_check(key)
+
+    _, old_check = endpoint_values(old, inputs_check, shared)
+    _, new_check = endpoint_values(new, inputs_check, sorted(new_points))
+    old_check_at = {p: old.value(old.endpoints[p], old_check, inputs_check) for p in shared}
+    new_check_at = {p: new.value(new.endpoints[p], new_check, inputs_check) for p in new_points}
+    changed = [p for p in shared if signature(old_at[p]) != signature(new_at[p])
+               or signature(old_check_at[p]) != signature(new_check_at[p])]
+    forced = [p for p in shared if p not in changed and p.endswith("/D")
+              and any(fnmatch.fnmatchcase(p, pattern) for pattern in options.rebuild)]
+    if forced:
+        print(f"endpoints rebuilt on request although the vectors find them equal: {len(forced)}")
+        changed += forced
     print(f"endpoints: {len(shared)} shared, {len(changed)} changed, {len(added)} added, {len(removed)} removed")
 
     # nets of the new netlist with an equal in the layout
@@ -479,13 +500,20 @@ def main():
     for net in old.sources:
         old_by_signature.setdefault(signature(old.value(net, old_values, inputs)), net)
     cone = new.order([new.endpoints[p] for p in changed + added])
+
     matched = {}
     for net in cone:
         vector = new_values[net]
-        if signature(vector) in old_by_signature:
-            matched[net] = (old_by_signature[signature(vector)], False)
-        elif inverted(vector) in old_by_signature:
-            matched[net] = (old_by_signature[inverted(vector)], True)
+        if not np.any(vector) or not np.any(~vector):
+            continue
+        for key, flip in ((signature(vector), False), (inverted(vector), True)):
+            if key not in old_by_signature:
+                continue
+            partner = old_by_signature[key]
+            check = old.value(partner, old_check, inputs_check)
+            if signature(check if not flip else ~check) == signature(new.value(net, new_check, inputs_check)):
+                matched[net] = (partner, flip)
+                break
     fresh = [net for net in cone if net not in matched]
     print(f"cone of the changed and added endpoints: {len(cone)} nets, {len(fresh)} without an equal in the layout")
 
@@ -648,9 +676,10 @@ def main():
                   f"{len(patch.added) - before} cells built, {len(remaining)} left")
 
     # what is left: each endpoint gets the new netlist's net, built where needed
-    for point in sorted(remaining):
+    for point in sorted(remaining, key=lambda point: (point not in forced, point)):
         instance, pin = point.split("/", 1)
-        replacement = patch.materialize(new.endpoints[point], matched, old_values, f"next state of {point}")
+        replacement = patch.materialize(new.endpoints[point], matched, old_values, f"next state of {point}",
+                                        exact=point in forced)
         patch.rewire(instance, pin, replacement, "next state rebuilt")
     if remaining:
         print(f"  {len(remaining)} endpoints rebuilt from their cones")
@@ -679,6 +708,9 @@ def main():
     # the patched layout netlist against the new netlist, every endpoint
     final_at, _ = endpoint_values(simulated, inputs, sorted(new_points))
     wrong = [p for p in sorted(new_points) if p not in final_at or signature(final_at[p]) != signature(new_at[p])]
+    final_check, _ = endpoint_values(simulated, inputs_check, sorted(new_points))
+    wrong += [p for p in sorted(new_points) if p not in wrong
+              and (p not in final_check or signature(final_check[p]) != signature(new_check_at[p]))]
     print(f"patched layout netlist: {len(patch.added)} cells added, {len(patch.removed)} removed, "
           f"{len(patch.rewired)} pins rewired, {len(wrong)} endpoints differ from the new netlist")
     for point in wrong[:20]:
