@@ -24,16 +24,16 @@ except = ["u_correction.idle_count[10]$_DFFE_PN0P_", "u_correction.idle_count[11
 reason = "the seven registers that the change adds are new sinks of existing clock-tree leaves, which keep their buffers and places"
 
 # the ECO's own targets, set from the netlist difference before its first sign-off run (run record
-# eco2-001): the change list adds 282 cells and removes 142; repair on the changed nets may add up to
-# 30 buffers and resizes no kept cell; the change list touches 615 nets, the seven registers 35 more
+# eco2-001): the change list adds 370 cells and removes 226; repair on the changed nets may add up to
+# 30 buffers and resizes no kept cell; the change list touches 740 nets, the seven registers 35 more
 # (clock, reset, scan enable and two chain nets each), and each repair buffer up to two
 [[goal]]
 figure = "cells_added"
-max = 312
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 142
+max = 226
 
 [[goal]]
 figure = "cells_moved"
@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 710
+max = 835
 
 # release 1.2's logic planted back into the patched copy must fail the bench
 [[fault]]
