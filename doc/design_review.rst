@@ -690,3 +690,52 @@ TLAST after a faulty frame; a commit armed before frame x, which loads at row 0 
 sync ordering and ``LEAD_FAULT``; each reset alone in a lag gap and in the count; the lockup latches;
 the setup slack of the changed paths in release 1.2's layout (at least 2.33 ns at the timeout's
 registers and 5.30 ns at the counter).
+
+Closure of the ECO 2 review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+How each finding ended, with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - No.
+     - Outcome
+   * - E1
+     - A lag TUSER with TLAST takes no pairing; it still sets ``LAG_UNPAIRED`` when no lead frame can be
+       paired, so the locked bench's status runs keep their outcome. The ``tuser_last`` run replays frame
+       x on the lag stream at nominal timing and lag frame n+1 is corrected, and it fails on release 1.2
+       (Verification, Release 1.3).
+   * - E2
+     - The registers sit on ungated leaves 46, 505 and 237 with at most 8 sinks; no clock buffer was
+       added (``eco2-001``). The clock report of the sign-off run gives insertion and skew
+       (``signoff-008``).
+   * - E3
+     - Stated in Framing and the specification; ``tuser_last`` checks lag lines 458 to 479 of frame n and
+       SCALE after its fit, and passes on the ECO's RTL with the sequencer unchanged.
+   * - E4
+     - Limits of 8,192 and 65,535 cycles; the locked commit run passes, and ``gaps`` checks 8,191, 8,192,
+       65,534, 65,535 and the recovery at 8,199 and 8,198 cycles.
+   * - E5
+     - Interface, Scan gives release 1.3's lengths (1,704 to 1,709) from the scan-shift run on the ECO's
+       layout netlist, which passes on all eight chains (``eco2-001``).
+   * - E6, E7
+     - Each new register takes the scan enable and reset nets of the register beside it; equivalence
+       of the layout passes and the scan shift passes (``eco2-001``).
+   * - E8
+     - The difference uses two vector sets with biased buses and holds scan off. Even so, two matches of
+       nets inside cones proved wrong at the layout's equivalence check, so cones are now copied whole
+       from register outputs; the layout's equivalence passes (``eco2-001``).
+   * - E9
+     - The power of the ECO is measured in its sign-off run (``signoff-008``).
+   * - E10
+     - The goals come from the change list (``eco2-001``).
+   * - E11
+     - The start is ``build/slc_lp/eco1.odb``; the frozen table keeps ports, pin order, outline, pins and
+       the clock tree with the seven registers as exceptions, and the goal of no moved cell holds the
+       placement. Fill is restored and the one decap put back in its place.
+   * - E12
+     - The read uncertainty is 2 cycles; the bench's cases keep clear of it.
+   * - E13
+     - The specification, Pairing, Scan and Functional ECO 2 are updated.

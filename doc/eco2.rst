@@ -62,26 +62,30 @@ The difference is found from the patched RTL itself (``make eco2-change``). ``ma
 synthesizes the patched copy with release 1.2's synthesis script and settings, and
 ``scripts/eco_diff.py`` compares it with release 1.2's layout netlist. Registers and memory pins are
 the endpoints, matched by name, and each endpoint's next-state function is compared by simulating
-its cone on 4,096 vectors, with register and memory outputs and input ports as the cone's inputs and
-``scan_en_w`` and ``scan_mode_w`` held at 0. Each bus takes its own bias in each 64-vector word, from
-0.2% to 99.8%, so that a count at all ones or one below it occurs (design review, E8). Nets of the
-patched netlist are matched to layout nets of the same function, whatever their names.
+its cone on two independent sets of 4,096 vectors, with register and memory outputs and input ports
+as the cone's inputs and ``scan_en_w`` and ``scan_mode_w`` held at 0. Each bus takes its own bias in
+each 64-vector word, from 0.2% to 99.8%, so that a count at all ones or one below it occurs (design
+review, E8). The correction's registers that read a signal that the RTL change redefines (the idle
+limit, the pairing strobe and the line-end and fetch conditions built on them) are taken as changed
+whether or not the vectors show it, because a difference that needs several rare conditions at once
+can escape them.
 
 The RTL rewires the sequencer's ``lead_fault`` from ``fault`` to ``frame_fault``, so the layout's
 loads of ``u_lead_intake.fault`` that lead only to changed endpoints take the new register's output.
-Every other changed endpoint takes the patched netlist's next-state net, built from its cells down to
-the layout nets of the same function. Cells left without a load are removed. The result is checked by
-simulating the patched layout netlist against the patched netlist at every endpoint, and proved later
-by equivalence. ``eco/eco2_netlist.tcl`` is the change list that the difference writes, and
-``make eco2-change-check`` holds it to what the patched netlist gives now.
+Every other changed endpoint takes its next-state cone copied whole from the patched netlist, down to
+register, memory and port outputs, which match by name. Cells left without a load are removed. The
+result is simulated against the patched netlist at every endpoint and proved by equivalence.
+``eco/eco2_netlist.tcl`` is the change list that the difference writes, and ``make eco2-change-check``
+holds it to what the patched netlist gives now.
 
-The difference of the final RTL (``eco2-001``): 1,461 changed endpoints, 1,419 of them in the sequencer
-behind the lead fault, fixed by moving 3 loads; the other 42 in the correction (the counter's ten old
-bits, the registers behind the idle limit and the pairing and fetch registers), and the 7 new
-registers, for which 195 cells are added and 102 removed. A net is matched only if it agrees on a
-second, independent set of 4,096 vectors and is not constant on the first, since a rare function of
-the layout can alias a constant one; a first difference without that rule matched the misplaced-TUSER
-compare to an unrelated net, which the equivalence check of the layout found.
+Earlier forms of the difference matched nets inside the cones to layout nets of the same function on
+the vectors, which gave fewer cells, but the layout's equivalence check twice found a match that was
+wrong (a misplaced-TUSER compare, then a fetch condition, each equal on every vector but not in
+function), so nothing inside a cone is reused now (``eco2-001``).
+
+The difference of the final RTL: 1,461 changed endpoints, 1,419 of them in the sequencer behind the
+lead fault, fixed by moving 3 loads; 51 in the correction and the 7 new registers, for which 367 cells
+are added and 226 removed.
 
 Layout steps
 ------------

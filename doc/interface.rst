@@ -810,6 +810,23 @@ Chain  Clock        Flops
 7      ``apb_clk``  665
 =====  ===========  =======
 
+Release 1.3 adds seven registers, each stitched into the chain of the register beside it, so its
+chains of one clock differ by up to five flops. The scan-shift run on the ECO's layout netlist
+(``eco2-001``) traced these lengths:
+
+=====  ===========  =======
+Chain  Clock        Flops
+=====  ===========  =======
+0      ``pix_clk``  1,704
+1      ``pix_clk``  1,706
+2      ``pix_clk``  1,704
+3      ``pix_clk``  1,706
+4      ``pix_clk``  1,709
+5      ``pix_clk``  1,705
+6      ``apb_clk``  664
+7      ``apb_clk``  665
+=====  ===========  =======
+
 ``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers, without a
 register.
 

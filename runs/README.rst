@@ -84,6 +84,9 @@ signoff-007 p1     2026-12-24  23f3602  sign-off      n/a     n/a       n/a     
 signoff-007 eco1   2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
 signoff-007 pair   2026-12-24  23f3602  sign-off      +0.992  0.00      +0.117     n/a       0           0.006
 signoff-007 slc    2026-12-24  23f3602  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+eco2-001 r1        2026-12-24  6fa1b52  ECO           -0.695  -1.73     +0.060     n/a       35          n/a
+eco2-001 r4        2026-12-24  6f6b5d1  ECO           +0.447  0.00      +0.060     n/a       0           n/a
+eco2-001           2026-12-24  41d7abe  ECO           +0.447  0.00      +0.060     n/a       0           n/a
 pair-eco2-001      2026-12-24  652675e  routed        +0.903  0.00      +0.101     0         0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
@@ -137,5 +140,8 @@ blocks' budgets, its sign-off row from the slack check alone. ``pair-lp-001``, `
 ``signoff-007`` ran in one clean clone of 23f3602, ``signoff-007`` for every level (``p_lp`` is
 ``slc_pair_lp``; ``p1`` is a first ``slc_pair`` run, stopped in its DRC check because it ran before
 ``slc_eco1``), and ``release-003`` is the release run of ``slc_lp`` there.
-``pair-eco2-001`` is the test top on release 1.3's ECO layout, with the flow's extraction; its
-sign-off run is in its record.
+``eco2-001`` is the functional ECO of release 1.3 on release 1.2's database, on the flow's extraction:
+``r1`` its first run without repair, whose 35 router markers are the output pins against the outline,
+``r4`` the run whose layout the equivalence check found wrong, and the row without a suffix the
+final run. ``pair-eco2-001`` is the test top on release 1.3's ECO layout, with the flow's extraction;
+its sign-off run is in its record.
