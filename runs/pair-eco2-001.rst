@@ -51,11 +51,39 @@ blocks' clock insertion within 0.004 ns of the constraints' figure. The route lo
 violation is the net into a block pin that repair cannot reach (``_091_``), and the current build of
 ``slc_pair_lp`` reports the same; sign-off's antenna check passes.
 
+Rebuilt on the final ECO layout
+-------------------------------
+
+The ECO layout was then rebuilt as the final run of ``eco2-001`` (written 10:46 UTC), and ``make
+pair-insertion views views-check eco2-abstract-check pair-gds pair-route-check flat-timing
+PAIR_VARIANT=eco2`` was run again on it, on four cores. The clock insertion moved by 0.001 ns
+(``pix_clk`` 1.622 ns at slow), and the results are:
+
+====================================  ======================
+Item                                  ``slc_pair_eco2``
+====================================  ======================
+flow, func slow                       +0.896 / +0.372
+flow, func fast                       +1.647 / +0.123
+flow, shift slow                      +1.371 / +0.372
+flow, shift fast                      +2.901 / +0.123
+flat, ``pix_clk``, func slow          +0.385 / +0.231
+flat, ``pix_clk``, func fast          +1.671 / +0.061
+flat, ``apb_clk``, func slow          +1.211 / +0.397
+flat, ``apb_clk``, func fast          +2.706 / +0.132
+router markers                        0
+views against the block               within 0.006 ns (slow, ``scan_en_e``)
+abstract against release 1.2's        equal (``SIZE``, pins, ``OVERLAP``)
+====================================  ======================
+
+Flat timing passes in both modes at both corners. The flat ``pix_clk`` figure at slow is release
+1.2's +0.385 ns again; the +0.226 ns above came from the earlier ECO layout, which the equivalence
+check found wrong and which was replaced.
+
 Sign-off
 --------
 
 ``signoff run signoff/slc_pair_eco2.toml --out build/signoff_pair_eco2`` was started at 09:33 UTC on
-the views and test top above. Placement and macros are open on the two tool rows, as for
+the first views and test top above, and stopped at 10:35 UTC once their ECO layout was replaced. Placement and macros are open on the two tool rows, as for
 ``slc_pair_lp``, and the count of overlaps is the same (54,793). LVS ends in an error, because no
 sign-off run of the block ``slc_eco2`` had passed on its GDS::
 
@@ -65,8 +93,8 @@ sign-off run of the block ``slc_eco2`` had passed on its GDS::
 For the same reason the power check counts each instance only as its Liberty view states, so the
 test top's power and IR drop are estimates here: the IR check passes with a worst static drop of
 0.02% on VDD and 0.03% on VSS, against the limit of 1.0%. The slack check passed all 36 items; its
-figures are written only at the end of the run, which was still in its DRC and mutant checks at
-10:33 UTC, so no verdict, setup, hold or power figure of it is given here. The verdict therefore cannot be ``SIGNOFF OPEN``
+figures are written only at the end of the run, which was stopped in its DRC and mutant checks, so
+no verdict, setup, hold or power figure of it is given here. The verdict therefore cannot be ``SIGNOFF OPEN``
 until ``slc_eco2`` passes and the run is made again.
 
 Not run
