@@ -144,6 +144,20 @@ less current. The revision's clock insertion at pix_clk is about 0.2 ns longer t
 and setup arcs; a chip that balances its own clock against the macro's views takes the figures of
 the views it places.
 
+Release 1.3
+-----------
+
+Release 1.3 (``slc_eco2``, Functional ECO 2) drops into release 1.2's place. It is pin and abstract
+compatible with release 1.2: the ECO keeps the ports, their order, the outline and every pin shape
+(the frozen check of ``signoff-008``), and its LEF abstract has release 1.2's ``SIZE``, 298 pins and
+``OVERLAP`` footprint (``make eco2-abstract-check``, ``pair-eco2-001``). It is power compatible: its
+workload power is 47.27 mW against release 1.2's 47.19 mW and the limit of 69.0 mW, and its static IR
+drop is 0.091% in the macro (``signoff-008``). Its timing views are within 0.006 ns of its layout at every port and corner
+(views-check, ``pair-eco2-001``), and its clock insertion is within 0.002 ns of release 1.2's, so the
+chip's clock balance and port budgets stay as they are. What changes at the ports is the function of
+Interface, Gaps in the lag stream, Framing and Pairing, and the scan chain lengths (Interface, Scan),
+which a chip-level pattern set must take from release 1.3.
+
 Clocks
 ------
 

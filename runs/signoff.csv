@@ -33,6 +33,23 @@ slc_eco1,setup_slack_ns,0.592541
 slc_eco1,synth_cells,82879
 slc_eco1,timed_endpoints,49874
 slc_eco1,wire_length_um,4.90746e+06
+slc_eco2,bench_frame_cycles,416000
+slc_eco2,bench_latency_cycles,4
+slc_eco2,bench_row_cycles,2725
+slc_eco2,cell_area_um2,1.45362e+06
+slc_eco2,core_area_um2,3.72753e+06
+slc_eco2,die_area_um2,3.81208e+06
+slc_eco2,die_aspect,1.30012
+slc_eco2,excepted_endpoints,5296
+slc_eco2,exceptions,12
+slc_eco2,hold_slack_ns,0.049921
+slc_eco2,max_delays_ns,28
+slc_eco2,period_ns,8
+slc_eco2,power_mw,47.269
+slc_eco2,setup_slack_ns,0.3855
+slc_eco2,synth_cells,77871
+slc_eco2,timed_endpoints,49915
+slc_eco2,wire_length_um,4.97118e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
