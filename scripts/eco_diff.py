@@ -350,7 +350,6 @@ class Patch:
         self.rewired = []
         self.removed = []
         self.built = {}
-        self.built_exact = {}
 
     def netlist(self):
         return Netlist(self.old.path, self.old.cells, (self.old.ports, self.instances, self.old.assigns))
@@ -364,8 +363,9 @@ class Patch:
         self.instances[instance][1][pin] = net
         self.rewired.append({"instance": instance, "pin": pin, "from": before, "to": net, "reason": reason})
 
-    def materialize(self, net, matched, current, reason, exact=True):
-        """An old net that carries the new netlist's net, built from the new netlist's cells where needed."""
+    def materialize(self, net, reason):
+        """An old net that carries the new netlist's net: a port, a register or memory output of the layout,
+        or the new netlist's cells copied down to those."""
         if net in ("CONST0", "CONST1"):
             if net not in self.built:
                 output = f"{self.prefix}tie_{net[-1]}"
@@ -373,10 +373,7 @@ class Patch:
                 self.add_instance(f"{self.prefix}tie_{net[-1]}", master, {pin: output}, "constant")
                 self.built[net] = output
             return self.built[net]
-        key = (net, exact)
-        if key in self.built_exact:
-            return self.built_exact[key]
-        if not exact and net in self.built:
+        if net in self.built:
             return self.built[net]
         if net in self.new.sources:
             key = self.new.source_key(net)
@@ -388,20 +385,16 @@ class Patch:
                 self.built[net] = self.instances[instance][1][pin]
                 return self.built[net]
             raise ValueError(f"source {key} of the new netlist is not in the patched layout")
-        if net in matched and not matched[net][1] and not exact:
-            self.built[net] = matched[net][0]
-            return self.built[net]
         instance, pin = self.new.driver[net]
         if instance == "assign":
-            self.built[net] = self.materialize(pin, matched, current, reason, exact)
+            self.built[net] = self.materialize(pin, reason)
             return self.built[net]
         master, connections = self.new.instances[instance]
         output = f"{self.prefix}{net}"
         self.built[net] = output
-        self.built_exact[key] = output
         inputs = {}
         for name in self.new.function(master, pin)[0]:
-            inputs[name] = self.materialize(connections.get(name, "CONST0"), matched, current, reason, exact)
+            inputs[name] = self.materialize(connections.get(name, "CONST0"), reason)
         inputs[pin] = output
         self.add_instance(f"{self.prefix}{instance}", master, inputs, reason)
         return output
@@ -552,7 +545,7 @@ def main():
                 reset_nets[register] = equal
                 patch.instances[register][1][pin] = equal[0]
                 continue
-            patch.instances[register][1][pin] = patch.materialize(net, matched, old_values,
+            patch.instances[register][1][pin] = patch.materialize(net,
                                                                  f"input {pin} of new register {register}")
         for item in patch.added:
             if item["instance"] == register:
@@ -671,7 +664,7 @@ def main():
         trial = Patch(old, new, options.prefix)
         trial.instances = {k: (m, dict(c)) for k, (m, c) in patch.instances.items()}
         trial.built = dict(patch.built)
-        replacement = trial.materialize(signal, matched, old_values, "rectification")
+        replacement = trial.materialize(signal, "rectification")
         for instance, pin in chosen:
             trial.instances[instance][1][pin] = replacement
         judged = sorted(reached_all & set(new_at))
@@ -682,7 +675,7 @@ def main():
             print(f"  substitution {target} -> {signal}: {len(fixed)} fixed, {len(broken)} made different")
         if fixed and not broken:
             before = len(patch.added)
-            replacement = patch.materialize(signal, matched, old_values, f"replaces {target} on {len(chosen)} loads")
+            replacement = patch.materialize(signal, f"replaces {target} on {len(chosen)} loads")
             for instance, pin in chosen:
                 patch.rewire(instance, pin, replacement, f"{target} replaced by the new netlist's {signal}")
             remaining -= fixed
@@ -695,7 +688,7 @@ def main():
     # what is left: each endpoint gets the new netlist's net, built where needed
     for point in sorted(remaining, key=lambda point: (point not in forced, point)):
         instance, pin = point.split("/", 1)
-        replacement = patch.materialize(new.endpoints[point], matched, old_values, f"next state of {point}")
+        replacement = patch.materialize(new.endpoints[point], f"next state of {point}")
         patch.rewire(instance, pin, replacement, "next state rebuilt")
     if remaining:
         print(f"  {len(remaining)} endpoints rebuilt from their cones")
@@ -743,7 +736,6 @@ def main():
 
 def write_change_list(options, report, reset_nets):
     """The patch as eco_remove, eco_register, eco_add and eco_rewire lines, new registers first."""
-    reset_function = {}
     lines = [f"# generated by scripts/eco_diff.py from {options.old} and {options.new}; do not edit",
              f"# {len(report['add'])} cells added, {len(report['remove'])} removed, {len(report['rewire'])} pins rewired"]
     for item in sorted(report["remove"], key=lambda item: item["instance"]):
