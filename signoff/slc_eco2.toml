@@ -24,8 +24,9 @@ except = ["u_correction.idle_count[10]$_DFFE_PN0P_", "u_correction.idle_count[11
 reason = "the seven registers that the change adds are new sinks of existing clock-tree leaves, which keep their buffers and places"
 
 # the ECO's own targets, set from the netlist difference before its first sign-off run (run record
-# eco2-001): the change list adds 370 cells and removes 226; repair on the changed nets may add up to
-# 30 buffers and resizes no kept cell; the change list touches 740 nets, the seven registers 35 more
+# eco2-001): the change list of that derivation added 370 cells and removed 226 (the final one, whose
+# new registers take the layout's reset nets, adds 367); repair on the changed nets may add up to 30
+# buffers and resizes no kept cell; the change list touched 740 nets, the seven registers 35 more
 # (clock, reset, scan enable and two chain nets each), and each repair buffer up to two
 [[goal]]
 figure = "cells_added"
