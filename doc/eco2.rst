@@ -104,12 +104,33 @@ name:
 #. Hold every kept cell and every untouched net, and repair slew, load, fanout and setup on the
    changed nets alone. Cells that repair shifted go back to their places, and the legalizer places the
    new cells with every kept cell fixed.
-#. Destroy the wires of the changed nets and route them again, globally and then in detail, with the
-   output pins drawn back from the notch edge by what release 1.1's pin stage drew out, and drawn out
-   again after the router.
-#. Put back the decap and the fill, connect the supplies, and write the ECO database, DEF, netlist and
-   SPEF (``build/slc_eco2/eco2.*``), with ``reports/9_eco2_cells.rpt`` listing every cell added,
-   removed, moved or resized and every net routed again.
+#. Destroy the wires of the changed nets and route them again globally. Put back the decap and the
+   fill, connect the supplies, and write ``reports/9_eco2_cells.rpt`` with every cell added, removed,
+   moved or resized, every net gone with a removed cell and every net to route again, and the placed
+   layout as DEF with the global routes as guides (``eco2_placed.def``, ``eco2.guide``).
+
+``eco/eco2_route.tcl`` then routes the changed nets in detail in a session of its own, read from that
+DEF. A detailed router rips up wires beside the ones that it routes, kept and clock nets too, whatever
+their wire type or hold flag (``eco2-002``: 118 kept nets changed so in ``eco2-001``). Here every kept
+signal net becomes a special net whose shapes, vias and patches included, are special wires, which
+the router takes as fixed metal, and only the nets of the route list are routed:
+
+#. A kept net whose Metal1 or first cut lies on a pin of a new cell would short it, and is released
+   (routed again) before routing; none does in the final change.
+#. Where held Metal2 shuts a new cell's pin in, the router stops and names the pins without an access
+   point. The held nets with Metal1 or Metal2 shapes within Metal2's spacing (0.21 um) of those pins
+   are released, and the router runs again, for at most five rounds.
+#. The output pins stand back from the notch edge while the router works, by what release 1.1's pin
+   stage drew out, since the router counts a pin on the outline as a short against the outside of the
+   L; only the routed nets' wiring leaves the session, so the pins keep their shapes.
+
+``scripts/def_splice.py`` writes the routed nets' entries into the placed DEF and copies every other
+line unchanged. ``eco/eco2_finish.tcl`` reads the same entries into the placed database, which keeps
+release 1.2's port order (a DEF read back puts the supply ports first, and the LEF abstract with
+them), and writes ``build/slc_eco2/eco2.def`` from it; make compares that DEF with the spliced one byte
+for byte. The session checks antennas and writes the ECO's database, netlist and SPEF
+(``build/slc_eco2/eco2.*``) with its timing. A net that the ECO did not touch or release keeps its
+wiring byte for byte.
 
 Effect
 ------

@@ -30,7 +30,13 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-puts "eco: start [file tail $start_db], [dict size $before] cells"
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] 1
+  }
+}
+puts "eco: start [file tail $start_db], [dict size $before] cells, [dict size $nets_before] signal nets"
 
 # netlist change, as the generated change list gives it
 proc find_net {name} {
@@ -423,31 +429,8 @@ if {$setup < 0 || $hold < 0} {
   puts [format "eco: after repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# the output pins stand back from the notch edge while the router works, by what the pin stage of
-# release 1.1 drew out, since the router counts a pin on the outline as a short against the outside
-# of the L; they are drawn out again after it
-set pin_table [open [file dirname $start_db]/reports/9_eco1_pins.rpt]
-gets $pin_table
-set drawn {}
-while {[gets $pin_table line] >= 0} {
-  lassign $line name edge layer gap
-  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
-  set box [lindex [$bpin getBoxes] 0]
-  set layer [$box getTechLayer]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  lappend drawn [list $bpin $layer $x0 $y0 $x1 $y1]
-  set step [expr {round($gap * $dbu)}]
-  if {$edge eq "upper"} {
-    set y0 [expr {$y0 + $step}]
-  } else {
-    set x0 [expr {$x0 + $step}]
-  }
-  odb::dbBox_destroy $box
-  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-}
-close $pin_table
-
-# decaps back in their places, then fill, supplies and detailed routing of the changed nets
+# decaps back in their places, then fill and supplies. The changed nets are routed in a session of
+# their own (eco/eco2_route.tcl), from the DEF that this one writes, with every other net held
 set restored 0
 foreach item $decaps {
   lassign $item name master x y orient
@@ -463,17 +446,6 @@ puts "eco: [llength $decaps] decaps, $restored of them put back"
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $reports/9_${eco}_drc.rpt -droute_time_limit $route_time_limit
-foreach item $drawn {
-  lassign $item bpin layer x0 y0 x1 y1
-  odb::dbBox_destroy [lindex [$bpin getBoxes] 0]
-  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-}
-puts "eco: [llength $drawn] output pins drawn out to the notch edges again"
-set antenna_violations [check_antennas -report_file $reports/9_${eco}_antennas.rpt]
-set violations [open $reports/9_${eco}_drc.rpt]
-puts "eco: [regexp -all {violation type} [read $violations]] router violations, $antenna_violations antenna violations"
-close $violations
 
 # what changed against the start
 set report [open $reports/9_${eco}_cells.rpt w]
@@ -507,22 +479,26 @@ dict for {name info} $before {
     puts $report "removed $name [lindex $info 0]"
   }
 }
+# nets are routed again where the ECO made or rewired them; a removed cell's output net is gone
+set gone 0
+foreach name [lsort [dict keys $nets_before]] {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $report "gone $name"
+    incr gone
+  }
+}
 foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
 }
 close $report
-puts "eco: cells [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved, [dict get $counts resized] resized; [dict size $touched] nets routed again"
+puts "eco: cells [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved, [dict get $counts resized] resized; [dict size $touched] nets to route again, $gone gone"
 
-write_db $build_dir/$eco.odb
-write_def $build_dir/$eco.def
-write_verilog -remove_cells $fill_cells $build_dir/$eco.v
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/$eco.spef
-read_spef $build_dir/$eco.spef
-report_corner_slacks $reports/9_$eco.rpt
-report_worst_slack -max >> $reports/9_$eco.rpt
-report_tns -max >> $reports/9_$eco.rpt
-report_worst_slack -min >> $reports/9_$eco.rpt
-report_tns -min >> $reports/9_$eco.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/9_$eco.rpt
-puts [format "eco: extracted, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+# the nets to route, their guides and the placed layout with every kept net's wiring
+set route_list [open $build_dir/${eco}_route_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $route_list $name
+}
+close $route_list
+write_guides $build_dir/$eco.guide
+write_def $build_dir/${eco}_placed.def
+write_db $build_dir/${eco}_placed.odb

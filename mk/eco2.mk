@@ -62,9 +62,29 @@ ECO2_RUN = mkdir -p $(ECO2_LAYOUT_DIR) && $(ECO2_ENV) taskset -c $(THREAD_CPUS) 
 
 eco2: $(ECO2_DB)
 
-$(ECO2_DB): $(call hashed,eco/eco2.tcl $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
+# three sessions: the change, placement and global route on release 1.2's database; the changed
+# nets' detailed route from its DEF with every other net held as special wiring; and the routed nets'
+# wiring read into the placed database, whose DEF must equal the spliced one byte for byte
+ECO2_SCRIPTS := eco/eco2.tcl eco/eco2_route.tcl eco/eco2_finish.tcl scripts/def_splice.py
+
+$(ECO2_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
 	$(ECO2_RUN) eco/eco2.tcl > $(ECO2_LAYOUT_DIR)/9_eco2.log 2>&1
-	grep '^eco:' $(ECO2_LAYOUT_DIR)/9_eco2.log
+	$(ECO2_RUN) eco/eco2_route.tcl > $(ECO2_LAYOUT_DIR)/9_eco2_route.log 2>&1
+	$(PYTHON) scripts/def_splice.py --placed $(ECO2_LAYOUT_DIR)/eco2_placed.def \
+	  --routed $(ECO2_LAYOUT_DIR)/eco2_routed.def --nets $(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt \
+	  --released $(ECO2_LAYOUT_DIR)/eco2_released_nets.txt \
+	  --out $(ECO2_LAYOUT_DIR)/eco2_spliced.def --entries $(ECO2_LAYOUT_DIR)/eco2_routed_entries.def
+	$(ECO2_RUN) eco/eco2_finish.tcl > $(ECO2_LAYOUT_DIR)/9_eco2_finish.log 2>&1
+	cmp $(ECO2_LAYOUT_DIR)/eco2.def $(ECO2_LAYOUT_DIR)/eco2_spliced.def
+	grep -h '^eco:' $(ECO2_LAYOUT_DIR)/9_eco2.log $(ECO2_LAYOUT_DIR)/9_eco2_route.log \
+	  $(ECO2_LAYOUT_DIR)/9_eco2_finish.log
+
+# the nets whose wiring differs between release 1.2's layout and the ECO's, each with its class
+# (gone, new or rewired; routed by the ECO or changed by the router beside it), for the run record
+.PHONY: eco2-route-diff
+eco2-route-diff: $(ECO2_DB)
+	$(PYTHON) scripts/route_diff.py $(LP_DIR)/eco1.def $(ECO2_LAYOUT_DIR)/eco2.def \
+	  --touched $(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt --list $(ECO2_LAYOUT_DIR)/reports/9_eco2_nets.rpt
 
 # the ECO's GDS, streamed as release 1.2's, and its notch and route checks
 ECO2_GDS := $(ECO2_LAYOUT_DIR)/eco2.gds

@@ -23,11 +23,8 @@ except = ["u_correction.idle_count[10]$_DFFE_PN0P_", "u_correction.idle_count[11
           "u_lead_intake.frame_fault$_DFF_PP0_"]
 reason = "the seven registers that the change adds are new sinks of existing clock-tree leaves, which keep their buffers and places"
 
-# the ECO's own targets, set from the netlist difference before its first sign-off run (run record
-# eco2-001): the change list of that derivation added 370 cells and removed 226 (the final one, whose
-# new registers take the layout's reset nets, adds 367); repair on the changed nets may add up to 30
-# buffers and resizes no kept cell; the change list touched 740 nets, the seven registers 35 more
-# (clock, reset, scan enable and two chain nets each), and each repair buffer up to two
+# the ECO's own targets (run records eco2-001, eco2-002). Cells: the change list adds 367 cells and
+# removes 226; repair on the changed nets may add up to 30 buffers and resizes no kept cell
 [[goal]]
 figure = "cells_added"
 max = 400
@@ -44,9 +41,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# nets rerouted: a net counts when its wiring differs from release 1.2's or it exists in only one of
+# the layouts. The routing session holds every other net as fixed metal (eco/eco2_route.tcl), so the
+# count is the sum of what the ECO's reports list before the sign-off run (eco2-002): 226 nets gone
+# with the removed cells' outputs, 372 new nets (one a new cell: 367 of the change list, 5 repair
+# buffers), 151 kept nets whose connections the change, the new registers or repair altered, and 61
+# kept nets released where held wiring shut in a new cell's pin. The first derivation (835: 740 nets
+# of the change list, 35 of the registers, 60 for repair) did not allow for the 118 untouched kept
+# nets that the router ripped up beside the changed ones when every net was open to it (eco2-002)
 [[goal]]
 figure = "nets_rerouted"
-max = 835
+max = 810
 
 # release 1.2's logic planted back into the patched copy must fail the bench
 [[fault]]
