@@ -96,6 +96,18 @@ $(ECO2_GDS): $(call hashed,flow/gds.py) $(ECO2_DB)
 	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
 	  --out $@ > $(ECO2_LAYOUT_DIR)/9_eco2_gds.log 2>&1
 
+# the ECO macro with the cells that it added and the nets that it routed marked, over the macros and
+# the outline, for its document
+ECO2_PICTURE := doc/layout/slc_eco2_routed.png
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DB) flow/picture.tcl flow/picture_shrink.py
+	grep '^added ' $(ECO2_LAYOUT_DIR)/reports/9_eco2_cells.rpt | cut -d ' ' -f 2 > $(ECO2_LAYOUT_DIR)/added_cells.txt
+	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/eco2.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/slc_eco2_routed_full.png PICTURE_UNITS=0 \
+	  PICTURE_MARK=$(ECO2_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt \
+	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture.tcl > $(ECO2_LAYOUT_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture_shrink.py $(ECO2_LAYOUT_DIR)/slc_eco2_routed_full.png $(ECO2_PICTURE) 1 'ECO (added cells and routed nets marked)'
+
 .PHONY: eco2-route-check eco2-notch-check
 
 eco2-route-check: $(ECO2_DB)
