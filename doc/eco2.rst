@@ -132,6 +132,14 @@ for byte. The session checks antennas and writes the ECO's database, netlist and
 (``build/slc_eco2/eco2.*``) with its timing. A net that the ECO did not touch or release keeps its
 wiring byte for byte.
 
+.. figure:: layout/slc_eco2_routed.png
+   :width: 100%
+
+   The ECO macro (``make eco2-picture``, layout of ``eco2-002``): the 372 added cells as red crosses,
+   the 584 routed nets in yellow, over the cells, the eleven SRAMs and the outline with its notch at
+   the lower left. The correction's 304 added cells lie left of the centre, between the SRAMs; the
+   40 top-level gates of the lead-fault path lie at the top right.
+
 Effect
 ------
 

@@ -89,6 +89,7 @@ eco2-001 r4        2026-12-24  6f6b5d1  ECO           +0.447  0.00      +0.060  
 eco2-001           2026-12-24  41d7abe  ECO           +0.447  0.00      +0.060     n/a       0           n/a
 pair-eco2-001      2026-12-24  652675e  routed        +0.903  0.00      +0.101     0         0           n/a
 signoff-008 eco2   2026-12-24  41d7abe  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
+eco2-002           2026-12-24  3ba74c1  ECO           +0.360  0.00      +0.060     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -145,4 +146,5 @@ blocks' budgets, its sign-off row from the slack check alone. ``pair-lp-001``, `
 ``r1`` its first run without repair, whose 35 router markers are the output pins against the outline,
 ``r4`` the run whose layout the equivalence check found wrong, and the row without a suffix the
 final run, and ``signoff-008`` its sign-off run in the working copy. ``pair-eco2-001`` is the test top on release 1.3's ECO layout, with the flow's extraction;
-its sign-off run is in its record.
+its sign-off run is in its record. ``eco2-002`` is the ECO with its changed nets routed in a session of
+their own and every other net held, on the flow's extraction.
