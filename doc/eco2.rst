@@ -102,8 +102,12 @@ name:
    than eight sinks and has a scan successor, and takes that register's clock leaf, reset net and
    scan enable net (E2, E6, E7). It joins the scan chain right after that register.
 #. Hold every kept cell and every untouched net, and repair slew, load, fanout and setup on the
-   changed nets alone. Cells that repair shifted go back to their places, and the legalizer places the
-   new cells with every kept cell fixed.
+   changed nets alone. Estimates take sign-off's capacitance at each corner, 1.12 times the extracted
+   at slow and 0.88 times at fast, since the cones put small cells on long wires whose delay grows
+   faster than their load; the changed nets' slew is bounded at 1.0 ns, and setup repair goes on to
+   every changed path within its reach rather than stopping at a kept path that it may not touch
+   (``eco2-003``). Cells that repair shifted go back to their places, and the legalizer places the
+   new cells with every kept cell fixed; the same follows the repair at global route.
 #. Destroy the wires of the changed nets and route them again globally. Put back the decap and the
    fill, connect the supplies, and write ``reports/9_eco2_cells.rpt`` with every cell added, removed,
    moved or resized, every net gone with a removed cell and every net to route again, and the placed
@@ -128,17 +132,18 @@ the router takes as fixed metal, and only the nets of the route list are routed:
 line unchanged. ``eco/eco2_finish.tcl`` reads the same entries into the placed database, which keeps
 release 1.2's port order (a DEF read back puts the supply ports first, and the LEF abstract with
 them), and writes ``build/slc_eco2/eco2.def`` from it; make compares that DEF with the spliced one byte
-for byte. The session checks antennas and writes the ECO's database, netlist and SPEF
+for byte. The session checks antennas, times the layout with sign-off's scaled capacitance at each
+corner, and writes the ECO's database, netlist and SPEF
 (``build/slc_eco2/eco2.*``) with its timing. A net that the ECO did not touch or release keeps its
 wiring byte for byte.
 
 .. figure:: layout/slc_eco2_routed.png
    :width: 100%
 
-   The ECO macro (``make eco2-picture``, layout of ``eco2-002``): the 372 added cells as red crosses,
-   the 584 routed nets in yellow, over the cells, the eleven SRAMs and the outline with its notch at
-   the lower left. The correction's 304 added cells lie left of the centre, between the SRAMs; the
-   40 top-level gates of the lead-fault path lie at the top right.
+   The ECO macro (``make eco2-picture``, layout of ``eco2-003``): the 404 added cells as red crosses,
+   the 623 routed nets in yellow, over the cells, the eleven SRAMs and the outline with its notch at
+   the lower left. The correction's cells lie left of the centre, between the SRAMs; the top-level
+   gates of the lead-fault path lie at the top right.
 
 Effect
 ------

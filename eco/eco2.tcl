@@ -19,6 +19,22 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $rc_script
+
+# sign-off extracts once and takes 1.12 and 0.88 times that capacitance at its slow and fast corners.
+# The changed paths are chains of small cells on long wires, whose delay grows faster than their
+# capacitance (eco2-003: one path at +0.363 ns on the flow's capacitance and -0.227 ns at sign-off's
+# slow corner), so placement, repair and global-route estimates take each corner's scaled values
+set capacitance_scale {slow 1.12 fast 0.88}
+set rc_lines [open $rc_script]
+while {[gets $rc_lines line] >= 0} {
+  if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) -resistance (\S+) -capacitance (\S+)} \
+         $line -> command resistance capacitance]} {
+    dict for {corner scale} $capacitance_scale {
+      {*}$command -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+close $rc_lines
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set block [ord::get_db_block]
@@ -303,6 +319,11 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 puts "eco: [llength $held_insts] cells and [llength $held_nets] nets held for repair"
+# the changed cones spread small cells over long wires, with slews up to 1.2 ns at sign-off's slow
+# corner; repair of the changed nets bounds their slew at a tenth of the period, and then goes on to
+# close every changed path within its reach instead of stopping at a kept end that it may not touch
+set_max_transition [env_or ECO_MAX_SLEW 1.0] [current_design]
+set_opt_config -close_reachable 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -402,16 +423,29 @@ if {$setup < 0 || $hold < 0} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
+  # as after the first repair: kept cells back in their places, then fixed while the new ones are
+  # legalized
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y orient
+      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+    }
+  }
   set kept {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend kept [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
-      lappend kept $inst
     }
   }
   detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
+  foreach item $kept {
+    lassign $item inst status
+    $inst setPlacementStatus $status
   }
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
