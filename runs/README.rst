@@ -90,6 +90,9 @@ eco2-001           2026-12-24  41d7abe  ECO           +0.447  0.00      +0.060  
 pair-eco2-001      2026-12-24  652675e  routed        +0.903  0.00      +0.101     0         0           n/a
 signoff-008 eco2   2026-12-24  41d7abe  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
 eco2-002           2026-12-24  3ba74c1  ECO           +0.360  0.00      +0.060     n/a       0           n/a
+signoff-009 eco2   2026-12-24  f737553  sign-off      -0.227  -0.830    +0.050     n/a       0           n/a
+eco2-003 r1        2026-12-24  f737553  ECO           -0.433  -2.69     +0.052     n/a       0           n/a
+eco2-003           2026-12-24  f0f4c2d  ECO           +0.269  0.00      +0.052     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -147,4 +150,7 @@ blocks' budgets, its sign-off row from the slack check alone. ``pair-lp-001``, `
 ``r4`` the run whose layout the equivalence check found wrong, and the row without a suffix the
 final run, and ``signoff-008`` its sign-off run in the working copy. ``pair-eco2-001`` is the test top on release 1.3's ECO layout, with the flow's extraction;
 its sign-off run is in its record. ``eco2-002`` is the ECO with its changed nets routed in a session of
-their own and every other net held, on the flow's extraction.
+their own and every other net held, on the flow's extraction. ``signoff-009`` is the stopped ``make
+signoff`` at f737553, whose ``slc_eco2`` row gives its failed slack check (its hold is that of the
+frozen paths, from the same run); ``eco2-003`` is the ECO repaired as sign-off times it, on the flow's
+extraction with the capacitance scaled as sign-off scales it (``r1`` is ``eco2-002``'s layout timed so).
