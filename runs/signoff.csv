@@ -36,20 +36,20 @@ slc_eco1,wire_length_um,4.90746e+06
 slc_eco2,bench_frame_cycles,416000
 slc_eco2,bench_latency_cycles,4
 slc_eco2,bench_row_cycles,2725
-slc_eco2,cell_area_um2,1.45362e+06
+slc_eco2,cell_area_um2,1.45394e+06
 slc_eco2,core_area_um2,3.72753e+06
 slc_eco2,die_area_um2,3.81208e+06
 slc_eco2,die_aspect,1.30012
 slc_eco2,excepted_endpoints,5296
 slc_eco2,exceptions,12
-slc_eco2,hold_slack_ns,0.049921
+slc_eco2,hold_slack_ns,0.0499
 slc_eco2,max_delays_ns,28
 slc_eco2,period_ns,8
-slc_eco2,power_mw,47.269
+slc_eco2,power_mw,47.2896
 slc_eco2,setup_slack_ns,0.3855
 slc_eco2,synth_cells,77871
 slc_eco2,timed_endpoints,49915
-slc_eco2,wire_length_um,4.97118e+06
+slc_eco2,wire_length_um,4.97113e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
@@ -99,3 +99,19 @@ slc_pair_lp,setup_slack_ns,0.88848
 slc_pair_lp,synth_cells,2
 slc_pair_lp,timed_endpoints,790
 slc_pair_lp,wire_length_um,71930.8
+slc_pair_eco2,bench_frame_cycles,416000
+slc_pair_eco2,bench_latency_cycles,4
+slc_pair_eco2,bench_row_cycles,2725
+slc_pair_eco2,cell_area_um2,5947.6
+slc_pair_eco2,core_area_um2,8.17349e+06
+slc_pair_eco2,die_area_um2,8.17349e+06
+slc_pair_eco2,excepted_endpoints,40
+slc_pair_eco2,exceptions,13
+slc_pair_eco2,hold_slack_ns,0.124889
+slc_pair_eco2,max_delays_ns,28
+slc_pair_eco2,period_ns,8
+slc_pair_eco2,power_mw,95.1623
+slc_pair_eco2,setup_slack_ns,0.890334
+slc_pair_eco2,synth_cells,2
+slc_pair_eco2,timed_endpoints,790
+slc_pair_eco2,wire_length_um,71942.5
