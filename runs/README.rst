@@ -94,7 +94,7 @@ signoff-009 eco2   2026-12-24  f737553  sign-off      -0.227  -0.830    +0.050  
 eco2-003 r1        2026-12-24  f737553  ECO           -0.433  -2.69     +0.052     n/a       0           n/a
 eco2-003           2026-12-24  f0f4c2d  ECO           +0.269  0.00      +0.052     n/a       0           n/a
 signoff-010 eco2   2026-12-24  f0f4c2d  sign-off      +0.386  0.00      +0.050     n/a       0           1.454
-signoff-010 p_eco2 2026-12-24  f0f4c2d  sign-off      +0.890  0.00      +0.125     n/a       0           n/a
+signoff-010 p_e2   2026-12-24  f0f4c2d  sign-off      +0.890  0.00      +0.125     n/a       0           n/a
 signoff-010 lp     2026-12-24  f0f4c2d  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
 signoff-010 p_lp   2026-12-24  f0f4c2d  sign-off      +0.888  0.00      +0.128     n/a       0           n/a
 signoff-010 eco1   2026-12-24  f0f4c2d  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
@@ -159,6 +159,6 @@ its sign-off run is in its record. ``eco2-002`` is the ECO with its changed nets
 their own and every other net held, on the flow's extraction. ``signoff-009`` is the stopped ``make
 signoff`` at f737553, whose ``slc_eco2`` row gives its failed slack check (its hold is that of the
 frozen paths, from the same run); ``eco2-003`` is the ECO repaired as sign-off times it, on the flow's
-extraction with the capacitance scaled as sign-off scales it (``r1`` is ``eco2-002``'s layout timed so). ``signoff-010`` is ``make signoff`` at f0f4c2d in three clean clones (``p_`` rows are test tops), with
+extraction with the capacitance scaled as sign-off scales it (``r1`` is ``eco2-002``'s layout timed so). ``signoff-010`` is ``make signoff`` at f0f4c2d in three clean clones (``p_`` rows are test tops, ``p_e2`` that of release 1.3), with
 ``slc``'s run stopped unfinished; ``drc-extra-003`` is the kit's extra rules on release 1.3's GDS,
 stopped unfinished.
