@@ -10,9 +10,9 @@ on their own as a decks run of the sign-off command,
   for the sign-off runs beside it (``signoff-009``); that layout was then replaced.
 * On the final GDS, in part A's clean clone of f0f4c2d (ECO DEF ``0b42188b``), on three cores
   (``taskset -c 12-14``, ``-j 3``), started at 20:01 when memory allowed beside three sign-off runs
-  (``signoff-010``). The command splits the rules into six parts; by 20:47 three had ended with
-  empty reports (0 markers) and three were still running. The run was stopped at the session's
-  landing, unfinished.
+  (``signoff-010``). The command splits the rules into parts; by 21:00 its six rule parts and the
+  wells part had ended with empty reports (0 markers), and its tiled part was still running. The run
+  was stopped at the session's landing, unfinished, so it has no verdict.
 
 So the extra rules have not judged release 1.3's GDS: this stays open, with no verdict, until a run
 of its own ends. Release 1.2's GDS, whose cells and wires the ECO keeps but for its 404 added cells
