@@ -339,35 +339,41 @@ foreach net $held_nets {
 puts [format "eco: placed and repaired, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # repair may shift a kept cell by a site to make room; every kept cell goes back to its place, and
-# the legalizer finds room for the new ones around them
-set returned 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y orient
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      incr returned
+# the legalizer finds room for the new ones around them with every kept cell fixed
+proc put_back_kept {} {
+  set returned 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name]} {
+      lassign [dict get $::before $name] master x y orient
+      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr returned
+      }
     }
   }
+  return $returned
 }
-puts "eco: $returned kept cells put back after repair"
 
-# legalize the new cells with every other cell fixed
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
   }
+  detailed_placement
+  foreach item $locked {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  return [lmap item $locked {lindex $item 0}]
 }
-detailed_placement
-foreach item $locked {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
-set locked [lmap item $locked {lindex $item 0}]
+
+puts "eco: [put_back_kept] kept cells put back after repair"
+set locked [legalize_new]
 check_placement
 set moved 0
 foreach inst $locked {
@@ -425,28 +431,8 @@ if {$setup < 0 || $hold < 0} {
   }
   # as after the first repair: kept cells back in their places, then fixed while the new ones are
   # legalized
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master x y orient
-      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-        $inst setOrient $orient
-        $inst setLocation $x $y
-      }
-    }
-  }
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-      lappend kept [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach item $kept {
-    lassign $item inst status
-    $inst setPlacementStatus $status
-  }
+  put_back_kept
+  legalize_new
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
       foreach iterm [$inst getITerms] {
