@@ -151,8 +151,7 @@ eco2-equivalence-release: eco2-synth
 	if [ $$status -ne 1 ]; then echo "release 1.2 against the ECO: exit $$status, not a difference with a counterexample"; exit 1; fi; \
 	echo "release 1.2 differs from the ECO's netlist (exit 1), as it must"
 
-# the ECO's sign-off level: release 1.2's rules with the ECO's folders. The floorplan check reads
-# release 1.2's placement, which the ECO keeps
+# the ECO's sign-off level: release 1.2's rules with the ECO's folders
 ECO2_VARS = RTL_LIST=$(ECO2_RTL_LIST) SYNTH_DIR=$(ECO2_SYNTH_DIR) NETLIST=$(ECO2_SYNTH_DIR)/$(TOP).v \
             FLOW_DIR=$(ECO2_LAYOUT_DIR) BUILD_DIR=$(ECO2_LAYOUT_DIR) FLOW_VARIANT=lp DESIGN_JSON=designs/slc_eco2.json
 OWN_CHECKS_slc_eco2 := scan-shift reset-xcheck clock-report eco2-floorplan-check eco2-notch-check eco2-route-check \
@@ -161,9 +160,18 @@ OWN_SETTINGS_slc_eco2 = $(ECO2_VARS) $(CLOCK_BOUNDS) LAYOUT=eco2 SCAN_DIR=build/
                         CLOCK_LAYOUT=eco2 CLOCK_SIGNOFF_NAME=slc_eco2 PAIR_VARIANT=eco2
 LEVEL_INPUTS_slc_eco2 := eco2-rtl eco2-tb eco2-model eco2-synth eco2-gds
 
+# the floorplan check on the ECO's layout itself: release 1.2's outline, macros and rows with the
+# ECO's cells and scan chains, the starting utilization from release 1.2's floorplan, which the ECO
+# keeps. It reads both files as they stand and builds neither: asked of make, the floorplan would be
+# rebuilt from the ECO's netlist over release 1.2's stages, since the level's settings name that
+# netlist
 .PHONY: eco2-floorplan-check
 eco2-floorplan-check:
-	$(MAKE) check_floorplan $(LP_VARS)
+	for file in $(LP_DIR)/1_floorplan.def $(ECO2_LAYOUT_DIR)/eco2.def; do \
+	  test -f $$file || { echo "eco2-floorplan-check: $$file is not built"; exit 1; }; \
+	done
+	FLOW_VARIANT=lp python3 scripts/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def \
+	  $(ECO2_LAYOUT_DIR)/eco2.def --utilization $(LP_UTILIZATION)
 
 # the ECO's source checks need its patched copies
 SOURCE_CHECKS_slc_eco2 := lock,design,bench

@@ -70,6 +70,7 @@ def read_lef(paths):
                     masters[name] = {'class': '', 'size': (0.0, 0.0), 'supplies': set()}
                 elif name and words[0] == 'CLASS' and not masters[name]['class']:
                     masters[name]['class'] = words[1]
+                    masters[name]['spacer'] = len(words) > 2 and words[2].rstrip(';') == 'SPACER'
                 elif name and words[0] == 'SIZE':
                     masters[name]['size'] = (float(words[1]), float(words[3]))
                 elif name and words[0] == 'PIN':
@@ -259,7 +260,9 @@ def main():
     unplaced = 0
     for name, component in layout['components'].items():
         master = masters.get(component['master'])
-        if master is None or master['class'] == 'BLOCK':
+        # filler and decap cells (CORE SPACER) fill the rows of a routed layout, which an ECO's check
+        # reads; they are no logic and count in no utilization
+        if master is None or master['class'] == 'BLOCK' or master.get('spacer'):
             continue
         w, h = (round(size * dbu) for size in master['size'])
         cell_area += w * h
