@@ -101,6 +101,7 @@ signoff-010 eco1   2026-12-24  f0f4c2d  sign-off      +0.593  0.00      +0.063  
 signoff-010 pair   2026-12-24  f0f4c2d  sign-off      +0.992  0.00      +0.117     n/a       0           n/a
 drc-extra-003      2026-12-24  f0f4c2d  DRC           n/a     n/a       n/a        n/a       stopped     n/a
 drc-extra-004      2026-12-24  0ea8dd9  DRC           n/a     n/a       n/a        n/a       0           n/a
+eco2-004           2026-12-25  4866e5f  floorplan     n/a     n/a       n/a        n/a       n/a         n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -163,4 +164,5 @@ signoff`` at f737553, whose ``slc_eco2`` row gives its failed slack check (its h
 frozen paths, from the same run); ``eco2-003`` is the ECO repaired as sign-off times it, on the flow's
 extraction with the capacitance scaled as sign-off scales it (``r1`` is ``eco2-002``'s layout timed so). ``signoff-010`` is ``make signoff`` at f0f4c2d in three clean clones (``p_`` rows are test tops, ``p_e2`` that of release 1.3), with
 ``slc``'s run stopped unfinished; ``drc-extra-003`` is the kit's extra rules on release 1.3's GDS,
-stopped unfinished, and ``drc-extra-004`` the same rules on that GDS rebuilt at 0ea8dd9, to their verdict.
+stopped unfinished, and ``drc-extra-004`` the same rules on that GDS rebuilt at 0ea8dd9, to their verdict. ``eco2-004`` is the ECO's floorplan
+check moved onto the ECO's own layout; its figures (placed utilization 0.741) stand in its record.
