@@ -102,6 +102,16 @@ signoff-010 pair   2026-12-24  f0f4c2d  sign-off      +0.992  0.00      +0.117  
 drc-extra-003      2026-12-24  f0f4c2d  DRC           n/a     n/a       n/a        n/a       stopped     n/a
 drc-extra-004      2026-12-24  0ea8dd9  DRC           n/a     n/a       n/a        n/a       0           n/a
 eco2-004           2026-12-25  4866e5f  floorplan     n/a     n/a       n/a        n/a       n/a         n/a
+signoff-011 slc    2026-12-24  0ea8dd9  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+signoff-011 eco1a  2026-12-24  0ea8dd9  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
+signoff-011 eco1   2026-12-24  0ea8dd9  sign-off      +0.593  0.00      +0.063     n/a       0           1.500
+signoff-011 pair   2026-12-25  0ea8dd9  sign-off      +0.992  0.00      +0.117     n/a       0           n/a
+signoff-011 eco2   2026-12-24  0ea8dd9  sign-off      +0.386  0.00      +0.050     n/a       0           1.454
+signoff-011 p_e2a  2026-12-25  0ea8dd9  sign-off      n/a     n/a       n/a        n/a       not run     n/a
+signoff-011 p_e2   2026-12-25  0ea8dd9  sign-off      +0.890  0.00      +0.125     n/a       0           n/a
+signoff-011 lp     2026-12-25  0ea8dd9  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
+signoff-011 p_lp   2026-12-25  0ea8dd9  sign-off      +0.888  0.00      +0.128     n/a       0           n/a
+release-004        2026-12-25  0ea8dd9  release       +0.386  0.00      +0.050     n/a       0           1.454
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -165,4 +175,7 @@ frozen paths, from the same run); ``eco2-003`` is the ECO repaired as sign-off t
 extraction with the capacitance scaled as sign-off scales it (``r1`` is ``eco2-002``'s layout timed so). ``signoff-010`` is ``make signoff`` at f0f4c2d in three clean clones (``p_`` rows are test tops, ``p_e2`` that of release 1.3), with
 ``slc``'s run stopped unfinished; ``drc-extra-003`` is the kit's extra rules on release 1.3's GDS,
 stopped unfinished, and ``drc-extra-004`` the same rules on that GDS rebuilt at 0ea8dd9, to their verdict. ``eco2-004`` is the ECO's floorplan
-check moved onto the ECO's own layout; its figures (placed utilization 0.741) stand in its record.
+check moved onto the ECO's own layout; its figures (placed utilization 0.741) stand in its record. ``signoff-011`` is ``make signoff`` at
+0ea8dd9 for all seven levels in clean clones (``eco1a`` is ``slc_eco1``'s first run, stopped for memory;
+``p_e2a`` a start of ``slc_pair_eco2`` in a clone without the ECO's layout, which stopped before the
+sign-off command ran), and ``release-004`` is the release run of ``slc_eco2`` there.
