@@ -53,7 +53,8 @@ Runs stopped or failed, with their causes:
 
 ``slc_lp`` was held from 23:50, when ``slc`` ended, to 00:00, until the free memory beside the
 other runs had been read (28 GB), since the release run was due to start its first checks beside it. Memory was sampled each minute: with three block runs in their first checks, the free memory fell to
-2.7 GB; with two runs and the extra DRC rules it stayed above 3.8 GB. The kernel's memory killer was
+2.7 GB; with three runs, one of them in its first checks, and the extra DRC rules beside
+them, it stayed above 3.8 GB. The kernel's memory killer was
 told to end the lower-priority runs first (the extra rules, then the test tops, then ``slc_eco1``),
 and it ended none. The release run was given seven cores, not four, once ``slc_eco2``'s gate-level
 simulations had taken 8,551 s on four.
@@ -166,5 +167,5 @@ test tops only on their two ``tool:`` rows with their own checks passing; the re
 ECO's floorplan check, fixed in 4866e5f, run again there on the same layout (``eco2-004``). The commits
 between 0ea8dd9 and 4866e5f change only run records, the README and that check.
 
-All runs ended about 2.5 hours after the first started, where ``signoff-010``'s plan did not end
+All runs ended 4.5 hours after the first clone was made (22:03 to 02:36), where ``signoff-010``'s plan did not end
 within its session. The test tops' release runs stay out while their ``tool:`` rows stand.
