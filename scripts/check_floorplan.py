@@ -260,12 +260,13 @@ def main():
     unplaced = 0
     for name, component in layout['components'].items():
         master = masters.get(component['master'])
-        # filler and decap cells (CORE SPACER) fill the rows of a routed layout, which an ECO's check
-        # reads; they are no logic and count in no utilization
-        if master is None or master['class'] == 'BLOCK' or master.get('spacer'):
+        if master is None or master['class'] == 'BLOCK':
             continue
         w, h = (round(size * dbu) for size in master['size'])
-        cell_area += w * h
+        # filler and decap cells (CORE SPACER) fill the rows of a routed layout, which an ECO's check
+        # reads; they are no logic and count in no utilization, but are held to the core and halos
+        if not master.get('spacer'):
+            cell_area += w * h
         if component['status'] is None:
             unplaced += 1
             continue
