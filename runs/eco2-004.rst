@@ -31,7 +31,10 @@ Fix (4866e5f)
   it fails if either file is missing.
 * The check leaves filler and decap cells (LEF class ``CORE SPACER``) out of the utilization. A placed
   stage has none, so the check's output on release 1.2's placement is byte for byte that of 0ea8dd9;
-  on a routed layout they filled every row, and the placed utilization read 1.000.
+  on a routed layout they filled every row, and the placed utilization read 1.000. After the
+  run, 4d61e35 held them to the core and the halos again, as every other cell, leaving them out of
+  the utilization alone; the check's output on the ECO's layout and on release 1.2's placement is
+  byte for byte the same, and the unfixed memory still fails it.
 
 Runs
 ----
