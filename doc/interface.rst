@@ -7,12 +7,13 @@ The arithmetic of the bins, the stray map, the fit and the correction is given i
 (sections Number formats, Fit and Correction), and the reference model computes it bit for bit.
 
 The two clocks are asynchronous. ``pix_clk`` runs at 125 MHz (8.0 ns) and ``apb_clk`` at 50 MHz
-(20.0 ns), and both run at 25 MHz (40 ns) in scan shift. Inputs are sampled at the rising edge of their
-clock and outputs change after it, with two exceptions. ``scan_out_e`` changes while its clock is low.
-Four paths carry no register: the APB request from ``apbw_*`` to ``apbe_*``, the east return from
-``apbe_prdata``, ``apbe_pready`` and ``apbe_pslverr`` to ``apbw_*`` while another instance answers, and
-``scan_en_w`` and ``scan_mode_w`` to ``scan_en_e`` and ``scan_mode_e``. Each of these paths takes at most
-2.0 ns from its input pin to its output pin, which the timing constraints hold.
+(20.0 ns), and both run at 25 MHz (40 ns) in scan shift. Function is specified at these frequencies
+only. Inputs are sampled at the rising edge of their clock and outputs change after it, with two
+exceptions. ``scan_out_e`` changes while its clock is low. Four paths carry no register: the APB request
+from ``apbw_*`` to ``apbe_*``, the east return from ``apbe_prdata``, ``apbe_pready`` and
+``apbe_pslverr`` to ``apbw_*`` while another instance answers, and ``scan_en_w`` and ``scan_mode_w`` to
+``scan_en_e`` and ``scan_mode_e``. Each of these paths takes at most 2.0 ns from its input pin to its
+output pin, which the timing constraints hold.
 
 A cycle is a ``pix_clk`` cycle unless ``apb_clk`` is named. An edge is a rising edge, and edge n+k is
 the k-th edge of the same clock after edge n.
@@ -129,7 +130,9 @@ Gaps                   TVALID may be low in any cycle
 Lag stream             the frame of the lead stream, starting 72 lines after it within the window
                        given in Stray rows, with the line and frame period of the lead stream
 Lag line end           at least four cycles with ``lag_tvalid`` low after each lag TLAST
-Line and frame timing  the design is sized for 800-cycle lines and 520-line frames (416,000 cycles)
+Line and frame timing  the design is sized for 800-cycle lines and 520-line frames (416,000 cycles).
+                       Frames may be shorter than 520 lines: the next lead TUSER may come in any cycle
+                       after the TLAST of line 479 (Framing).
 =====================  ================================================================================
 
 Stray rows
@@ -165,15 +168,15 @@ beat of the lead line named.
        (rows 105 to 119), or when its frame faults (Framing)
 
 The lag stream reads row j for the first time at the first beat of lag line 4j-2, whose column 0 it
-fetches ahead of the beat and fetches again while the row is missing, and for the last time at beat
-633 of lag line 4j+5. With both streams in 800-cycle lines of 640 consecutive beats, every row is in
-the buffer when the lag stream needs it if each lag line y starts between 55,375 and 59,211 cycles
-after lead line y, that is from 2,225 cycles before to 1,611 cycles after the nominal 57,600 (69.2 to
-74.0 lines). A lag stream outside this window reads rows that are not yet written (too early) or
-already overwritten (too late). Such a row counts as zero for the beats that need it and
-sets ``ROW_MISSING``. TVALID gaps move the beats inside the window: a gap in a lag line delays the
-beats after it, and a gap in a lead line delays the rows that its TLAST completes. The window applies
-to every line, so the lag stream must keep the line and frame period of the lead stream.
+fetches ahead of the beat and fetches again while the row is missing, and for the last time at the third
+edge after the edge that samples beat 633 of lag line 4j+5. With both streams in 800-cycle lines of 640
+consecutive beats, every row is in the buffer when the lag stream needs it if each lag line y starts
+between 55,375 and 59,211 cycles after lead line y, that is from 2,225 cycles before to 1,611 cycles
+after the nominal 57,600 (69.2 to 74.0 lines). A lag stream outside this window reads rows that are not
+yet written (too early) or already overwritten (too late). Such a row counts as zero for the beats that
+need it and sets ``ROW_MISSING``. TVALID gaps move the beats inside the window: a gap in a lag line
+delays the beats after it, and a gap in a lead line delays the rows that its TLAST completes. The window
+applies to every line, so the lag stream must keep the line and frame period of the lead stream.
 
 Gaps in the lag stream
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -184,10 +187,12 @@ Inside an open lag frame, a gap that the window allows only delays the beats aft
 every line, between two lines and before a TLAST. Each beat after the gap is corrected with the rows
 that are in the correction buffer when its columns are read. The correction reads the columns of a
 line ahead of its beats: columns 0 and 1 as soon as the TLAST beat of the line before has passed, again
-while a row they need is missing, and column c (2 to 159) at beat 4c-7 of the line. A row is in the
-buffer from the edge after its last write until the edge at which row q+4 starts. A column read
-outside that span counts as zero for the row, and each beat that uses the column sets
-``ROW_MISSING``. A read within 2 cycles of either edge may see the row or not.
+while a row they need is missing, and column c (2 to 159) at the third edge after the edge that
+samples beat 4c-7 of the line. A row is in the buffer from the edge after its last write until the
+edge at which row q+4 starts. A column read outside that span counts as zero for the row, and each
+beat that uses the column sets ``ROW_MISSING``. A read up to two edges before or after either edge
+may see the row or not. A row whose last write falls within 12 cycles before beat 0 may be seen or
+missed by the beats that use columns 0 and 1, beat by beat.
 
 A lag line that starts within the window of Stray rows therefore finds every row it needs, and so do
 the beats after a gap as long as they come no later than the beats of a line that starts 1,611 cycles
@@ -207,9 +212,9 @@ unpaired line.
 A lag frame that is cut short and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected
 from beat 0 when that TUSER comes at least 8,199 cycles after the last beat, or 65,542 cycles when the
 frame was cut inside its line 479. With an earlier TUSER the data of beats 0 to 9 of that line are not
-defined, as for a line that starts with too few idle cycles (Output stream), and the later beats are
-corrected. At nominal frame timing a frame cut in lines 0 to 478 is recovered, and one cut inside line
-479 is not.
+defined, as for a line that starts with too few idle cycles (Output stream), and they may set
+``ROW_MISSING``. The later beats are corrected. At nominal frame timing a frame cut in lines 0 to 478 is
+recovered, and one cut inside line 479 is not.
 
 Releases 1.0 to 1.2 apply a limit of 1,023 idle cycles in every line, with recovery from 1,030, so a
 gap of 1,023 cycles or more costs the rest of its line, or the next line, even inside the window. They
@@ -401,11 +406,12 @@ rows 115 to 119 are still due when frame n+1 opens.
 Pairing
 ~~~~~~~
 
-A lead frame can be paired from its TUSER beat until the next lead TUSER or a lead fault after its
-TUSER beat. A whole lead frame can therefore still be paired in the blanking after it. At a lag TUSER
-the lag frame pairs with the current lead frame if that frame can be paired and has not been paired
-yet. The lag TUSER must be sampled at least one edge after the lead TUSER of that frame. Otherwise the
-lag frame is unpaired, passes unchanged and sets ``LAG_UNPAIRED``.
+A lead frame can be paired from its TUSER beat until the next lead TUSER or a lead fault after its TUSER
+beat. A whole lead frame can therefore still be paired in the blanking after it. A lag TUSER sampled at
+the same edge as a lead TUSER still finds the lead frame before it. At a lag TUSER the lag frame pairs
+with the current lead frame if that frame can be paired and has not been paired yet. The lag TUSER must
+be sampled at least one edge after the lead TUSER of that frame. Otherwise the lag frame is unpaired,
+passes unchanged and sets ``LAG_UNPAIRED``.
 
 A fault on the TUSER beat itself does not prevent pairing. A lead frame whose TUSER beat carries TLAST
 pairs with a lag TUSER that comes before the next lead TUSER, and since none of its rows is computed,
@@ -887,6 +893,9 @@ registers, the outcome is as follows.
      - sampled when row 0 starts at edge R. A write whose setup phase ends before ``pix_clk`` edge
        R-3 counts for that row 0, one whose setup phase ends after edge R-2 does not, and one in
        between may count for either frame.
+   * - ``apb_rst_n`` and CTRL
+     - acts on ``CORR_EN`` and ``FIT_EN`` as a CTRL write of 0x3 whose setup phase ends when the
+       reset asserts
    * - Access to this instance during its APB reset
      - held with PREADY low until the domain acts again, then completes at the edge given in Resets
    * - ``apb_rst_n`` during an access to this instance
@@ -914,8 +923,9 @@ registers, the outcome is as follows.
    * - Lead TUSER while rows of an earlier frame are still due
      - those rows continue on the cadence until row 0 of a later frame is due. Any not started then
        are abandoned (``ROW_ABANDONED``), and that frame's fit is discarded. A misplaced TUSER
-       abandons them at once. A TUSER with TLAST abandons them at once in releases 1.0 to 1.2, and in
-       release 1.3 leaves them to be computed, since the frame it opens never has a row 0 due
+       faults only the frame in progress, and these rows carry on. A TUSER with TLAST abandons them
+       at once in releases 1.0 to 1.2, and in release 1.3 leaves them to be computed, since the frame
+       it opens never has a row 0 due
    * - Lead beat other than a TUSER in the blanking after a whole frame
      - extra line fault (``LEAD_FAULT``). The frame's rows not yet started, among them rows 105 to 119
        while they are still due, are abandoned and its fit is discarded. The lag frame paired with it

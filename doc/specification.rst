@@ -138,7 +138,7 @@ Scale and correction buffer
 ``slc_scale`` multiplies each stray bin by the active scale and writes ``T(q,c)`` to address ``c`` of
 ``CB(q mod 4)``. Each correction-buffer slot carries a tag (frame, row, valid). The tag of slot
 ``q mod 4`` is cleared when row ``q`` starts and set to (frame, q, 1) by the row's last write. A lag
-TUSER clears the tags of slots that hold another frame, and a pixel reset clears all four.
+TUSER clears the tags of slots that hold a frame other than the current lead frame, and a pixel reset clears all four.
 
 Stray-row schedule
 ~~~~~~~~~~~~~~~~~~
@@ -164,7 +164,7 @@ Row deadline
 
 The requirement bounds each coarse stray row to 3,200 cycles after its last bin row. Read literally,
 rows 104..119 all have bin row 119 as their last bin row, and with four correction rows and the fixed
-72-line offset rows 105..119 cannot meet it: row 119 ends about 46,000 cycles after bin row 119. This
+72-line offset rows 105..119 cannot meet it: row 119 ends 50,725 cycles after bin row 119. This
 specification reads the last bin row of stray row ``q`` as bin row ``q+15``, real or on the cadence,
 as above. Every row then has a deadline that one row engine meets. The monitor counts, for every row,
 the cycles from that completion to the row's last correction-buffer write, and keeps the largest value
