@@ -3,7 +3,7 @@ source flow/clocks.tcl
 
 set start_db [env_or ECO_START build/slc_lp/eco1.odb]
 set change_file [env_or ECO_CHANGE eco/eco2_netlist.tcl]
-set eco eco2
+set eco [env_or ECO_NAME eco2]
 set reports $build_dir/reports
 file mkdir $reports
 

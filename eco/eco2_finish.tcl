@@ -1,12 +1,12 @@
-# ECO 2, finishing: the routed nets' wiring goes into the placed database of eco/eco2.tcl, which keeps
-# release 1.2's port order and every kept net's wiring; the ECO's DEF is written from it, and make
+# functional ECO, finishing: the routed nets' wiring goes into the placed database of eco/eco2.tcl, which keeps
+# the starting layout's port order and every kept net's wiring; the ECO's DEF is written from it, and make
 # compares that DEF with the spliced one (scripts/def_splice.py) byte for byte. Then the database,
 # netlist and parasitics, with the antenna check and timing
 source flow/settings.tcl
 source flow/lp/settings.tcl
 source flow/clocks.tcl
 
-set eco eco2
+set eco [env_or ECO_NAME eco2]
 set reports $build_dir/reports
 
 define_corners slow fast

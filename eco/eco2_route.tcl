@@ -1,4 +1,4 @@
-# ECO 2, routing: the changed nets of eco/eco2.tcl are routed with every other net held as it was.
+# functional ECO, routing: the changed nets of eco/eco2.tcl are routed with every other net held as it was.
 # The router rips up wires beside the ones it routes, kept nets' and clock nets' too, whatever their
 # wire type or dont_touch, so this session reads the placed layout as DEF, makes every kept signal
 # net a special net whose shapes are special wires, which the router takes as fixed metal, and
@@ -7,7 +7,7 @@
 source flow/settings.tcl
 source flow/lp/settings.tcl
 
-set eco eco2
+set eco [env_or ECO_NAME eco2]
 set reports $build_dir/reports
 
 read_lef $tech_lef
@@ -171,7 +171,7 @@ puts "eco: [llength $held] kept nets held with $shapes shapes, [dict size $route
 # the output pins stand back from the notch edge while the router works, by what the pin stage of
 # release 1.1 drew out, since the router counts a pin on the outline as a short against the outside
 # of the L. Only the nets' wiring leaves this session, so the pins keep their shapes in the layout
-set pin_table [open [file dirname [env_or ECO_START build/slc_lp/eco1.odb]]/reports/9_eco1_pins.rpt]
+set pin_table [open [env_or ECO_PINS [file dirname [env_or ECO_START build/slc_lp/eco1.odb]]/reports/9_eco1_pins.rpt]]
 gets $pin_table
 set drawn 0
 while {[gets $pin_table line] >= 0} {

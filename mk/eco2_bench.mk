@@ -44,15 +44,16 @@ eco2-cases-check: $(ECO2_MODEL)
 	  > $(ECO2_BENCH_DIR)/cases/model.log
 	diff -r tests/eco2/expected $(ECO2_BENCH_DIR)/cases/expected
 
-# eco2_runs LOG_DIR, SIMULATE, EXPECTED: every new run must end with EXPECTED (PASS or FAIL). A pass is
-# judged as the sign-off bench's runs are, from the last line; a fail must name its check, and a crash,
-# a time-out or a missing verdict fails either way. A run whose case is in tests/eco2 takes its cases there
+# eco2_runs LOG_DIR, SIMULATE, EXPECTED[, RUNS, CASE_DIR]: every run (ECO2_RUNS by default) must end with
+# EXPECTED (PASS or FAIL). A pass is judged as the sign-off bench's runs are, from the last line; a fail
+# must name its check, and a crash, a time-out or a missing verdict fails either way. A run whose case
+# is in the case folder (tests/eco2 by default) takes its cases there
 define eco2_runs
 mkdir -p $(1)
 @failed=0; \
-for run in $(ECO2_RUNS); do \
+for run in $(or $(4),$(ECO2_RUNS)); do \
   plusargs="+test=$$run +period_ns=$(ECO2_PERIOD)"; \
-  if [ -f tests/eco2/$$run.case ]; then plusargs="$$plusargs +cases=tests/eco2"; fi; \
+  if [ -f $(or $(5),tests/eco2)/$$run.case ]; then plusargs="$$plusargs +cases=$(or $(5),tests/eco2)"; fi; \
   log=$(1)/$$run.log; \
   start=$$(date +%s.%N); \
   status=0; $(2) $$plusargs > $$log 2>&1 || status=$$?; \
@@ -85,7 +86,7 @@ rm -rf $(1)
 mkdir -p $(1)
 test -f $(2)
 taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL --Mdir $(1)/obj \
-  -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(ECO2_TB) \
+  -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB)) \
   > $(1)/build.log 2>&1
 endef
 
@@ -104,7 +105,7 @@ define eco2_netlist_list
 rm -rf $(1)
 mkdir -p $(1)
 test -f $(2)
-printf '%s\n' $(SCAN_MODELS) $(2) tb/slc_scene_pkg.sv $(ECO2_TB) > $(1)/files.f
+printf '%s\n' $(SCAN_MODELS) $(2) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB)) > $(1)/files.f
 endef
 
 bench-eco2-netlist: $(ECO2_TB)
@@ -131,32 +132,34 @@ eco2-bench-seen-to-fail: $(ECO2_TB)
 eco2-judge:
 	$(call eco2_runs,$(ECO2_JUDGE_DIR),$(ECO2_JUDGE_RUN),$(ECO2_JUDGE_EXPECTED))
 
-# the seven locked runs of release 1.2's design list, with the locked bench on the ECO's RTL list; the
-# list's own file entries are replaced by the patched copy, and each run is judged as the bench rule does
-ECO2_LOCKED_DIR := $(ECO2_BENCH_DIR)/locked
-ECO2_LOCKED_JSON := $(ECO2_LOCKED_DIR)/slc_eco2.json
+# the seven locked runs of release 1.2's design list, with the locked bench on an ECO's RTL list; the
+# list's own file entries are replaced by the patched copy, and each run is judged as the bench rule does.
+# eco_locked_runs DIR, RTL_LIST
+define eco_locked_runs
+rm -rf $(1)
+mkdir -p $(1)
+jq --rawfile files $(2) '.files = ($$files | split("\n") | map(select(length > 0)))' \
+  designs/slc_lp.json > $(1)/design.json
+taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL \
+  --Mdir $(1)/obj -o bench --top-module $$(jq -r .bench.top $(1)/design.json) \
+  $(CELL_MODELS) $(SRAM_MODELS) $$(jq -r '.files[], .bench.files[]' $(1)/design.json) \
+  > $(1)/build.log 2>&1
+period=$$(jq -r '.clocks[0].period_ns' $(1)/design.json); \
+failed=0; passed=0; \
+while read -r plusargs; do \
+  log=$(1)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
+  taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_BENCH_TIMEOUT) $(1)/obj/bench $$plusargs \
+    +period_ns=$$period > $$log 2>&1 || true; \
+  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+    passed=$$((passed + 1)); echo "pass  $$plusargs"; \
+  else \
+    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+  fi; \
+done < <(jq -r '.bench.plusargs[]' $(1)/design.json); \
+echo "locked runs on $(2): $$passed passed, $$failed failed"; \
+test $$failed -eq 0 -a $$passed -eq $$(jq '.bench.plusargs | length' $(1)/design.json)
+endef
 
 .PHONY: bench-eco2-locked
 bench-eco2-locked: eco2-rtl
-	rm -rf $(ECO2_LOCKED_DIR)
-	mkdir -p $(ECO2_LOCKED_DIR)
-	jq --rawfile files $(ECO2_RTL_LIST) '.files = ($$files | split("\n") | map(select(length > 0)))' \
-	  designs/slc_lp.json > $(ECO2_LOCKED_JSON)
-	taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL \
-	  --Mdir $(ECO2_LOCKED_DIR)/obj -o bench --top-module $$(jq -r .bench.top $(ECO2_LOCKED_JSON)) \
-	  $(CELL_MODELS) $(SRAM_MODELS) $$(jq -r '.files[], .bench.files[]' $(ECO2_LOCKED_JSON)) \
-	  > $(ECO2_LOCKED_DIR)/build.log 2>&1
-	period=$$(jq -r '.clocks[0].period_ns' $(ECO2_LOCKED_JSON)); \
-	failed=0; passed=0; \
-	while read -r plusargs; do \
-	  log=$(ECO2_LOCKED_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
-	  taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_BENCH_TIMEOUT) $(ECO2_LOCKED_DIR)/obj/bench $$plusargs \
-	    +period_ns=$$period > $$log 2>&1 || true; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	    passed=$$((passed + 1)); echo "pass  $$plusargs"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$plusargs: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
-	  fi; \
-	done < <(jq -r '.bench.plusargs[]' $(ECO2_LOCKED_JSON)); \
-	echo "locked runs on $(ECO2_RTL_LIST): $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq $$(jq '.bench.plusargs | length' $(ECO2_LOCKED_JSON))
+	$(call eco_locked_runs,$(ECO2_BENCH_DIR)/locked,$(ECO2_RTL_LIST))
