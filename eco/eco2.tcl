@@ -326,7 +326,13 @@ set_max_transition [env_or ECO_MAX_SLEW 1.0] [current_design]
 set_opt_config -close_reachable 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+
+# a setup margin (ECO_SETUP_MARGIN, ns) covers what the estimates miss against the extracted wires
+set repair_setup {repair_timing -setup}
+if {[env_or ECO_SETUP_MARGIN ""] ne ""} {
+  lappend repair_setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+{*}$repair_setup
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold
 }
@@ -411,7 +417,7 @@ set hold [sta::worst_slack -min]
 puts [format "eco: global route, setup %.3f ns, hold %.3f ns, %d nets routed again" $setup $hold [dict size $touched]]
 
 # repair only where the change left a miss, on the changed paths
-if {$setup < 0 || $hold < 0} {
+if {$setup < [env_or ECO_SETUP_MARGIN 0] || $hold < 0} {
   global_route -start_incremental
   foreach inst $held_insts {
     $inst setDoNotTouch 1
@@ -419,7 +425,7 @@ if {$setup < 0 || $hold < 0} {
   foreach net $held_nets {
     $net setDoNotTouch 1
   }
-  repair_timing -setup
+  {*}$repair_setup
   if {[sta::worst_slack -min] < 0} {
     repair_timing -hold
   }
@@ -466,6 +472,18 @@ puts "eco: [llength $decaps] decaps, $restored of them put back"
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# repair can leave a net it made without a pin, which the DEF leaves out
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    set net NULL
+  }
+  if {$net eq "NULL"} {
+    dict unset touched $name
+  }
+}
 
 # what changed against the start
 set report [open $reports/9_${eco}_cells.rpt w]

@@ -197,7 +197,8 @@ read_guides $build_dir/$eco.guide
 
 # detailed routing. A pin of a new cell that held Metal2 wiring shuts in has no access point, and the
 # router stops with the list of such pins: the held nets with Metal1 or Metal2 shapes within Metal2's
-# spacing of those pins are released, and the router runs again, until every pin has access
+# spacing of those pins are released, and the router runs again, until every pin has access. A
+# violation that the router leaves beside held wiring releases the held nets near it the same way
 proc sbox_layer {sbox} {
   if {[$sbox isVia]} {
     set via [$sbox getTechVia]
@@ -213,11 +214,24 @@ for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/9_${eco}_drc.rpt -droute_time_limit $route_time_limit} message]
   set access_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
   set shut_boxes {}
   set shut 0
+  if {!$failed} {
+    set drc [open $reports/9_${eco}_drc.rpt]
+    set drc_text [read $drc]
+    close $drc
+    set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $drc_text]
+    # a violation may need room a few tracks away, on the layers above and below it
+    set reach [expr {5 * $spacing}]
+    foreach {- x0 y0 x1 y1} $boxes {
+      bucket_box shut_boxes [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]
+      incr shut
+    }
+    if {$shut == 0 || $round > 20} {
+      break
+    }
+  }
   foreach {- pin} [regexp -all -inline -line {No access point for (\S+) \(} $access_log] {
     set split [string last / $pin]
     set name [string range $pin 0 [expr {$split - 1}]]
@@ -233,7 +247,7 @@ for {set round 1} {1} {incr round} {
       [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]
     incr shut
   }
-  if {$shut == 0 || $round > 5} {
+  if {$failed && ($shut == 0 || $round > 20)} {
     error "eco: routing fails in round $round with $shut pins without access named: $message"
   }
   set count 0
@@ -242,7 +256,8 @@ for {set round 1} {1} {incr round} {
     set hit 0
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[overlaps $shut_boxes {Metal1 Metal2} [sbox_layer $sbox] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+        if {[overlaps $shut_boxes [expr {$failed ? {Metal1 Metal2} : {Metal1 Metal2 Metal3}}] [sbox_layer $sbox] \
+               [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
           set hit 1
           break
         }
@@ -264,6 +279,25 @@ for {set round 1} {1} {incr round} {
     incr count
   }
   set held $still
+  if {!$failed} {
+    # with no held net near them, the routed nets that the violations name are routed anew, once
+    if {$count == 0 && ![info exists rerouted_once]} {
+      set rerouted_once 1
+      foreach {- name} [regexp -all -inline {net:(\S+)} $drc_text] {
+        if {[dict exists $route $name] && [set wire [[dict get $route $name] getWire]] ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr count
+        }
+      }
+      puts "eco: round $round: $shut router violations, $count routed nets in them routed anew"
+    } else {
+      puts "eco: round $round: $shut router violations, $count held nets near them released"
+    }
+    if {$count == 0} {
+      break
+    }
+    continue
+  }
   if {$count == 0} {
     error "eco: pin access round $round: $shut pins shut in, and no held net lies near them"
   }
@@ -273,6 +307,15 @@ set release_file [open $build_dir/${eco}_released_nets.txt w]
 puts $release_file [join [lsort $released] \n]
 close $release_file
 puts "eco: [llength $released] kept nets released in all, [dict size $route] nets routed in round $round"
+
+# antenna violations that the router's own cure left are bridged on the routed nets, which adds no
+# cell, and the router cleans up after the bridges
+set antennas [check_antennas -report_file $reports/9_${eco}_route_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas $antenna_cell -jumper_only
+  detailed_route -output_drc $reports/9_${eco}_drc.rpt -droute_time_limit $route_time_limit
+  puts "eco: $antennas antenna violations after routing, [check_antennas] after bridges"
+}
 
 set violations [open $reports/9_${eco}_drc.rpt]
 puts "eco: [regexp -all {violation type} [read $violations]] router violations"

@@ -267,8 +267,8 @@ class Netlist:
             Netlist._compiled[key] = compile_function(expression)
         return Netlist._compiled[key]
 
-    def simulate(self, inputs, order, override=None):
-        values = {"CONST0": np.zeros(WORDS, np.uint64), "CONST1": np.full(WORDS, ~np.uint64(0), np.uint64)}
+    def simulate(self, inputs, order, override=None, words=WORDS):
+        values = {"CONST0": np.zeros(words, np.uint64), "CONST1": np.full(words, ~np.uint64(0), np.uint64)}
         override = override or {}
         for net in order:
             if net in override:
@@ -329,6 +329,81 @@ def inverted(vector):
     return (~vector).tobytes()
 
 
+def structure(netlist, nets):
+    """A key for each net's cone by structure: the cell function and its inputs' keys, down to the shared
+    cone inputs, with buffers passed through. Equal keys mean equal functions whatever the drive strength
+    or names of the cells."""
+    keys = {"CONST0": b"0", "CONST1": b"1"}
+
+    def key(net):
+        if net not in keys:
+            if net in netlist.sources:
+                keys[net] = hashlib.sha1(netlist.source_key(net).encode()).digest()
+            else:
+                keys[net] = hashlib.sha1(f"free {net}".encode()).digest()
+        return keys[net]
+
+    for net in netlist.order(nets):
+        instance, pin = netlist.driver[net]
+        if instance == "assign":
+            keys[net] = key(pin)
+            continue
+        master, connections = netlist.instances[instance]
+        expression = netlist.cells[master]["pins"][pin][1]
+        names, _ = netlist.function(master, pin)
+        if expression.strip() == "A":
+            keys[net] = key(connections.get("A", "CONST0"))
+            continue
+        digest = hashlib.sha1(expression.replace(" ", "").encode())
+        for name in names:
+            digest.update(name.encode() + key(connections.get(name, "CONST0")))
+        keys[net] = digest.digest()
+    return keys
+
+
+def support(netlist, net):
+    """The shared cone inputs (ports, sequential outputs) that a net depends on, by key."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        item = stack.pop()
+        if item in seen or item in ("CONST0", "CONST1"):
+            continue
+        seen.add(item)
+        if item in netlist.sources:
+            found.add(netlist.source_key(item))
+        elif item in netlist.driver:
+            stack.extend(netlist.fanin(item))
+    return found
+
+
+def proven_equal(old, new, old_net, new_net, limit):
+    """True when the two nets depend on the same cone inputs, at most limit of them, and agree on every
+    combination of their values."""
+    keys = support(new, new_net)
+    if len(keys) > limit or keys != support(old, old_net):
+        return False
+    count = 1 << len(keys)
+    words = max(1, count // 64)
+    index = np.arange(words * 64, dtype=np.uint64) % np.uint64(count)
+    table = {}
+    for bit, key in enumerate(sorted(keys)):
+        bits = ((index >> np.uint64(bit)) & np.uint64(1)).astype(bool)
+        table[key] = np.packbits(bits.reshape(words, 64), axis=1, bitorder="little").view(np.uint64).reshape(words)
+
+    def inputs(key):
+        return table[key]
+
+    old_value = old.simulate(inputs, old.order([old_net]), words=words).get(old_net)
+    new_value = new.simulate(inputs, new.order([new_net]), words=words).get(new_net)
+    if old_value is None:
+        old_value = old.value(old_net, {}, inputs)
+    if new_value is None:
+        new_value = new.value(new_net, {}, inputs)
+    return bool(np.array_equal(old_value, new_value))
+
+
 def is_buffer(netlist, instance):
     master = netlist.instances[instance][0]
     info = netlist.cells.get(master)
@@ -341,10 +416,11 @@ def is_buffer(netlist, instance):
 class Patch:
     """Changes to the layout netlist, kept as operations and applied to a copy for simulation."""
 
-    def __init__(self, old, new, prefix):
+    def __init__(self, old, new, prefix, equal=None):
         self.old = old
         self.new = new
         self.prefix = prefix
+        self.equal = equal or {}
         self.instances = {name: (master, dict(connections)) for name, (master, connections) in old.instances.items()}
         self.added = []
         self.rewired = []
@@ -374,6 +450,9 @@ class Patch:
                 self.built[net] = output
             return self.built[net]
         if net in self.built:
+            return self.built[net]
+        if net in self.equal:
+            self.built[net] = self.equal[net]
             return self.built[net]
         if net in self.new.sources:
             key = self.new.source_key(net)
@@ -448,6 +527,18 @@ def main():
                         help="a pattern of endpoints (cell/pin) whose next state is rebuilt from the new netlist even "
                              "where the vectors find no difference, for registers that read a changed RTL signal")
     parser.add_argument("--search", action="store_true", help="also search for other single-net substitutions")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="a pattern of endpoints (cell/pin) taken as changed, for a substitution to fix, where the "
+                             "vectors seldom meet the condition that differs; unlike --rebuild, a substitution may fix them")
+    parser.add_argument("--strict-rebuild", action="store_true",
+                        help="endpoints that --rebuild names take their cones also where a substitution fixes them "
+                             "on the vectors, after the substitution")
+    parser.add_argument("--reuse", action="store_true",
+                        help="a cone net with the structure of a layout net, cell functions and inputs alike down to "
+                             "the shared cone inputs, or equal to it on every combination of their shared cone "
+                             "inputs, takes that net instead of a copy of its cone")
+    parser.add_argument("--reuse-inputs", type=int, default=16,
+                        help="the most cone inputs of a net that --reuse compares on every combination")
     options = parser.parse_args()
 
     cells = liberty_cells(options.liberty)
@@ -482,8 +573,9 @@ def main():
     new_check_at = {p: new.value(new.endpoints[p], new_check, inputs_check) for p in new_points}
     changed = [p for p in shared if signature(old_at[p]) != signature(new_at[p])
                or signature(old_check_at[p]) != signature(new_check_at[p])]
-    forced = [p for p in shared if p not in changed and p.endswith("/D")
-              and any(fnmatch.fnmatchcase(p, pattern) for pattern in options.rebuild)]
+    forced = [p for p in shared if p not in changed
+              and (p.endswith("/D") and any(fnmatch.fnmatchcase(p, pattern) for pattern in options.rebuild)
+                   or any(fnmatch.fnmatchcase(p, pattern) for pattern in options.changed))]
     if forced:
         print(f"endpoints rebuilt on request although the vectors find them equal: {len(forced)}")
         changed += forced
@@ -515,7 +607,26 @@ def main():
     fresh = [net for net in cone if net not in matched]
     print(f"cone of the changed and added endpoints: {len(cone)} nets, {len(fresh)} without an equal in the layout")
 
-    patch = Patch(old, new, options.prefix)
+    # with --reuse, a cone net built like a layout net, cell by cell, takes that net
+    same = {}
+    if options.reuse:
+        old_keys = structure(old, None)
+        by_key = {}
+        for net, digest in old_keys.items():
+            if net in old.driver and net not in old.sources and net not in ("CONST0", "CONST1"):
+                by_key.setdefault(digest, net)
+        for net, digest in structure(new, cone).items():
+            if net in cone and digest in by_key:
+                same[net] = by_key[digest]
+        print(f"cone nets built like a layout net: {len(same)}")
+        proven = 0
+        for net, (partner, flip) in matched.items():
+            if net not in same and not flip and proven_equal(old, new, partner, net, options.reuse_inputs):
+                same[net] = partner
+                proven += 1
+        print(f"cone nets equal to a layout net on every combination of at most {options.reuse_inputs} "
+              f"inputs: {proven}")
+    patch = Patch(old, new, options.prefix, same)
 
     # new registers: the new netlist's cell under its own name, its inputs built or found
     new_registers = sorted({p.split("/")[0] for p in added})
@@ -661,7 +772,7 @@ def main():
             print(f"  substitution {target} -> {signal}: {len(loads)} loads, {len(chosen)} behind changed endpoints only")
         if not chosen:
             continue
-        trial = Patch(old, new, options.prefix)
+        trial = Patch(old, new, options.prefix, same)
         trial.instances = {k: (m, dict(c)) for k, (m, c) in patch.instances.items()}
         trial.built = dict(patch.built)
         replacement = trial.materialize(signal, "rectification")
@@ -678,6 +789,8 @@ def main():
             replacement = patch.materialize(signal, f"replaces {target} on {len(chosen)} loads")
             for instance, pin in chosen:
                 patch.rewire(instance, pin, replacement, f"{target} replaced by the new netlist's {signal}")
+            if options.strict_rebuild:
+                fixed = {p for p in fixed if not any(fnmatch.fnmatchcase(p, pattern) for pattern in options.rebuild)}
             remaining -= fixed
             remaining_bits = sum(1 << index_of[p] for p in remaining)
             reach_cache = {}
@@ -713,6 +826,7 @@ def main():
     added_names = {item["instance"] for item in patch.added}
     patch.removed = [item for item in patch.removed if item["instance"] not in added_names]
     patch.added = [item for item in patch.added if item["instance"] in patch.instances]
+    patch.rewired = [item for item in patch.rewired if item["instance"] in patch.instances]
 
     # the patched layout netlist against the new netlist, every endpoint
     final_at, _ = endpoint_values(simulated, inputs, sorted(new_points))
