@@ -157,7 +157,9 @@ beat of the lead line named.
    * - Stray row q starts
      - two edges after it is due (edge T+7 for the TLAST of lead line 4q+63) if the row engine is
        free. Rows start in order, and a row that finds the engine busy starts 2,721 cycles after the
-       row before it started, or up to two cycles later where binning writes delay that row.
+       row before it started, or up to two cycles later where binning writes delay that row. In
+       release 1.4 row 0 does not start before the second edge after the previous frame's fit ends
+       (Fit and readback), which delays a row 0 that waits for row 119 by up to 45 cycles.
    * - Last write of row q
      - 2,723 cycles after its start, up to 2,725 where binning writes take the line buffer while the
        row is computed. The row can be read from the next edge on.
@@ -165,7 +167,9 @@ beat of the lead line named.
      - when row q+4 starts
    * - Row q abandoned
      - if it has not started when bin row q+16 is complete, when row 0 of the next frame falls due
-       (rows 105 to 119), or when its frame faults (Framing)
+       (rows 105 to 119), or when its frame faults (Framing). In release 1.4 a row q from 105 to 119
+       is also abandoned if it has not started when bin row q-104 of the next frame is complete, whose
+       slot is the one below its oldest input
 
 The lag stream reads row j for the first time at the first beat of lag line 4j-2, whose column 0 it
 fetches ahead of the beat and fetches again while the row is missing, and for the last time at the third
@@ -181,7 +185,8 @@ applies to every line, so the lag stream must keep the line and frame period of 
 Gaps in the lag stream
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A gap is a run of consecutive cycles with ``lag_tvalid`` low. The rule below is that of release 1.3.
+A gap is a run of consecutive cycles with ``lag_tvalid`` low. The rule below is that of releases 1.3
+and 1.4.
 
 Inside an open lag frame, a gap that the window allows only delays the beats after it. This holds in
 every line, between two lines and before a TLAST. Each beat after the gap is corrected with the rows
@@ -207,7 +212,10 @@ then goes on, the rest of the line that the gap interrupted, or the whole next l
 between two lines, leaves with its data unchanged, and each of its beats sets ``ROW_MISSING`` while
 the frame is paired and ``CTRL.CORR_EN`` is set. The lines after that are corrected again. No limit
 acts while the correction already waits for line 0: after line 479, after a lag fault, or after an
-unpaired line.
+unpaired line. While it waits, a lag beat that is not a TUSER starts no line, so a next lag TUSER at
+least four idle cycles after it finds line 0's first columns fetched. In release 1.3 such a beat (an
+extra line, or a short or long line whose beats then stop without TLAST) leaves the next paired lag
+frame with beats 0 to 9 of its line 0 not corrected and sets ``ROW_MISSING``.
 
 A lag frame that is cut short and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected
 from beat 0 when that TUSER comes at least 8,199 cycles after the last beat, or 65,542 cycles when the
@@ -231,7 +239,7 @@ before beat 639.
 
    * - Gap
      - Where
-     - Release 1.3
+     - Releases 1.3 and 1.4
      - Releases 1.0 to 1.2
    * - 1,022
      - anywhere
@@ -341,7 +349,7 @@ frame starts, also before its row 0 (a short line in line 10, for example) and i
 a whole frame, while its rows 105 to 119 are still due. A lag fault ends the correction of its frame.
 The faulting beat and the rest of that frame leave unchanged.
 
-A lead TUSER beat can fault in two ways, and in release 1.3 each fault counts against the frame it
+A lead TUSER beat can fault in two ways, and from release 1.3 on each fault counts against the frame it
 belongs to. A misplaced TUSER is a fault of the open frame, which is not whole: that frame's rows not
 yet started are abandoned and its fit is discarded. A TUSER with TLAST on the same beat is a short
 line of the frame that the beat opens. That frame is closed at once: none of its beats is binned,
@@ -357,7 +365,10 @@ after a whole frame also abandons that frame's rows not yet started and discards
 Rows of a frame still due go on falling due on the cadence, and are computed, until row 0 of a later
 frame is due, however many lead TUSERs come in between. A frame closed at its TUSER beat never has a
 row 0 due. The fit of a frame is discarded only when the frame faults or one of its rows is
-abandoned.
+abandoned. A whole frame keeps its last bin row (119), which completes at edge T+5 for the TLAST of
+line 479, whatever lead TUSER follows that TLAST. Releases 1.0 to 1.3 count bin row 119 for the frame
+only when no lead TUSER comes before it: a TUSER zero to two idle cycles after that TLAST abandons the
+frame's rows 105 to 119 and discards its fit, and the late bin row may start rows of the new frame.
 
 The cases below take lead frame n as whole and a lead TUSER with TLAST (frame x) in the blanking after
 it, which the lead stream follows with frame n+1 at nominal timing, 416,000 cycles after frame n. The
@@ -370,7 +381,7 @@ rows 115 to 119 are still due when frame n+1 opens.
    :widths: 24 38 38
 
    * - Seen
-     - Release 1.3
+     - Releases 1.3 and 1.4
      - Releases 1.0 to 1.2
    * - Rows 105 to 119 of frame n
      - computed on the cadence, the last 48,000 cycles after bin row 119, through the TUSERs of frames
@@ -418,8 +429,8 @@ pairs with a lag TUSER that comes before the next lead TUSER, and since none of 
 the lag frame reads every row as missing: its data leave unchanged and, while ``CTRL.CORR_EN`` is set,
 it sets ``ROW_MISSING``.
 
-A lag frame whose TUSER beat carries TLAST is closed at once and none of its beats is corrected. In
-release 1.3 it takes no pairing, so the next lag TUSER still finds the current lead frame. Like any lag
+A lag frame whose TUSER beat carries TLAST is closed at once and none of its beats is corrected. From
+release 1.3 on it takes no pairing, so the next lag TUSER still finds the current lead frame. Like any lag
 TUSER it sets ``LAG_UNPAIRED`` when it finds no lead frame that can be paired. This keeps the lag replay of a lead frame closed at its TUSER beat from taking the
 pairing of the lead frame after it, which comes within 72 lines. Releases 1.0 to 1.2 let such a lag
 frame take the pairing of the current lead frame, so that a further lag TUSER before the next lead
@@ -446,7 +457,9 @@ its data unchanged, including beats out of frame and the beat that faults the fr
 If a lag line starts with fewer than four idle cycles after the TLAST before it, the corrected data
 of its first beats are not defined: beats 0 to 4 with no idle cycle, 0 to 3 with one, 0 to 2 with two,
 and beat 0 with three. The later beats of the line are corrected as usual. TVALID, TUSER and TLAST
-pass in every case, and no status bit is set.
+pass in every case, and no status bit is set. This holds for line 0 of a frame as for any other line.
+In releases 1.0 to 1.3 line 0 needs five idle cycles: with four, beats 0 to 9 of line 0 are not
+corrected with the rows of columns 0 and 1 and set ``ROW_MISSING``.
 
 APB
 ---
@@ -493,7 +506,7 @@ Read data
 
 While the instance decision selects this instance, ``apbw_prdata`` shows a read data register of this
 instance. The register is loaded at the edge that ends the setup phase of each access to this
-instance and at each of its wait states. A read loads the value it returns, which is zero in the wait
+instance and at each of its wait states in which the APB domain acts (Resets). A read loads the value it returns, which is zero in the wait
 states of a read of SCALE, STATUS or ROW_CYCLES. A write loads the value that a read of the same
 address would have returned before the write: the old value of CTRL, COMMIT or a tap, INFO for a
 write to INFO, and zero for an unmapped offset or a write to SCALE, STATUS or ROW_CYCLES, whether the
@@ -636,7 +649,10 @@ divides when row 119 is done. The fit ends at the edge at which the fitted scale
 41 cycles, by 26 when one component saturates, by 11 when both do, and by 5 when D = 0, which leaves
 the fitted scale unchanged. Row 119 is due 48,000 cycles after bin row 119, so at nominal timing the
 fit of frame n ends 50,771 cycles after the edge that samples the TLAST beat of its lead line 479, in
-lead line 23 of frame n+1 and long before row 0 of frame n+1.
+lead line 23 of frame n+1 and long before row 0 of frame n+1. Row 0 of the next frame starts at the
+second edge after the fit ends at the earliest. In releases 1.0 to 1.3 a row 0 that falls due while
+row 119 is in the engine, which frames shorter than 520 lines at short line periods give, starts
+while the fit still runs and clears it, and the fitted scale keeps its value.
 
 At row 0 of the next frame the active scale takes the fitted scale if ``CTRL.FIT_EN`` is set then. The
 scale fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead fault or an
@@ -656,8 +672,8 @@ ROW_CYCLES is the largest time, over the stray rows written since the pixel rese
 which a row falls due (Stray rows) to the edge of its last write into the correction buffer.
 Abandoned rows do not count. While every row starts when it falls due, ROW_CYCLES reads 2,725 to
 2,727, and 2,725 at nominal timing. A row that falls due while the engine is busy waits at most for
-the row in the engine, so ROW_CYCLES stays below 5,446 (2,721 + 2,725), and its saturation at 65,535 is
-not reached.
+the row in the engine, and a row 0 also for the previous frame's fit, so ROW_CYCLES stays below 5,491
+(2,721 + 45 + 2,725), and its saturation at 65,535 is not reached.
 
 Frame sync
 ----------
@@ -833,6 +849,8 @@ Chain  Clock        Flops
 7      ``apb_clk``  665
 =====  ===========  =======
 
+Release 1.4 adds no register and keeps these chains.
+
 ``scan_en_e`` and ``scan_mode_e`` repeat ``scan_en_w`` and ``scan_mode_w`` through buffers, without a
 register.
 
@@ -900,7 +918,11 @@ registers, the outcome is as follows.
      - held with PREADY low until the domain acts again, then completes at the edge given in Resets
    * - ``apb_rst_n`` during an access to this instance
      - the access is held and executed again once the reset ends, so a write is applied to the reset
-       state and a read returns the value after the reset
+       state and a read returns the value after the reset. Nothing that the access does takes effect
+       before the domain acts again. A TAP write that an armed commit refused before the reset is
+       then accepted without PSLVERR into the pending taps, and takes effect at the next commit.
+       Releases 1.0 to 1.3 load the held write into the pending taps and the read data register at
+       each ``apb_clk`` edge of the reset, so a commit can load a tap write that it refused
    * - Access to the other instance during this instance's APB reset
      - passes through unaffected
    * - Read of SCALE, STATUS or ROW_CYCLES during a pixel reset
@@ -924,7 +946,7 @@ registers, the outcome is as follows.
      - those rows continue on the cadence until row 0 of a later frame is due. Any not started then
        are abandoned (``ROW_ABANDONED``), and that frame's fit is discarded. A misplaced TUSER
        faults only the frame in progress, and these rows carry on. A TUSER with TLAST abandons them
-       at once in releases 1.0 to 1.2, and in release 1.3 leaves them to be computed, since the frame
+       at once in releases 1.0 to 1.2, and from release 1.3 on leaves them to be computed, since the frame
        it opens never has a row 0 due
    * - Lead beat other than a TUSER in the blanking after a whole frame
      - extra line fault (``LEAD_FAULT``). The frame's rows not yet started, among them rows 105 to 119
@@ -933,10 +955,10 @@ registers, the outcome is as follows.
    * - TUSER and TLAST on one lead beat
      - ``LEAD_FAULT``. The new frame opens, is never binned and pairs with the next lag TUSER, whose
        frame reads every row as missing (``ROW_MISSING``, data unchanged). Its 120 rows are abandoned
-       at the next lead TUSER. In release 1.3 the frame before it keeps its rows and its fit (Framing).
+       at the next lead TUSER. From release 1.3 on the frame before it keeps its rows and its fit (Framing).
        In releases 1.0 to 1.2 it loses its rows not yet started and, if its fit has not ended, its fit
    * - TUSER and TLAST on one lag beat
-     - ``LAG_FAULT``, and no beat of the lag frame is corrected. In release 1.3 it takes no pairing,
+     - ``LAG_FAULT``, and no beat of the lag frame is corrected. From release 1.3 on it takes no pairing,
        and sets ``LAG_UNPAIRED`` only when no lead frame can be paired.
        In releases 1.0 to 1.2 it takes the pairing of the current lead frame, so a further lag TUSER
        before the next lead TUSER is unpaired (``LAG_UNPAIRED``)

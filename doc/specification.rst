@@ -152,9 +152,13 @@ lines before the row is due. Rows start in order, so a late row delays the next.
 
 A row whose oldest input slot has been overwritten (bin row ``q+17`` has started) before it starts is
 abandoned and sets ``ROW_ABANDONED``. When a lead TUSER arrives, the rows of the old frame still due on
-the cadence carry on, and any of them not started when row 0 of a later frame is due is abandoned.
+the cadence carry on, and any of them not started when row 0 of a later frame is due is abandoned. In
+release 1.4 the rows 105 to 119 of the old frame are also held to the slots that the next frame's bin
+rows take: row ``q`` is abandoned if it has not started when bin row ``q-104`` of the next frame is
+complete, so a started row never reads a slot that is overwritten while it runs. Bin row 119 of a whole
+frame counts for that frame whatever lead TUSER comes before it completes.
 When the lead frame faults, its remaining rows are abandoned and its fit is discarded, unless the fit
-window has closed (see Fit). In release 1.3 a misplaced TUSER counts against the frame in progress and
+window has closed (see Fit). From release 1.3 on a misplaced TUSER counts against the frame in progress and
 a TUSER with TLAST on one beat against the frame that it opens, which never has a row 0 due, so the
 frame before it keeps its rows and its fit. Releases 1.0 to 1.2 count both against the frame before
 the TUSER beat.
@@ -194,7 +198,8 @@ scale. The fit window closes in the cycle in which the last stray bin of row 119
 A lead fault after that cycle, while the last border bin is read back, added and divided (49 cycles in
 this design), no longer discards the fit: the fitted scale is stored as usual and only ``LEAD_FAULT`` is
 set. Since row 119 falls due on the cadence, such a fault can only come from a beat in a blanking line
-about 63 lines after line 479, before the next lead TUSER.
+about 63 lines after line 479, before the next lead TUSER. Row 0 of the next frame, which starts the
+next fit, waits until the fit has ended (release 1.4).
 
 Correction
 ~~~~~~~~~~
@@ -228,7 +233,7 @@ Each lead TUSER steps a 2-bit frame number. A lag TUSER pairs the lag frame with
 if that frame has had no fault since its TUSER beat and has not been paired yet; otherwise the lag
 frame is unpaired, passes unchanged, and sets ``LAG_UNPAIRED``. A fault on the TUSER beat itself does
 not prevent pairing, so a lead frame whose TUSER beat carries TLAST pairs with a lag TUSER before the
-next lead TUSER, whose beats then find every row missing. In release 1.3 a lag frame whose TUSER beat
+next lead TUSER, whose beats then find every row missing. From release 1.3 on a lag frame whose TUSER beat
 carries TLAST takes no pairing. Lead and lag faults set ``LEAD_FAULT`` and ``LAG_FAULT``.
 
 Frame boundary

@@ -214,6 +214,95 @@ passes since recovery takes at most 8,199 cycles.
 ``gaps`` cannot show whether line 0 of either sets it. The interface description requires neither
 for lag frame 5, and for lag frame B the bit is left unchecked.
 
+Release 1.4
+-----------
+
+Release 1.4 adds six runs to release 1.3's bench in a further patched copy. ``eco/eco3_tb.patch`` is
+applied by ``make eco3-tb`` to ``build/eco3/tb/slc_tb.sv``, and the nine runs above are unchanged in
+it. Each run drives the input of one fault of release 1.3 and checks the outcome that the interface
+description gives (Where requests meet, Read data, Resets, Framing, Stray rows, Gaps in the lag
+stream, Output stream, Fit and readback). The runs keep going past a data mismatch so that each ends
+at the check that names its fault.
+
+==================  ============================  ======================================================
+Run                 Plusargs                      What it drives and checks
+==================  ============================  ======================================================
+``apb_reset_hold``  ``+test=apb_reset_hold``      A TAP write whose setup phase ends while ``apb_rst_n``
+                                                  is low must complete at the fourth ``apb_clk`` edge
+                                                  after the release with the tap's old value as PRDATA,
+                                                  and the tap must then read the new value. A TAP write
+                                                  refused by an armed commit, whose setup phase ends
+                                                  24.7 ns before row 0 of the frame that loads the
+                                                  commit and which meets an APB reset 20 ns before that
+                                                  row 0, must leave the committed set to load whole; it
+                                                  then completes without PSLVERR, COMMIT reads 0 and the
+                                                  pending tap holds the new value
+``lag_fault_open``  ``+test=lag_fault_open``      Lag frame 0 ends in one beat without TUSER or TLAST
+                                                  (an extra line) 2,161 cycles before the TUSER of lag
+                                                  frame 1, and lag frame 1 faults in a short line in
+                                                  line 40 and stops in line 60 without TLAST. Lines 0 to
+                                                  3 of lag frames 1 and 2 must be corrected from beat 0,
+                                                  and STATUS must show ``LAG_FAULT`` and no
+                                                  ``ROW_MISSING``
+``lag_four_idle``   ``+test=lag_four_idle``       Lead frame 1 opens five cycles after the last TLAST of
+                                                  a 480-line frame 0, so that lag frame 1 starts after
+                                                  exactly four idle cycles. Lines 0 to 3 of lag frame 1
+                                                  must be corrected from beat 0 without ``ROW_MISSING``
+``tuser_tail``      ``+test=tuser_tail``          Lead frame 1 opens two idle cycles after line 479 of a
+                    ``+cases=tests/eco3``         480-line frame 0, and SCALE and STATUS read 50,811
+                                                  cycles after that TLAST must show frame 0's fit and no
+                                                  ``ROW_ABANDONED`` or ``ROW_MISSING``. A TUSER with
+                                                  TLAST then follows line 479 of frame 1 at T+1, and lag
+                                                  frame 1 must be corrected to its end and frame 1's fit
+                                                  must stand
+``short_blank``     ``+test=short_blank``         Frames of 480 lines at 720-cycle lines, each next TUSER
+                    ``+cases=tests/eco3``         in the cycle in which line 480 would start, with the
+                                                  lag stream 72 lines behind. Every beat of lag lines 418
+                                                  to 479 must use rows 105 to 119 as the cadence has
+                                                  written them; rows 112 to 118 may each be computed or
+                                                  abandoned, the same for the whole frame, and row 119
+                                                  is abandoned. Lines 0 to 13 of lag frame 2 must be
+                                                  corrected, with ``ROW_ABANDONED`` set
+``fit_drain``       ``+test=fit_drain``           The same at 760-cycle lines, where row 0 of frame 2
+                    ``+cases=tests/eco3``         falls due while row 119 of frame 1 is in the engine.
+                                                  Rows 105 to 119 must all be written, SCALE must read
+                                                  frame 1's fit, and lines 0 to 13 of lag frame 2 must be
+                                                  corrected with it
+==================  ============================  ======================================================
+
+The three last runs take their cases and expected files from ``tests/eco3``, made by release 1.3's
+model (``make eco3-cases``, checked by ``make eco3-cases-check``); the model needs no change. The
+first three take ``stray`` from ``tests/cases``. The bench cannot place an ``apb_clk`` edge exactly 23
+ns before row 0 with its clock phases, so ``apb_reset_hold`` takes the edge 24.7 ns before it. In
+``short_blank`` and ``fit_drain`` beats within six cycles of a row's last write are checked for TVALID,
+TUSER and TLAST only, 170 and 60 of 39,680 beats.
+
+``make bench-eco3-new`` builds the patched bench on ``ECO3_BENCH_RTL`` (default the repaired RTL list)
+and runs release 1.3's two runs and the six new ones; ``make bench-eco3-netlist`` runs the new ones
+on ``ECO3_BENCH_NETLIST`` in the four-state simulator; ``make eco3-bench-seen-to-fail`` passes only
+when all six end with ``BENCH FAIL`` on release 1.3's RTL and on its layout netlist; ``make
+bench-eco3-locked`` runs the seven locked runs with the locked bench on the repaired RTL.
+
+=======================  ==========================================================================
+Design                   Result
+=======================  ==========================================================================
+release 1.3, RTL         ``apb_reset_hold`` fails at pixel cycle 91 (PRDATA 0x02330044 where
+                         0x01110022 is due), ``lag_fault_open`` at 476,145 and ``lag_four_idle`` at
+                         443,989 (beats 0 to 9 of lag line 0 wrong), ``tuser_tail`` at 437,209
+                         (SCALE 0), ``short_blank`` at 740,651 (rows 116 and 117 read while
+                         overwritten, one LSB off) and ``fit_drain`` at 768,564 (SCALE keeps the
+                         previous fit)
+release 1.3, netlist     the same failures at the same cycles
+release 1.4, RTL         all six pass, and so do release 1.3's two runs and the seven locked runs
+=======================  ==========================================================================
+
+On release 1.3 the first check of ``apb_reset_hold`` and of ``lag_fault_open`` fails before the second
+is reached. Scratch copies of the bench showed that each second check fails on its own there: the
+commit with a held TAP write loads rows that match neither tap set, and line 0 of lag frame 2 after
+the fault in line 40 has 10 beats wrong. The second input of ``lag_fault_open`` comes about 368,000
+idle cycles after the stop, so only its first input tells a repair of the cause from one that leans
+on the idle limit. The beat that faults lag line 40 is timed but its data are not checked.
+
 Array test top
 --------------
 

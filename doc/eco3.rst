@@ -1,0 +1,93 @@
+Functional ECO 3
+================
+
+Release 1.4 (``slc_eco3``) is release 1.3 with six functional faults repaired by an ECO on its routed
+database. Each fault is an input that the interface description allows, or an error input whose
+outcome it gives, on which release 1.3 and the releases before it do otherwise:
+
+#. An access held by an APB reset loaded the pending taps and the read data register at every
+   ``apb_clk`` edge of the reset, so a committed tap set could load with a TAP write in it that the
+   armed commit had refused.
+#. After a lag fault whose last beat had no TLAST, or a beat that came while the correction waited for
+   line 0, beats 0 to 9 of line 0 of the next paired lag frame were not corrected and set
+   ``ROW_MISSING`` (release 1.3 only).
+#. A lead TUSER zero to two idle cycles after the TLAST of line 479 came before bin row 119 completed,
+   which abandoned the whole frame's rows 105 to 119 and its fit.
+#. A lag TUSER exactly four idle cycles after the previous lag TLAST lost the rows of columns 0 and 1
+   in line 0.
+#. With short blanking and short lines, rows 105 to 119 that had started read line-buffer slots that
+   the next frame's binning overwrote, and were written wrong without a status bit.
+#. With short blanking, row 0 of the next frame could start while the previous frame's fit still ran,
+   and cleared it.
+
+The outcome of each is given in Interface (Where requests meet, Read data, Framing, Stray rows, Gaps in
+the lag stream, Output stream, Fit and readback). Nothing else seen at the ports or in the registers
+changes, except that row 0 may start up to 45 cycles later where it waits for row 119 and the fit
+(Stray rows). The chip keeps release 1.3's outline, pins, abstract and scan chains, so the change is
+made in the layout that ``signoff-011`` signed for ``slc_eco2`` (``build/slc_eco2/eco2.odb``), by
+release 1.3's ECO sessions.
+
+RTL change
+----------
+
+The change is ``eco/eco3_rtl.patch``, which make applies to a copy of release 1.3's patched RTL
+(``build/eco2/rtl``) in ``build/eco3/rtl`` (``make eco3-rtl``). It adds no register and renames none.
+
+==========================  ==========================================================================
+File                        Change
+==========================  ==========================================================================
+``lp/slc_regs.sv``          the tap write and the read data register's load are qualified by the
+                            synchronized APB reset, so a held access acts only once the domain acts
+``slc_correction.sv``       a beat that faults, or comes while the prefetch waits for line 0, opens no
+                            line unless it is a TUSER, and restarts the line-start pass. A frame start
+                            takes the ring from a pass that has issued column 1 and written column 0,
+                            as a line start inside a frame does, so four idle cycles suffice for line 0
+``lp/slc_sequencer.sv``     a lead bin row counts only for the frame whose next row it makes due, and
+                            bin row 119 of a whole frame that completes after the next TUSER starts its
+                            cadence. A frame with bin rows up to 118 and no fault keeps its rows at a
+                            TUSER. Rows 105 to 119 not yet due are checked against the next frame's
+                            bin rows like waiting rows. The drain after a row holds while the fit runs
+``slc_fit.sv``              a new output ``fit_busy``, from existing registers: the last border bin
+                            read back, added or divided
+``lp/slc_stray_engine.sv``  ``fit_busy`` passed to the sequencer
+``lp/slc.sv``               ``fit_busy`` from the fit to the stray-row engine
+==========================  ==========================================================================
+
+Fault 1 has the same cause in release 1.0's ``rtl/slc_regs.sv``, which is frozen and which release 1.4
+does not build. The qualified load reads the synchronized reset as data; the reset reaches the tap
+write's gate and ``armed_q`` together when it asserts, which static timing does not check, so an APB
+reset that asserts within a gate delay of an ``apb_clk`` edge while a refused write is held could still
+let that edge through.
+
+Netlist change
+--------------
+
+The difference is found as for release 1.3 (Functional ECO 2, Netlist change), with release 1.3's
+layout netlist as the old side (``make eco3-change``). 164 endpoints differ: the sequencer's schedule,
+cadence, abandonment, fit and drain registers, the correction's line, line-start, ring and status
+registers, and the read data register and tap gate of the registers. The sequencer's and correction's
+registers that read a redefined condition are taken as changed whether or not the vectors show it.
+
+Two layout nets carry a condition that the repair redefines, and their loads behind the changed
+endpoints take the repaired signal: the correction's squash, which the ring's 64 changed registers
+read, and the tap bank's write gate (14 endpoints). The other 86 endpoints take their next-state cones
+from the repaired netlist. Copied whole, as release 1.3's were, those cones and the ring's would come
+to 2,996 cells, so a cone net is taken from the layout where it is proved equal to a layout net: where
+both are built alike cell by cell down to the shared cone inputs (registers, memories and ports,
+matched by name), with buffers passed through and any drive strength, or where the vectors pair them
+and both depend on the same shared inputs, at most 22, and agree on every combination of them. A
+pairing by vectors alone is not taken. On release 1.3's change it had twice matched nets that differ
+(Functional ECO 2), and on this change it gave a layout that the equivalence proof rejected, with 186
+points that differ. ``eco/eco3_netlist.tcl`` adds 640 cells and removes 567, and ``make
+eco3-change-check`` holds it to what the repaired netlist gives now.
+
+Layout steps
+------------
+
+``mk/eco3.mk`` runs release 1.3's three sessions (``eco/eco2.tcl``, ``eco/eco2_route.tcl``,
+``eco/eco2_finish.tcl``) on ``build/slc_eco2/eco2.odb`` with the ECO's name, change list and release
+1.1's output pin table. Two settings differ from release 1.3's run. Repair takes a setup margin of
+0.1 ns (``ECO_SETUP_MARGIN``), since taken layout nets gain loads and a first layout without the
+margin missed setup by 0.019 ns after extraction on such a net. The router's pin access may take up
+to 20 rounds of releasing held nets, where release 1.3 needed five. Release 1.3's layout, rebuilt with
+these sessions, is unchanged (DEF ``0b42188b``).
