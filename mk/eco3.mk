@@ -68,12 +68,14 @@ ECO3_REBUILD := 'u_engine.u_sequencer.sched_*' 'u_engine.u_sequencer.cadence_*' 
 
 eco3-change:
 	$(MAKE) eco3-synth
+	$(MAKE) lp-eco1
 	$(MAKE) eco2
 	mkdir -p $(ECO3_DIR)
 	$(ECO3_DIFF) --json $(ECO3_DIR)/change.json --tcl $(ECO3_CHANGE) | tee $(ECO3_DIR)/change.log
 
 eco3-change-check:
 	$(MAKE) eco3-synth
+	$(MAKE) lp-eco1
 	$(MAKE) eco2
 	mkdir -p $(ECO3_DIR)
 	$(ECO3_DIFF) --json $(ECO3_DIR)/change.json --tcl $(ECO3_DIR)/eco3_netlist.tcl > $(ECO3_DIR)/change.log
@@ -156,6 +158,7 @@ eco3-equivalence-layout: $(ECO3_DB) eco3-synth
 ECO3_EQ_RELEASE_DIR := build/eq_release_eco3
 
 eco3-equivalence-release: eco3-synth
+	$(MAKE) lp-eco1
 	$(MAKE) eco2
 	rm -rf $(ECO3_EQ_RELEASE_DIR)
 	mkdir -p $(ECO3_EQ_RELEASE_DIR)/in
@@ -175,7 +178,7 @@ OWN_CHECKS_slc_eco3 := scan-shift reset-xcheck clock-report eco3-floorplan-check
                        eco3-equivalence-layout views-check
 OWN_SETTINGS_slc_eco3 = $(ECO3_VARS) $(CLOCK_BOUNDS) LAYOUT=eco3 SCAN_DIR=build/scan/eco3 CLOCK_DIR=build/clocks/eco3 \
                         CLOCK_LAYOUT=eco3 CLOCK_SIGNOFF_NAME=slc_eco3 PAIR_VARIANT=eco3
-LEVEL_INPUTS_slc_eco3 := eco3-rtl eco3-tb eco3-model eco3-synth eco3-gds
+LEVEL_INPUTS_slc_eco3 := eco3-rtl eco3-tb eco3-model eco3-synth lp-eco1 eco3-gds
 
 # the floorplan check on the ECO's layout as it stands, with release 1.2's floorplan, which both ECOs keep
 .PHONY: eco3-floorplan-check
@@ -193,6 +196,7 @@ signoff-design-slc_eco3: eco3-rtl eco3-tb eco3-model
 # new bench runs on its layout netlist
 .PHONY: ci-eco3-layout
 ci-eco3-layout:
+	$(MAKE) lp-eco1
 	$(MAKE) eco2
 	$(MAKE) eco3-gds
 	$(MAKE) -k eco3-route-check eco3-notch-check eco3-equivalence-layout bench-eco3-netlist
