@@ -71,10 +71,7 @@
       "+test=tuser_last +cases=tests/eco2",
       "+test=apb_reset_hold",
       "+test=lag_fault_open",
-      "+test=lag_four_idle",
-      "+test=tuser_tail +cases=tests/eco3",
-      "+test=short_blank +cases=tests/eco3",
-      "+test=fit_drain +cases=tests/eco3"
+      "+test=tuser_tail +cases=tests/eco3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -277,6 +277,11 @@ ns before row 0 with its clock phases, so ``apb_reset_hold`` takes the edge 24.7
 ``short_blank`` and ``fit_drain`` beats within six cycles of a row's last write are checked for TVALID,
 TUSER and TLAST only, 170 and 60 of 39,680 beats.
 
+The sign-off command's bench check takes at most twelve runs, so the design file of ``slc_eco3`` lists
+the nine runs of release 1.3 and ``apb_reset_hold``, ``lag_fault_open`` and ``tuser_tail``, one for each
+repaired unit, which the sign-off run's planted faults and mutants then use. ``lag_four_idle``,
+``short_blank`` and ``fit_drain`` run in the rules below, in CI, and not in the sign-off run.
+
 ``make bench-eco3-new`` builds the patched bench on ``ECO3_BENCH_RTL`` (default the repaired RTL list)
 and runs release 1.3's two runs and the six new ones; ``make bench-eco3-netlist`` runs the new ones
 on ``ECO3_BENCH_NETLIST`` in the four-state simulator; ``make eco3-bench-seen-to-fail`` passes only
