@@ -63,31 +63,54 @@ Netlist change
 --------------
 
 The difference is found as for release 1.3 (Functional ECO 2, Netlist change), with release 1.3's
-layout netlist as the old side (``make eco3-change``). 164 endpoints differ: the sequencer's schedule,
-cadence, abandonment, fit and drain registers, the correction's line, line-start, ring and status
-registers, and the read data register and tap gate of the registers. The sequencer's and correction's
-registers that read a redefined condition are taken as changed whether or not the vectors show it.
+layout netlist as the old side (``make eco3-change``). The sequencer's and correction's registers that
+read a redefined condition and the read data register are taken as changed whether or not the vectors
+show it, and so are the pending tap bank and its clock gate, whose difference needs a TAP address
+during an APB reset, which the vectors seldom give.
 
 Two layout nets carry a condition that the repair redefines, and their loads behind the changed
 endpoints take the repaired signal: the correction's squash, which the ring's 64 changed registers
-read, and the tap bank's write gate (14 endpoints). The other 86 endpoints take their next-state cones
-from the repaired netlist. Copied whole, as release 1.3's were, those cones and the ring's would come
-to 2,996 cells, so a cone net is taken from the layout where it is proved equal to a layout net: where
-both are built alike cell by cell down to the shared cone inputs (registers, memories and ports,
-matched by name), with buffers passed through and any drive strength, or where the vectors pair them
-and both depend on the same shared inputs, at most 22, and agree on every combination of them. A
-pairing by vectors alone is not taken. On release 1.3's change it had twice matched nets that differ
-(Functional ECO 2), and on this change it gave a layout that the equivalence proof rejected, with 186
-points that differ. ``eco/eco3_netlist.tcl`` adds 640 cells and removes 567, and ``make
-eco3-change-check`` holds it to what the repaired netlist gives now.
+read, and the tap bank's write, which its 1,280 registers and its gate read. The other 108 endpoints
+take their next-state cones from the repaired netlist, also where a substitution happens to give
+their value on the vectors. Copied whole, as release 1.3's were, those cones would take thousands of
+cells, so a cone net is taken from the layout where it is proved equal to a layout net: where both are
+built alike cell by cell down to the shared cone inputs (registers, memories and ports, matched by
+name), with buffers passed through and any drive strength, or where the vectors pair them and both
+depend on the same shared inputs, at most 22, and agree on every combination of them. A pairing by
+vectors alone is not taken. On release 1.3's change it had twice matched nets that differ (Functional
+ECO 2), and on this change it gave a layout that the equivalence proof rejected. ``eco/eco3_netlist.tcl``
+adds 731 cells and removes 663, and ``make eco3-change-check`` holds it to what the repaired netlist
+gives now. The layout netlist is proved equal to the repaired RTL.
 
 Layout steps
 ------------
 
 ``mk/eco3.mk`` runs release 1.3's three sessions (``eco/eco2.tcl``, ``eco/eco2_route.tcl``,
 ``eco/eco2_finish.tcl``) on ``build/slc_eco2/eco2.odb`` with the ECO's name, change list and release
-1.1's output pin table. Two settings differ from release 1.3's run. Repair takes a setup margin of
-0.1 ns (``ECO_SETUP_MARGIN``), since taken layout nets gain loads and a first layout without the
-margin missed setup by 0.019 ns after extraction on such a net. The router's pin access may take up
-to 20 rounds of releasing held nets, where release 1.3 needed five. Release 1.3's layout, rebuilt with
-these sessions, is unchanged (DEF ``0b42188b``).
+1.1's output pin table. Repair takes a setup margin of 0.1 ns (``ECO_SETUP_MARGIN``), since a taken
+layout net gains loads, and a layout without the margin missed setup by 0.019 ns after extraction on
+such a net. The routing session gives pin access up to 20 rounds of releasing held nets, releases the
+held nets near a violation that the router leaves, and bridges the antenna violations that its own
+cure leaves on the routed nets. A net that repair leaves without a pin is deleted. Release 1.3's
+layout, rebuilt by these sessions, is unchanged (DEF ``0b42188b``).
+
+The ECO adds 1,012 cells (281 of them repair buffers) and removes 663, moves and resizes no kept cell,
+and routes 2,330 nets, 363 of them kept nets released for pin access or beside a violation. 2,988 nets
+differ from release 1.3's layout: 663 gone, 1,012 new and 1,313 rewired or released. The router leaves
+0 markers and 0 antenna violations, and on sign-off's scaled capacitance the layout has setup +0.260 ns
+and hold +0.060 ns (``eco3-001``).
+
+.. figure:: layout/slc_eco3_routed.png
+   :width: 100%
+
+   The ECO macro (``make eco3-picture``, layout of ``eco3-001``): the 1,012 added cells as red
+   crosses, the routed nets in yellow, over the cells, the eleven SRAMs and the outline with its notch
+   at the lower left.
+
+Verification
+------------
+
+``eco/eco3_tb.patch`` adds six runs to release 1.3's bench, one for each fault (Verification, Release
+1.4). Each fails on release 1.3's RTL and layout netlist and passes on release 1.4's RTL and layout
+netlist. Equivalence proves the repaired netlist equal to the repaired RTL and the ECO's layout
+netlist equal to that netlist, and shows release 1.3's layout netlist different from it.

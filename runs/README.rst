@@ -112,6 +112,11 @@ signoff-011 p_e2   2026-12-25  0ea8dd9  sign-off      +0.890  0.00      +0.125  
 signoff-011 lp     2026-12-25  0ea8dd9  sign-off      +0.386  0.00      +0.050     n/a       0           1.452
 signoff-011 p_lp   2026-12-25  0ea8dd9  sign-off      +0.888  0.00      +0.128     n/a       0           n/a
 release-004        2026-12-25  0ea8dd9  release       +0.386  0.00      +0.050     n/a       0           1.454
+eco3-001 r1        2026-12-25  e7d42c9  ECO           -0.019  -0.02     +0.059     n/a       0           n/a
+eco3-001 r2        2026-12-25  e7d42c9  ECO           -4.248  n/a       +0.091     n/a       stopped     n/a
+eco3-001 r3        2026-12-25  e7d42c9  ECO           +0.181  0.00      +0.057     n/a       0           n/a
+eco3-001 r4        2026-12-25  e7d42c9  ECO           +0.269  0.00      +0.056     n/a       0           n/a
+eco3-001           2026-12-25  e7d42c9  ECO           +0.260  0.00      +0.060     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -179,3 +184,7 @@ check moved onto the ECO's own layout; its figures (placed utilization 0.741) st
 0ea8dd9 for all seven levels in clean clones (``eco1a`` is ``slc_eco1``'s first run, stopped for memory;
 ``p_e2a`` a start of ``slc_pair_eco2`` in a clone without the ECO's layout, which stopped before the
 sign-off command ran), and ``release-004`` is the release run of ``slc_eco2`` there.
+``eco3-001`` is release 1.4's ECO on release 1.3's database, on the flow's extraction with the
+capacitance scaled as sign-off scales it; ``r1`` to ``r4`` ran in the working copy before e7d42c9 with
+the change lists that its record gives (``r2``'s slack is the global route's, where it was stopped),
+and the row without a suffix is the committed layout.
