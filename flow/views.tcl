@@ -66,8 +66,11 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 
 # inputs that the constraints bound with set_max_delay -ignore_clock_latency (the resets, and scan
 # controls that reach the other clock's registers). A Liberty check counts the block's clock tree,
-# so the model would be optimistic there by the capture register's clock arrival. That arrival is
-# written out for each such arc, and the model's check is raised by it afterwards.
+# so the model would be optimistic there by the capture register's clock arrival. The model's arc is
+# the worst of its registers with their arrivals counted, which need not be the block's worst
+# register once registers of different arrivals share the arc, so the arc is raised by the smallest
+# sum of slack and arrival over the registers less the worst slack; with one register, or when the
+# worst register also has the smallest sum, that is its arrival
 set offsets [open $view_dir/${design}_$corner.offsets w]
 foreach port [all_inputs -no_clocks] {
   foreach clock [all_clocks] {
@@ -75,10 +78,23 @@ foreach port [all_inputs -no_clocks] {
     if {$path eq "" || ![$path is_path_delay] || [$path target_clk_delay] != 0.0} {
       continue
     }
-    set arrival [expr {([$path target_clk_arrival] - [$path target_clk_time]) * 1e9}]
-    if {$arrival > 0.0} {
-      puts $offsets [format "%s %s setup %.4f %s" [get_full_name $port] [get_full_name $clock] $arrival \
-        [get_full_name [get_property $path endpoint]]]
+    set worst [get_property $path slack]
+    set lowest {}
+    set endpoint {}
+    foreach each [find_timing_paths -path_delay max -through $port -to $clock -group_path_count 100000 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      if {![$each is_path_delay] || [$each target_clk_delay] != 0.0} {
+        continue
+      }
+      set sum [expr {[get_property $each slack] + ([$each target_clk_arrival] - [$each target_clk_time]) * 1e9}]
+      if {$lowest eq "" || $sum < $lowest} {
+        set lowest $sum
+        set endpoint [get_full_name [get_property $each endpoint]]
+      }
+    }
+    set raise [expr {$lowest - $worst}]
+    if {$raise > 0.0} {
+      puts $offsets [format "%s %s setup %.4f %s" [get_full_name $port] [get_full_name $clock] $raise $endpoint]
     }
   }
 }
