@@ -117,6 +117,10 @@ eco3-001 r2        2026-12-25  e7d42c9  ECO           -4.248  n/a       +0.091  
 eco3-001 r3        2026-12-25  e7d42c9  ECO           +0.181  0.00      +0.057     n/a       0           n/a
 eco3-001 r4        2026-12-25  e7d42c9  ECO           +0.269  0.00      +0.056     n/a       0           n/a
 eco3-001           2026-12-25  e7d42c9  ECO           +0.260  0.00      +0.060     n/a       0           n/a
+signoff-012 e3a    2026-12-25  c0e75c7  sign-off      n/a     n/a       n/a        n/a       killed      n/a
+signoff-012 p_e3a  2026-12-25  f09e491  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
+signoff-012 rel_a  2026-12-25  c0e75c7  release       n/a     n/a       n/a        n/a       killed      n/a
+signoff-012 e3     2026-12-25  c0e75c7  sign-off      n/a     n/a       n/a        n/a       not ended   n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -187,4 +191,7 @@ sign-off command ran), and ``release-004`` is the release run of ``slc_eco2`` th
 ``eco3-001`` is release 1.4's ECO on release 1.3's database, on the flow's extraction with the
 capacitance scaled as sign-off scales it; ``r1`` to ``r4`` ran in the working copy before e7d42c9 with
 the change lists that its record gives (``r2``'s slack is the global route's, where it was stopped),
-and the row without a suffix is the committed layout.
+and the row without a suffix is the committed layout. ``signoff-012`` is ``make signoff`` for release
+1.4 in clean clones: ``e3a`` and ``rel_a`` the block's run and its release run, which the kernel ended
+for memory, ``p_e3a`` the test top started without its block's run, and ``e3`` the block's run on all
+cores, which had not ended when the record was written; its own checks are in the record.
