@@ -299,6 +299,8 @@ release 1.3, RTL         ``apb_reset_hold`` fails at pixel cycle 91 (PRDATA 0x02
                          previous fit)
 release 1.3, netlist     the same failures at the same cycles
 release 1.4, RTL         all six pass, and so do release 1.3's two runs and the seven locked runs
+release 1.4, netlist     all six pass on the ECO's layout netlist, in 68 to 111 s each
+                         (``eco3-001``)
 =======================  ==========================================================================
 
 On release 1.3 the first check of ``apb_reset_hold`` and of ``lag_fault_open`` fails before the second

@@ -120,7 +120,9 @@ eco3-001           2026-12-25  e7d42c9  ECO           +0.260  0.00      +0.060  
 signoff-012 e3a    2026-12-25  c0e75c7  sign-off      n/a     n/a       n/a        n/a       killed      n/a
 signoff-012 p_e3a  2026-12-25  f09e491  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
 signoff-012 rel_a  2026-12-25  c0e75c7  release       n/a     n/a       n/a        n/a       killed      n/a
-signoff-012 e3     2026-12-25  c0e75c7  sign-off      n/a     n/a       n/a        n/a       not ended   n/a
+signoff-012 e3     2026-12-25  c0e75c7  sign-off      +0.313  0.00      +0.050     n/a       0           1.457
+signoff-012 p_e3   2026-12-25  9ff0b99  sign-off      +0.887  0.00      +0.128     n/a       0           n/a
+signoff-012 rel    2026-12-25  9ff0b99  release       n/a     n/a       n/a        n/a       not ended   n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -193,5 +195,6 @@ capacitance scaled as sign-off scales it; ``r1`` to ``r4`` ran in the working co
 the change lists that its record gives (``r2``'s slack is the global route's, where it was stopped),
 and the row without a suffix is the committed layout. ``signoff-012`` is ``make signoff`` for release
 1.4 in clean clones: ``e3a`` and ``rel_a`` the block's run and its release run, which the kernel ended
-for memory, ``p_e3a`` the test top started without its block's run, and ``e3`` the block's run on all
-cores, which had not ended when the record was written; its own checks are in the record.
+for memory, ``p_e3a`` the test top started without its block's run, ``e3`` the block's run on all
+cores, ``p_e3`` the test top after it in the same clone, and ``rel`` the release run, which had not
+ended when the record was written; the own checks are in the record.

@@ -50,6 +50,23 @@ slc_eco2,setup_slack_ns,0.3855
 slc_eco2,synth_cells,77871
 slc_eco2,timed_endpoints,49915
 slc_eco2,wire_length_um,4.97113e+06
+slc_eco3,bench_frame_cycles,416000
+slc_eco3,bench_latency_cycles,4
+slc_eco3,bench_row_cycles,2725
+slc_eco3,cell_area_um2,1.45688e+06
+slc_eco3,core_area_um2,3.72753e+06
+slc_eco3,die_area_um2,3.81208e+06
+slc_eco3,die_aspect,1.30012
+slc_eco3,excepted_endpoints,5296
+slc_eco3,exceptions,12
+slc_eco3,hold_slack_ns,0.050499
+slc_eco3,max_delays_ns,28
+slc_eco3,period_ns,8
+slc_eco3,power_mw,47.3313
+slc_eco3,setup_slack_ns,0.313396
+slc_eco3,synth_cells,78114
+slc_eco3,timed_endpoints,49915
+slc_eco3,wire_length_um,5.02369e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
@@ -83,22 +100,6 @@ slc_pair,setup_slack_ns,0.991798
 slc_pair,synth_cells,2
 slc_pair,timed_endpoints,790
 slc_pair,wire_length_um,71837.6
-slc_pair_lp,bench_frame_cycles,416000
-slc_pair_lp,bench_latency_cycles,4
-slc_pair_lp,bench_row_cycles,2725
-slc_pair_lp,cell_area_um2,5526.66
-slc_pair_lp,core_area_um2,8.17349e+06
-slc_pair_lp,die_area_um2,8.17349e+06
-slc_pair_lp,excepted_endpoints,40
-slc_pair_lp,exceptions,13
-slc_pair_lp,hold_slack_ns,0.128355
-slc_pair_lp,max_delays_ns,28
-slc_pair_lp,period_ns,8
-slc_pair_lp,power_mw,94.9451
-slc_pair_lp,setup_slack_ns,0.88848
-slc_pair_lp,synth_cells,2
-slc_pair_lp,timed_endpoints,790
-slc_pair_lp,wire_length_um,71930.8
 slc_pair_eco2,bench_frame_cycles,416000
 slc_pair_eco2,bench_latency_cycles,4
 slc_pair_eco2,bench_row_cycles,2725
@@ -115,3 +116,35 @@ slc_pair_eco2,setup_slack_ns,0.890334
 slc_pair_eco2,synth_cells,2
 slc_pair_eco2,timed_endpoints,790
 slc_pair_eco2,wire_length_um,71942.5
+slc_pair_eco3,bench_frame_cycles,416000
+slc_pair_eco3,bench_latency_cycles,4
+slc_pair_eco3,bench_row_cycles,2725
+slc_pair_eco3,cell_area_um2,5524.85
+slc_pair_eco3,core_area_um2,8.17349e+06
+slc_pair_eco3,die_area_um2,8.17349e+06
+slc_pair_eco3,excepted_endpoints,40
+slc_pair_eco3,exceptions,13
+slc_pair_eco3,hold_slack_ns,0.12835
+slc_pair_eco3,max_delays_ns,28
+slc_pair_eco3,period_ns,8
+slc_pair_eco3,power_mw,95.2338
+slc_pair_eco3,setup_slack_ns,0.887292
+slc_pair_eco3,synth_cells,2
+slc_pair_eco3,timed_endpoints,790
+slc_pair_eco3,wire_length_um,71933.5
+slc_pair_lp,bench_frame_cycles,416000
+slc_pair_lp,bench_latency_cycles,4
+slc_pair_lp,bench_row_cycles,2725
+slc_pair_lp,cell_area_um2,5526.66
+slc_pair_lp,core_area_um2,8.17349e+06
+slc_pair_lp,die_area_um2,8.17349e+06
+slc_pair_lp,excepted_endpoints,40
+slc_pair_lp,exceptions,13
+slc_pair_lp,hold_slack_ns,0.128355
+slc_pair_lp,max_delays_ns,28
+slc_pair_lp,period_ns,8
+slc_pair_lp,power_mw,94.9451
+slc_pair_lp,setup_slack_ns,0.88848
+slc_pair_lp,synth_cells,2
+slc_pair_lp,timed_endpoints,790
+slc_pair_lp,wire_length_um,71930.8
