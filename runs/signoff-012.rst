@@ -125,6 +125,10 @@ passed: flat timing in both modes at slow and fast (func setup +0.890 and +1.641
 +0.129 ns; shift setup +1.370 and +2.900 ns) and the route check (0 router markers). Since its verdict
 is not ``SIGNOFF PASS``, ``make signoff`` reports the level as failed, as for the earlier test tops.
 
+``make -k ci`` ran from a clean clone of 7221852 with an empty HOME at the lowest priority beside the
+block's run and the release run, from 19:31 to 20:26, and ended without an error (its first start, at
+18:14 in part D, was partly ended by the kernel with the runs above).
+
 The release run of ``slc_eco3`` (``signoff run --release``) started at 19:50 in the same clone, after
 the recorded run, and had passed its checks up to routing (1,092 s) but had not ended when this record
 was written; its result is not known here.
