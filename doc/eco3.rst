@@ -10,7 +10,8 @@ outcome it gives, on which release 1.3 and the releases before it do otherwise:
    armed commit had refused.
 #. After a lag fault whose last beat had no TLAST, or a beat that came while the correction waited for
    line 0, beats 0 to 9 of line 0 of the next paired lag frame were not corrected and set
-   ``ROW_MISSING`` (release 1.3 only).
+   ``ROW_MISSING``. Releases 1.0 to 1.2 kept this when the next lag TUSER came fewer than 1,030 cycles
+   after that beat.
 #. A lead TUSER zero to two idle cycles after the TLAST of line 479 came before bin row 119 completed,
    which abandoned the whole frame's rows 105 to 119 and its fit.
 #. A lag TUSER exactly four idle cycles after the previous lag TLAST lost the rows of columns 0 and 1

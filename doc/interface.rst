@@ -215,7 +215,8 @@ acts while the correction already waits for line 0: after line 479, after a lag 
 unpaired line. While it waits, a lag beat that is not a TUSER starts no line, so a next lag TUSER at
 least four idle cycles after it finds line 0's first columns fetched. In release 1.3 such a beat (an
 extra line, or a short or long line whose beats then stop without TLAST) leaves the next paired lag
-frame with beats 0 to 9 of its line 0 not corrected and sets ``ROW_MISSING``.
+frame with beats 0 to 9 of its line 0 not corrected and sets ``ROW_MISSING``. Releases 1.0 to 1.2 do
+the same when the next lag TUSER comes fewer than 1,030 cycles after that beat.
 
 A lag frame that is cut short and followed by a lag TUSER (a misplaced TUSER) has its line 0 corrected
 from beat 0 when that TUSER comes at least 8,199 cycles after the last beat, or 65,542 cycles when the
@@ -363,7 +364,8 @@ Releases 1.0 to 1.2 count both faults against the frame before the TUSER beat, s
 after a whole frame also abandons that frame's rows not yet started and discards its fit.
 
 Rows of a frame still due go on falling due on the cadence, and are computed, until row 0 of a later
-frame is due, however many lead TUSERs come in between. A frame closed at its TUSER beat never has a
+frame is due, or, in release 1.4, until bin row q-104 of the next frame is complete (Stray rows),
+however many lead TUSERs come in between. A frame closed at its TUSER beat never has a
 row 0 due. The fit of a frame is discarded only when the frame faults or one of its rows is
 abandoned. A whole frame keeps its last bin row (119), which completes at edge T+5 for the TLAST of
 line 479, whatever lead TUSER follows that TLAST. Releases 1.0 to 1.3 count bin row 119 for the frame
@@ -457,7 +459,8 @@ its data unchanged, including beats out of frame and the beat that faults the fr
 If a lag line starts with fewer than four idle cycles after the TLAST before it, the corrected data
 of its first beats are not defined: beats 0 to 4 with no idle cycle, 0 to 3 with one, 0 to 2 with two,
 and beat 0 with three. The later beats of the line are corrected as usual. TVALID, TUSER and TLAST
-pass in every case, and no status bit is set. This holds for line 0 of a frame as for any other line.
+pass in every case, and no status bit is set. Line 0 of a frame needs the four idle cycles: with fewer,
+beats 0 to 9 of line 0 are not defined and may set ``ROW_MISSING``.
 In releases 1.0 to 1.3 line 0 needs five idle cycles: with four, beats 0 to 9 of line 0 are not
 corrected with the rows of columns 0 and 1 and set ``ROW_MISSING``.
 
@@ -943,7 +946,8 @@ registers, the outcome is as follows.
    * - Frame sync during a pixel reset
      - lost, and ``fsync_e`` stays low
    * - Lead TUSER while rows of an earlier frame are still due
-     - those rows continue on the cadence until row 0 of a later frame is due. Any not started then
+     - those rows continue on the cadence until row 0 of a later frame is due, or, in release 1.4,
+       until bin row q-104 of the next frame is complete (Stray rows). Any not started then
        are abandoned (``ROW_ABANDONED``), and that frame's fit is discarded. A misplaced TUSER
        faults only the frame in progress, and these rows carry on. A TUSER with TLAST abandons them
        at once in releases 1.0 to 1.2, and from release 1.3 on leaves them to be computed, since the frame
