@@ -92,41 +92,45 @@
        stage1_valid <= 1'b0;
 --- a/rtl/lp/slc.sv
 +++ b/rtl/lp/slc.sv
-@@ -136,6 +136,7 @@
+@@ -136,6 +136,8 @@
    logic        fit_rd_grant;
    logic [63:0] fit_rd_data;
    logic [31:0] fitted_scale;
 +  logic        fit_busy;
++  logic        fit_active;
    logic        d_zero;
    logic        scale_sat;
  
-@@ -326,6 +327,7 @@
+@@ -326,6 +328,8 @@
      .pending_taps     (pending_taps),
      .fit_en           (fit_en),
      .fitted_scale     (fitted_scale),
 +    .fit_busy         (fit_busy),
++    .fit_active       (fit_active),
      .active_scale     (active_scale),
      .row_start        (row_start),
      .row_start_row    (row_start_row),
-@@ -383,6 +385,7 @@
+@@ -383,6 +387,8 @@
      .fit_rd_data   (fit_rd_data),
      .fitted_scale  (fitted_scale),
      .fit_done      (fit_done),
 +    .fit_busy      (fit_busy),
++    .fit_active    (fit_active),
      .d_zero        (d_zero),
      .scale_sat     (scale_sat)
    );
 --- a/rtl/lp/slc_sequencer.sv
 +++ b/rtl/lp/slc_sequencer.sv
-@@ -43,6 +43,7 @@
+@@ -43,6 +43,8 @@
    input  logic [RANK*640-1:0] pending_taps,
    input  logic                fit_en,
    input  logic [31:0]         fitted_scale,
 +  input  logic                fit_busy,
++  input  logic                fit_active,
    output logic [31:0]         active_scale,
  
    output logic                row_start,
-@@ -158,27 +159,39 @@
+@@ -158,27 +160,39 @@
          end
        end
        if (sched_lead) begin
@@ -174,7 +178,7 @@
      // rows past 104 fall due on the cadence
      if (cadence_on) begin
        if (cadence_count == CADENCE_END) begin
-@@ -219,7 +232,8 @@
+@@ -219,7 +233,8 @@
        lead_live_n = 1'b1;
        lead_id_n   = lead_frame_id + 2'd1;
        row0_due    = 1'b0;
@@ -184,57 +188,88 @@
          sched_lead_n = 1'b0;
        end else begin
          if (sched_next_n < ROWS) begin
-@@ -327,12 +341,13 @@
-         run_due_time   <= head_due_time;
-       end
+@@ -263,6 +278,15 @@
+     end
+   end
  
--      // a few idle cycles after the last stray bin before the next row may start
-+      // a few idle cycles after the last stray bin before the next row may start. After row 119 the
-+      // drain also waits for the fit to end, since row 0 of the next frame clears it
++  // a row 0 that starts while the last border bin of the frame before is added and divided starts its
++  // fit, and takes the fitted scale, once that fit has ended, long before the row's first stray bin.
++  // An abort meanwhile leaves the running fit alone
++  logic fit_waiting;
++  logic fit_go;
++
++  assign fit_waiting = fit_on && !fit_active && !fit_start && row_start_row == 7'd0;
++  assign fit_go      = !fit_busy && (start && sched_next == 7'd0 || fit_waiting);
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       lead_live     <= 1'b0;
+@@ -295,7 +319,7 @@
+       cadence_count <= cadence_count_n;
+       head_due_time <= head_due_time_n;
+       row_abandoned <= abandon_sched | abandon_lead;
+-      fit_abort     <= abort_fit;
++      fit_abort     <= abort_fit && !(fit_busy && fit_waiting);
+     end
+   end
+ 
+@@ -318,7 +342,7 @@
+       fit_lead       <= 1'b0;
+     end else begin
+       row_start <= start;
+-      fit_start <= start && sched_next == 7'd0;
++      fit_start <= fit_go;
        if (start) begin
-         run_active <= 1'b1;
-       end else if (engine_done) begin
-         run_drain <= 3'd4;
--      end else if (run_drain != 3'd0) begin
-+      end else if (run_drain != 3'd0 && !(run_drain == 3'd1 && fit_busy)) begin
-         run_drain <= run_drain - 3'd1;
-         if (run_drain == 3'd1) begin
-           run_active <= 1'b0;
+         row_start_row  <= sched_next;
+         row_start_slot <= sched_next[1:0];
+@@ -374,7 +398,7 @@
+       end else if (lead_frame_start) begin
+         commit_sampled <= ~commit_ack;
+       end
+-      if (start && sched_next == 7'd0 && fit_en) begin
++      if (fit_go && fit_en) begin
+         active_scale <= fitted_scale;
+       end
+     end
 --- a/rtl/lp/slc_stray_engine.sv
 +++ b/rtl/lp/slc_stray_engine.sv
-@@ -29,6 +29,7 @@
+@@ -29,6 +29,8 @@
    input  logic [RANK*640-1:0] pending_taps,
    input  logic                fit_en,
    input  logic [31:0]         fitted_scale,
 +  input  logic                fit_busy,
++  input  logic                fit_active,
    output logic [31:0]         active_scale,
  
    output logic                row_start,
-@@ -118,6 +119,7 @@
+@@ -118,6 +120,8 @@
      .pending_taps     (pending_taps),
      .fit_en           (fit_en),
      .fitted_scale     (fitted_scale),
 +    .fit_busy         (fit_busy),
++    .fit_active       (fit_active),
      .active_scale     (active_scale),
      .row_start        (row_start),
      .row_start_row    (row_start_row),
 --- a/rtl/slc_fit.sv
 +++ b/rtl/slc_fit.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,8 @@
  
    output logic [31:0] fitted_scale,
    output logic        fit_done,
 +  output logic        fit_busy,
++  output logic        fit_active,
    output logic        d_zero,
    output logic        scale_sat
  );
-@@ -227,6 +228,10 @@
+@@ -227,6 +229,11 @@
  
    assign numerator  = div_component ? numerator_q : numerator_i;
  
 +  // last border bin and division in progress
 +  assign fit_busy = ~active & (fit_rd_valid | granted | arrived | step_valid | product_valid | sums_final |
 +                               (div_state != DivIdle));
++  assign fit_active = active;
 +
    always_comb begin
      if (saturated) begin

@@ -1,6 +1,6 @@
 --- a/tb/slc_tb.sv
 +++ b/tb/slc_tb.sv
-@@ -2757,9 +2757,566 @@
+@@ -2757,9 +2757,640 @@
      if (!streams_idle()) fail("streams still running at the end");
    endtask
  
@@ -560,15 +560,89 @@
 +    run_short_blank("fit_drain", DRAIN_PERIOD, 1'b1);
 +  endtask
 +
++  localparam int BOUND_PERIOD = 750;
++  localparam int BOUND_DELAY = 23;
++  localparam int ROW_FOLLOW = 2721;
++
++  // lead frame 0 at nominal timing, frame 1 416,000 cycles later on 750-cycle lines without blanking, and
++  // frame 2 23 cycles after line 480 of frame 1 would start, so that row 0 of frame 2 falls due 23 cycles
++  // after row 119 of frame 1. The lag stream replays frame 0 57,600 cycles later and frames 1 and 2 72 of
++  // their lines later. The fit of frame 1 must stand, and row 0 of frame 2 must wait only for row 119
++  task automatic test_row0_bound();
++    int c;
++    longint base [3];
++    longint tlast;
++    longint row119_due;
++    longint row0_due;
++    longint lag_end_edge;
++    int lowest;
++    logic [31:0] must;
++    logic [31:0] data;
++    diagnose = 1'b1;
++    c = load_case("stray");
++    if (case_frames[c] < 3 || case_from[c] >= 0) fail("case stray must have three frames of one taps set");
++    bring_up(1'b0);
++    program_taps(c, 1'b0);
++    commit();
++    base[0] = edge_now() + 2000;
++    base[1] = slot_edge(base[0], 1);
++    tlast = paced_edge(base[1], LINES - 1, BOUND_PERIOD) + BEATS - 1;
++    base[2] = paced_edge(base[1], LINES, BOUND_PERIOD) + BOUND_DELAY;
++    row119_due = tlast + BIN_ROW_EDGE + longint'(ROWS - TAIL_FIRST) * CADENCE_CYCLES;
++    row0_due = paced_edge(base[2], ROW0_DUE_LINE, BOUND_PERIOD) + BEATS - 1 + BIN_ROW_EDGE;
++    if (row0_due - row119_due != BOUND_DELAY)
++      fail($sformatf("bench: row 0 of frame 2 due %0d cycles after row 119 of frame 1", row0_due - row119_due));
++    lowest = int'(row119_due + ROW_START_EDGE + ROW_FOLLOW + ROW_WRITE_FIRST - row0_due);
++    lead_slot(base[0], c, 0, 0);
++    lead_slot(base[1], c, 1, 0, FAULT_NONE, 0, 0, BOUND_PERIOD);
++    lead_slot(base[2], c, 2, 0, FAULT_NONE, 0, 0, BOUND_PERIOD, ROW0_DUE_LINE);
++    lag_slot(base[0], c, 0, EXP_CORR, get_map(c, 0), 0, 0);
++    paced_lag_frame(base[1], c, 1, BOUND_PERIOD, get_map(c, 1), 4 * TAIL_FIRST - 2);
++    paced_lag_frame(base[2], c, 2, BOUND_PERIOD, get_map(c, 2), LINES, 1);
++    plan_tail(tlast, base[2], BOUND_PERIOD);
++    tail_map = get_map(c, 1);
++    tail_from_line = 4 * TAIL_FIRST - 2;
++    tail_check = $sformatf("lag lines %0d to %0d of frame 1 on %0d-cycle lines", tail_from_line, LINES - 1, BOUND_PERIOD);
++    lag_end_edge = paced_edge(base[2], LAG_LINES + 1, BOUND_PERIOD) + BEATS - 1;
++    watchdog_edge = lag_end_edge + 20 * LINE_CYCLES;
++    note($sformatf("row 119 of frame 1 due at %0d, row 0 of frame 2 at %0d; rows on the cadence (a abandoned, ? either):%s",
++                   row119_due, row0_due, tail_rows()));
++
++    // lag frame 1 arms the tail check, lag frame 0 must not
++    wait_edge(line_edge(base[0], LAG_LINES + LINES - 1) + BEATS + LATENCY);
++    expect_clean("lag frame 0 at nominal timing");
++    tail_armed = 1'b1;
++    check_fit("fit of frame 0 at nominal timing", fit_fitted[c][0], fit_status(c, 0), 32'd0);
++
++    wait_edge(paced_edge(base[1], LINES + LAG_LINES - 1, BOUND_PERIOD) + BEATS + LATENCY);
++    expect_clean($sformatf("lag lines 0 to %0d of frame 1 on %0d-cycle lines", tail_from_line - 1, BOUND_PERIOD));
++    if (tail_beats != (LINES - tail_from_line) * BEATS)
++      fail($sformatf("%s: %0d beats checked, expected %0d", tail_check, tail_beats, (LINES - tail_from_line) * BEATS));
++    note($sformatf("%s: %0d beats checked, %0d near a row's last write; rows:%s", tail_check, tail_beats,
++                   tail_open_beats, tail_rows()));
++    must = fit_status(c, 1) | status_bits(ROW_MISSING);
++    check_fit($sformatf("fit of frame 1 with row 0 of frame 2 due %0d cycles after its row 119", BOUND_DELAY),
++              fit_fitted[c][1], must, 32'd0);
++    read_row_cycles(data);
++    if (data < lowest || data >= ROW_FOLLOW + ROW_WRITE_LAST)
++      fail($sformatf("ROW_CYCLES %0d with row 0 of frame 2 due %0d cycles after row 119 of frame 1, expected %0d to %0d",
++                     data, BOUND_DELAY, lowest, ROW_FOLLOW + ROW_WRITE_LAST - 1));
++
++    wait_edge(lag_end_edge + LATENCY + 1);
++    expect_clean("lag lines 0 and 1 of frame 2, from row 0 scaled by the fit of frame 1");
++    if (!streams_idle()) fail("streams still running at the end");
++  endtask
++
    // each run is a process of its own, so that the simulator builds its code separately
    bit started = 1'b0;
 -  string known [9] = '{"workload", "registers", "resets", "fit", "faults", "commit", "late", "gaps", "tuser_last"};
-+  string known [15] = '{"workload", "registers", "resets", "fit", "faults", "commit", "late", "gaps", "tuser_last",
-+                         "apb_reset_hold", "lag_fault_open", "lag_four_idle", "tuser_tail", "short_blank", "fit_drain"};
++  string known [16] = '{"workload", "registers", "resets", "fit", "faults", "commit", "late", "gaps", "tuser_last",
++                         "apb_reset_hold", "lag_fault_open", "lag_four_idle", "tuser_tail", "short_blank", "fit_drain",
++                         "row0_bound"};
  
    task automatic finish_run();
      repeat (12) @(posedge pix_clk);
-@@ -2858,5 +3415,53 @@
+@@ -2858,5 +3489,61 @@
        finish_run();
      end
    end
@@ -617,6 +691,14 @@
 +    wait (started);
 +    if (test_name == "fit_drain") begin
 +      test_fit_drain();
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (started);
++    if (test_name == "row0_bound") begin
++      test_row0_bound();
 +      finish_run();
 +    end
 +  end

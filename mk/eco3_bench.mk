@@ -5,7 +5,7 @@
 ECO3_BENCH_DIR := build/eco3_bench
 ECO3_BENCH_RTL ?= $(ECO3_RTL_LIST)
 ECO3_BENCH_NETLIST ?= $(ECO3_LAYOUT_DIR)/eco3.v
-ECO3_RUNS := apb_reset_hold lag_fault_open lag_four_idle tuser_tail short_blank fit_drain
+ECO3_RUNS := apb_reset_hold lag_fault_open lag_four_idle tuser_tail short_blank fit_drain row0_bound
 ECO3_CASES := tests/eco3
 
 # expected files of the repair's cases
