@@ -307,8 +307,19 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
+# a timing round on a routed ECO may also buffer the nets that the ECO before it routed
+# (ECO_REPAIR_NETS), without routing them again unless repair changes them
+set repairable {}
+if {[env_or ECO_REPAIR_NETS ""] ne ""} {
+  set names [open $::env(ECO_REPAIR_NETS)]
+  while {[gets $names name] >= 0} {
+    dict set repairable $name 1
+  }
+  close $names
+}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]
+      && ![dict exists $repairable [$net getName]]} {
     lappend held_nets $net
   }
 }
@@ -325,6 +336,25 @@ puts "eco: [llength $held_insts] cells and [llength $held_nets] nets held for re
 set_max_transition [env_or ECO_MAX_SLEW 1.0] [current_design]
 set_opt_config -close_reachable 1
 estimate_parasitics -placement
+
+# on a routed start, the kept wiring's extracted parasitics (ECO_REPAIR_SPEF) replace the estimates,
+# scaled as sign-off scales them; nets that repair changes are estimated again
+if {[env_or ECO_REPAIR_SPEF ""] ne ""} {
+  dict for {corner scale} $capacitance_scale {
+    set source [open $::env(ECO_REPAIR_SPEF)]
+    set text [read $source]
+    close $source
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+      error "eco: no capacitance unit of 1 PF in $::env(ECO_REPAIR_SPEF)"
+    }
+    set scaled [open $build_dir/${eco}_repair_$corner.spef w]
+    puts -nonewline $scaled $text
+    close $scaled
+    read_spef -corner $corner $build_dir/${eco}_repair_$corner.spef
+    file delete $build_dir/${eco}_repair_$corner.spef
+  }
+  puts [format "eco: start's extracted wiring, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 repair_design
 
 # a setup margin (ECO_SETUP_MARGIN, ns) covers what the estimates miss against the extracted wires
@@ -482,6 +512,15 @@ dict for {name net} $touched {
   }
   if {$net eq "NULL"} {
     dict unset touched $name
+  }
+}
+
+# repair's trials on the nets that it may buffer undo their connections, which leaves such a net
+# without wiring; it is routed again
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    touch $net
   }
 }
 

@@ -49,17 +49,17 @@ $(ECO3_MODEL): $(ECO2_MODEL) $(wildcard eco/eco3_model.patch)
 ECO3_CHANGE := eco/eco3_netlist.tcl
 ECO3_DIFF = $(PYTHON) scripts/eco_diff.py --old $(ECO2_LAYOUT_DIR)/eco2.v --new $(ECO3_SYNTH_DIR)/$(TOP).v \
             --liberty $(ECO2_LIBERTY) --hold scan_en_w=0 --hold scan_mode_w=0 --prefix eco3_ \
-            --reuse --reuse-inputs 22 --strict-rebuild --substitute 'u_correction._4330_/X=u_correction._3884_/X' \
-            --substitute 'u_regs._04804_/X=u_regs._05214_/X' --changed 'u_regs.tap_q*/D' --changed 'u_regs.u_pending_gate.u_cell/GATE' \
+            --reuse --reuse-inputs 22 --strict-rebuild --substitute 'u_correction._4330_/X=u_correction._4534_/Y' \
+            --substitute 'u_regs._04804_/X=u_regs._05207_/X' --changed 'u_regs.tap_q*/D' --changed 'u_regs.u_pending_gate.u_cell/GATE' \
             $(addprefix --rebuild ,$(ECO3_REBUILD))
 
-# the sequencer's schedule, cadence, abandonment, fit and drain registers, the correction's line,
+# the sequencer's schedule, cadence, abandonment and fit registers, the correction's line,
 # line-start, fetch pipeline and status registers, and the read data register: each reads a condition
 # that the repair redefines and that random vectors seldom meet (a TAP address in an APB reset, a frame
 # start while the line-start pass waits)
 ECO3_REBUILD := 'u_engine.u_sequencer.sched_*' 'u_engine.u_sequencer.cadence_*' 'u_engine.u_sequencer.head_due_time*' \
                 'u_engine.u_sequencer.row_abandoned*' 'u_engine.u_sequencer.fit_abort*' 'u_engine.u_sequencer.fit_on*' \
-                'u_engine.u_sequencer.fit_sched*' 'u_engine.u_sequencer.run_drain*' 'u_engine.u_sequencer.run_active*' \
+                'u_engine.u_sequencer.fit_sched*' \
                 'u_correction.in_line*' 'u_correction.start_state*' 'u_correction.request_valid*' \
                 'u_correction.stage1_valid*' 'u_correction.stage2_valid*' 'u_correction.row_missing*' \
                 'u_correction.a_correct*' 'u_correction.ring_missing*' 'u_regs.rdata_q*'
@@ -81,31 +81,46 @@ eco3-change-check:
 	$(ECO3_DIFF) --json $(ECO3_DIR)/change.json --tcl $(ECO3_DIR)/eco3_netlist.tcl > $(ECO3_DIR)/change.log
 	diff $(ECO3_CHANGE) $(ECO3_DIR)/eco3_netlist.tcl
 
-# the ECO on release 1.3's signed-off database by release 1.3's three sessions, into a folder of its
-# own; the output pins' table is release 1.1's pin stage's, which release 1.2 drew
+# the ECO on release 1.3's signed-off database by release 1.3's three sessions, in two rounds into a
+# folder of its own. The first (eco3_change) makes the netlist change; the second (eco3) repairs its
+# paths on the first round's extracted wiring, where the estimates of kept nets that gained a load
+# fell short (eco3-002), and may buffer the nets that the first round routed. The output pins' table
+# is release 1.1's pin stage's, which release 1.2 drew
 ECO3_DB := $(ECO3_LAYOUT_DIR)/eco3.odb
-ECO3_ENV = BUILD_DIR=$(ECO3_LAYOUT_DIR) FLOW_VARIANT=lp ECO_NAME=eco3 ECO_START=$(ECO2_DB) ECO_CHANGE=$(ECO3_CHANGE) ECO_SETUP_MARGIN=0.1 \
-           ECO_PINS=$(LP_DIR)/reports/9_eco1_pins.rpt
-ECO3_RUN = mkdir -p $(ECO3_LAYOUT_DIR) && $(ECO3_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
+ECO3_FIRST := $(ECO3_LAYOUT_DIR)/eco3_change
+ECO3_ENV_COMMON = BUILD_DIR=$(ECO3_LAYOUT_DIR) FLOW_VARIANT=lp ECO_SETUP_MARGIN=0.1 ECO_PINS=$(LP_DIR)/reports/9_eco1_pins.rpt
+ECO3_ENV_FIRST = $(ECO3_ENV_COMMON) ECO_NAME=eco3_change ECO_START=$(ECO2_DB) ECO_CHANGE=$(ECO3_CHANGE)
+ECO3_ENV = $(ECO3_ENV_COMMON) ECO_NAME=eco3 ECO_START=$(ECO3_FIRST).odb ECO_CHANGE=/dev/null \
+           ECO_REPAIR_SPEF=$(ECO3_FIRST).spef ECO_REPAIR_NETS=$(ECO3_FIRST)_routed_nets.txt
+
+# one round: $(1) its settings, $(2) its name
+define eco3_round
+	mkdir -p $(ECO3_LAYOUT_DIR)
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2.tcl > $(ECO3_LAYOUT_DIR)/9_$(2).log 2>&1
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_route.tcl > $(ECO3_LAYOUT_DIR)/9_$(2)_route.log 2>&1
+	$(PYTHON) scripts/def_splice.py --placed $(ECO3_LAYOUT_DIR)/$(2)_placed.def \
+	  --routed $(ECO3_LAYOUT_DIR)/$(2)_routed.def --nets $(ECO3_LAYOUT_DIR)/$(2)_routed_nets.txt \
+	  --released $(ECO3_LAYOUT_DIR)/$(2)_released_nets.txt \
+	  --out $(ECO3_LAYOUT_DIR)/$(2)_spliced.def --entries $(ECO3_LAYOUT_DIR)/$(2)_routed_entries.def
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_finish.tcl > $(ECO3_LAYOUT_DIR)/9_$(2)_finish.log 2>&1
+	cmp $(ECO3_LAYOUT_DIR)/$(2).def $(ECO3_LAYOUT_DIR)/$(2)_spliced.def
+	grep -h '^eco:' $(ECO3_LAYOUT_DIR)/9_$(2).log $(ECO3_LAYOUT_DIR)/9_$(2)_route.log \
+	  $(ECO3_LAYOUT_DIR)/9_$(2)_finish.log
+endef
 
 eco3: $(ECO3_DB)
 
 $(ECO3_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO3_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) $(ECO2_DB)
-	$(ECO3_RUN) eco/eco2.tcl > $(ECO3_LAYOUT_DIR)/9_eco3.log 2>&1
-	$(ECO3_RUN) eco/eco2_route.tcl > $(ECO3_LAYOUT_DIR)/9_eco3_route.log 2>&1
-	$(PYTHON) scripts/def_splice.py --placed $(ECO3_LAYOUT_DIR)/eco3_placed.def \
-	  --routed $(ECO3_LAYOUT_DIR)/eco3_routed.def --nets $(ECO3_LAYOUT_DIR)/eco3_routed_nets.txt \
-	  --released $(ECO3_LAYOUT_DIR)/eco3_released_nets.txt \
-	  --out $(ECO3_LAYOUT_DIR)/eco3_spliced.def --entries $(ECO3_LAYOUT_DIR)/eco3_routed_entries.def
-	$(ECO3_RUN) eco/eco2_finish.tcl > $(ECO3_LAYOUT_DIR)/9_eco3_finish.log 2>&1
-	cmp $(ECO3_LAYOUT_DIR)/eco3.def $(ECO3_LAYOUT_DIR)/eco3_spliced.def
-	grep -h '^eco:' $(ECO3_LAYOUT_DIR)/9_eco3.log $(ECO3_LAYOUT_DIR)/9_eco3_route.log \
-	  $(ECO3_LAYOUT_DIR)/9_eco3_finish.log
+	$(call eco3_round,$(ECO3_ENV_FIRST),eco3_change)
+	$(call eco3_round,$(ECO3_ENV),eco3)
+	sort -u $(ECO3_FIRST)_routed_nets.txt $(ECO3_LAYOUT_DIR)/eco3_routed_nets.txt > $(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt
+	cat $(ECO3_LAYOUT_DIR)/reports/9_eco3_change_cells.rpt $(ECO3_LAYOUT_DIR)/reports/9_eco3_cells.rpt \
+	  > $(ECO3_LAYOUT_DIR)/reports/9_eco3_all_cells.rpt
 
 .PHONY: eco3-route-diff
 eco3-route-diff: $(ECO3_DB)
 	$(PYTHON) scripts/route_diff.py $(ECO2_LAYOUT_DIR)/eco2.def $(ECO3_LAYOUT_DIR)/eco3.def \
-	  --touched $(ECO3_LAYOUT_DIR)/eco3_routed_nets.txt --list $(ECO3_LAYOUT_DIR)/reports/9_eco3_nets.rpt
+	  --touched $(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt --list $(ECO3_LAYOUT_DIR)/reports/9_eco3_nets.rpt
 
 # GDS, picture, notch and route checks, as release 1.3's
 ECO3_GDS := $(ECO3_LAYOUT_DIR)/eco3.gds
@@ -120,9 +135,9 @@ $(ECO3_GDS): $(call hashed,flow/gds.py) $(ECO3_DB)
 ECO3_PICTURE := doc/layout/slc_eco3_routed.png
 .PHONY: eco3-picture
 eco3-picture: $(ECO3_DB) flow/picture.tcl flow/picture_shrink.py
-	grep '^added ' $(ECO3_LAYOUT_DIR)/reports/9_eco3_cells.rpt | cut -d ' ' -f 2 > $(ECO3_LAYOUT_DIR)/added_cells.txt
+	grep '^added ' $(ECO3_LAYOUT_DIR)/reports/9_eco3_all_cells.rpt | cut -d ' ' -f 2 > $(ECO3_LAYOUT_DIR)/added_cells.txt
 	PICTURE_DEF=$(ECO3_LAYOUT_DIR)/eco3.def PICTURE_PNG=$(ECO3_LAYOUT_DIR)/slc_eco3_routed_full.png PICTURE_UNITS=0 \
-	  PICTURE_MARK=$(ECO3_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$(ECO3_LAYOUT_DIR)/eco3_routed_nets.txt \
+	  PICTURE_MARK=$(ECO3_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt \
 	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(ECO3_LAYOUT_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture_shrink.py $(ECO3_LAYOUT_DIR)/slc_eco3_routed_full.png $(ECO3_PICTURE) 1 'ECO 3 (added cells and routed nets marked)'
@@ -130,6 +145,8 @@ eco3-picture: $(ECO3_DB) flow/picture.tcl flow/picture_shrink.py
 .PHONY: eco3-route-check eco3-notch-check
 
 eco3-route-check: $(ECO3_DB)
+	$(PYTHON) scripts/check_route.py --level slc_eco3 --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_change_drc.rpt \
+	  --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
 	$(PYTHON) scripts/check_route.py --level slc_eco3 --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_drc.rpt \
 	  --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
 

@@ -17,17 +17,18 @@ extra_rules = false
 start = "build/slc_eco2/eco2.def"
 keep = ["ports", "pin_order", "outline", "pins", "clock_tree"]
 
-# the ECO's own targets (run record eco3-001), each the sum of what the ECO's own reports list before
-# the sign-off run. Cells: the change list adds 731 and removes 663; repair of the changed nets, with
-# their slew bounded at 1.0 ns and a setup margin of 0.1 ns at sign-off's slow capacitance, adds 281
-# buffers (reports/9_eco3_cells.rpt), and moves or resizes no kept cell
+# the ECO's own targets (run record eco3-002), each the sum of what the ECO's own reports list before
+# the sign-off run. Cells: the change list adds 836 and removes 771; repair of the changed nets in the
+# first round, with their slew bounded at 1.0 ns and a setup margin of 0.1 ns at sign-off's slow
+# capacitance, adds 282 buffers (reports/9_eco3_change_cells.rpt), and the second round's repair on
+# the extracted wiring 4 (reports/9_eco3_cells.rpt); no kept cell is moved or resized
 [[goal]]
 figure = "cells_added"
-max = 1012
+max = 1122
 
 [[goal]]
 figure = "cells_removed"
-max = 663
+max = 771
 
 [[goal]]
 figure = "cells_moved"
@@ -38,13 +39,13 @@ figure = "cells_resized"
 max = 0
 
 # nets rerouted: a net counts when its wiring differs from release 1.3's or it exists in only one of
-# the layouts. The routing session holds every other net as fixed metal, so the count is 663 nets gone
-# with the removed cells' outputs, 1,012 new nets (one for each new cell), and 1,313 kept nets whose
+# the layouts. The routing sessions hold every other net as fixed metal, so the count is 771 nets gone
+# with the removed cells' outputs, 1,122 new nets (one for each new cell), and 1,533 kept nets whose
 # connections the change or repair altered or that were released where held wiring shut in a new
 # cell's pin or stood beside a router violation (reports/9_eco3_nets.rpt, make eco3-route-diff)
 [[goal]]
 figure = "nets_rerouted"
-max = 2988
+max = 3426
 
 # release 1.3's logic planted back into the repaired copy must fail the bench
 [[fault]]
