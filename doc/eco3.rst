@@ -23,8 +23,8 @@ outcome it gives, on which release 1.3 and the releases before it do otherwise:
 
 The outcome of each is given in Interface (Where requests meet, Read data, Framing, Stray rows, Gaps in
 the lag stream, Output stream, Fit and readback). Nothing else seen at the ports or in the registers
-changes, except that row 0 may start up to 45 cycles later where it waits for row 119 and the fit
-(Stray rows). The chip keeps release 1.3's outline, pins, abstract and scan chains, so the change is
+changes, except that a row 0 that starts while the previous frame's fit runs takes that fit into the
+active scale at the edge after it ends (Fit and readback). The chip keeps release 1.3's outline, pins, abstract and scan chains, so the change is
 made in the layout that ``signoff-011`` signed for ``slc_eco2`` (``build/slc_eco2/eco2.odb``), by
 release 1.3's ECO sessions.
 
@@ -47,11 +47,13 @@ File                        Change
                             bin row 119 of a whole frame that completes after the next TUSER starts its
                             cadence. A frame with bin rows up to 118 and no fault keeps its rows at a
                             TUSER. Rows 105 to 119 not yet due are checked against the next frame's
-                            bin rows like waiting rows. The drain after a row holds while the fit runs
-``slc_fit.sv``              a new output ``fit_busy``, from existing registers: the last border bin
-                            read back, added or divided
-``lp/slc_stray_engine.sv``  ``fit_busy`` passed to the sequencer
-``lp/slc.sv``               ``fit_busy`` from the fit to the stray-row engine
+                            bin rows like waiting rows. A row 0 that starts while the fit of the
+                            frame before runs starts its own fit and takes the active scale at the
+                            edge after that fit ends, and an abort meanwhile does not reach the fit
+``slc_fit.sv``              new outputs from existing registers: ``fit_busy`` (the last border bin
+                            read back, added or divided) and ``fit_active`` (a frame accumulated)
+``lp/slc_stray_engine.sv``  ``fit_busy`` and ``fit_active`` passed to the sequencer
+``lp/slc.sv``               ``fit_busy`` and ``fit_active`` from the fit to the stray-row engine
 ==========================  ==========================================================================
 
 Fault 1 has the same cause in release 1.0's ``rtl/slc_regs.sv``, which is frozen and which release 1.4
@@ -71,7 +73,7 @@ during an APB reset, which the vectors seldom give.
 
 Two layout nets carry a condition that the repair redefines, and their loads behind the changed
 endpoints take the repaired signal: the correction's squash, which the ring's 64 changed registers
-read, and the tap bank's write, which its 1,280 registers and its gate read. The other 108 endpoints
+read, and the tap bank's write, which its 1,280 registers and its gate read. The other 137 endpoints
 take their next-state cones from the repaired netlist, also where a substitution happens to give
 their value on the vectors. Copied whole, as release 1.3's were, those cones would take thousands of
 cells, so a cone net is taken from the layout where it is proved equal to a layout net: where both are
@@ -80,38 +82,48 @@ name), with buffers passed through and any drive strength, or where the vectors 
 depend on the same shared inputs, at most 22, and agree on every combination of them. A pairing by
 vectors alone is not taken. On release 1.3's change it had twice matched nets that differ (Functional
 ECO 2), and on this change it gave a layout that the equivalence proof rejected. ``eco/eco3_netlist.tcl``
-adds 731 cells and removes 663, and ``make eco3-change-check`` holds it to what the repaired netlist
-gives now. The layout netlist is proved equal to the repaired RTL.
+adds 836 cells and removes 771, and ``make eco3-change-check`` holds it to what the repaired netlist
+gives now. The substitutions name the repaired signals by the synthesized netlist's cell names
+(``mk/eco3.mk``), which a change to the RTL renumbers, so they are found again after each synthesis by
+their function on the vectors. The layout netlist is proved equal to the repaired RTL.
 
 Layout steps
 ------------
 
 ``mk/eco3.mk`` runs release 1.3's three sessions (``eco/eco2.tcl``, ``eco/eco2_route.tcl``,
-``eco/eco2_finish.tcl``) on ``build/slc_eco2/eco2.odb`` with the ECO's name, change list and release
-1.1's output pin table. Repair takes a setup margin of 0.1 ns (``ECO_SETUP_MARGIN``), since a taken
+``eco/eco2_finish.tcl``) twice, with release 1.1's output pin table. The first round
+(``eco3_change``) starts from ``build/slc_eco2/eco2.odb`` and makes the netlist change. The second
+(``eco3``) starts from the first round's routed database and repairs again on its extracted
+wiring, scaled as sign-off scales it (``ECO_REPAIR_SPEF``), where it may buffer the nets that the
+first round routed (``ECO_REPAIR_NETS``). The placement estimates time a kept net that gains a load as
+if it were routed afresh, and they undercounted two such nets on the ring's squash path (the lag
+intake's ``beat_valid`` rose from 0.069 to 0.128 pF), so the first round alone left that path at
+-0.766 ns. Repair takes a setup margin of 0.1 ns (``ECO_SETUP_MARGIN``), since a taken
 layout net gains loads, and a layout without the margin missed setup by 0.019 ns after extraction on
 such a net. The routing session gives pin access up to 20 rounds of releasing held nets, releases the
 held nets near a violation that the router leaves, and bridges the antenna violations that its own
-cure leaves on the routed nets. A net that repair leaves without a pin is deleted. Release 1.3's
-layout, rebuilt by these sessions, is unchanged (DEF ``0b42188b``).
+cure leaves on the routed nets. A net that repair leaves without a pin is deleted, and one whose
+wiring repair's trials removed is routed again. Release 1.3's layout, rebuilt by these sessions, is
+unchanged (DEF ``0b42188b``).
 
-The ECO adds 1,012 cells (281 of them repair buffers) and removes 663, moves and resizes no kept cell,
-and routes 2,330 nets, 363 of them kept nets released for pin access or beside a violation. 2,988 nets
-differ from release 1.3's layout: 663 gone, 1,012 new and 1,313 rewired or released. The router leaves
-0 markers and 0 antenna violations, and on sign-off's scaled capacitance the layout has setup +0.260 ns
-and hold +0.060 ns (``eco3-001``).
+The first round adds 1,118 cells (282 of them repair buffers) and removes 771, and routes 2,656 nets,
+440 of them kept nets released for pin access. The second adds 4 buffers and routes 9 nets. Together
+they move and resize no kept cell, and 3,426 nets differ from release 1.3's layout: 771 gone, 1,122
+new and 1,533 rewired or released. The router leaves 0 markers and 0 antenna violations in both rounds,
+and on sign-off's scaled capacitance the layout has setup +0.208 ns and hold +0.056 ns (``eco3-002``).
 
 .. figure:: layout/slc_eco3_routed.png
    :width: 100%
 
-   The ECO macro (``make eco3-picture``, layout of ``eco3-001``): the 1,012 added cells as red
+   The ECO macro (``make eco3-picture``, layout of ``eco3-002``): the 1,122 added cells as red
    crosses, the routed nets in yellow, over the cells, the eleven SRAMs and the outline with its notch
    at the lower left.
 
 Verification
 ------------
 
-``eco/eco3_tb.patch`` adds six runs to release 1.3's bench, one for each fault (Verification, Release
-1.4). Each fails on release 1.3's RTL and layout netlist and passes on release 1.4's RTL and layout
+``eco/eco3_tb.patch`` adds seven runs to release 1.3's bench, one for each fault and ``row0_bound`` for
+the wait of a row 0 that falls due while row 119 is in the engine (Verification, Release 1.4). Each
+fails on release 1.3's RTL and layout netlist and passes on release 1.4's RTL and layout
 netlist. Equivalence proves the repaired netlist equal to the repaired RTL and the ECO's layout
 netlist equal to that netlist, and shows release 1.3's layout netlist different from it.

@@ -157,9 +157,7 @@ beat of the lead line named.
    * - Stray row q starts
      - two edges after it is due (edge T+7 for the TLAST of lead line 4q+63) if the row engine is
        free. Rows start in order, and a row that finds the engine busy starts 2,721 cycles after the
-       row before it started, or up to two cycles later where binning writes delay that row. In
-       release 1.4 row 0 does not start before the second edge after the previous frame's fit ends
-       (Fit and readback), which delays a row 0 that waits for row 119 by up to 45 cycles.
+       row before it started, or up to two cycles later where binning writes delay that row.
    * - Last write of row q
      - 2,723 cycles after its start, up to 2,725 where binning writes take the line buffer while the
        row is computed. The row can be read from the next edge on.
@@ -652,15 +650,17 @@ divides when row 119 is done. The fit ends at the edge at which the fitted scale
 41 cycles, by 26 when one component saturates, by 11 when both do, and by 5 when D = 0, which leaves
 the fitted scale unchanged. Row 119 is due 48,000 cycles after bin row 119, so at nominal timing the
 fit of frame n ends 50,771 cycles after the edge that samples the TLAST beat of its lead line 479, in
-lead line 23 of frame n+1 and long before row 0 of frame n+1. Row 0 of the next frame starts at the
-second edge after the fit ends at the earliest. In releases 1.0 to 1.3 a row 0 that falls due while
-row 119 is in the engine, which frames shorter than 520 lines at short line periods give, starts
-while the fit still runs and clears it, and the fitted scale keeps its value.
+lead line 23 of frame n+1 and long before row 0 of frame n+1. A row 0 that falls due while row 119
+is in the engine, which frames shorter than 520 lines at short line periods give, starts when the
+engine is free, and the fit of the frame before ends as usual, at most 45 cycles later. In releases
+1.0 to 1.3 such a row 0 clears the running fit, and the fitted scale keeps its value.
 
-At row 0 of the next frame the active scale takes the fitted scale if ``CTRL.FIT_EN`` is set then. The
-scale fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead fault or an
-abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain through a two-flop
-synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
+At row 0 of the next frame the active scale takes the fitted scale if ``CTRL.FIT_EN`` is set then. A row
+0 that starts before the previous frame's fit ends takes it at edge F+1 for a fit that ends at edge F,
+counting ``FIT_EN`` as for a row 0 that starts at edge F+1, and before the row's first stray bin is
+scaled. The scale fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead
+fault or an abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain through a
+two-flop synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
 ``pix_clk`` edge R-3 counts for that row 0, one whose setup phase ends after edge R-2 counts from the
 next frame on, and one in between may count either way.
 
@@ -675,8 +675,8 @@ ROW_CYCLES is the largest time, over the stray rows written since the pixel rese
 which a row falls due (Stray rows) to the edge of its last write into the correction buffer.
 Abandoned rows do not count. While every row starts when it falls due, ROW_CYCLES reads 2,725 to
 2,727, and 2,725 at nominal timing. A row that falls due while the engine is busy waits at most for
-the row in the engine, and a row 0 also for the previous frame's fit, so ROW_CYCLES stays below 5,491
-(2,721 + 45 + 2,725), and its saturation at 65,535 is not reached.
+the row in the engine, so ROW_CYCLES stays below 5,446 (2,721 + 2,725), and its saturation at 65,535
+is not reached.
 
 Frame sync
 ----------

@@ -198,8 +198,10 @@ scale. The fit window closes in the cycle in which the last stray bin of row 119
 A lead fault after that cycle, while the last border bin is read back, added and divided (49 cycles in
 this design), no longer discards the fit: the fitted scale is stored as usual and only ``LEAD_FAULT`` is
 set. Since row 119 falls due on the cadence, such a fault can only come from a beat in a blanking line
-about 63 lines after line 479, before the next lead TUSER. Row 0 of the next frame, which starts the
-next fit, waits until the fit has ended (release 1.4).
+about 63 lines after line 479, before the next lead TUSER. A row 0 of the next frame that starts while
+the last border bin is added and divided starts the next fit at the edge after this fit ends, which
+is before its first stray bin, and an abort of the waiting fit leaves the running one alone (release
+1.4).
 
 Correction
 ~~~~~~~~~~
@@ -239,7 +241,9 @@ carries TLAST takes no pairing. Lead and lag faults set ``LEAD_FAULT`` and ``LAG
 Frame boundary
 ~~~~~~~~~~~~~~
 
-Active taps and the active scale change only when the sequencer starts stray row 0 of a frame. Taps are
+Active taps and the active scale change only when the sequencer starts stray row 0 of a frame. A row 0
+that starts while the previous frame's fit runs takes the active scale at the edge after that fit ends
+(release 1.4). Taps are
 written to pending registers in the APB domain and armed by ``COMMIT``. The pixel domain samples the
 synchronized commit request on the lead TUSER beat, and loads at row 0 only a commit sampled there. A
 commit therefore applies to the frame whose TUSER follows it, with a window of two pixel cycles either

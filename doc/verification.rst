@@ -217,7 +217,7 @@ for lag frame 5, and for lag frame B the bit is left unchecked.
 Release 1.4
 -----------
 
-Release 1.4 adds six runs to release 1.3's bench in a further patched copy. ``eco/eco3_tb.patch`` is
+Release 1.4 adds seven runs to release 1.3's bench in a further patched copy. ``eco/eco3_tb.patch`` is
 applied by ``make eco3-tb`` to ``build/eco3/tb/slc_tb.sv``, and the nine runs above are unchanged in
 it. Each run drives the input of one fault of release 1.3 and checks the outcome that the interface
 description gives (Where requests meet, Read data, Resets, Framing, Stray rows, Gaps in the lag
@@ -268,11 +268,20 @@ Run                 Plusargs                      What it drives and checks
                                                   Rows 105 to 119 must all be written, SCALE must read
                                                   frame 1's fit, and lines 0 to 13 of lag frame 2 must be
                                                   corrected with it
+``row0_bound``      ``+test=row0_bound``          Frame 0 at nominal timing, frame 1 416,000 cycles later
+                                                  at 750-cycle lines without blanking, and frame 2's
+                                                  TUSER 23 cycles after line 480 of frame 1 would start,
+                                                  so that row 0 of frame 2 falls due 23 cycles after row
+                                                  119 of frame 1. After a frame sync SCALE must read
+                                                  frame 1's fit, ROW_CYCLES must lie from 5,423 (the row
+                                                  start, follow and write times of Stray rows) to 5,445,
+                                                  and lines 0 and 1 of lag frame 2 must be corrected
+                                                  with frame 1's fit
 ==================  ============================  ======================================================
 
-The three last runs take their cases and expected files from ``tests/eco3``, made by release 1.3's
-model (``make eco3-cases``, checked by ``make eco3-cases-check``); the model needs no change. The
-first three take ``stray`` from ``tests/cases``. The bench cannot place an ``apb_clk`` edge exactly 23
+``tuser_tail``, ``short_blank`` and ``fit_drain`` take their cases and expected files from
+``tests/eco3``, made by release 1.3's model (``make eco3-cases``, checked by ``make eco3-cases-check``);
+the model needs no change. The others take ``stray`` from ``tests/cases``. The bench cannot place an ``apb_clk`` edge exactly 23
 ns before row 0 with its clock phases, so ``apb_reset_hold`` takes the edge 24.7 ns before it. In
 ``short_blank`` and ``fit_drain`` beats within six cycles of a row's last write are checked for TVALID,
 TUSER and TLAST only, 170 and 60 of 39,680 beats.
@@ -280,12 +289,13 @@ TUSER and TLAST only, 170 and 60 of 39,680 beats.
 The sign-off command's bench check takes at most twelve runs, so the design file of ``slc_eco3`` lists
 the nine runs of release 1.3 and ``apb_reset_hold``, ``lag_fault_open`` and ``tuser_tail``, one for each
 repaired unit, which the sign-off run's planted faults and mutants then use. ``lag_four_idle``,
-``short_blank`` and ``fit_drain`` run in the rules below, in CI, and not in the sign-off run.
+``short_blank``, ``fit_drain`` and ``row0_bound`` run in the rules below, in CI, and not in the
+sign-off run.
 
 ``make bench-eco3-new`` builds the patched bench on ``ECO3_BENCH_RTL`` (default the repaired RTL list)
-and runs release 1.3's two runs and the six new ones; ``make bench-eco3-netlist`` runs the new ones
+and runs release 1.3's two runs and the seven new ones; ``make bench-eco3-netlist`` runs the new ones
 on ``ECO3_BENCH_NETLIST`` in the four-state simulator; ``make eco3-bench-seen-to-fail`` passes only
-when all six end with ``BENCH FAIL`` on release 1.3's RTL and on its layout netlist; ``make
+when all seven end with ``BENCH FAIL`` on release 1.3's RTL and on its layout netlist; ``make
 bench-eco3-locked`` runs the seven locked runs with the locked bench on the repaired RTL.
 
 =======================  ==========================================================================
@@ -295,12 +305,15 @@ release 1.3, RTL         ``apb_reset_hold`` fails at pixel cycle 91 (PRDATA 0x02
                          0x01110022 is due), ``lag_fault_open`` at 476,145 and ``lag_four_idle`` at
                          443,989 (beats 0 to 9 of lag line 0 wrong), ``tuser_tail`` at 437,209
                          (SCALE 0), ``short_blank`` at 740,651 (rows 116 and 117 read while
-                         overwritten, one LSB off) and ``fit_drain`` at 768,564 (SCALE keeps the
-                         previous fit)
+                         overwritten, one LSB off), ``fit_drain`` at 768,564 and ``row0_bound`` at
+                         832,454 (SCALE keeps the previous fit)
 release 1.3, netlist     the same failures at the same cycles
-release 1.4, RTL         all six pass, and so do release 1.3's two runs and the seven locked runs
-release 1.4, netlist     all six pass on the ECO's layout netlist, in 68 to 111 s each
-                         (``eco3-001``)
+release 1.4 at b084107,  ``row0_bound`` fails at pixel cycle 832,494 with ROW_CYCLES 5,468, where
+RTL                      row 0 waited for the fit of the frame before
+release 1.4, RTL         all seven pass (``row0_bound`` with ROW_CYCLES 5,423), and so do release
+                         1.3's two runs and the seven locked runs
+release 1.4, netlist     all seven pass on the ECO's layout netlist, in 33 to 61 s each
+                         (``eco3-002``)
 =======================  ==========================================================================
 
 On release 1.3 the first check of ``apb_reset_hold`` and of ``lag_fault_open`` fails before the second

@@ -123,6 +123,8 @@ signoff-012 rel_a  2026-12-25  c0e75c7  release       n/a     n/a       n/a     
 signoff-012 e3     2026-12-25  c0e75c7  sign-off      +0.313  0.00      +0.050     n/a       0           1.457
 signoff-012 p_e3   2026-12-25  9ff0b99  sign-off      +0.887  0.00      +0.128     n/a       0           n/a
 signoff-012 rel    2026-12-25  9ff0b99  release       n/a     n/a       n/a        n/a       not ended   n/a
+eco3-002 r1        2026-12-25  23ef86f  ECO           -0.766  -8.68     +0.056     n/a       0           n/a
+eco3-002           2026-12-25  23ef86f  ECO           +0.208  0.00      +0.056     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -197,4 +199,6 @@ and the row without a suffix is the committed layout. ``signoff-012`` is ``make 
 1.4 in clean clones: ``e3a`` and ``rel_a`` the block's run and its release run, which the kernel ended
 for memory, ``p_e3a`` the test top started without its block's run, ``e3`` the block's run on all
 cores, ``p_e3`` the test top after it in the same clone, and ``rel`` the release run, which had not
-ended when the record was written; the own checks are in the record.
+ended when the record was written; the own checks are in the record. ``eco3-002`` is release 1.4's ECO again,
+from the changed RTL of 4093a6e: ``r1`` the change alone, and the row without a suffix the committed
+layout after the second round's repair on ``r1``'s extracted wiring.
