@@ -125,6 +125,9 @@ signoff-012 p_e3   2026-12-25  9ff0b99  sign-off      +0.887  0.00      +0.128  
 signoff-012 rel    2026-12-25  9ff0b99  release       n/a     n/a       n/a        n/a       not ended   n/a
 eco3-002 r1        2026-12-25  23ef86f  ECO           -0.766  -8.68     +0.056     n/a       0           n/a
 eco3-002           2026-12-25  23ef86f  ECO           +0.208  0.00      +0.056     n/a       0           n/a
+signoff-013 e3     2026-12-25  23ef86f  sign-off      +0.248  0.00      +0.051     n/a       0           1.457
+signoff-013 p_e3   2026-12-26  23ef86f  sign-off      +0.887  0.00      +0.122     n/a       0           n/a
+release-005        2026-12-26  23ef86f  release       +0.248  0.00      +0.051     n/a       0           1.457
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -201,4 +204,6 @@ for memory, ``p_e3a`` the test top started without its block's run, ``e3`` the b
 cores, ``p_e3`` the test top after it in the same clone, and ``rel`` the release run, which had not
 ended when the record was written; the own checks are in the record. ``eco3-002`` is release 1.4's ECO again,
 from the changed RTL of 4093a6e: ``r1`` the change alone, and the row without a suffix the committed
-layout after the second round's repair on ``r1``'s extracted wiring.
+layout after the second round's repair on ``r1``'s extracted wiring. ``signoff-013`` is ``make signoff`` for release
+1.4's changed layout in one clean clone of 23ef86f: ``e3`` the block, ``p_e3`` the test top after it,
+and ``release-005`` the release run of ``slc_eco3`` there.

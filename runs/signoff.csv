@@ -53,20 +53,20 @@ slc_eco2,wire_length_um,4.97113e+06
 slc_eco3,bench_frame_cycles,416000
 slc_eco3,bench_latency_cycles,4
 slc_eco3,bench_row_cycles,2725
-slc_eco3,cell_area_um2,1.45688e+06
+slc_eco3,cell_area_um2,1.45696e+06
 slc_eco3,core_area_um2,3.72753e+06
 slc_eco3,die_area_um2,3.81208e+06
 slc_eco3,die_aspect,1.30012
 slc_eco3,excepted_endpoints,5296
 slc_eco3,exceptions,12
-slc_eco3,hold_slack_ns,0.050499
+slc_eco3,hold_slack_ns,0.05107
 slc_eco3,max_delays_ns,28
 slc_eco3,period_ns,8
-slc_eco3,power_mw,47.3313
-slc_eco3,setup_slack_ns,0.313396
-slc_eco3,synth_cells,78114
+slc_eco3,power_mw,47.3323
+slc_eco3,setup_slack_ns,0.24775
+slc_eco3,synth_cells,77948
 slc_eco3,timed_endpoints,49915
-slc_eco3,wire_length_um,5.02369e+06
+slc_eco3,wire_length_um,5.03445e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
@@ -119,19 +119,19 @@ slc_pair_eco2,wire_length_um,71942.5
 slc_pair_eco3,bench_frame_cycles,416000
 slc_pair_eco3,bench_latency_cycles,4
 slc_pair_eco3,bench_row_cycles,2725
-slc_pair_eco3,cell_area_um2,5524.85
+slc_pair_eco3,cell_area_um2,5586.54
 slc_pair_eco3,core_area_um2,8.17349e+06
 slc_pair_eco3,die_area_um2,8.17349e+06
 slc_pair_eco3,excepted_endpoints,40
 slc_pair_eco3,exceptions,13
-slc_pair_eco3,hold_slack_ns,0.12835
+slc_pair_eco3,hold_slack_ns,0.12234
 slc_pair_eco3,max_delays_ns,28
 slc_pair_eco3,period_ns,8
-slc_pair_eco3,power_mw,95.2338
-slc_pair_eco3,setup_slack_ns,0.887292
+slc_pair_eco3,power_mw,95.2382
+slc_pair_eco3,setup_slack_ns,0.887392
 slc_pair_eco3,synth_cells,2
 slc_pair_eco3,timed_endpoints,790
-slc_pair_eco3,wire_length_um,71933.5
+slc_pair_eco3,wire_length_um,71921.2
 slc_pair_lp,bench_frame_cycles,416000
 slc_pair_lp,bench_latency_cycles,4
 slc_pair_lp,bench_row_cycles,2725
