@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clocks.tcl
+source eco/eco_spef.tcl
 
 set start_db [env_or ECO_START build/slc_lp/eco1.odb]
 set change_file [env_or ECO_CHANGE eco/eco2_netlist.tcl]
@@ -340,19 +341,7 @@ estimate_parasitics -placement
 # on a routed start, the kept wiring's extracted parasitics (ECO_REPAIR_SPEF) replace the estimates,
 # scaled as sign-off scales them; nets that repair changes are estimated again
 if {[env_or ECO_REPAIR_SPEF ""] ne ""} {
-  dict for {corner scale} $capacitance_scale {
-    set source [open $::env(ECO_REPAIR_SPEF)]
-    set text [read $source]
-    close $source
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-      error "eco: no capacitance unit of 1 PF in $::env(ECO_REPAIR_SPEF)"
-    }
-    set scaled [open $build_dir/${eco}_repair_$corner.spef w]
-    puts -nonewline $scaled $text
-    close $scaled
-    read_spef -corner $corner $build_dir/${eco}_repair_$corner.spef
-    file delete $build_dir/${eco}_repair_$corner.spef
-  }
+  read_scaled_spef $::env(ECO_REPAIR_SPEF) $capacitance_scale $build_dir/${eco}_repair
   puts [format "eco: start's extracted wiring, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 repair_design

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/lp/settings.tcl
 source flow/clocks.tcl
+source eco/eco_spef.tcl
 
 set eco [env_or ECO_NAME eco2]
 set reports $build_dir/reports
@@ -129,21 +130,8 @@ write_db $build_dir/$eco.odb
 write_verilog -remove_cells $fill_cells $build_dir/$eco.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$eco.spef
-# timed as sign-off times it: the extracted capacitance at 1.12 times at the slow corner and 0.88
-# times at the fast one, each from a copy of the SPEF with its capacitance unit scaled
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set source [open $build_dir/$eco.spef]
-  set text [read $source]
-  close $source
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-    error "eco: no capacitance unit of 1 PF in $build_dir/$eco.spef"
-  }
-  set scaled [open $build_dir/${eco}_$corner.spef w]
-  puts -nonewline $scaled $text
-  close $scaled
-  read_spef -corner $corner $build_dir/${eco}_$corner.spef
-  file delete $build_dir/${eco}_$corner.spef
-}
+# timed as sign-off times it
+read_scaled_spef $build_dir/$eco.spef {slow 1.12 fast 0.88} $build_dir/$eco
 report_corner_slacks $reports/9_$eco.rpt
 report_worst_slack -max >> $reports/9_$eco.rpt
 report_tns -max >> $reports/9_$eco.rpt

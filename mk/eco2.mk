@@ -58,26 +58,31 @@ eco2-change-check:
 # the ECO on release 1.2's signed-off database, into a folder of its own
 ECO2_DB := $(ECO2_LAYOUT_DIR)/eco2.odb
 ECO2_ENV = BUILD_DIR=$(ECO2_LAYOUT_DIR) FLOW_VARIANT=lp ECO_START=$(LP_DIR)/eco1.odb ECO_CHANGE=$(ECO2_CHANGE)
-ECO2_RUN = mkdir -p $(ECO2_LAYOUT_DIR) && $(ECO2_ENV) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS)
 
 eco2: $(ECO2_DB)
 
 # three sessions: the change, placement and global route on release 1.2's database; the changed
 # nets' detailed route from its DEF with every other net held as special wiring; and the routed nets'
 # wiring read into the placed database, whose DEF must equal the spliced one byte for byte
-ECO2_SCRIPTS := eco/eco2.tcl eco/eco2_route.tcl eco/eco2_finish.tcl scripts/def_splice.py
+ECO2_SCRIPTS := eco/eco2.tcl eco/eco2_route.tcl eco/eco2_finish.tcl eco/eco_spef.tcl scripts/def_splice.py
+
+# one round of the three sessions, for this ECO and later ones: $(1) its settings, $(2) its name,
+# $(3) its folder
+define eco_round
+	mkdir -p $(3)
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2.tcl > $(3)/9_$(2).log 2>&1
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_route.tcl > $(3)/9_$(2)_route.log 2>&1
+	$(PYTHON) scripts/def_splice.py --placed $(3)/$(2)_placed.def \
+	  --routed $(3)/$(2)_routed.def --nets $(3)/$(2)_routed_nets.txt \
+	  --released $(3)/$(2)_released_nets.txt \
+	  --out $(3)/$(2)_spliced.def --entries $(3)/$(2)_routed_entries.def
+	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_finish.tcl > $(3)/9_$(2)_finish.log 2>&1
+	cmp $(3)/$(2).def $(3)/$(2)_spliced.def
+	grep -h '^eco:' $(3)/9_$(2).log $(3)/9_$(2)_route.log $(3)/9_$(2)_finish.log
+endef
 
 $(ECO2_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
-	$(ECO2_RUN) eco/eco2.tcl > $(ECO2_LAYOUT_DIR)/9_eco2.log 2>&1
-	$(ECO2_RUN) eco/eco2_route.tcl > $(ECO2_LAYOUT_DIR)/9_eco2_route.log 2>&1
-	$(PYTHON) scripts/def_splice.py --placed $(ECO2_LAYOUT_DIR)/eco2_placed.def \
-	  --routed $(ECO2_LAYOUT_DIR)/eco2_routed.def --nets $(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt \
-	  --released $(ECO2_LAYOUT_DIR)/eco2_released_nets.txt \
-	  --out $(ECO2_LAYOUT_DIR)/eco2_spliced.def --entries $(ECO2_LAYOUT_DIR)/eco2_routed_entries.def
-	$(ECO2_RUN) eco/eco2_finish.tcl > $(ECO2_LAYOUT_DIR)/9_eco2_finish.log 2>&1
-	cmp $(ECO2_LAYOUT_DIR)/eco2.def $(ECO2_LAYOUT_DIR)/eco2_spliced.def
-	grep -h '^eco:' $(ECO2_LAYOUT_DIR)/9_eco2.log $(ECO2_LAYOUT_DIR)/9_eco2_route.log \
-	  $(ECO2_LAYOUT_DIR)/9_eco2_finish.log
+	$(call eco_round,$(ECO2_ENV),eco2,$(ECO2_LAYOUT_DIR))
 
 # the nets whose wiring differs between release 1.2's layout and the ECO's, each with its class
 # (gone, new or rewired; routed by the ECO or changed by the router beside it), for the run record

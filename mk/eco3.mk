@@ -93,26 +93,11 @@ ECO3_ENV_FIRST = $(ECO3_ENV_COMMON) ECO_NAME=eco3_change ECO_START=$(ECO2_DB) EC
 ECO3_ENV = $(ECO3_ENV_COMMON) ECO_NAME=eco3 ECO_START=$(ECO3_FIRST).odb ECO_CHANGE=/dev/null \
            ECO_REPAIR_SPEF=$(ECO3_FIRST).spef ECO_REPAIR_NETS=$(ECO3_FIRST)_routed_nets.txt
 
-# one round: $(1) its settings, $(2) its name
-define eco3_round
-	mkdir -p $(ECO3_LAYOUT_DIR)
-	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2.tcl > $(ECO3_LAYOUT_DIR)/9_$(2).log 2>&1
-	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_route.tcl > $(ECO3_LAYOUT_DIR)/9_$(2)_route.log 2>&1
-	$(PYTHON) scripts/def_splice.py --placed $(ECO3_LAYOUT_DIR)/$(2)_placed.def \
-	  --routed $(ECO3_LAYOUT_DIR)/$(2)_routed.def --nets $(ECO3_LAYOUT_DIR)/$(2)_routed_nets.txt \
-	  --released $(ECO3_LAYOUT_DIR)/$(2)_released_nets.txt \
-	  --out $(ECO3_LAYOUT_DIR)/$(2)_spliced.def --entries $(ECO3_LAYOUT_DIR)/$(2)_routed_entries.def
-	$(1) taskset -c $(THREAD_CPUS) $(PNR) -no_init -exit -threads $(THREADS) eco/eco2_finish.tcl > $(ECO3_LAYOUT_DIR)/9_$(2)_finish.log 2>&1
-	cmp $(ECO3_LAYOUT_DIR)/$(2).def $(ECO3_LAYOUT_DIR)/$(2)_spliced.def
-	grep -h '^eco:' $(ECO3_LAYOUT_DIR)/9_$(2).log $(ECO3_LAYOUT_DIR)/9_$(2)_route.log \
-	  $(ECO3_LAYOUT_DIR)/9_$(2)_finish.log
-endef
-
 eco3: $(ECO3_DB)
 
 $(ECO3_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO3_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) $(ECO2_DB)
-	$(call eco3_round,$(ECO3_ENV_FIRST),eco3_change)
-	$(call eco3_round,$(ECO3_ENV),eco3)
+	$(call eco_round,$(ECO3_ENV_FIRST),eco3_change,$(ECO3_LAYOUT_DIR))
+	$(call eco_round,$(ECO3_ENV),eco3,$(ECO3_LAYOUT_DIR))
 	sort -u $(ECO3_FIRST)_routed_nets.txt $(ECO3_LAYOUT_DIR)/eco3_routed_nets.txt > $(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt
 	cat $(ECO3_LAYOUT_DIR)/reports/9_eco3_change_cells.rpt $(ECO3_LAYOUT_DIR)/reports/9_eco3_cells.rpt \
 	  > $(ECO3_LAYOUT_DIR)/reports/9_eco3_all_cells.rpt
@@ -146,9 +131,7 @@ eco3-picture: $(ECO3_DB) flow/picture.tcl flow/picture_shrink.py
 
 eco3-route-check: $(ECO3_DB)
 	$(PYTHON) scripts/check_route.py --level slc_eco3 --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_change_drc.rpt \
-	  --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
-	$(PYTHON) scripts/check_route.py --level slc_eco3 --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_drc.rpt \
-	  --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
+	  --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_drc.rpt --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
 
 eco3-notch-check: $(ECO3_GDS)
 	$(PYTHON_EXE) scripts/check_notch.py $(ECO3_GDS) --def $(ECO3_LAYOUT_DIR)/eco3.def --pins 'out_*' \

@@ -4,7 +4,8 @@ import sys
 
 parser = argparse.ArgumentParser(description='fail on router markers or negative slack of a routed level that the pending list does not name')
 parser.add_argument('--level', required=True)
-parser.add_argument('--drc', required=True, help='the router\'s report of the markers left')
+parser.add_argument('--drc', required=True, action='append',
+                    help='the router\'s report of the markers left, one for each routing session')
 parser.add_argument('--slack', help='the route stage\'s corner table on extracted wires')
 parser.add_argument('--timing', action='append', default=[],
                     help='a timing log with lines "timing NAME CORNER: setup X ns, hold Y ns"')
@@ -19,7 +20,7 @@ for line in open(args.pending):
 
 failures = []
 
-markers = open(args.drc).read().count('violation type')
+markers = sum(open(report).read().count('violation type') for report in args.drc)
 key = 'flow:%s:router_markers' % args.level
 print('%s: %d router markers' % (args.level, markers))
 if markers and key not in pending:
