@@ -1,8 +1,9 @@
 # the hardened block's views and the test top that abuts two instances of it
 # PAIR_VARIANT=lp builds the same top on the block's low-power revision, PAIR_VARIANT=eco2 on release
-# 1.3's ECO of it and PAIR_VARIANT=eco3 on release 1.4's, each in folders of its own
+# 1.3's ECO of it, PAIR_VARIANT=eco3 on release 1.4's and PAIR_VARIANT=eco4 on release 1.5's, each in
+# folders of its own
 PAIR_VARIANT ?=
-PAIR_VARIANTS := lp eco2 eco3
+PAIR_VARIANTS := lp eco2 eco3 eco4
 ifneq ($(filter-out $(PAIR_VARIANTS),$(PAIR_VARIANT)),)
 $(error PAIR_VARIANT=$(PAIR_VARIANT): give none, or one of $(PAIR_VARIANTS))
 endif
@@ -19,9 +20,9 @@ PAIR_SDC := constraints/$(PAIR_LEVEL)_func.sdc
 PAIR_INSERTION := constraints/$(PAIR_LEVEL)_insertion.sdc
 
 # the block's layout; BLOCK_DIR=FOLDER builds the top on a copy of it elsewhere. Release 1.1's ECO
-# and the revision's pin stage write eco1.*, the functional ECOs eco2.* and eco3.*
+# and the revision's pin stage write eco1.*, the functional ECOs eco2.*, eco3.* and eco4.*
 BLOCK_DIR := build/slc$(VARIANT_SUFFIX)
-BLOCK_LAYOUT := $(if $(filter eco2 eco3,$(PAIR_VARIANT)),$(PAIR_VARIANT),eco1)
+BLOCK_LAYOUT := $(if $(filter eco2 eco3 eco4,$(PAIR_VARIANT)),$(PAIR_VARIANT),eco1)
 BLOCK_VIEWS := $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_typ.lib $(BLOCK_DIR)/slc_fast.lib
 BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
@@ -203,6 +204,13 @@ pair-eco3-design-check: build/eco3/rtl/slc_eco3.f
 	diff <(jq -r '.files[]' designs/slc_pair_eco3.json) <(cat build/eco3/rtl/slc_eco3.f; echo rtl/slc_pair.sv)
 	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco3.json) <(echo constraints/slc_pair_eco3_func.sdc)
 
+# the test top on release 1.5 likewise
+.PHONY: pair-eco4-design-check
+pair-eco4-design-check: build/eco4/rtl/slc_eco4.f
+	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco4.json)
+	diff <(jq -r '.files[]' designs/slc_pair_eco4.json) <(cat build/eco4/rtl/slc_eco4.f; echo rtl/slc_pair.sv)
+	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco4.json) <(echo constraints/slc_pair_eco4_func.sdc)
+
 # the ECO's LEF abstract against the revision's: the same SIZE, pins and OVERLAP footprint, so that
 # release 1.3 takes release 1.2's place in the chip's floorplan
 .PHONY: eco2-abstract-check
@@ -217,3 +225,10 @@ eco3-abstract-check:
 	$(MAKE) views PAIR_VARIANT=eco2
 	$(MAKE) views PAIR_VARIANT=eco3
 	$(PYTHON) scripts/abstract_compare.py build/slc_eco2/slc.lef build/slc_eco3/slc.lef
+
+# release 1.5's abstract against release 1.4's
+.PHONY: eco4-abstract-check
+eco4-abstract-check:
+	$(MAKE) views PAIR_VARIANT=eco3
+	$(MAKE) views PAIR_VARIANT=eco4
+	$(PYTHON) scripts/abstract_compare.py build/slc_eco3/slc.lef build/slc_eco4/slc.lef
