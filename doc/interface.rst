@@ -658,9 +658,11 @@ engine is free, and the fit of the frame before ends as usual, at most 45 cycles
 At row 0 of the next frame the active scale takes the fitted scale if ``CTRL.FIT_EN`` is set then. A row
 0 that starts before the previous frame's fit ends takes it at edge F+1 for a fit that ends at edge F,
 counting ``FIT_EN`` as for a row 0 that starts at edge F+1, and before the row's first stray bin is
-scaled. The scale fitted on frame n therefore scales the stray map of frame n+1. A frame with a lead
-fault or an abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain through a
-two-flop synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
+scaled. The scale fitted on frame n therefore scales the stray map of frame n+1. A lead fault or an
+abandoned row of the row's own frame between its start and edge F only discards that frame's fit. In
+release 1.4 such an event also cancels the load, and the active scale keeps its value. A frame with a
+lead fault or an abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain
+through a two-flop synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
 ``pix_clk`` edge R-3 counts for that row 0, one whose setup phase ends after edge R-2 counts from the
 next frame on, and one in between may count either way.
 

@@ -243,7 +243,7 @@ Frame boundary
 
 Active taps and the active scale change only when the sequencer starts stray row 0 of a frame. A row 0
 that starts while the previous frame's fit runs takes the active scale at the edge after that fit ends
-(release 1.4). Taps are
+(release 1.4), also when its own frame faults meanwhile (release 1.5). Taps are
 written to pending registers in the APB domain and armed by ``COMMIT``. The pixel domain samples the
 synchronized commit request on the lead TUSER beat, and loads at row 0 only a commit sampled there. A
 commit therefore applies to the frame whose TUSER follows it, with a window of two pixel cycles either

@@ -323,6 +323,61 @@ the fault in line 40 has 10 beats wrong. The second input of ``lag_fault_open`` 
 idle cycles after the stop, so only its first input tells a repair of the cause from one that leans
 on the idle limit. The beat that faults lag line 40 is timed but its data are not checked.
 
+Release 1.5
+-----------
+
+Release 1.5 adds one run to release 1.4's bench in a further patched copy. ``eco/eco4_tb.patch`` is
+applied by ``make eco4-tb`` to ``build/eco4/tb/slc_tb.sv``, and the sixteen runs above are unchanged
+in it. ``row0_fault`` drives a lead fault of a frame whose row 0 has started while the fit of the
+frame before still runs, and checks the scale that the row leaves behind (Fit and readback).
+
+==================  ============================  ======================================================
+Run                 Plusargs                      What it drives and checks
+==================  ============================  ======================================================
+``row0_fault``      ``+test=row0_fault``          Frame 0 at nominal timing, frame 1 416,000 cycles later
+                                                  at 750-cycle lines without blanking, and frame 2's
+                                                  TUSER 133 cycles after bin row 119 of frame 1, so that
+                                                  row 0 of frame 2 waits for row 119. Line 67 of frame 2
+                                                  ends on beat 346, after row 0 of frame 2 starts and
+                                                  before the fit of frame 1 ends; frame 3 follows 1,000
+                                                  cycles later at nominal timing, and ``CTRL.FIT_EN`` is
+                                                  cleared 5,000 cycles after its TUSER. SCALE must read
+                                                  frame 1's fit with ``LEAD_FAULT`` and
+                                                  ``ROW_ABANDONED``, lag frame 1 must be corrected, and
+                                                  every beat of lag frame 3 must be corrected with
+                                                  frame 1's fit
+==================  ============================  ======================================================
+
+The bench cannot see row 0's start or the fit's end at the ports, so the run computes both from the
+times of Stray rows and Fit and readback and fails with a ``bench:`` message when the short line
+leaves that window, with three edges for the fault to reach the rows. Frame 3 carries the pixels of
+the case ``stray``'s frame 2, whose expected map is scaled by frame 1's fit, so the run takes
+``stray`` from ``tests/cases`` and needs no new case. SCALE cannot show the fault, since it reads
+frame 1's fit on both releases; only the active scale that row 0 leaves behind can, through a frame
+that finds ``FIT_EN`` clear. Row 0 of frame 2 itself is never read, because its frame faults before a
+lag frame pairs with it. The short line comes 4 edges after the latest row 0 start that the interface
+allows.
+
+``make bench-eco4-new`` runs release 1.3's two runs, release 1.4's seven and the new one on the
+repaired RTL; ``make bench-eco4-netlist`` runs release 1.4's seven and the new one on
+``ECO4_BENCH_NETLIST`` in the four-state simulator; ``make eco4-bench-seen-to-fail`` passes only when
+the new run ends with ``BENCH FAIL`` on release 1.4's RTL and layout netlist; ``make
+bench-eco4-locked`` runs the seven locked runs on the repaired RTL. The design file of ``slc_eco4``
+keeps release 1.4's twelve sign-off runs, so the sign-off run's planted release 1.4 sequencer is
+caught by ``make bench-eco4-planted``, which runs the new run on the planted files as they stand.
+
+=======================  ==========================================================================
+Design                   Result
+=======================  ==========================================================================
+release 1.4, RTL         ``row0_fault`` fails at pixel cycle 888,408: line 0 of lag frame 3 has 640
+                         beats wrong from pixel cycle 887,768, corrected with frame 0's fit
+release 1.4, netlist     the same failure at the same cycle
+release 1.5, RTL         ``row0_fault`` passes (1,271,649 pixel cycles), and so do release 1.3's two
+                         runs, release 1.4's seven and the seven locked runs
+release 1.5, netlist     ``row0_fault`` and release 1.4's seven runs pass on the ECO's layout
+                         netlist, in 45 to 126 s each (``eco4-001``)
+=======================  ==========================================================================
+
 Array test top
 --------------
 
