@@ -81,6 +81,107 @@ define eco_round
 	grep -h '^eco:' $(3)/9_$(2).log $(3)/9_$(2)_route.log $(3)/9_$(2)_finish.log
 endef
 
+# the layout rules that every functional ECO shares: $(1) its name, $(2) its variable prefix, $(3) its
+# cells report and $(4) its routed nets list in the layout folder, $(5) its routing rounds, whose
+# router reports the route check reads, and $(6) the picture's title. The GDS is streamed as release
+# 1.2's; the picture marks the cells that the ECO added and the nets that it routed. Equivalence
+# proves the ECO's netlist equal to its RTL and the layout netlist equal to that netlist, with the scan
+# outputs off both sides. The floorplan check reads release 1.2's floorplan and the ECO's layout as
+# they stand and builds neither: asked of make, the floorplan would be rebuilt from the ECO's netlist
+# over release 1.2's stages
+define eco_layout_rules
+$(2)_GDS := $$($(2)_LAYOUT_DIR)/$(1).gds
+$(2)_PICTURE := doc/layout/slc_$(1)_routed.png
+$(2)_EQ_LAYOUT_DIR := build/eq_layout_$(1)
+
+.PHONY: $(1)-gds $(1)-picture $(1)-route-check $(1)-notch-check $(1)-equivalence $(1)-equivalence-layout \
+        $(1)-floorplan-check
+
+$(1)-gds: $$($(2)_GDS)
+
+$$($(2)_GDS): $$(call hashed,flow/gds.py) $$($(2)_DB)
+	$$(PYTHON_EXE) flow/gds.py --def $$($(2)_LAYOUT_DIR)/$(1).def --top slc --tech $$(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $$(PLATFORM_DIR)/sg13g2.map $$(addprefix --lef ,$$(GDS_LEFS)) $$(addprefix --gds ,$$(GDS_LAYOUTS)) \
+	  --out $$@ > $$($(2)_LAYOUT_DIR)/9_$(1)_gds.log 2>&1
+
+$(1)-picture: $$($(2)_DB) flow/picture.tcl flow/picture_shrink.py
+	grep '^added ' $$($(2)_LAYOUT_DIR)/reports/$(3) | cut -d ' ' -f 2 > $$($(2)_LAYOUT_DIR)/added_cells.txt
+	PICTURE_DEF=$$($(2)_LAYOUT_DIR)/$(1).def PICTURE_PNG=$$($(2)_LAYOUT_DIR)/slc_$(1)_routed_full.png PICTURE_UNITS=0 \
+	  PICTURE_MARK=$$($(2)_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$$($(2)_LAYOUT_DIR)/$(4) \
+	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/picture.tcl > $$($(2)_LAYOUT_DIR)/picture.log 2>&1
+	$$(PYTHON_EXE) flow/picture_shrink.py $$($(2)_LAYOUT_DIR)/slc_$(1)_routed_full.png $$($(2)_PICTURE) 1 '$(6)'
+
+$(1)-route-check: $$($(2)_DB)
+	$$(PYTHON) scripts/check_route.py --level slc_$(1) \
+	  $(foreach round,$(5),--drc $$($(2)_LAYOUT_DIR)/reports/9_$(round)_drc.rpt) \
+	  --slack $$($(2)_LAYOUT_DIR)/reports/9_$(1).rpt --pending signoff/pending
+
+$(1)-notch-check: $$($(2)_GDS)
+	$$(PYTHON_EXE) scripts/check_notch.py $$($(2)_GDS) --def $$($(2)_LAYOUT_DIR)/$(1).def --pins 'out_*' \
+	  --map $$(PLATFORM_DIR)/sg13g2.map
+
+$(1)-equivalence: $(1)-synth
+	$$(MAKE) equivalence RTL_LIST=$$($(2)_RTL_LIST) SYNTH_DIR=$$($(2)_SYNTH_DIR) EQ_DIR=build/eq_$(1)
+
+$(1)-equivalence-layout: $$($(2)_DB) $(1)-synth
+	rm -rf $$($(2)_EQ_LAYOUT_DIR)
+	mkdir -p $$($(2)_EQ_LAYOUT_DIR)/in
+	$$(PYTHON) scripts/drop_outputs.py --top $$(TOP) --port scan_out_e $$($(2)_LAYOUT_DIR)/$(1).v \
+	  > $$($(2)_EQ_LAYOUT_DIR)/in/$$(TOP).v
+	cp $$($(2)_SYNTH_DIR)/$$(TOP).v $$($(2)_EQ_LAYOUT_DIR)/in/synth.v
+	$$(call equiv_netlist_reference,$$(TOP),$$($(2)_EQ_LAYOUT_DIR)/in/synth.v,$$($(2)_EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
+	$$(call equiv_job_netlists,$$(TOP),$$($(2)_EQ_LAYOUT_DIR)/$$(TOP).job)
+	$$(call equivalence,$$($(2)_EQ_LAYOUT_DIR),$$($(2)_EQ_LAYOUT_DIR)/$$(TOP).job)
+
+$(1)-floorplan-check:
+	for file in $$(LP_DIR)/1_floorplan.def $$($(2)_LAYOUT_DIR)/$(1).def; do \
+	  test -f $$$$file || { echo "$(1)-floorplan-check: $$$$file is not built"; exit 1; }; \
+	done
+	FLOW_VARIANT=lp python3 scripts/check_floorplan.py --floorplan $$(LP_DIR)/1_floorplan.def \
+	  $$($(2)_LAYOUT_DIR)/$(1).def --utilization $$(LP_UTILIZATION)
+endef
+
+# the copies that a functional ECO after release 1.3 starts from: the RTL, bench and model of the ECO
+# before it, with its own patches applied. $(1) its name, $(2) its variable prefix, $(3) the variable
+# prefix of the ECO before it
+define eco_copy_rules
+$(2)_TB := $$($(2)_DIR)/tb/slc_tb.sv
+$(2)_MODEL := $$($(2)_DIR)/model/slc_model.py
+
+.PHONY: $(1)-rtl $(1)-synth $(1)-tb $(1)-model
+
+$(1)-rtl: $$($(2)_RTL_LIST)
+
+$$($(2)_RTL_LIST): $$(call hashed,$$($(2)_RTL_PATCH)) $$($(3)_RTL_LIST)
+	rm -rf $$($(2)_DIR)/rtl
+	mkdir -p $$($(2)_DIR)
+	cd $$($(3)_DIR) && cp --parents $$$$(sed 's|^$$($(3)_DIR)/||' $$(CURDIR)/$$($(3)_RTL_LIST)) $$(CURDIR)/$$($(2)_DIR)
+	patch -p1 -s -d $$($(2)_DIR) --no-backup-if-mismatch < $$($(2)_RTL_PATCH)
+	sed 's|^$$($(3)_DIR)/|$$($(2)_DIR)/|' $$($(3)_RTL_LIST) > $$@.part
+	mv $$@.part $$@
+
+$(1)-synth: $$($(2)_RTL_LIST)
+	$$(MAKE) synth RTL_LIST=$$($(2)_RTL_LIST) SYNTH_DIR=$$($(2)_SYNTH_DIR)
+
+$(1)-tb: $$($(2)_TB)
+
+$$($(2)_TB): $$($(3)_TB) eco/$(1)_tb.patch
+	rm -rf $$($(2)_DIR)/tb
+	mkdir -p $$($(2)_DIR)/tb
+	cp $$($(3)_TB) $$@
+	patch -s -p1 -d $$($(2)_DIR) --no-backup-if-mismatch < eco/$(1)_tb.patch
+
+$(1)-model: $$($(2)_MODEL)
+
+$$($(2)_MODEL): $$($(3)_MODEL) $$(wildcard eco/$(1)_model.patch)
+	rm -rf $$($(2)_DIR)/model
+	mkdir -p $$($(2)_DIR)/model
+	cp $$($(3)_MODEL) $$@
+	if [ -f eco/$(1)_model.patch ]; then patch -s -p1 -d $$($(2)_DIR) --no-backup-if-mismatch < eco/$(1)_model.patch; fi
+	$$(PYTHON) $$@ --selftest > $$($(2)_DIR)/model/selftest.log
+endef
+
 $(ECO2_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO2_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) build/slc_lp/eco1.odb
 	$(call eco_round,$(ECO2_ENV),eco2,$(ECO2_LAYOUT_DIR))
 
@@ -91,56 +192,12 @@ eco2-route-diff: $(ECO2_DB)
 	$(PYTHON) scripts/route_diff.py $(LP_DIR)/eco1.def $(ECO2_LAYOUT_DIR)/eco2.def \
 	  --touched $(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt --list $(ECO2_LAYOUT_DIR)/reports/9_eco2_nets.rpt
 
-# the ECO's GDS, streamed as release 1.2's, and its notch and route checks
-ECO2_GDS := $(ECO2_LAYOUT_DIR)/eco2.gds
+# the ECO's GDS, picture, route and notch checks, equivalence and floorplan check
+$(eval $(call eco_layout_rules,eco2,ECO2,9_eco2_cells.rpt,eco2_routed_nets.txt,eco2,ECO (added cells and routed nets marked)))
 
-eco2-gds: $(ECO2_GDS)
-
-$(ECO2_GDS): $(call hashed,flow/gds.py) $(ECO2_DB)
-	$(PYTHON_EXE) flow/gds.py --def $(ECO2_LAYOUT_DIR)/eco2.def --top slc --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
-	  --out $@ > $(ECO2_LAYOUT_DIR)/9_eco2_gds.log 2>&1
-
-# the ECO macro with the cells that it added and the nets that it routed marked, over the macros and
-# the outline, for its document
-ECO2_PICTURE := doc/layout/slc_eco2_routed.png
-.PHONY: eco2-picture
-eco2-picture: $(ECO2_DB) flow/picture.tcl flow/picture_shrink.py
-	grep '^added ' $(ECO2_LAYOUT_DIR)/reports/9_eco2_cells.rpt | cut -d ' ' -f 2 > $(ECO2_LAYOUT_DIR)/added_cells.txt
-	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/eco2.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/slc_eco2_routed_full.png PICTURE_UNITS=0 \
-	  PICTURE_MARK=$(ECO2_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$(ECO2_LAYOUT_DIR)/eco2_routed_nets.txt \
-	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui -exit flow/picture.tcl > $(ECO2_LAYOUT_DIR)/picture.log 2>&1
-	$(PYTHON_EXE) flow/picture_shrink.py $(ECO2_LAYOUT_DIR)/slc_eco2_routed_full.png $(ECO2_PICTURE) 1 'ECO (added cells and routed nets marked)'
-
-.PHONY: eco2-route-check eco2-notch-check
-
-eco2-route-check: $(ECO2_DB)
-	$(PYTHON) scripts/check_route.py --level slc_eco2 --drc $(ECO2_LAYOUT_DIR)/reports/9_eco2_drc.rpt \
-	  --slack $(ECO2_LAYOUT_DIR)/reports/9_eco2.rpt --pending signoff/pending
-
-eco2-notch-check: $(ECO2_GDS)
-	$(PYTHON_EXE) scripts/check_notch.py $(ECO2_GDS) --def $(ECO2_LAYOUT_DIR)/eco2.def --pins 'out_*' \
-	  --map $(PLATFORM_DIR)/sg13g2.map
-
-# equivalence: the patched RTL's netlist against the patched RTL, the ECO's layout netlist against
-# that netlist, with the scan outputs off both sides, and release 1.2's layout netlist against the
-# patched netlist, which must differ with a counterexample and not end without an answer
-.PHONY: eco2-equivalence eco2-equivalence-layout eco2-equivalence-release
-
-eco2-equivalence: eco2-synth
-	$(MAKE) equivalence RTL_LIST=$(ECO2_RTL_LIST) SYNTH_DIR=$(ECO2_SYNTH_DIR) EQ_DIR=build/eq_eco2
-
-ECO2_EQ_LAYOUT_DIR := build/eq_layout_eco2
-
-eco2-equivalence-layout: $(ECO2_DB) eco2-synth
-	rm -rf $(ECO2_EQ_LAYOUT_DIR)
-	mkdir -p $(ECO2_EQ_LAYOUT_DIR)/in
-	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(ECO2_LAYOUT_DIR)/eco2.v > $(ECO2_EQ_LAYOUT_DIR)/in/$(TOP).v
-	cp $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_EQ_LAYOUT_DIR)/in/synth.v
-	$(call equiv_netlist_reference,$(TOP),$(ECO2_EQ_LAYOUT_DIR)/in/synth.v,$(ECO2_EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
-	$(call equiv_job_netlists,$(TOP),$(ECO2_EQ_LAYOUT_DIR)/$(TOP).job)
-	$(call equivalence,$(ECO2_EQ_LAYOUT_DIR),$(ECO2_EQ_LAYOUT_DIR)/$(TOP).job)
+# release 1.2's layout netlist against the patched netlist, which must differ with a counterexample and
+# not end without an answer
+.PHONY: eco2-equivalence-release
 
 ECO2_EQ_RELEASE_DIR := build/eq_release_eco2
 
@@ -164,19 +221,6 @@ OWN_CHECKS_slc_eco2 := scan-shift reset-xcheck clock-report eco2-floorplan-check
 OWN_SETTINGS_slc_eco2 = $(ECO2_VARS) $(CLOCK_BOUNDS) LAYOUT=eco2 SCAN_DIR=build/scan/eco2 CLOCK_DIR=build/clocks/eco2 \
                         CLOCK_LAYOUT=eco2 CLOCK_SIGNOFF_NAME=slc_eco2 PAIR_VARIANT=eco2
 LEVEL_INPUTS_slc_eco2 := eco2-rtl eco2-tb eco2-model eco2-synth eco2-gds
-
-# the floorplan check on the ECO's layout itself: release 1.2's outline, macros and rows with the
-# ECO's cells and scan chains, the starting utilization from release 1.2's floorplan, which the ECO
-# keeps. It reads both files as they stand and builds neither: asked of make, the floorplan would be
-# rebuilt from the ECO's netlist over release 1.2's stages, since the level's settings name that
-# netlist
-.PHONY: eco2-floorplan-check
-eco2-floorplan-check:
-	for file in $(LP_DIR)/1_floorplan.def $(ECO2_LAYOUT_DIR)/eco2.def; do \
-	  test -f $$file || { echo "eco2-floorplan-check: $$file is not built"; exit 1; }; \
-	done
-	FLOW_VARIANT=lp python3 scripts/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def \
-	  $(ECO2_LAYOUT_DIR)/eco2.def --utilization $(LP_UTILIZATION)
 
 # the ECO's source checks need its patched copies
 SOURCE_CHECKS_slc_eco2 := lock,design,bench

@@ -128,6 +128,30 @@ eco2-bench-seen-to-fail: $(ECO2_TB)
 	  ECO2_JUDGE_RUN="$(call ECO2_NETLIST_RUN,$(ECO2_BENCH_DIR)/fail_netlist)" ECO2_JUDGE_EXPECTED=FAIL || status=1; \
 	exit $$status
 
+# a later ECO's new runs must fail on the release before it, on its RTL and on its layout netlist,
+# each naming the failed check: $(1) the ECO's name, $(2) its variable prefix, $(3) the release before
+# it, $(4) that release's RTL target, $(5) its RTL list and $(6) its layout netlist
+define eco_seen_to_fail_rules
+.PHONY: $(1)-bench-seen-to-fail $(1)-judge
+
+$(1)-bench-seen-to-fail: SIM_THREADS := $$(ECO2_BENCH_JOBS)
+
+$(1)-bench-seen-to-fail: $$($(2)_TB) $(4)
+	$$(call eco2_build_rtl,$$($(2)_BENCH_DIR)/fail_rtl,$(5),$$($(2)_TB))
+	$$(call eco2_netlist_list,$$($(2)_BENCH_DIR)/fail_netlist,$(6),$$($(2)_TB))
+	status=0; \
+	echo "release $(3), RTL $(5)"; \
+	$$(MAKE) --no-print-directory $(1)-judge $(2)_JUDGE_DIR=$$($(2)_BENCH_DIR)/fail_rtl/runs \
+	  $(2)_JUDGE_RUN="$$(call ECO2_RTL_RUN,$$($(2)_BENCH_DIR)/fail_rtl)" || status=1; \
+	echo "release $(3), netlist $(6)"; \
+	$$(MAKE) --no-print-directory $(1)-judge $(2)_JUDGE_DIR=$$($(2)_BENCH_DIR)/fail_netlist/runs \
+	  $(2)_JUDGE_RUN="$$(call ECO2_NETLIST_RUN,$$($(2)_BENCH_DIR)/fail_netlist)" || status=1; \
+	exit $$$$status
+
+$(1)-judge:
+	$$(call eco2_runs,$$($(2)_JUDGE_DIR),$$($(2)_JUDGE_RUN),FAIL,$$($(2)_RUNS),$$($(2)_CASES))
+endef
+
 .PHONY: eco2-judge
 eco2-judge:
 	$(call eco2_runs,$(ECO2_JUDGE_DIR),$(ECO2_JUDGE_RUN),$(ECO2_JUDGE_EXPECTED))

@@ -6,41 +6,7 @@ ECO3_RTL_PATCH := eco/eco3_rtl.patch
 ECO3_SYNTH_DIR := build/synth_eco3
 ECO3_LAYOUT_DIR := build/slc_eco3
 
-.PHONY: eco3-rtl eco3-synth eco3-tb eco3-model
-
-eco3-rtl: $(ECO3_RTL_LIST)
-
-$(ECO3_RTL_LIST): $(call hashed,$(ECO3_RTL_PATCH)) $(ECO2_RTL_LIST)
-	rm -rf $(ECO3_DIR)/rtl
-	mkdir -p $(ECO3_DIR)
-	cd $(ECO2_DIR) && cp --parents $$(sed 's|^$(ECO2_DIR)/||' $(CURDIR)/$(ECO2_RTL_LIST)) $(CURDIR)/$(ECO3_DIR)
-	patch -p1 -s -d $(ECO3_DIR) --no-backup-if-mismatch < $(ECO3_RTL_PATCH)
-	sed 's|^$(ECO2_DIR)/|$(ECO3_DIR)/|' $(ECO2_RTL_LIST) > $@.part
-	mv $@.part $@
-
-eco3-synth: $(ECO3_RTL_LIST)
-	$(MAKE) synth RTL_LIST=$(ECO3_RTL_LIST) SYNTH_DIR=$(ECO3_SYNTH_DIR)
-
-# the bench and model: release 1.3's copies with the repair's patches
-ECO3_TB := $(ECO3_DIR)/tb/slc_tb.sv
-ECO3_MODEL := $(ECO3_DIR)/model/slc_model.py
-
-eco3-tb: $(ECO3_TB)
-
-$(ECO3_TB): $(ECO2_TB) eco/eco3_tb.patch
-	rm -rf $(ECO3_DIR)/tb
-	mkdir -p $(ECO3_DIR)/tb
-	cp $(ECO2_TB) $@
-	patch -s -p1 -d $(ECO3_DIR) --no-backup-if-mismatch < eco/eco3_tb.patch
-
-eco3-model: $(ECO3_MODEL)
-
-$(ECO3_MODEL): $(ECO2_MODEL) $(wildcard eco/eco3_model.patch)
-	rm -rf $(ECO3_DIR)/model
-	mkdir -p $(ECO3_DIR)/model
-	cp $(ECO2_MODEL) $@
-	if [ -f eco/eco3_model.patch ]; then patch -s -p1 -d $(ECO3_DIR) --no-backup-if-mismatch < eco/eco3_model.patch; fi
-	$(PYTHON) $@ --selftest > $(ECO3_DIR)/model/selftest.log
+$(eval $(call eco_copy_rules,eco3,ECO3,ECO2))
 
 # the netlist change: the repaired RTL's netlist against release 1.3's layout netlist, as a change list
 # for the ECO script. The ring's loads of the correction's squash and the tap bank's loads of its write
@@ -64,7 +30,7 @@ ECO3_REBUILD := 'u_engine.u_sequencer.sched_*' 'u_engine.u_sequencer.cadence_*' 
                 'u_correction.stage1_valid*' 'u_correction.stage2_valid*' 'u_correction.row_missing*' \
                 'u_correction.a_correct*' 'u_correction.ring_missing*' 'u_regs.rdata_q*'
 
-.PHONY: eco3-change eco3-change-check eco3 eco3-gds
+.PHONY: eco3-change eco3-change-check eco3
 
 eco3-change:
 	$(MAKE) eco3-synth
@@ -107,53 +73,12 @@ eco3-route-diff: $(ECO3_DB)
 	$(PYTHON) scripts/route_diff.py $(ECO2_LAYOUT_DIR)/eco2.def $(ECO3_LAYOUT_DIR)/eco3.def \
 	  --touched $(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt --list $(ECO3_LAYOUT_DIR)/reports/9_eco3_nets.rpt
 
-# GDS, picture, notch and route checks, as release 1.3's
-ECO3_GDS := $(ECO3_LAYOUT_DIR)/eco3.gds
+# GDS, picture, route and notch checks, equivalence and floorplan check, as release 1.3's; the route
+# check reads the router's report of both rounds
+$(eval $(call eco_layout_rules,eco3,ECO3,9_eco3_all_cells.rpt,eco3_all_routed_nets.txt,eco3_change eco3,ECO 3 (added cells and routed nets marked)))
 
-eco3-gds: $(ECO3_GDS)
-
-$(ECO3_GDS): $(call hashed,flow/gds.py) $(ECO3_DB)
-	$(PYTHON_EXE) flow/gds.py --def $(ECO3_LAYOUT_DIR)/eco3.def --top slc --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) \
-	  --out $@ > $(ECO3_LAYOUT_DIR)/9_eco3_gds.log 2>&1
-
-ECO3_PICTURE := doc/layout/slc_eco3_routed.png
-.PHONY: eco3-picture
-eco3-picture: $(ECO3_DB) flow/picture.tcl flow/picture_shrink.py
-	grep '^added ' $(ECO3_LAYOUT_DIR)/reports/9_eco3_all_cells.rpt | cut -d ' ' -f 2 > $(ECO3_LAYOUT_DIR)/added_cells.txt
-	PICTURE_DEF=$(ECO3_LAYOUT_DIR)/eco3.def PICTURE_PNG=$(ECO3_LAYOUT_DIR)/slc_eco3_routed_full.png PICTURE_UNITS=0 \
-	  PICTURE_MARK=$(ECO3_LAYOUT_DIR)/added_cells.txt PICTURE_MARK_NETS=$(ECO3_LAYOUT_DIR)/eco3_all_routed_nets.txt \
-	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui -exit flow/picture.tcl > $(ECO3_LAYOUT_DIR)/picture.log 2>&1
-	$(PYTHON_EXE) flow/picture_shrink.py $(ECO3_LAYOUT_DIR)/slc_eco3_routed_full.png $(ECO3_PICTURE) 1 'ECO 3 (added cells and routed nets marked)'
-
-.PHONY: eco3-route-check eco3-notch-check
-
-eco3-route-check: $(ECO3_DB)
-	$(PYTHON) scripts/check_route.py --level slc_eco3 --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_change_drc.rpt \
-	  --drc $(ECO3_LAYOUT_DIR)/reports/9_eco3_drc.rpt --slack $(ECO3_LAYOUT_DIR)/reports/9_eco3.rpt --pending signoff/pending
-
-eco3-notch-check: $(ECO3_GDS)
-	$(PYTHON_EXE) scripts/check_notch.py $(ECO3_GDS) --def $(ECO3_LAYOUT_DIR)/eco3.def --pins 'out_*' \
-	  --map $(PLATFORM_DIR)/sg13g2.map
-
-# equivalence: the repaired RTL's netlist against that RTL, the ECO's layout netlist against that
-# netlist, and release 1.3's layout netlist against it, which must differ with a counterexample
-.PHONY: eco3-equivalence eco3-equivalence-layout eco3-equivalence-release
-
-eco3-equivalence: eco3-synth
-	$(MAKE) equivalence RTL_LIST=$(ECO3_RTL_LIST) SYNTH_DIR=$(ECO3_SYNTH_DIR) EQ_DIR=build/eq_eco3
-
-ECO3_EQ_LAYOUT_DIR := build/eq_layout_eco3
-
-eco3-equivalence-layout: $(ECO3_DB) eco3-synth
-	rm -rf $(ECO3_EQ_LAYOUT_DIR)
-	mkdir -p $(ECO3_EQ_LAYOUT_DIR)/in
-	$(PYTHON) scripts/drop_outputs.py --top $(TOP) --port scan_out_e $(ECO3_LAYOUT_DIR)/eco3.v > $(ECO3_EQ_LAYOUT_DIR)/in/$(TOP).v
-	cp $(ECO3_SYNTH_DIR)/$(TOP).v $(ECO3_EQ_LAYOUT_DIR)/in/synth.v
-	$(call equiv_netlist_reference,$(TOP),$(ECO3_EQ_LAYOUT_DIR)/in/synth.v,$(ECO3_EQ_LAYOUT_DIR)/in/ref.v,scan_out_e)
-	$(call equiv_job_netlists,$(TOP),$(ECO3_EQ_LAYOUT_DIR)/$(TOP).job)
-	$(call equivalence,$(ECO3_EQ_LAYOUT_DIR),$(ECO3_EQ_LAYOUT_DIR)/$(TOP).job)
+# release 1.3's layout netlist against the repaired netlist, which must differ with a counterexample
+.PHONY: eco3-equivalence-release
 
 ECO3_EQ_RELEASE_DIR := build/eq_release_eco3
 
@@ -179,15 +104,6 @@ OWN_CHECKS_slc_eco3 := scan-shift reset-xcheck clock-report eco3-floorplan-check
 OWN_SETTINGS_slc_eco3 = $(ECO3_VARS) $(CLOCK_BOUNDS) LAYOUT=eco3 SCAN_DIR=build/scan/eco3 CLOCK_DIR=build/clocks/eco3 \
                         CLOCK_LAYOUT=eco3 CLOCK_SIGNOFF_NAME=slc_eco3 PAIR_VARIANT=eco3
 LEVEL_INPUTS_slc_eco3 := eco3-rtl eco3-tb eco3-model eco3-synth lp-eco1 eco3-gds
-
-# the floorplan check on the ECO's layout as it stands, with release 1.2's floorplan, which both ECOs keep
-.PHONY: eco3-floorplan-check
-eco3-floorplan-check:
-	for file in $(LP_DIR)/1_floorplan.def $(ECO3_LAYOUT_DIR)/eco3.def; do \
-	  test -f $$file || { echo "eco3-floorplan-check: $$file is not built"; exit 1; }; \
-	done
-	FLOW_VARIANT=lp python3 scripts/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def \
-	  $(ECO3_LAYOUT_DIR)/eco3.def --utilization $(LP_UTILIZATION)
 
 SOURCE_CHECKS_slc_eco3 := lock,design,bench
 signoff-design-slc_eco3: eco3-rtl eco3-tb eco3-model

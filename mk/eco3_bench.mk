@@ -1,6 +1,6 @@
 # release 1.4's bench runs: the repair's new runs on an RTL list or a netlist, each seen to fail on
 # release 1.3; release 1.3's runs and the locked runs on the repaired RTL
-.PHONY: eco3-cases eco3-cases-check bench-eco3-new bench-eco3-netlist eco3-bench-seen-to-fail bench-eco3-locked
+.PHONY: eco3-cases eco3-cases-check bench-eco3-new bench-eco3-netlist bench-eco3-locked
 
 ECO3_BENCH_DIR := build/eco3_bench
 ECO3_BENCH_RTL ?= $(ECO3_RTL_LIST)
@@ -26,28 +26,14 @@ bench-eco3-new: $(ECO3_TB) $(if $(filter $(ECO3_RTL_LIST),$(ECO3_BENCH_RTL)),eco
 	$(call eco2_runs,$(ECO3_BENCH_DIR)/rtl/runs,$(call ECO2_RTL_RUN,$(ECO3_BENCH_DIR)/rtl),PASS,$(ECO3_RUNS),$(ECO3_CASES))
 
 # the new runs on a netlist in the four-state simulator, ECO3_BENCH_NETLIST naming it
-bench-eco3-netlist eco3-bench-seen-to-fail: SIM_THREADS := $(ECO2_BENCH_JOBS)
+bench-eco3-netlist: SIM_THREADS := $(ECO2_BENCH_JOBS)
 
 bench-eco3-netlist: $(ECO3_TB)
 	$(call eco2_netlist_list,$(ECO3_BENCH_DIR)/netlist,$(ECO3_BENCH_NETLIST),$(ECO3_TB))
 	$(call eco2_runs,$(ECO3_BENCH_DIR)/netlist/runs,$(call ECO2_NETLIST_RUN,$(ECO3_BENCH_DIR)/netlist),PASS,$(ECO3_RUNS),$(ECO3_CASES))
 
-# every new run must fail on release 1.3's RTL and on its layout netlist, each naming the failed check
-eco3-bench-seen-to-fail: $(ECO3_TB) eco2-rtl
-	$(call eco2_build_rtl,$(ECO3_BENCH_DIR)/fail_rtl,$(ECO2_RTL_LIST),$(ECO3_TB))
-	$(call eco2_netlist_list,$(ECO3_BENCH_DIR)/fail_netlist,$(ECO2_LAYOUT_DIR)/eco2.v,$(ECO3_TB))
-	status=0; \
-	echo "release 1.3, RTL $(ECO2_RTL_LIST)"; \
-	$(MAKE) --no-print-directory eco3-judge ECO3_JUDGE_DIR=$(ECO3_BENCH_DIR)/fail_rtl/runs \
-	  ECO3_JUDGE_RUN="$(call ECO2_RTL_RUN,$(ECO3_BENCH_DIR)/fail_rtl)" || status=1; \
-	echo "release 1.3, netlist $(ECO2_LAYOUT_DIR)/eco2.v"; \
-	$(MAKE) --no-print-directory eco3-judge ECO3_JUDGE_DIR=$(ECO3_BENCH_DIR)/fail_netlist/runs \
-	  ECO3_JUDGE_RUN="$(call ECO2_NETLIST_RUN,$(ECO3_BENCH_DIR)/fail_netlist)" || status=1; \
-	exit $$status
-
-.PHONY: eco3-judge
-eco3-judge:
-	$(call eco2_runs,$(ECO3_JUDGE_DIR),$(ECO3_JUDGE_RUN),FAIL,$(ECO3_RUNS),$(ECO3_CASES))
+# every new run must fail on release 1.3's RTL and on its layout netlist
+$(eval $(call eco_seen_to_fail_rules,eco3,ECO3,1.3,eco2-rtl,$(ECO2_RTL_LIST),$(ECO2_LAYOUT_DIR)/eco2.v))
 
 # the locked runs of release 1.2's design list with the locked bench on the repaired RTL
 bench-eco3-locked: eco3-rtl

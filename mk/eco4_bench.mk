@@ -1,6 +1,6 @@
 # release 1.5's bench runs: the repair's new run on an RTL list or a netlist, seen to fail on release
 # 1.4; release 1.3's and 1.4's runs and the locked runs on the repaired RTL
-.PHONY: bench-eco4-new bench-eco4-netlist eco4-bench-seen-to-fail bench-eco4-locked bench-eco4-planted
+.PHONY: bench-eco4-new bench-eco4-netlist bench-eco4-locked bench-eco4-planted
 
 ECO4_BENCH_DIR := build/eco4_bench
 ECO4_BENCH_RTL ?= $(ECO4_RTL_LIST)
@@ -17,29 +17,15 @@ bench-eco4-new: $(ECO4_TB) $(if $(filter $(ECO4_RTL_LIST),$(ECO4_BENCH_RTL)),eco
 
 # release 1.4's runs and the new one on a netlist in the four-state simulator, ECO4_BENCH_NETLIST
 # naming it
-bench-eco4-netlist eco4-bench-seen-to-fail: SIM_THREADS := $(ECO2_BENCH_JOBS)
+bench-eco4-netlist: SIM_THREADS := $(ECO2_BENCH_JOBS)
 
 bench-eco4-netlist: $(ECO4_TB)
 	$(call eco2_netlist_list,$(ECO4_BENCH_DIR)/netlist,$(ECO4_BENCH_NETLIST),$(ECO4_TB))
 	$(call eco2_runs,$(ECO4_BENCH_DIR)/netlist/runs_eco3,$(call ECO2_NETLIST_RUN,$(ECO4_BENCH_DIR)/netlist),PASS,$(ECO3_RUNS),$(ECO3_CASES))
 	$(call eco2_runs,$(ECO4_BENCH_DIR)/netlist/runs,$(call ECO2_NETLIST_RUN,$(ECO4_BENCH_DIR)/netlist),PASS,$(ECO4_RUNS),$(ECO4_CASES))
 
-# the new run must fail on release 1.4's RTL and on its layout netlist, naming the failed check
-eco4-bench-seen-to-fail: $(ECO4_TB) eco3-rtl
-	$(call eco2_build_rtl,$(ECO4_BENCH_DIR)/fail_rtl,$(ECO3_RTL_LIST),$(ECO4_TB))
-	$(call eco2_netlist_list,$(ECO4_BENCH_DIR)/fail_netlist,$(ECO3_LAYOUT_DIR)/eco3.v,$(ECO4_TB))
-	status=0; \
-	echo "release 1.4, RTL $(ECO3_RTL_LIST)"; \
-	$(MAKE) --no-print-directory eco4-judge ECO4_JUDGE_DIR=$(ECO4_BENCH_DIR)/fail_rtl/runs \
-	  ECO4_JUDGE_RUN="$(call ECO2_RTL_RUN,$(ECO4_BENCH_DIR)/fail_rtl)" || status=1; \
-	echo "release 1.4, netlist $(ECO3_LAYOUT_DIR)/eco3.v"; \
-	$(MAKE) --no-print-directory eco4-judge ECO4_JUDGE_DIR=$(ECO4_BENCH_DIR)/fail_netlist/runs \
-	  ECO4_JUDGE_RUN="$(call ECO2_NETLIST_RUN,$(ECO4_BENCH_DIR)/fail_netlist)" || status=1; \
-	exit $$status
-
-.PHONY: eco4-judge
-eco4-judge:
-	$(call eco2_runs,$(ECO4_JUDGE_DIR),$(ECO4_JUDGE_RUN),FAIL,$(ECO4_RUNS),$(ECO4_CASES))
+# the new run must fail on release 1.4's RTL and on its layout netlist
+$(eval $(call eco_seen_to_fail_rules,eco4,ECO4,1.4,eco3-rtl,$(ECO3_RTL_LIST),$(ECO3_LAYOUT_DIR)/eco3.v))
 
 # the locked runs of release 1.2's design list with the locked bench on the repaired RTL
 bench-eco4-locked: eco4-rtl
