@@ -129,6 +129,9 @@ signoff-013 e3     2026-12-25  23ef86f  sign-off      +0.248  0.00      +0.051  
 signoff-013 p_e3   2026-12-26  23ef86f  sign-off      +0.887  0.00      +0.122     n/a       0           n/a
 release-005        2026-12-26  23ef86f  release       +0.248  0.00      +0.051     n/a       0           1.457
 eco4-001           2026-12-26  56fae4a  ECO           +0.208  0.00      +0.056     n/a       0           n/a
+signoff-014 e4     2026-12-26  783846f  sign-off      +0.248  0.00      +0.051     n/a       0           1.457
+signoff-014 p_e4   2026-12-26  783846f  sign-off      +0.884  0.00      +0.123     n/a       0           n/a
+release-006        2026-12-26  783846f  release       +0.248  0.00      +0.051     n/a       0           1.457
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -208,4 +211,5 @@ from the changed RTL of 4093a6e: ``r1`` the change alone, and the row without a 
 layout after the second round's repair on ``r1``'s extracted wiring. ``signoff-013`` is ``make signoff`` for release
 1.4's changed layout in one clean clone of 23ef86f: ``e3`` the block, ``p_e3`` the test top after it,
 and ``release-005`` the release run of ``slc_eco3`` there. ``eco4-001`` is release 1.5's ECO on release 1.4's database, one round with repair on
-release 1.4's extracted wiring.
+release 1.4's extracted wiring. ``signoff-014`` is ``make signoff`` for release 1.5 in one clean clone of 783846f: ``e4``
+the block, ``p_e4`` the test top after it, and ``release-006`` the release run of ``slc_eco4`` there.

@@ -67,6 +67,23 @@ slc_eco3,setup_slack_ns,0.24775
 slc_eco3,synth_cells,77948
 slc_eco3,timed_endpoints,49915
 slc_eco3,wire_length_um,5.03445e+06
+slc_eco4,bench_frame_cycles,416000
+slc_eco4,bench_latency_cycles,4
+slc_eco4,bench_row_cycles,2725
+slc_eco4,cell_area_um2,1.4572e+06
+slc_eco4,core_area_um2,3.72753e+06
+slc_eco4,die_area_um2,3.81208e+06
+slc_eco4,die_aspect,1.30012
+slc_eco4,excepted_endpoints,5296
+slc_eco4,exceptions,12
+slc_eco4,hold_slack_ns,0.05111
+slc_eco4,max_delays_ns,28
+slc_eco4,period_ns,8
+slc_eco4,power_mw,47.3411
+slc_eco4,setup_slack_ns,0.24775
+slc_eco4,synth_cells,77782
+slc_eco4,timed_endpoints,49920
+slc_eco4,wire_length_um,5.03884e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
@@ -132,6 +149,22 @@ slc_pair_eco3,setup_slack_ns,0.887392
 slc_pair_eco3,synth_cells,2
 slc_pair_eco3,timed_endpoints,790
 slc_pair_eco3,wire_length_um,71921.2
+slc_pair_eco4,bench_frame_cycles,416000
+slc_pair_eco4,bench_latency_cycles,4
+slc_pair_eco4,bench_row_cycles,2725
+slc_pair_eco4,cell_area_um2,5586.54
+slc_pair_eco4,core_area_um2,8.17349e+06
+slc_pair_eco4,die_area_um2,8.17349e+06
+slc_pair_eco4,excepted_endpoints,40
+slc_pair_eco4,exceptions,13
+slc_pair_eco4,hold_slack_ns,0.12329
+slc_pair_eco4,max_delays_ns,28
+slc_pair_eco4,period_ns,8
+slc_pair_eco4,power_mw,95.2558
+slc_pair_eco4,setup_slack_ns,0.884242
+slc_pair_eco4,synth_cells,2
+slc_pair_eco4,timed_endpoints,790
+slc_pair_eco4,wire_length_um,71916
 slc_pair_lp,bench_frame_cycles,416000
 slc_pair_lp,bench_latency_cycles,4
 slc_pair_lp,bench_row_cycles,2725
