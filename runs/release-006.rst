@@ -32,6 +32,6 @@ Not run
 * ``slc_pair_eco4``: a release allows nothing open, and its two faults of the command
   (``placement:legal`` and ``macros:overlap`` in ``signoff/pending``) stand open after being tried
   again with the command's version 1.6d, so no release run was made of it.
-* The kit's extra DRC rules, which the command leaves out of a release of over 10,000 cells; they have
-  not run on this GDS.
+* The kit's extra DRC rules, which the command leaves out of a release of over 10,000 cells; they ran
+  afterwards on this GDS on their own, with 0 markers in 862 rules (``drc-extra-005``).
 * Releases 1.0 to 1.4: their release runs are ``release-001`` to ``release-005``, not repeated.

@@ -76,5 +76,5 @@ Its own checks: flat timing passes in both modes at both corners (func slow setu
 because its verdict is not ``SIGNOFF PASS``.
 
 Not run: the test top's release run, which cannot pass while its ``tool:`` rows stand; the kit's
-extra DRC rules (``extra_rules = false``, as for every release of over 10,000 cells); the other
-levels, whose layouts are unchanged.
+extra DRC rules (``extra_rules = false``, as for every release of over 10,000 cells), which ran
+afterwards on their own (``drc-extra-005``); the other levels, whose layouts are unchanged.
