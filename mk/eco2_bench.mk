@@ -1,6 +1,6 @@
 # release 1.3's bench and model: patched copies of the locked bench and of the model, the ECO's cases,
 # and the bench's new runs on an RTL list or a netlist
-.PHONY: eco2-tb eco2-model eco2-cases eco2-cases-check bench-eco2-new bench-eco2-netlist eco2-bench-seen-to-fail
+.PHONY: eco2-tb eco2-model eco2-cases eco2-cases-check bench-eco2-new bench-eco2-netlist
 
 ECO2_TB := build/eco2/tb/slc_tb.sv
 ECO2_MODEL := build/eco2/model/slc_model.py
@@ -13,6 +13,7 @@ ECO2_BENCH_SEED ?= 1
 ECO2_BENCH_TIMEOUT ?= 300
 ECO2_NETLIST_TIMEOUT ?= 3600
 ECO2_RUNS := gaps tuser_last
+ECO2_CASES := tests/eco2
 ECO2_PERIOD := $(shell jq -r '.clocks[0].period_ns' designs/slc_lp.json 2>/dev/null)
 
 # patched copies
@@ -96,7 +97,7 @@ bench-eco2-new: $(ECO2_TB) $(if $(filter build/eco2/rtl/slc_eco2.f,$(ECO2_BENCH_
 
 # the bench on a netlist with the kit's cell models, in the four-state simulator as the scan and reset
 # checks run; ECO2_BENCH_NETLIST names the netlist
-bench-eco2-netlist eco2-bench-seen-to-fail: SIM_THREADS := $(ECO2_BENCH_JOBS)
+bench-eco2-netlist: SIM_THREADS := $(ECO2_BENCH_JOBS)
 
 ECO2_NETLIST_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_NETLIST_TIMEOUT) \
                    $(call simulate_netlist,$(1)/files.f,slc_tb,$(ECO2_BENCH_SEED))
@@ -112,25 +113,9 @@ bench-eco2-netlist: $(ECO2_TB)
 	$(call eco2_netlist_list,$(ECO2_BENCH_DIR)/netlist,$(ECO2_BENCH_NETLIST))
 	$(call eco2_runs,$(ECO2_BENCH_DIR)/netlist/runs,$(call ECO2_NETLIST_RUN,$(ECO2_BENCH_DIR)/netlist),PASS)
 
-# every new run must fail on release 1.2's RTL and on its layout netlist, each naming the failed check
-ECO2_RELEASE_RTL = $(LP_RTL_LIST)
-ECO2_RELEASE_NETLIST = $(LP_DIR)/eco1.v
-
-eco2-bench-seen-to-fail: $(ECO2_TB)
-	$(call eco2_build_rtl,$(ECO2_BENCH_DIR)/fail_rtl,$(ECO2_RELEASE_RTL))
-	$(call eco2_netlist_list,$(ECO2_BENCH_DIR)/fail_netlist,$(ECO2_RELEASE_NETLIST))
-	status=0; \
-	echo "release 1.2, RTL $(ECO2_RELEASE_RTL)"; \
-	$(MAKE) --no-print-directory eco2-judge ECO2_JUDGE_DIR=$(ECO2_BENCH_DIR)/fail_rtl/runs \
-	  ECO2_JUDGE_RUN="$(call ECO2_RTL_RUN,$(ECO2_BENCH_DIR)/fail_rtl)" ECO2_JUDGE_EXPECTED=FAIL || status=1; \
-	echo "release 1.2, netlist $(ECO2_RELEASE_NETLIST)"; \
-	$(MAKE) --no-print-directory eco2-judge ECO2_JUDGE_DIR=$(ECO2_BENCH_DIR)/fail_netlist/runs \
-	  ECO2_JUDGE_RUN="$(call ECO2_NETLIST_RUN,$(ECO2_BENCH_DIR)/fail_netlist)" ECO2_JUDGE_EXPECTED=FAIL || status=1; \
-	exit $$status
-
-# a later ECO's new runs must fail on the release before it, on its RTL and on its layout netlist,
-# each naming the failed check: $(1) the ECO's name, $(2) its variable prefix, $(3) the release before
-# it, $(4) that release's RTL target, $(5) its RTL list and $(6) its layout netlist
+# an ECO's new runs must fail on the release before it, on its RTL and on its layout netlist, each
+# naming the failed check: $(1) the ECO's name, $(2) its variable prefix, $(3) the release before it,
+# $(4) that release's RTL target, if it has one, $(5) its RTL list and $(6) its layout netlist
 define eco_seen_to_fail_rules
 .PHONY: $(1)-bench-seen-to-fail $(1)-judge
 
@@ -152,9 +137,12 @@ $(1)-judge:
 	$$(call eco2_runs,$$($(2)_JUDGE_DIR),$$($(2)_JUDGE_RUN),FAIL,$$($(2)_RUNS),$$($(2)_CASES))
 endef
 
-.PHONY: eco2-judge
-eco2-judge:
-	$(call eco2_runs,$(ECO2_JUDGE_DIR),$(ECO2_JUDGE_RUN),$(ECO2_JUDGE_EXPECTED))
+# every new run must fail on release 1.2's RTL and on its layout netlist. Release 1.2's paths are
+# named unexpanded, since its rules are read after this file
+ECO2_RELEASE_RTL = $(LP_RTL_LIST)
+ECO2_RELEASE_NETLIST = $(LP_DIR)/eco1.v
+
+$(eval $(call eco_seen_to_fail_rules,eco2,ECO2,1.2,,$$(ECO2_RELEASE_RTL),$$(ECO2_RELEASE_NETLIST)))
 
 # the seven locked runs of release 1.2's design list, with the locked bench on an ECO's RTL list; the
 # list's own file entries are replaced by the patched copy, and each run is judged as the bench rule does.
