@@ -662,9 +662,9 @@ scaled. The scale fitted on frame n therefore scales the stray map of frame n+1.
 abandoned row of the row's own frame between its start and edge F only discards that frame's fit. In
 release 1.4 such an event also cancels the load, and the active scale keeps its value. A frame with a
 lead fault or an abandoned row keeps the previous fitted scale. ``FIT_EN`` reaches the pixel domain
-through a two-flop synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase ends before
-``pix_clk`` edge R-3 counts for that row 0, one whose setup phase ends after edge R-2 counts from the
-next frame on, and one in between may count either way.
+through a two-flop synchronizer. For a row 0 that starts at edge R, a CTRL write whose setup phase
+ends before ``pix_clk`` edge R-3 counts for that row 0, one whose setup phase ends after edge R-2
+counts from the next frame on, and one in between may count either way.
 
 The fitted scale and the status bits reach the registers through a snapshot that each frame sync
 takes, so SCALE and STATUS of both instances belong to one frame sync. ROW_CYCLES is not part of the
