@@ -132,9 +132,9 @@ proc eco_rewire {name pin net_name} {
 
 # a new register: D from the change list, the other pins from the layout beside it
 set registers {}
-proc eco_register {name master d_net reset_nets} {
+proc eco_register {name master d_net reset_nets {clock pix_clk}} {
   set inst [eco_add $name [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master] [list D $d_net]]
-  lappend ::registers [list $inst $reset_nets]
+  lappend ::registers [list $inst $reset_nets $clock]
   return $inst
 }
 
@@ -227,15 +227,28 @@ foreach inst [$block getInsts] {
   }
 }
 foreach item $registers {
-  lassign $item inst reset_nets
+  lassign $item inst reset_nets clock_name
   set best ""
   set best_distance 0
+  set best_leaf ""
+  set leaf_distance 0
   foreach flop $flops {
     set clock [[$flop findITerm CLK] getNet]
-    if {![string match clknet_leaf_*_pix_clk [$clock getName]] || [leaf_sinks $clock] >= $max_leaf_sinks} {
+    if {![string match clknet_leaf_*_$clock_name [$clock getName]] || [leaf_sinks $clock] >= $max_leaf_sinks} {
       continue
     }
     if {[[[$flop findITerm RESET_B] getNet] getName] ni $reset_nets} {
+      set successor 0
+      foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set successor 1
+        }
+      }
+      set d [distance $inst $flop]
+      if {$successor && ($best_leaf eq "" || $d < $leaf_distance)} {
+        set best_leaf $flop
+        set leaf_distance $d
+      }
       continue
     }
     set successor 0
@@ -257,12 +270,33 @@ foreach item $registers {
       set best_distance $d
     }
   }
+  # where no register on a free leaf has the reset, the nearest register on a free leaf gives the clock,
+  # scan enable and chain place, and the nearest register with the reset gives the reset
+  set reset_source $best
+  if {$best eq "" && $best_leaf ne ""} {
+    foreach other [$block getInsts] {
+      set pin [$other findITerm RESET_B]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ni $reset_nets} {
+        continue
+      }
+      set d [distance $inst $other]
+      if {$reset_source eq "" || $d < $reset_distance} {
+        set reset_source $other
+        set reset_distance $d
+      }
+    }
+    if {$reset_source ne ""} {
+      set best $best_leaf
+      set best_distance $leaf_distance
+      puts "eco: [$inst getName] takes its reset from [$reset_source getName]"
+    }
+  }
   if {$best eq ""} {
     error "eco: no register with a free clock leaf and the reset of [$inst getName]"
   }
   set clock [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
-  [$inst findITerm RESET_B] connect [[$best findITerm RESET_B] getNet]
+  [$inst findITerm RESET_B] connect [[$reset_source findITerm RESET_B] getNet]
   [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
   set chain [[$best findITerm Q] getNet]
   set next ""

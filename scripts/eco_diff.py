@@ -533,6 +533,10 @@ def main():
     parser.add_argument("--strict-rebuild", action="store_true",
                         help="endpoints that --rebuild names take their cones also where a substitution fixes them "
                              "on the vectors, after the substitution")
+    parser.add_argument("--pin", action="append", default=[],
+                        help="CELL/PIN=NET: an input pin of the layout that takes a net of the layout or of the new "
+                             "netlist, where the change moves a condition into an existing cell and the new netlist "
+                             "has no net of the whole function; it is applied before the rectification")
     parser.add_argument("--reuse", action="store_true",
                         help="a cone net with the structure of a layout net, cell functions and inputs alike down to "
                              "the shared cone inputs, or equal to it on every combination of their shared cone "
@@ -626,6 +630,26 @@ def main():
                 proven += 1
         print(f"cone nets equal to a layout net on every combination of at most {options.reuse_inputs} "
               f"inputs: {proven}")
+    # nets behind a named pin may change function, so none of them stands in for a new netlist's net
+    if options.pin:
+        behind_pins = set()
+        front = []
+        for item in options.pin:
+            instance = item.split("=")[0].rsplit("/", 1)[0]
+            front += [net for pin, net in old.instances[instance][1].items()
+                      if cells[old.instances[instance][0]]["pins"].get(pin, ("input", None))[0] == "output"]
+        while front:
+            net = front.pop()
+            if net in behind_pins:
+                continue
+            behind_pins.add(net)
+            for instance, _ in old.loads.get(net, ()):
+                if instance == "assign" or cells.get(old.instances[instance][0], {"sequential": True})["sequential"]:
+                    continue
+                master, connections = old.instances[instance]
+                front += [n for p, n in connections.items() if cells[master]["pins"].get(p, ("input", None))[0] == "output"]
+        for net in [n for n, partner in same.items() if partner in behind_pins]:
+            del same[net]
     patch = Patch(old, new, options.prefix, same)
 
     # new registers: the new netlist's cell under its own name, its inputs built or found
@@ -661,11 +685,25 @@ def main():
         for item in patch.added:
             if item["instance"] == register:
                 item["connections"] = dict(patch.instances[register][1])
+                item["clock"] = connections.get("CLK")
+
+    # named pins: each takes its net, and the changed endpoints that match the new netlist then are done
+    pinned = set()
+    for item in options.pin:
+        key, net = item.split("=")
+        instance, pin = key.rsplit("/", 1)
+        if instance not in patch.instances or pin not in patch.instances[instance][1]:
+            raise ValueError(f"no pin {key} in the layout")
+        patch.rewire(instance, pin, patch.materialize(net, f"pin {key}"), f"named pin takes {net}")
+    if options.pin:
+        pin_at, _ = endpoint_values(patch.netlist(), inputs, changed)
+        pinned = {p for p in changed if signature(pin_at[p]) == signature(new_at[p])}
+        print(f"named pins: {len(options.pin)} rewired, {len(pinned)} changed endpoints match the new netlist")
 
     # changed endpoints: rectify at a net of the layout where a new signal replaces an old one. A net P
     # is a candidate for the new signal r when every input pattern on which an endpoint behind P
     # differs is one on which P and r differ
-    remaining = set(changed)
+    remaining = set(changed) - pinned
     mismatch = {}
     for point in changed:
         mismatch[point] = old_at[point] ^ new_at[point]
@@ -858,8 +896,9 @@ def write_change_list(options, report, reset_nets):
     gates = [item for item in report["add"] if item["reason"] != "new register"]
     for item in registers:
         equal = reset_nets[item["instance"]]
+        clock = "" if item.get("clock", "pix_clk") == "pix_clk" else f" {item['clock']}"
         lines.append(f"eco_register {{{item['instance']}}} {item['master']} {{{item['connections']['D']}}} "
-                     f"{{{' '.join('{' + net + '}' for net in equal)}}}")
+                     f"{{{' '.join('{' + net + '}' for net in equal)}}}{clock}")
     for item in gates:
         pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(item["connections"].items()))
         lines.append(f"eco_add {{{item['instance']}}} {item['master']} {{{pins}}}")
