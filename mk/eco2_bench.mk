@@ -79,7 +79,8 @@ done; \
 test $$failed -eq 0
 endef
 
-# the bench in the sign-off simulator on an RTL list
+# the bench in the sign-off simulator on an RTL list: eco2_build_rtl DIR, RTL_LIST[, BENCH, OPTIONS], OPTIONS
+# such as an include folder and a define
 ECO2_RTL_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_BENCH_TIMEOUT) $(1)/obj/bench
 
 define eco2_build_rtl
@@ -87,7 +88,7 @@ rm -rf $(1)
 mkdir -p $(1)
 test -f $(2)
 taskset -c $(ECO2_BENCH_CPUS) $(VERILATOR) --binary --timing -Wno-fatal -j $(ECO2_BENCH_JOBS) +define+FUNCTIONAL --Mdir $(1)/obj \
-  -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB)) \
+  -o bench --top-module slc_tb $(CELL_MODELS) $(SRAM_MODELS) $$(cat $(2)) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB))$(if $(4), $(4)) \
   > $(1)/build.log 2>&1
 endef
 
@@ -96,7 +97,8 @@ bench-eco2-new: $(ECO2_TB) $(if $(filter build/eco2/rtl/slc_eco2.f,$(ECO2_BENCH_
 	$(call eco2_runs,$(ECO2_BENCH_DIR)/rtl/runs,$(call ECO2_RTL_RUN,$(ECO2_BENCH_DIR)/rtl),PASS)
 
 # the bench on a netlist with the kit's cell models, in the four-state simulator as the scan and reset
-# checks run; ECO2_BENCH_NETLIST names the netlist
+# checks run; ECO2_BENCH_NETLIST names the netlist. eco2_netlist_list DIR, NETLIST[, BENCH, OPTIONS] puts
+# OPTIONS at the head of the file list
 bench-eco2-netlist: SIM_THREADS := $(ECO2_BENCH_JOBS)
 
 ECO2_NETLIST_RUN = taskset -c $(ECO2_BENCH_CPUS) timeout $(ECO2_NETLIST_TIMEOUT) \
@@ -106,7 +108,7 @@ define eco2_netlist_list
 rm -rf $(1)
 mkdir -p $(1)
 test -f $(2)
-printf '%s\n' $(SCAN_MODELS) $(2) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB)) > $(1)/files.f
+printf '%s\n' $(if $(4),$(4) )$(SCAN_MODELS) $(2) tb/slc_scene_pkg.sv $(or $(3),$(ECO2_TB)) > $(1)/files.f
 endef
 
 bench-eco2-netlist: $(ECO2_TB)
@@ -115,15 +117,16 @@ bench-eco2-netlist: $(ECO2_TB)
 
 # an ECO's new runs must fail on the release before it, on its RTL and on its layout netlist, each
 # naming the failed check: $(1) the ECO's name, $(2) its variable prefix, $(3) the release before it,
-# $(4) that release's RTL target, if it has one, $(5) its RTL list and $(6) its layout netlist
+# $(4) that release's RTL target, if it has one, and any other prerequisite, $(5) its RTL list and $(6) its
+# layout netlist, and $(7) and $(8) the bench's options on the RTL and on the netlist, if it needs any
 define eco_seen_to_fail_rules
 .PHONY: $(1)-bench-seen-to-fail $(1)-judge
 
 $(1)-bench-seen-to-fail: SIM_THREADS := $$(ECO2_BENCH_JOBS)
 
 $(1)-bench-seen-to-fail: $$($(2)_TB) $(4)
-	$$(call eco2_build_rtl,$$($(2)_BENCH_DIR)/fail_rtl,$(5),$$($(2)_TB))
-	$$(call eco2_netlist_list,$$($(2)_BENCH_DIR)/fail_netlist,$(6),$$($(2)_TB))
+	$$(call eco2_build_rtl,$$($(2)_BENCH_DIR)/fail_rtl,$(5),$$($(2)_TB),$(7))
+	$$(call eco2_netlist_list,$$($(2)_BENCH_DIR)/fail_netlist,$(6),$$($(2)_TB),$(8))
 	status=0; \
 	echo "release $(3), RTL $(5)"; \
 	$$(MAKE) --no-print-directory $(1)-judge $(2)_JUDGE_DIR=$$($(2)_BENCH_DIR)/fail_rtl/runs \
