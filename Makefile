@@ -141,7 +141,8 @@ SOURCE_CHECKS_slc_lp := lock,design,bench
 SOURCE_CHECKS_slc_pair_lp := lock,design,bench
 
 signoff-design: signoff-design-slc signoff-design-slc_eco1 signoff-design-slc_pair signoff-design-slc_lp \
-  signoff-design-slc_pair_lp signoff-design-slc_eco2 signoff-design-slc_eco3 signoff-design-slc_eco4
+  signoff-design-slc_pair_lp signoff-design-slc_eco2 signoff-design-slc_eco3 signoff-design-slc_eco4 \
+  signoff-design-slc_eco5
 
 signoff-design-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(SIGNOFF_DIR)/$*.design
@@ -182,6 +183,8 @@ CI_ECO3 := eco3-cases-check eco3-change-check eco3-equivalence bench-eco3-locked
   pair-eco3-design-check ci-eco3-layout
 CI_ECO4 := eco4-change-check eco4-equivalence bench-eco4-locked bench-eco4-new eco4-bench-seen-to-fail \
   pair-eco4-design-check ci-eco4-layout
+CI_ECO5 := eco5-cases-check eco5-change-check eco5-equivalence bench-eco5-locked bench-eco5-new eco5-bench-seen-to-fail \
+  pair-eco5-design-check ci-eco5-layout
 
 .PHONY: ci-lp-layout ci-pair-lp
 ci-lp-layout:
@@ -207,17 +210,17 @@ unit-streams:
 CI_COVERAGE := coverage unit-engine unit-streams
 
 ci: lint cases-check signoff-design synth equivalence $(CI_COVERAGE) $(CI_LAYOUT) $(CI_ECO) $(CI_LP) $(CI_PAIR) \
-  $(CI_ECO2) $(CI_ECO3) $(CI_ECO4) signoff-early
+  $(CI_ECO2) $(CI_ECO3) $(CI_ECO4) $(CI_ECO5) signoff-early
 
 # whole sign-off runs from a clean checkout: release 1.0's macro, its ECO, the test top on the ECO's
-# views, the low-power revision, the functional ECOs of releases 1.3, 1.4 and 1.5 and their test tops, each
+# views, the low-power revision, the functional ECOs of releases 1.3 to 1.6 and their test tops, each
 # level built first and each run followed by the project's own checks on the layout that it signed.
 # Every run and check is made before the verdict; one that fails, or a verdict other than SIGNOFF
 # PASS, fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release
 # applies the release bars
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= slc slc_eco1 slc_pair slc_lp slc_pair_lp slc_eco2 slc_pair_eco2 slc_eco3 slc_pair_eco3 slc_eco4 \
-  slc_pair_eco4
+  slc_pair_eco4 slc_eco5 slc_pair_eco5
 CLOCK_BOUNDS := CLOCK_INSERTION_LIMIT=3.0 CLOCK_SKEW_LIMIT=0.6
 
 OWN_CHECKS_slc := scan-shift reset-xcheck clock-report check_floorplan notch-check route-check
@@ -238,6 +241,8 @@ OWN_CHECKS_slc_pair_eco3 := flat-timing pair-route-check
 OWN_SETTINGS_slc_pair_eco3 := PAIR_VARIANT=eco3
 OWN_CHECKS_slc_pair_eco4 := flat-timing pair-route-check
 OWN_SETTINGS_slc_pair_eco4 := PAIR_VARIANT=eco4
+OWN_CHECKS_slc_pair_eco5 := flat-timing pair-route-check
+OWN_SETTINGS_slc_pair_eco5 := PAIR_VARIANT=eco5
 
 LEVEL_INPUTS_slc := $(NETLIST) $(FLOW_DIR)/final.gds
 LEVEL_INPUTS_slc_eco1 := $(NETLIST) $(ECO_GDS)
@@ -247,6 +252,7 @@ LEVEL_INPUTS_slc_pair_lp := pair-gds views PAIR_VARIANT=lp
 LEVEL_INPUTS_slc_pair_eco2 := eco2-rtl pair-gds views PAIR_VARIANT=eco2
 LEVEL_INPUTS_slc_pair_eco3 := eco3-rtl pair-gds views PAIR_VARIANT=eco3
 LEVEL_INPUTS_slc_pair_eco4 := eco4-rtl pair-gds views PAIR_VARIANT=eco4
+LEVEL_INPUTS_slc_pair_eco5 := eco5-rtl pair-gds views PAIR_VARIANT=eco5
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 

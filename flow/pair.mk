@@ -1,9 +1,9 @@
 # the hardened block's views and the test top that abuts two instances of it
 # PAIR_VARIANT=lp builds the same top on the block's low-power revision, PAIR_VARIANT=eco2 on release
-# 1.3's ECO of it, PAIR_VARIANT=eco3 on release 1.4's and PAIR_VARIANT=eco4 on release 1.5's, each in
-# folders of its own
+# 1.3's ECO of it, PAIR_VARIANT=eco3 on release 1.4's, PAIR_VARIANT=eco4 on release 1.5's and
+# PAIR_VARIANT=eco5 on release 1.6's, each in folders of its own
 PAIR_VARIANT ?=
-PAIR_VARIANTS := lp eco2 eco3 eco4
+PAIR_VARIANTS := lp eco2 eco3 eco4 eco5
 ifneq ($(filter-out $(PAIR_VARIANTS),$(PAIR_VARIANT)),)
 $(error PAIR_VARIANT=$(PAIR_VARIANT): give none, or one of $(PAIR_VARIANTS))
 endif
@@ -20,9 +20,9 @@ PAIR_SDC := constraints/$(PAIR_LEVEL)_func.sdc
 PAIR_INSERTION := constraints/$(PAIR_LEVEL)_insertion.sdc
 
 # the block's layout; BLOCK_DIR=FOLDER builds the top on a copy of it elsewhere. Release 1.1's ECO
-# and the revision's pin stage write eco1.*, the functional ECOs eco2.*, eco3.* and eco4.*
+# and the revision's pin stage write eco1.*, the functional ECOs eco2.* to eco5.*
 BLOCK_DIR := build/slc$(VARIANT_SUFFIX)
-BLOCK_LAYOUT := $(if $(filter eco2 eco3 eco4,$(PAIR_VARIANT)),$(PAIR_VARIANT),eco1)
+BLOCK_LAYOUT := $(if $(filter eco2 eco3 eco4 eco5,$(PAIR_VARIANT)),$(PAIR_VARIANT),eco1)
 BLOCK_VIEWS := $(BLOCK_DIR)/slc_slow.lib $(BLOCK_DIR)/slc_typ.lib $(BLOCK_DIR)/slc_fast.lib
 BLOCK_LEF := $(BLOCK_DIR)/slc.lef
 
@@ -232,3 +232,17 @@ eco4-abstract-check:
 	$(MAKE) views PAIR_VARIANT=eco3
 	$(MAKE) views PAIR_VARIANT=eco4
 	$(PYTHON) scripts/abstract_compare.py build/slc_eco3/slc.lef build/slc_eco4/slc.lef
+
+# the test top on release 1.6 likewise
+.PHONY: pair-eco5-design-check
+pair-eco5-design-check: build/eco5/rtl/slc_eco5.f
+	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco5.json)
+	diff <(jq -r '.files[]' designs/slc_pair_eco5.json) <(cat build/eco5/rtl/slc_eco5.f; echo rtl/slc_pair.sv)
+	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco5.json) <(echo constraints/slc_pair_eco5_func.sdc)
+
+# release 1.6's abstract against release 1.5's
+.PHONY: eco5-abstract-check
+eco5-abstract-check:
+	$(MAKE) views PAIR_VARIANT=eco4
+	$(MAKE) views PAIR_VARIANT=eco5
+	$(PYTHON) scripts/abstract_compare.py build/slc_eco4/slc.lef build/slc_eco5/slc.lef

@@ -3,12 +3,14 @@ HANDOFF_MODES := func shift
 
 # the level handed off and the sign-off configuration that judged it; HANDOFF_LAYOUT=final gives
 # release 1.0, PAIR_VARIANT=lp the low-power revision after its pin stage, PAIR_VARIANT=eco2 release
-# 1.3's ECO of it, PAIR_VARIANT=eco3 release 1.4's and PAIR_VARIANT=eco4 release 1.5's
+# 1.3's ECO of it, PAIR_VARIANT=eco3 release 1.4's, PAIR_VARIANT=eco4 release 1.5's and PAIR_VARIANT=eco5
+# release 1.6's
 HANDOFF_LAYOUT ?= $(BLOCK_LAYOUT)
 HANDOFF_CONFIG_eco1 := $(if $(PAIR_VARIANT),signoff/slc_$(PAIR_VARIANT).toml,signoff/slc_eco1.toml)
 HANDOFF_CONFIG_eco2 := signoff/slc_eco2.toml
 HANDOFF_CONFIG_eco3 := signoff/slc_eco3.toml
 HANDOFF_CONFIG_eco4 := signoff/slc_eco4.toml
+HANDOFF_CONFIG_eco5 := signoff/slc_eco5.toml
 HANDOFF_CONFIG_final := signoff/slc.toml
 HANDOFF_CONFIG ?= $(HANDOFF_CONFIG_$(HANDOFF_LAYOUT))
 HANDOFF_REPORT ?= $(SIGNOFF_DIR)/$(basename $(notdir $(HANDOFF_CONFIG)))/report.json
