@@ -620,7 +620,8 @@ Taps, commit and frame boundary
 
 Taps are written to the pending registers and take effect together at a frame boundary:
 
-#. Software writes the taps of the ranks below ``RANK``.
+#. Software writes the taps of the ranks below ``RANK``. A TAP write enters the pending taps at the
+   ``apb_clk`` edge that completes it.
 #. Software writes 1 to ``COMMIT.ARMED``. From then on writes to TAP and COMMIT end with PSLVERR.
 #. At each lead TUSER the pixel domain samples the synchronized commit request. The first lead frame
    whose TUSER samples it loads the whole pending set into the active taps at the edge R at which its
@@ -926,8 +927,11 @@ registers, the outcome is as follows.
        state and a read returns the value after the reset. Nothing that the access does takes effect
        before the domain acts again. A TAP write that an armed commit refused before the reset is
        then accepted without PSLVERR into the pending taps, and takes effect at the next commit.
-       Releases 1.0 to 1.3 load the held write into the pending taps and the read data register at
-       each ``apb_clk`` edge of the reset, so a commit can load a tap write that it refused
+       Neither the pending taps nor the read data register load during the reset, whichever of the
+       bank's registers the reset's assertion reaches first. Releases 1.0 to 1.3 load the held write
+       into the pending taps and the read data register at each ``apb_clk`` edge of the reset, and
+       releases 1.4 and 1.5 can still load it at an edge within a gate delay after the reset
+       asserts, so a commit can load a tap write that it refused
    * - Access to the other instance during this instance's APB reset
      - passes through unaffected
    * - Read of SCALE, STATUS or ROW_CYCLES during a pixel reset

@@ -378,6 +378,92 @@ release 1.5, netlist     ``row0_fault`` and release 1.4's seven runs pass on the
                          netlist, in 45 to 126 s each (``eco4-001``)
 =======================  ==========================================================================
 
+Release 1.6
+-----------
+
+Release 1.6 adds one run to release 1.5's bench in a further patched copy. ``eco/eco5_tb.patch`` is
+applied by ``make eco5-tb`` to ``build/eco5/tb/slc_tb.sv``, and the seventeen runs above are unchanged
+in it. ``tap_reset_race`` checks that an access held by an APB reset loads neither the pending taps
+nor the read data register while the reset asserts, in every order in which the reset's assertion
+reaches the register bank (Interface, Resets and Read data).
+
+A zero-delay simulation gives every load of one reset the same time, so the run gives the assertion an
+order of arrival. Each of the bank's reset-cleared registers, and the synchronized reset itself
+(``u_apb_reset_sync.stage2``, through which the reset reaches every gate that reads it as data), sees
+the assertion either at once or 200 ps later, across the one ``apb_clk`` edge 50 ps after it. A late
+synchronized reset is forced high for 200 ps while the early registers are forced to their reset
+values; an early one lets the late registers keep their values for 200 ps. ``scripts/reset_arrival.py``
+writes these forces for an RTL list or a flat netlist, where it finds each register's flip-flop by
+its name and forces the net on its output; the registers and their reset values are listed for each
+release in ``mk/eco5_bench.mk`` (8 for release 1.5, 9 for release 1.6). The forces reach into the
+design, so the sign-off bench leaves them out, and the run is built with them only under
+``SLC_RESET_ARRIVAL``; built without them it fails.
+
+==================  ============================  ======================================================
+Run                 Plusargs                      What it drives and checks
+==================  ============================  ======================================================
+``tap_reset_race``  ``+test=tap_reset_race``      Case ``tap_reset_race`` (tap 5 = 0x00260042). After
+                                                  both resets the taps are written and COMMIT armed; a
+                                                  TAP write of 0x01550099 to tap 5 is refused at the end
+                                                  of its setup phase, and ``apb_rst_n`` asserts 50 ps
+                                                  before the next ``apb_clk`` edge, the last before row
+                                                  0 of lead frame 0 and after pixel edge R-3, for 80 ns,
+                                                  with the synchronized reset 200 ps late. The set must
+                                                  load whole at row 0 (frame 0's fit and lag frame 0 as
+                                                  the model's), the write must complete at the fourth
+                                                  edge after the release without PSLVERR and with PRDATA
+                                                  0x00260042, COMMIT must read 0, and tap 5 the new
+                                                  value, which frame 2 takes after a commit in frame 1.
+                                                  Then, in every order (512 for release 1.5, 1,024 for
+                                                  release 1.6) and without frames: the refused write,
+                                                  a write in its setup phase with no commit armed, a
+                                                  CTRL write of 0x2 over 0x0 and a COMMIT read while
+                                                  armed, each met by the reset 50 ps before an edge;
+                                                  PRDATA must hold its setup-phase value through the
+                                                  reset for the last two
+==================  ============================  ======================================================
+
+In an order where the reset reaches ``done_q`` only after the edge and other registers before it, a
+refused write ends at that edge instead of being held. The run accepts that end when PRDATA is the
+old value and the tap is unchanged afterwards. Where ``error_q`` saw the reset first, that end comes
+without PSLVERR (256 of the 1,024 orders on release 1.6), so a refused write is reported as accepted
+and lost: the response flops' order, which the repair does not set, decides it. The run counts these
+ends and prints the first rather than failing, and the specification gives no window for a reset that
+asserts just before an edge. The write in its setup phase may load at the edge where the reset reached
+none of the load's inputs before it, so its PRDATA is checked only at completion. The run does not
+cover reads of SCALE, STATUS or ROW_CYCLES, a reset at a wait state in which the domain acts, branches
+of the reset tree after the synchronizer arriving in different orders, or lags other than 200 ps. The
+release 80 ns after the assertion also lies 50 ps before an edge, so the completion edge checked is
+that of a zero-delay simulation.
+
+``make bench-eco5-new`` runs release 1.3's two runs, release 1.4's seven, release 1.5's one and the
+new one on the repaired RTL; ``make bench-eco5-netlist`` runs release 1.4's seven, release 1.5's one
+and the new one on ``ECO5_BENCH_NETLIST``; ``make eco5-bench-seen-to-fail`` passes only when the new
+run fails on release 1.5's RTL and layout netlist, each with release 1.5's registers; ``make
+bench-eco5-locked`` runs the seven locked runs on the repaired RTL. The sign-off run's two planted
+faults, release 1.5's tap gate and read data load in the repaired copy, are caught by ``make
+bench-eco5-planted``.
+
+=========================  ========================================================================
+Design                     Result
+=========================  ========================================================================
+release 1.5, RTL           ``tap_reset_race`` fails: the held write's PRDATA is 01550099 for the old
+                           value 00260042, and frame 0's fit (SCALE fb78f765 for f232f886) shows
+                           that its row 0 took the refused tap
+release 1.5, netlist       the same failure at the same cycle, in 62 s
+release 1.5 tap gate in    the same failure as release 1.5
+release 1.6, RTL
+release 1.5 read data      fails with 384 broken rules, the first: a CTRL write of 0x2 over 0x0 with
+load in release 1.6, RTL   the synchronized reset late and ``done_q`` early has PRDATA 00000002 after
+                           the response edge where 00000000 must hold through the reset
+release 1.6, RTL           passes in 8 s: 1,537 writes held and 512 ended at the edge (256 of them
+                           without PSLVERR), 1,024 read data trials held and 1,024 ended at the
+                           edge, 0 broken rules;
+                           release 1.3's, 1.4's and 1.5's runs and the seven locked runs pass
+release 1.6, netlists      passes on the repaired netlist (125 s) and the ECO's layout netlist
+                           (146 s), beside release 1.4's seven runs and ``row0_fault``
+=========================  ========================================================================
+
 Array test top
 --------------
 

@@ -133,6 +133,7 @@ signoff-014 e4     2026-12-26  783846f  sign-off      +0.248  0.00      +0.051  
 signoff-014 p_e4   2026-12-26  783846f  sign-off      +0.884  0.00      +0.123     n/a       0           n/a
 release-006        2026-12-26  783846f  release       +0.248  0.00      +0.051     n/a       0           1.457
 drc-extra-005      2026-12-26  783846f  DRC           n/a     n/a       n/a        n/a       0           n/a
+eco5-001           2026-12-27  0d4f4e3  ECO           +0.208  0.00      +0.056     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -214,4 +215,5 @@ layout after the second round's repair on ``r1``'s extracted wiring. ``signoff-0
 and ``release-005`` the release run of ``slc_eco3`` there. ``eco4-001`` is release 1.5's ECO on release 1.4's database, one round with repair on
 release 1.4's extracted wiring. ``signoff-014`` is ``make signoff`` for release 1.5 in one clean clone of 783846f: ``e4``
 the block, ``p_e4`` the test top after it, and ``release-006`` the release run of ``slc_eco4`` there. ``drc-extra-005`` is
-the kit's extra DRC rules on release 1.5's signed GDS in that clone.
+the kit's extra DRC rules on release 1.5's signed GDS in that clone. ``eco5-001`` is release 1.6's ECO on
+release 1.5's database, one round with repair on release 1.5's extracted wiring.
