@@ -8,14 +8,15 @@ ECO5_LAYOUT_DIR := build/slc_eco5
 
 $(eval $(call eco_copy_rules,eco5,ECO5,ECO4))
 
-# the netlist change: the repaired RTL's netlist against release 1.5's layout netlist. The tap bank's
+# the netlist change: the repaired RTL's netlist against release 1.5's layout netlist, new cells on an
+# input port behind the port's buffer. The tap bank's
 # select (write, pending, aligned, reset and not armed) keeps its cell and takes done_q and tap_done_q
 # in place of the write, the reset and the arming, and the two cells of the read data's enable take
 # the new enable in place of the reset, since neither function stands as one net in the new netlist
 ECO5_CHANGE := eco/eco5_netlist.tcl
 ECO5_DIFF = $(PYTHON) scripts/eco_diff.py --old $(ECO4_LAYOUT_DIR)/eco4.v --new $(ECO5_SYNTH_DIR)/$(TOP).v \
             --liberty $(ECO2_LIBERTY) --hold scan_en_w=0 --hold scan_mode_w=0 --prefix eco5_ \
-            --reuse --reuse-inputs 22 $(addprefix --pin ,$(ECO5_PINS))
+            --reuse --reuse-inputs 22 --port-buffers $(addprefix --pin ,$(ECO5_PINS))
 ECO5_PINS := 'eco3_u_regs._05207_/A=u_regs.done_q' 'eco3_u_regs._05207_/C=u_regs.tap_done_q' \
              'eco3_u_regs._05207_/D=u_regs.tap_done_q' 'eco3_u_regs._08860_/B=u_regs._02951_' \
              'eco3_u_regs._08869_/B=u_regs._02951_'

@@ -416,6 +416,8 @@ def is_buffer(netlist, instance):
 class Patch:
     """Changes to the layout netlist, kept as operations and applied to a copy for simulation."""
 
+    port_buffers = False
+
     def __init__(self, old, new, prefix, equal=None):
         self.old = old
         self.new = new
@@ -439,6 +441,14 @@ class Patch:
         self.instances[instance][1][pin] = net
         self.rewired.append({"instance": instance, "pin": pin, "from": before, "to": net, "reason": reason})
 
+    def port_buffer(self, port):
+        """The output of the layout's buffer on an input port, or the port where it has none."""
+        for instance, _ in self.old.loads.get(port, ()):
+            if instance != "assign" and is_buffer(self.old, instance):
+                master, connections = self.old.instances[instance]
+                return next(n for p, n in connections.items() if p != "A")
+        return port
+
     def materialize(self, net, reason):
         """An old net that carries the new netlist's net: a port, a register or memory output of the layout,
         or the new netlist's cells copied down to those."""
@@ -458,8 +468,8 @@ class Patch:
             key = self.new.source_key(net)
             instance, pin = key.split("/", 1)
             if key.startswith("port/"):
-                self.built[net] = pin
-                return pin
+                self.built[net] = self.port_buffer(pin) if self.port_buffers else pin
+                return self.built[net]
             if instance in self.instances and pin in self.instances[instance][1]:
                 self.built[net] = self.instances[instance][1][pin]
                 return self.built[net]
@@ -537,6 +547,9 @@ def main():
                         help="CELL/PIN=NET: an input pin of the layout that takes a net of the layout or of the new "
                              "netlist, where the change moves a condition into an existing cell and the new netlist "
                              "has no net of the whole function; it is applied before the rectification")
+    parser.add_argument("--port-buffers", action="store_true",
+                        help="a new cell on an input port takes the output of the layout's buffer on that port, "
+                             "so that no port meets logic without a buffer")
     parser.add_argument("--reuse", action="store_true",
                         help="a cone net with the structure of a layout net, cell functions and inputs alike down to "
                              "the shared cone inputs, or equal to it on every combination of their shared cone "
@@ -546,6 +559,7 @@ def main():
     options = parser.parse_args()
 
     cells = liberty_cells(options.liberty)
+    Patch.port_buffers = options.port_buffers
     old = Netlist(options.old, cells)
     new = Netlist(options.new, cells)
     held = {}

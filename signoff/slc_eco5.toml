@@ -40,11 +40,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets rerouted: 13 new nets and 26 kept nets whose connections changed or that were released where
+# nets rerouted: 13 new nets and 23 kept nets whose connections changed or that were released where
 # held wiring shut in a new cell's pin (reports/9_eco5_nets.rpt, make eco5-route-diff)
 [[goal]]
 figure = "nets_rerouted"
-max = 39
+max = 36
 
 # release 1.5's tap gate and read data load planted back into the repaired copy must each fail the
 # new run, which the sign-off bench's twelve runs leave out
