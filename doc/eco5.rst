@@ -48,7 +48,9 @@ names five input pins of release 1.5's layout (``--pin``): the tap bank's select
 write, pending, aligned, reset and not-armed terms, takes ``done_q`` and ``tap_done_q`` in place of
 the write, the reset and the arming, and the two cells that drive the read data's enable and its
 complement take the new enable in place of the reset. Nets behind a named pin are not taken as
-equals of the repaired netlist's nets, since their function changes. With these pins every changed
+equals of the repaired netlist's nets, since their function changes, and a new cell on an input port
+takes the layout's buffer on that port (``--port-buffers``), since a port must meet a buffer before
+logic. With these pins every changed
 endpoint matches the repaired netlist on the vectors, so ``eco/eco5_netlist.tcl`` adds 11 cells,
 the two new registers among them, removes none and rewires the five pins. ``make eco5-change-check``
 holds it to what the repaired netlist gives now. The layout netlist is proved equal to the repaired
@@ -68,7 +70,7 @@ on release 1.5's extracted wiring from the start (``ECO_REPAIR_SPEF``) and a set
 (``ECO_SETUP_MARGIN``), as release 1.5 did.
 
 The ECO adds 13 cells (2 of them repair buffers) and removes none. It moves and resizes no kept cell,
-and 39 nets differ from release 1.5's layout: 13 new and 26 rewired or released for pin access. The
+and 36 nets differ from release 1.5's layout: 13 new and 23 rewired or released for pin access. The
 router leaves 0 markers and 0 antenna violations, and on sign-off's scaled capacitance the layout has
 setup +0.208 ns and hold +0.056 ns, release 1.5's figures, on paths that the change does not touch
 (``eco5-001``).

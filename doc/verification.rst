@@ -460,8 +460,9 @@ release 1.6, RTL           passes in 8 s: 1,537 writes held and 512 ended at the
                            without PSLVERR), 1,024 read data trials held and 1,024 ended at the
                            edge, 0 broken rules;
                            release 1.3's, 1.4's and 1.5's runs and the seven locked runs pass
-release 1.6, netlists      passes on the repaired netlist (125 s) and the ECO's layout netlist
-                           (146 s), beside release 1.4's seven runs and ``row0_fault``
+release 1.6, netlists      passes on the repaired netlist (125 s) and on the ECO's layout netlist
+                           of ``eco5-001`` (217 s on three cores beside a sign-off run), beside
+                           release 1.4's seven runs and ``row0_fault``, with the same counts
 =========================  ========================================================================
 
 Array test top

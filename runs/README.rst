@@ -133,7 +133,7 @@ signoff-014 e4     2026-12-26  783846f  sign-off      +0.248  0.00      +0.051  
 signoff-014 p_e4   2026-12-26  783846f  sign-off      +0.884  0.00      +0.123     n/a       0           n/a
 release-006        2026-12-26  783846f  release       +0.248  0.00      +0.051     n/a       0           1.457
 drc-extra-005      2026-12-26  783846f  DRC           n/a     n/a       n/a        n/a       0           n/a
-eco5-001           2026-12-27  0d4f4e3  ECO           +0.208  0.00      +0.056     n/a       0           n/a
+eco5-001           2026-12-27  bbe6631  ECO           +0.208  0.00      +0.056     n/a       0           n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.

@@ -61,7 +61,23 @@ the reset, the reset of the nearest register that has it, the round gave::
 
 The two added cells beyond the change list are repair buffers (``fanout23370``, ``fanout23371``). The
 rebuilt chain with the changed sessions gave release 1.3's, 1.4's and 1.5's DEFs byte for byte
-(``0b42188b``, ``fcf20e01``, ``a0102bd2``); release 1.6's DEF is ``14f5e192``, its GDS ``981037c3``.
+(``0b42188b``, ``fcf20e01``, ``a0102bd2``); that layout's DEF was ``14f5e192``.
+
+The sign-off run on it (``signoff-015``, first start) failed ``electrical`` on one item,
+``port_buffers``: the change list had connected a new NAND3 of ``tap_done_q``'s next state straight
+to the input port ``apbw_pwrite``, where every other load meets the port's input buffer. The run was
+stopped there, in its DRC. The difference script now takes, on request (``--port-buffers``), the
+layout's buffer on an input port for a new cell's input, and the change list's one line moved from
+``apbw_pwrite`` to that buffer's output ``net69``. The round again::
+
+    eco: change list eco5_netlist.tcl: 11 cells added, 0 removed, 7 pins rewired, 11 nets new
+    eco: cells 13 added, 0 removed, 0 moved, 0 resized; 30 nets to route again, 0 gone
+    eco: pin access round 1: 6 pins shut in, 6 held nets near them released
+    eco: 0 router violations
+    eco: 0 antenna violations
+    eco: extracted, setup 0.208 ns, hold 0.056 ns
+
+The layout of release 1.6 is that round's: DEF ``37c2bff2``, GDS ``7144bc06``, the figures below.
 
 Result
 ------
@@ -71,7 +87,7 @@ Check                               Result
 ==================================  ==================================================================
 ``make eco5-route-check``           0 router markers; slow setup +0.210 and hold +0.210 ns, fast setup
                                     +0.990 and hold +0.060 ns
-``make eco5-route-diff``            39 nets differ from release 1.5's layout (13 new, 26 rewired or
+``make eco5-route-diff``            36 nets differ from release 1.5's layout (13 new, 23 rewired or
                                     released), 0 routed again with their old wiring
 ``make eco5-notch-check``           0 shapes in the notch, 35 of 35 output pins on a notch edge
 ``make eco5-equivalence``           the repaired netlist is equivalent to the repaired RTL
@@ -80,10 +96,12 @@ Check                               Result
                                     eco4-change-check`` still gives release 1.5's list
 ``make pair-insertion``             pix_clk 1.631, 0.999 and 0.644 ns at slow, typical and fast, 1 ps
                                     under release 1.5's; apb_clk as release 1.5's
+``make eco5-abstract-check``        the abstract is a drop-in for release 1.5's: SIZE 2226.24 by
+                                    1712.34, 298 pins, the same OVERLAP footprint
 ==================================  ==================================================================
 
 The picture (``make eco5-picture``) shows the added cells beside the register bank at the top and
-the routed nets, among them ``apbw_pwrite``, which gained a load and was routed again from its pin.
+the routed nets, among them the buffered ``apbw_pwrite`` (``net69``), which gained a load.
 
 Not run here: the sign-off command and the checks that ``make signoff`` runs after it, which are in
 ``signoff-015``; the bench runs, in the verification plan (Release 1.6).
