@@ -84,6 +84,23 @@ slc_eco4,setup_slack_ns,0.24775
 slc_eco4,synth_cells,77782
 slc_eco4,timed_endpoints,49920
 slc_eco4,wire_length_um,5.03884e+06
+slc_eco5,bench_frame_cycles,416000
+slc_eco5,bench_latency_cycles,4
+slc_eco5,bench_row_cycles,2725
+slc_eco5,cell_area_um2,1.45741e+06
+slc_eco5,core_area_um2,3.72753e+06
+slc_eco5,die_area_um2,3.81208e+06
+slc_eco5,die_aspect,1.30012
+slc_eco5,excepted_endpoints,5296
+slc_eco5,exceptions,12
+slc_eco5,hold_slack_ns,0.051133
+slc_eco5,max_delays_ns,28
+slc_eco5,period_ns,8
+slc_eco5,power_mw,47.347
+slc_eco5,setup_slack_ns,0.24775
+slc_eco5,synth_cells,77981
+slc_eco5,timed_endpoints,49929
+slc_eco5,wire_length_um,5.04011e+06
 slc_lp,bench_frame_cycles,416000
 slc_lp,bench_latency_cycles,4
 slc_lp,bench_row_cycles,2725
@@ -165,6 +182,22 @@ slc_pair_eco4,setup_slack_ns,0.884242
 slc_pair_eco4,synth_cells,2
 slc_pair_eco4,timed_endpoints,790
 slc_pair_eco4,wire_length_um,71916
+slc_pair_eco5,bench_frame_cycles,416000
+slc_pair_eco5,bench_latency_cycles,4
+slc_pair_eco5,bench_row_cycles,2725
+slc_pair_eco5,cell_area_um2,5535.73
+slc_pair_eco5,core_area_um2,8.17349e+06
+slc_pair_eco5,die_area_um2,8.17349e+06
+slc_pair_eco5,excepted_endpoints,40
+slc_pair_eco5,exceptions,13
+slc_pair_eco5,hold_slack_ns,0.129618
+slc_pair_eco5,max_delays_ns,28
+slc_pair_eco5,period_ns,8
+slc_pair_eco5,power_mw,95.2659
+slc_pair_eco5,setup_slack_ns,0.884246
+slc_pair_eco5,synth_cells,2
+slc_pair_eco5,timed_endpoints,790
+slc_pair_eco5,wire_length_um,71930.9
 slc_pair_lp,bench_frame_cycles,416000
 slc_pair_lp,bench_latency_cycles,4
 slc_pair_lp,bench_row_cycles,2725
