@@ -134,6 +134,10 @@ signoff-014 p_e4   2026-12-26  783846f  sign-off      +0.884  0.00      +0.123  
 release-006        2026-12-26  783846f  release       +0.248  0.00      +0.051     n/a       0           1.457
 drc-extra-005      2026-12-26  783846f  DRC           n/a     n/a       n/a        n/a       0           n/a
 eco5-001           2026-12-27  bbe6631  ECO           +0.208  0.00      +0.056     n/a       0           n/a
+signoff-015 e5a    2026-12-27  6c28bb0  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
+signoff-015 e5     2026-12-27  bbe6631  sign-off      +0.248  0.00      +0.051     n/a       0           1.457
+signoff-015 p_e5   2026-12-27  bbe6631  sign-off      +0.884  0.00      +0.130     n/a       0           n/a
+release-007        2026-12-27  bbe6631  release       n/a     n/a       n/a        n/a       stopped     n/a
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -216,4 +220,7 @@ and ``release-005`` the release run of ``slc_eco3`` there. ``eco4-001`` is relea
 release 1.4's extracted wiring. ``signoff-014`` is ``make signoff`` for release 1.5 in one clean clone of 783846f: ``e4``
 the block, ``p_e4`` the test top after it, and ``release-006`` the release run of ``slc_eco4`` there. ``drc-extra-005`` is
 the kit's extra DRC rules on release 1.5's signed GDS in that clone. ``eco5-001`` is release 1.6's ECO on
-release 1.5's database, one round with repair on release 1.5's extracted wiring.
+release 1.5's database, one round with repair on release 1.5's extracted wiring. ``signoff-015`` is
+``make signoff`` for release 1.6 in one clean clone: ``e5a`` the first start at 6c28bb0, stopped after
+its electrical check failed, ``e5`` the block at bbe6631, ``p_e5`` the test top after it, and
+``release-007`` the release run of ``slc_eco5`` there, stopped unfinished.
