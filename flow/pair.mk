@@ -189,60 +189,30 @@ pair-design-check:
 	diff <(jq -r '.files[]' designs/slc_pair_lp.json) <(cat rtl/slc_lp.f; echo rtl/slc_pair.sv)
 	diff <(jq -r '.flow.sdc[]' designs/slc_pair_lp.json) <(echo constraints/slc_pair_lp_func.sdc)
 
-# the test top on release 1.3's ECO takes the revision's design file, with the ECO's copy of the RTL
+# the test top on a functional ECO takes the revision's design file, with the ECO's copy of the RTL
 # list and its own constraints
-.PHONY: pair-eco2-design-check
-pair-eco2-design-check: build/eco2/rtl/slc_eco2.f
-	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco2.json)
-	diff <(jq -r '.files[]' designs/slc_pair_eco2.json) <(cat build/eco2/rtl/slc_eco2.f; echo rtl/slc_pair.sv)
-	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco2.json) <(echo constraints/slc_pair_eco2_func.sdc)
+define pair_eco_design_check
+.PHONY: pair-$(1)-design-check
+pair-$(1)-design-check: build/$(1)/rtl/slc_$(1).f
+	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_$(1).json)
+	diff <(jq -r '.files[]' designs/slc_pair_$(1).json) <(cat build/$(1)/rtl/slc_$(1).f; echo rtl/slc_pair.sv)
+	diff <(jq -r '.flow.sdc[]' designs/slc_pair_$(1).json) <(echo constraints/slc_pair_$(1)_func.sdc)
+endef
 
-# the test top on release 1.4 likewise, with the repair's copy of the RTL list
-.PHONY: pair-eco3-design-check
-pair-eco3-design-check: build/eco3/rtl/slc_eco3.f
-	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco3.json)
-	diff <(jq -r '.files[]' designs/slc_pair_eco3.json) <(cat build/eco3/rtl/slc_eco3.f; echo rtl/slc_pair.sv)
-	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco3.json) <(echo constraints/slc_pair_eco3_func.sdc)
+$(foreach eco,eco2 eco3 eco4 eco5,$(eval $(call pair_eco_design_check,$(eco))))
 
-# the test top on release 1.5 likewise
-.PHONY: pair-eco4-design-check
-pair-eco4-design-check: build/eco4/rtl/slc_eco4.f
-	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco4.json)
-	diff <(jq -r '.files[]' designs/slc_pair_eco4.json) <(cat build/eco4/rtl/slc_eco4.f; echo rtl/slc_pair.sv)
-	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco4.json) <(echo constraints/slc_pair_eco4_func.sdc)
+# an ECO's LEF abstract against that of the release before it: the same SIZE, pins and OVERLAP
+# footprint, so that it takes that release's place in the chip's floorplan. $(1) the ECO, $(2) the
+# layout before it
+define eco_abstract_check
+.PHONY: $(1)-abstract-check
+$(1)-abstract-check:
+	$$(MAKE) views PAIR_VARIANT=$(2)
+	$$(MAKE) views PAIR_VARIANT=$(1)
+	$$(PYTHON) scripts/abstract_compare.py build/slc_$(2)/slc.lef build/slc_$(1)/slc.lef
+endef
 
-# the ECO's LEF abstract against the revision's: the same SIZE, pins and OVERLAP footprint, so that
-# release 1.3 takes release 1.2's place in the chip's floorplan
-.PHONY: eco2-abstract-check
-eco2-abstract-check:
-	$(MAKE) views PAIR_VARIANT=lp
-	$(MAKE) views PAIR_VARIANT=eco2
-	$(PYTHON) scripts/abstract_compare.py build/slc_lp/slc.lef build/slc_eco2/slc.lef
-
-# release 1.4's abstract against release 1.3's
-.PHONY: eco3-abstract-check
-eco3-abstract-check:
-	$(MAKE) views PAIR_VARIANT=eco2
-	$(MAKE) views PAIR_VARIANT=eco3
-	$(PYTHON) scripts/abstract_compare.py build/slc_eco2/slc.lef build/slc_eco3/slc.lef
-
-# release 1.5's abstract against release 1.4's
-.PHONY: eco4-abstract-check
-eco4-abstract-check:
-	$(MAKE) views PAIR_VARIANT=eco3
-	$(MAKE) views PAIR_VARIANT=eco4
-	$(PYTHON) scripts/abstract_compare.py build/slc_eco3/slc.lef build/slc_eco4/slc.lef
-
-# the test top on release 1.6 likewise
-.PHONY: pair-eco5-design-check
-pair-eco5-design-check: build/eco5/rtl/slc_eco5.f
-	diff <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_lp.json) <(jq -S 'del(.files, .flow.sdc)' designs/slc_pair_eco5.json)
-	diff <(jq -r '.files[]' designs/slc_pair_eco5.json) <(cat build/eco5/rtl/slc_eco5.f; echo rtl/slc_pair.sv)
-	diff <(jq -r '.flow.sdc[]' designs/slc_pair_eco5.json) <(echo constraints/slc_pair_eco5_func.sdc)
-
-# release 1.6's abstract against release 1.5's
-.PHONY: eco5-abstract-check
-eco5-abstract-check:
-	$(MAKE) views PAIR_VARIANT=eco4
-	$(MAKE) views PAIR_VARIANT=eco5
-	$(PYTHON) scripts/abstract_compare.py build/slc_eco4/slc.lef build/slc_eco5/slc.lef
+$(eval $(call eco_abstract_check,eco2,lp))
+$(eval $(call eco_abstract_check,eco3,eco2))
+$(eval $(call eco_abstract_check,eco4,eco3))
+$(eval $(call eco_abstract_check,eco5,eco4))

@@ -81,6 +81,47 @@ define eco_round
 	grep -h '^eco:' $(3)/9_$(2).log $(3)/9_$(2)_route.log $(3)/9_$(2)_finish.log
 endef
 
+# the rules of a repair ECO that runs one round of the three sessions on the routed database of the
+# release before it: $(1) its name and $(2) its variable prefix, $(3) and $(4) those of the release
+# before it. The ECO's change list is $(2)_CHANGE, made by $(2)_DIFF; repair reads the release before's
+# extracted wiring for the kept nets from the start
+define eco_repair_rules
+.PHONY: $(1)-change $(1)-change-check $(1) $(1)-route-diff ci-$(1)-layout
+
+$(1)-change:
+	$$(MAKE) $(1)-synth
+	$$(MAKE) $(3)
+	mkdir -p $$($(2)_DIR)
+	$$($(2)_DIFF) --json $$($(2)_DIR)/change.json --tcl $$($(2)_CHANGE) | tee $$($(2)_DIR)/change.log
+
+$(1)-change-check:
+	$$(MAKE) $(1)-synth
+	$$(MAKE) $(3)
+	mkdir -p $$($(2)_DIR)
+	$$($(2)_DIFF) --json $$($(2)_DIR)/change.json --tcl $$($(2)_DIR)/$(1)_netlist.tcl > $$($(2)_DIR)/change.log
+	diff $$($(2)_CHANGE) $$($(2)_DIR)/$(1)_netlist.tcl
+
+$(2)_DB := $$($(2)_LAYOUT_DIR)/$(1).odb
+$(2)_ENV = BUILD_DIR=$$($(2)_LAYOUT_DIR) FLOW_VARIANT=lp ECO_SETUP_MARGIN=0.1 ECO_PINS=$$(LP_DIR)/reports/9_eco1_pins.rpt \
+           ECO_NAME=$(1) ECO_START=$$($(4)_DB) ECO_CHANGE=$$($(2)_CHANGE) ECO_REPAIR_SPEF=$$($(4)_LAYOUT_DIR)/$(3).spef
+
+$(1): $$($(2)_DB)
+
+$$($(2)_DB): $$(call hashed,$$(ECO2_SCRIPTS) $$($(2)_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $$(SDC_FILES)) $$($(4)_DB)
+	$$(call eco_round,$$($(2)_ENV),$(1),$$($(2)_LAYOUT_DIR))
+
+$(1)-route-diff: $$($(2)_DB)
+	$$(PYTHON) scripts/route_diff.py $$($(4)_LAYOUT_DIR)/$(3).def $$($(2)_LAYOUT_DIR)/$(1).def \
+	  --touched $$($(2)_LAYOUT_DIR)/$(1)_routed_nets.txt --list $$($(2)_LAYOUT_DIR)/reports/9_$(1)_nets.rpt
+
+# CI: the ECO with its route, notch and equivalence checks and the new bench runs on its layout netlist
+ci-$(1)-layout:
+	$$(MAKE) lp-eco1
+	$$(MAKE) $(3)
+	$$(MAKE) $(1)-gds
+	$$(MAKE) -k $(1)-route-check $(1)-notch-check $(1)-equivalence-layout bench-$(1)-netlist
+endef
+
 # the layout rules that every functional ECO shares: $(1) its name, $(2) its variable prefix, $(3) its
 # cells report and $(4) its routed nets list in the layout folder, $(5) its routing rounds, whose
 # router reports the route check reads, and $(6) the picture's title. The GDS is streamed as release

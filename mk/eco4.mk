@@ -17,36 +17,7 @@ ECO4_DIFF = $(PYTHON) scripts/eco_diff.py --old $(ECO3_LAYOUT_DIR)/eco3.v --new 
             --reuse --reuse-inputs 22 --strict-rebuild $(addprefix --rebuild ,$(ECO4_REBUILD))
 ECO4_REBUILD := 'u_engine.u_sequencer.active_scale*'
 
-.PHONY: eco4-change eco4-change-check eco4
-
-eco4-change:
-	$(MAKE) eco4-synth
-	$(MAKE) eco3
-	mkdir -p $(ECO4_DIR)
-	$(ECO4_DIFF) --json $(ECO4_DIR)/change.json --tcl $(ECO4_CHANGE) | tee $(ECO4_DIR)/change.log
-
-eco4-change-check:
-	$(MAKE) eco4-synth
-	$(MAKE) eco3
-	mkdir -p $(ECO4_DIR)
-	$(ECO4_DIFF) --json $(ECO4_DIR)/change.json --tcl $(ECO4_DIR)/eco4_netlist.tcl > $(ECO4_DIR)/change.log
-	diff $(ECO4_CHANGE) $(ECO4_DIR)/eco4_netlist.tcl
-
-# the ECO on release 1.4's signed-off database by release 1.3's sessions, into a folder of its own.
-# Repair reads release 1.4's extracted wiring for the kept nets from the start (eco3-002)
-ECO4_DB := $(ECO4_LAYOUT_DIR)/eco4.odb
-ECO4_ENV = BUILD_DIR=$(ECO4_LAYOUT_DIR) FLOW_VARIANT=lp ECO_SETUP_MARGIN=0.1 ECO_PINS=$(LP_DIR)/reports/9_eco1_pins.rpt \
-           ECO_NAME=eco4 ECO_START=$(ECO3_DB) ECO_CHANGE=$(ECO4_CHANGE) ECO_REPAIR_SPEF=$(ECO3_LAYOUT_DIR)/eco3.spef
-
-eco4: $(ECO4_DB)
-
-$(ECO4_DB): $(call hashed,$(ECO2_SCRIPTS) $(ECO4_CHANGE) flow/settings.tcl flow/lp/settings.tcl flow/clocks.tcl $(SDC_FILES)) $(ECO3_DB)
-	$(call eco_round,$(ECO4_ENV),eco4,$(ECO4_LAYOUT_DIR))
-
-.PHONY: eco4-route-diff
-eco4-route-diff: $(ECO4_DB)
-	$(PYTHON) scripts/route_diff.py $(ECO3_LAYOUT_DIR)/eco3.def $(ECO4_LAYOUT_DIR)/eco4.def \
-	  --touched $(ECO4_LAYOUT_DIR)/eco4_routed_nets.txt --list $(ECO4_LAYOUT_DIR)/reports/9_eco4_nets.rpt
+$(eval $(call eco_repair_rules,eco4,ECO4,eco3,ECO3))
 
 # GDS, picture, route and notch checks, equivalence and floorplan check, as release 1.3's. Release
 # 1.4's layout netlist lacks the fit's done register, so its registers can't be paired with the
@@ -65,12 +36,3 @@ LEVEL_INPUTS_slc_eco4 := eco4-rtl eco4-tb eco4-model eco4-synth lp-eco1 eco4-gds
 
 SOURCE_CHECKS_slc_eco4 := lock,design,bench
 signoff-design-slc_eco4: eco4-rtl eco4-tb eco4-model
-
-# CI: the ECO on release 1.4's routed database, with its route, notch and equivalence checks and the
-# new bench run on its layout netlist
-.PHONY: ci-eco4-layout
-ci-eco4-layout:
-	$(MAKE) lp-eco1
-	$(MAKE) eco3
-	$(MAKE) eco4-gds
-	$(MAKE) -k eco4-route-check eco4-notch-check eco4-equivalence-layout bench-eco4-netlist
