@@ -34,16 +34,21 @@ $(ECO2_MODEL): model/slc_model.py eco/eco2_model.patch
 	patch -s -p1 -d build/eco2 < eco/eco2_model.patch
 	$(PYTHON) $@ --selftest > build/eco2/model/selftest.log
 
-# expected files of the ECO's cases
-eco2-cases: $(ECO2_MODEL)
-	$(PYTHON) $(ECO2_MODEL) --rank $(RANK) --out tests/eco2/expected tests/eco2/*.case
+# expected files of an ECO's cases, from its model, and their check: $(1) the ECO's name, $(2) its
+# variable prefix
+define eco_cases_rules
+$(1)-cases: $$($(2)_MODEL)
+	$$(PYTHON) $$($(2)_MODEL) --rank $$(RANK) --out $$($(2)_CASES)/expected $$($(2)_CASES)/*.case
 
-eco2-cases-check: $(ECO2_MODEL)
-	rm -rf $(ECO2_BENCH_DIR)/cases
-	mkdir -p $(ECO2_BENCH_DIR)/cases
-	$(PYTHON) $(ECO2_MODEL) --rank $(RANK) --out $(ECO2_BENCH_DIR)/cases/expected tests/eco2/*.case \
-	  > $(ECO2_BENCH_DIR)/cases/model.log
-	diff -r tests/eco2/expected $(ECO2_BENCH_DIR)/cases/expected
+$(1)-cases-check: $$($(2)_MODEL)
+	rm -rf $$($(2)_BENCH_DIR)/cases
+	mkdir -p $$($(2)_BENCH_DIR)/cases
+	$$(PYTHON) $$($(2)_MODEL) --rank $$(RANK) --out $$($(2)_BENCH_DIR)/cases/expected $$($(2)_CASES)/*.case \
+	  > $$($(2)_BENCH_DIR)/cases/model.log
+	diff -r $$($(2)_CASES)/expected $$($(2)_BENCH_DIR)/cases/expected
+endef
+
+$(eval $(call eco_cases_rules,eco2,ECO2))
 
 # eco2_runs LOG_DIR, SIMULATE, EXPECTED[, RUNS, CASE_DIR]: every run (ECO2_RUNS by default) must end with
 # EXPECTED (PASS or FAIL). A pass is judged as the sign-off bench's runs are, from the last line; a fail

@@ -9,15 +9,7 @@ ECO3_RUNS := apb_reset_hold lag_fault_open lag_four_idle tuser_tail short_blank 
 ECO3_CASES := tests/eco3
 
 # expected files of the repair's cases
-eco3-cases: $(ECO3_MODEL)
-	$(PYTHON) $(ECO3_MODEL) --rank $(RANK) --out $(ECO3_CASES)/expected $(ECO3_CASES)/*.case
-
-eco3-cases-check: $(ECO3_MODEL)
-	rm -rf $(ECO3_BENCH_DIR)/cases
-	mkdir -p $(ECO3_BENCH_DIR)/cases
-	$(PYTHON) $(ECO3_MODEL) --rank $(RANK) --out $(ECO3_BENCH_DIR)/cases/expected $(ECO3_CASES)/*.case \
-	  > $(ECO3_BENCH_DIR)/cases/model.log
-	diff -r $(ECO3_CASES)/expected $(ECO3_BENCH_DIR)/cases/expected
+$(eval $(call eco_cases_rules,eco3,ECO3))
 
 # release 1.3's runs and the new ones on the repaired RTL, with the repaired bench
 bench-eco3-new: $(ECO3_TB) $(if $(filter $(ECO3_RTL_LIST),$(ECO3_BENCH_RTL)),eco3-rtl)

@@ -24,16 +24,8 @@ eco5_arrival = mkdir -p $(2) && $(PYTHON) scripts/reset_arrival.py --kind $(1) -
                $(if $(4),--netlist $(4) --liberty $(ECO2_LIBERTY) )--out $(2)/reset_arrival.svh $(3)
 ECO5_ARRIVAL_OPTIONS = +incdir+$(1) +define+SLC_RESET_ARRIVAL
 
-# expected files of the repair's case
-eco5-cases: $(ECO5_MODEL)
-	$(PYTHON) $(ECO5_MODEL) --rank $(RANK) --out $(ECO5_CASES)/expected $(ECO5_CASES)/*.case
-
-eco5-cases-check: $(ECO5_MODEL)
-	rm -rf $(ECO5_BENCH_DIR)/cases
-	mkdir -p $(ECO5_BENCH_DIR)/cases
-	$(PYTHON) $(ECO5_MODEL) --rank $(RANK) --out $(ECO5_BENCH_DIR)/cases/expected $(ECO5_CASES)/*.case \
-	  > $(ECO5_BENCH_DIR)/cases/model.log
-	diff -r $(ECO5_CASES)/expected $(ECO5_BENCH_DIR)/cases/expected
+# expected files of the repair's cases
+$(eval $(call eco_cases_rules,eco5,ECO5))
 
 # release 1.3's, 1.4's and 1.5's runs and the new one on the repaired RTL, with the repaired bench
 bench-eco5-new: $(ECO5_TB) $(if $(filter $(ECO5_RTL_LIST),$(ECO5_BENCH_RTL)),eco5-rtl)
