@@ -202,11 +202,21 @@ if {[llength $unplaced] > 0} {
 }
 
 # new registers: the clock leaf, scan enable and reset of the nearest register on an ungated leaf
-# of pix_clk with room for one more sink, and a place in the scan chain after that register
+# of the register's clock with room for one more sink, and a place in the scan chain after that register
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc scan_successor {flop} {
+  set next ""
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set next $iterm
+    }
+  }
+  return $next
 }
 
 proc leaf_sinks {net} {
@@ -237,31 +247,18 @@ foreach item $registers {
     if {![string match clknet_leaf_*_$clock_name [$clock getName]] || [leaf_sinks $clock] >= $max_leaf_sinks} {
       continue
     }
+    if {[scan_successor $flop] eq ""} {
+      continue
+    }
+    set d [distance $inst $flop]
     if {[[[$flop findITerm RESET_B] getNet] getName] ni $reset_nets} {
-      set successor 0
-      foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set successor 1
-        }
-      }
-      set d [distance $inst $flop]
-      if {$successor && ($best_leaf eq "" || $d < $leaf_distance)} {
+      if {$best_leaf eq "" || $d < $leaf_distance} {
         set best_leaf $flop
         set leaf_distance $d
       }
       continue
     }
-    set successor 0
-    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set successor 1
-      }
-    }
-    if {!$successor} {
-      continue
-    }
     # a register of the same unit is preferred within four times the distance
-    set d [distance $inst $flop]
     if {[lindex [split [$flop getName] .] 0] eq [lindex [split [$inst getName] .] 0]} {
       set d [expr {$d / 4}]
     }
@@ -299,12 +296,7 @@ foreach item $registers {
   [$inst findITerm RESET_B] connect [[$reset_source findITerm RESET_B] getNet]
   [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
   set chain [[$best findITerm Q] getNet]
-  set next ""
-  foreach iterm [$chain getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      set next $iterm
-    }
-  }
+  set next [scan_successor $best]
   if {$next eq ""} {
     error "eco: [$best getName] has no scan successor"
   }
