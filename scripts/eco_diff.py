@@ -416,12 +416,11 @@ def is_buffer(netlist, instance):
 class Patch:
     """Changes to the layout netlist, kept as operations and applied to a copy for simulation."""
 
-    port_buffers = False
-
-    def __init__(self, old, new, prefix, equal=None):
+    def __init__(self, old, new, prefix, equal=None, port_buffers=False):
         self.old = old
         self.new = new
         self.prefix = prefix
+        self.port_buffers = port_buffers
         self.equal = equal or {}
         self.instances = {name: (master, dict(connections)) for name, (master, connections) in old.instances.items()}
         self.added = []
@@ -495,14 +494,13 @@ def endpoint_values(netlist, inputs, points):
     return {p: netlist.value(netlist.endpoints[p], values, inputs) for p in points if p in netlist.endpoints}, values
 
 
-def reach(netlist, net, endpoints_by_net, limit=200000):
-    """Endpoints that a net reaches through combinational cells."""
-    found = set()
+def fanout(netlist, net, limit=200000):
+    """The nets that a net reaches through combinational cells, itself first."""
     seen = {net}
     stack = [net]
     while stack and len(seen) < limit:
         current = stack.pop()
-        found.update(endpoints_by_net.get(current, ()))
+        yield current
         for instance, pin in netlist.loads.get(current, ()):
             if instance == "assign":
                 nets = [pin]
@@ -517,6 +515,13 @@ def reach(netlist, net, endpoints_by_net, limit=200000):
                 if output not in seen:
                     seen.add(output)
                     stack.append(output)
+
+
+def reach(netlist, net, endpoints_by_net, limit=200000):
+    """Endpoints that a net reaches through combinational cells."""
+    found = set()
+    for current in fanout(netlist, net, limit):
+        found.update(endpoints_by_net.get(current, ()))
     return found
 
 
@@ -559,7 +564,6 @@ def main():
     options = parser.parse_args()
 
     cells = liberty_cells(options.liberty)
-    Patch.port_buffers = options.port_buffers
     old = Netlist(options.old, cells)
     new = Netlist(options.new, cells)
     held = {}
@@ -647,24 +651,15 @@ def main():
     # nets behind a named pin may change function, so none of them stands in for a new netlist's net
     if options.pin:
         behind_pins = set()
-        front = []
         for item in options.pin:
             instance = item.split("=")[0].rsplit("/", 1)[0]
-            front += [net for pin, net in old.instances[instance][1].items()
-                      if cells[old.instances[instance][0]]["pins"].get(pin, ("input", None))[0] == "output"]
-        while front:
-            net = front.pop()
-            if net in behind_pins:
-                continue
-            behind_pins.add(net)
-            for instance, _ in old.loads.get(net, ()):
-                if instance == "assign" or cells.get(old.instances[instance][0], {"sequential": True})["sequential"]:
-                    continue
-                master, connections = old.instances[instance]
-                front += [n for p, n in connections.items() if cells[master]["pins"].get(p, ("input", None))[0] == "output"]
+            master, connections = old.instances[instance]
+            for pin, net in connections.items():
+                if cells[master]["pins"].get(pin, ("input", None))[0] == "output":
+                    behind_pins.update(fanout(old, net))
         for net in [n for n, partner in same.items() if partner in behind_pins]:
             del same[net]
-    patch = Patch(old, new, options.prefix, same)
+    patch = Patch(old, new, options.prefix, same, options.port_buffers)
 
     # new registers: the new netlist's cell under its own name, its inputs built or found
     new_registers = sorted({p.split("/")[0] for p in added})
@@ -824,7 +819,7 @@ def main():
             print(f"  substitution {target} -> {signal}: {len(loads)} loads, {len(chosen)} behind changed endpoints only")
         if not chosen:
             continue
-        trial = Patch(old, new, options.prefix, same)
+        trial = Patch(old, new, options.prefix, same, options.port_buffers)
         trial.instances = {k: (m, dict(c)) for k, (m, c) in patch.instances.items()}
         trial.built = dict(patch.built)
         replacement = trial.materialize(signal, "rectification")
