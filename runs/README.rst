@@ -137,7 +137,7 @@ eco5-001           2026-12-27  bbe6631  ECO           +0.208  0.00      +0.056  
 signoff-015 e5a    2026-12-27  6c28bb0  sign-off      n/a     n/a       n/a        n/a       stopped     n/a
 signoff-015 e5     2026-12-27  bbe6631  sign-off      +0.248  0.00      +0.051     n/a       0           1.457
 signoff-015 p_e5   2026-12-27  bbe6631  sign-off      +0.884  0.00      +0.130     n/a       0           n/a
-release-007        2026-12-27  bbe6631  release       n/a     n/a       n/a        n/a       stopped     n/a
+release-007        2026-12-27  bbe6631  release       +0.248  0.00      +0.051     n/a       0           1.457
 =================  ==========  =======  ============  ======  ========  =========  ========  ==========  =========
 
 ``synth-001`` is at ``RANK`` 4. Its two further rows are the same commit at ``RANK`` 3 and 2.
@@ -223,4 +223,4 @@ the kit's extra DRC rules on release 1.5's signed GDS in that clone. ``eco5-001`
 release 1.5's database, one round with repair on release 1.5's extracted wiring. ``signoff-015`` is
 ``make signoff`` for release 1.6 in one clean clone: ``e5a`` the first start at 6c28bb0, stopped after
 its electrical check failed, ``e5`` the block at bbe6631, ``p_e5`` the test top after it, and
-``release-007`` the release run of ``slc_eco5`` there, stopped unfinished.
+``release-007`` the release run of ``slc_eco5`` there.

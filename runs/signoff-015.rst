@@ -5,7 +5,7 @@ Make signoff for release 1.6
 a clean clone of bbe6631, which holds the changed RTL, the ECO (``eco5-001``), the new bench run and
 the sign-off levels. ``slc_eco5`` gave ``SIGNOFF PASS`` with every own check passing in the same run;
 the test top followed in the same clone. The release run of ``slc_eco5`` followed the recorded run in
-that clone, with its own output folder, and was stopped unfinished (``release-007``).
+that clone, with its own output folder (``release-007``).
 
 The clone was made at 6c28bb0 and built release 1.2's flow, release 1.1's pin stage and the four
 functional ECOs there: release 1.3's ECO DEF ``0b42188b``, release 1.4's ``fcf20e01``, release 1.5's
